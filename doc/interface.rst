@@ -1,0 +1,436 @@
+=======================
+Allemande-DFE interface
+=======================
+
+The block has a streaming input from the ADC, a streaming output to the LDPC
+decoder, an APB3 slave with an interrupt, and scan. The ADC and LDPC ports and
+the datapath run on clk_dsp. APB runs on pclk, which is asynchronous to
+clk_dsp. Every input is sampled and every output changes at a rising edge of
+its clock.
+
+Ports
+=====
+
+dfe_top
+-------
+
+============  ====  =====  ===================================================
+port          dir   width  description
+============  ====  =====  ===================================================
+clk_dsp       in    1      datapath clock
+pclk          in    1      APB clock
+rst_dsp_n     in    1      clk_dsp domain reset, asynchronous, active low
+presetn       in    1      pclk domain reset, asynchronous, active low
+adc_data      in    336    lane i at [6i+5:6i], 6-bit two's complement, lane 0
+                           the oldest symbol
+adc_valid     in    1      adc_data holds a word
+ldpc_data     out   224    lane i at [4i+3:4i], bit 4i+3 the decision (1 is
+                           +1), [4i+2:4i] the reliability
+ldpc_valid    out   1      ldpc_data holds a word
+ldpc_ready    in    1      the decoder takes the word
+paddr         in    16     byte address, [1:0] ignored
+psel          in    1
+penable       in    1
+pwrite        in    1
+pwdata        in    32
+prdata        out   32     valid with pready
+pready        out   1
+pslverr       out   1      valid with pready
+irq           out   1      active high, level
+scan_en       in    1      0 in mode func, 1 in mode shift
+scan_in       in    12     one bit a chain
+scan_out      out   12     one bit a chain
+============  ====  =====  ===================================================
+
+dfe_tile
+--------
+
+Every tile port is synchronous to clk_dsp. Tile k holds lanes 7k to 7k+6.
+
+==========  ====  ============  ================================================
+port        dir   width         description
+==========  ====  ============  ================================================
+clk_dsp     in    1
+rst_n       in    1             the top's synchronous clk_dsp reset
+scan_en     in    1
+scan_in     in    8
+scan_out    out   8             tied 0 in RTL, stitched in layout
+carry_in    in    1             decision before own lane 0
+carry_out   out   1             combinational, carry_in selects between the
+                                two stage-8 candidates
+nbr_in      in    6*(NTAPS-1)   older samples, sample m at [6m+5:6m], m = 0 the
+                                oldest
+nbr_out     out   6*(NTAPS-1)   same layout, from the stage-3 register
+smp_data    in    42            own lane i at [6i+5:6i], from the top's feeder
+smp_valid   in    1
+coef_ffe    in    8*NTAPS       tap j at [8j+7:8j]
+coef_c      in    8
+coef_amp    in    8
+rel_shift   in    3             static bus
+corr_ffe    out   4*NTAPS       tap j at [4j+3:4j], 4-bit two's complement
+corr_c      out   4
+corr_amp    out   4
+corr_valid  out   1
+dec_data    out   28            lane i at [4i+3:4i], the format of ldpc_data
+dec_valid   out   1
+cap_data    out   35            lane i at [5i+4:5i], y[7:3] of lane i
+cap_valid   out   1
+==========  ====  ============  ================================================
+
+Streaming ports
+===============
+
+ADC input
+---------
+
+adc_data is taken at every rising clk_dsp edge at which adc_valid is 1 and
+the accept flag is 1. There is no back pressure. accept resets to 0, falls in
+the cycle in which a resend's DISCARD is applied and rises in the cycle in
+which its COMMIT is applied. A word offered while accept is 0 is discarded at
+the input register and is not counted as a drop. The FFE history and the
+speculation carry continue from the last accepted word.
+
+LDPC output
+-----------
+
+A word moves at a rising clk_dsp edge with ldpc_valid and ldpc_ready both 1.
+While ldpc_valid is 1 and ldpc_ready is 0, ldpc_data and ldpc_valid hold.
+ldpc_valid does not depend on ldpc_ready in the same cycle. Words leave in the
+order they were accepted, and none is repeated.
+
+With the FIFO empty and the output queue free, a word bypasses the FIFO and
+reaches ldpc_data with the latency given in the specification, section
+Latency. When ldpc_ready stays 0,
+the three words of the output queue fill first and the FIFO then stores up to
+256 words. From an empty block with ldpc_ready held 0, 259 consecutive words
+are kept and the 260th is dropped. Once words are queued, the FIFO drains one
+word a cycle in input gaps while ldpc_ready is 1, and holds its level while
+words flow in and out. A word that arrives with 256 words stored and no room
+in the output queue is dropped. A drop sets the overflow flag (FIFO_STATUS
+OVERFLOW), adds 1 to FIFO_DROPS (saturating at 0xFFFF) and raises the
+interrupt event OVERFLOW. The cycle-true algorithm is given in the
+specification, section Output FIFO.
+
+APB
+===
+
+Transfers follow APB3. The setup phase has psel 1 and penable 0, and the
+access phase has penable 1 and lasts until pready is 1. prdata and pslverr are
+valid with pready. Registers are 32 bits wide. Unused bits read 0 and writes to
+them are ignored.
+
+Access classes
+--------------
+
+The class of an access depends only on its address and direction.
+
+A pclk-local access ends with pready 1 in its first access cycle. Reads of
+ID, STATUS, IRQ_STATUS, IRQ_ENABLE, COMMAND (0) and of every setting's shadow
+are local, as are writes to IRQ_STATUS and IRQ_ENABLE and every write to a
+read-only register (ignored, pslverr 0). An access to an unmapped address is
+local and ends with pslverr 1 and prdata 0.
+
+A clk_dsp access makes one request and acknowledge transfer across the
+clocks. The class covers writes of the settings (FREEZE, STEP, REL_SHIFT,
+COEF_LOAD, C_LOAD, AMP_LOAD) and of COMMAND, and reads of the snapshots
+(CAPTURE_STATUS, FIFO_STATUS, FIFO_DROPS, COEF, C, AMP) and of CAPTURE. The
+pclk side raises the request with its address and data, which stay stable
+while the request is high. The clk_dsp side sees it through two flops, acts and
+raises the acknowledge when the action is complete. The pclk side sees the acknowledge
+through two flops and ends the access with pready 1, then lowers the request.
+The clk_dsp side lowers the acknowledge when it sees the request low, and the
+pclk side raises a new request only after it sees the acknowledge low. The
+number of wait states depends on the phase of the clocks.
+
+A write of a setting changes the clk_dsp copy (or loads the integrator) in the
+clk_dsp cycle in which the request is seen, and changes the pclk shadow in the
+cycle in which the write ends. A snapshot read returns the value of the clk_dsp
+cycle in which the request is seen. For j >= NTAPS, a write of COEF_LOAD[j]
+is a clk_dsp access that changes nothing, and COEF_LOAD[j] and COEF[j] read 0
+in their usual classes.
+
+While STATUS.DSP_RESET is 1, every access cycle of a clk_dsp access ends the
+access with pready 1 and pslverr 1 and changes nothing. This also ends an
+access that was already waiting when DSP_RESET rose, in the first cycle in
+which DSP_RESET is 1, and its request is withdrawn. While STATUS.RESEND is 1
+and DSP_RESET is 0, a clk_dsp access waits with pready 0 until RESEND falls.
+pclk-local accesses are not affected by either bit.
+
+Register map
+------------
+
+RW setting means a pclk shadow that reads back the last acknowledged write,
+with a copy in clk_dsp. Snapshot means a value taken in clk_dsp when read.
+
+=============  ==============  ==========  ============  =========================
+offset         name            access      reset         class
+=============  ==============  ==========  ============  =========================
+0x0000         ID              RO          see below     local
+0x0004         STATUS          RO          live          local
+0x0008         IRQ_STATUS      W1C         0             local
+0x000C         IRQ_ENABLE      RW          0             local
+0x0010         FREEZE          RW setting  0x0002_0000   write clk_dsp, read local
+0x0014         STEP            RW setting  0             write clk_dsp, read local
+0x0018         REL_SHIFT       RW setting  3             write clk_dsp, read local
+0x0020         COMMAND         WO          reads 0       write clk_dsp, read local
+0x0024         CAPTURE_STATUS  RO          0             snapshot
+0x0030         FIFO_STATUS     RO          0             snapshot
+0x0034         FIFO_DROPS      RO          0             snapshot
+0x0100 + 4j    COEF_LOAD[j]    RW setting  see below     write clk_dsp, read local
+0x0140         C_LOAD          RW setting  0             write clk_dsp, read local
+0x0144         AMP_LOAD        RW setting  0x0001_0000   write clk_dsp, read local
+0x0200 + 4j    COEF[j]         RO          see below     snapshot
+0x0240         C               RO          0             snapshot
+0x0244         AMP             RO          0x0001_0000   snapshot
+0x4000-0x7FFC  CAPTURE         RO          undefined     clk_dsp
+=============  ==============  ==========  ============  =========================
+
+j runs from 0 to 8. Every other address is unmapped. The reset values of the
+snapshots are those of the clk_dsp state after rst_dsp_n.
+
+Fields
+------
+
+==============  =======  ==============  ===========================================
+register        bits     field           description
+==============  =======  ==============  ===========================================
+ID              [31:16]  DEVICE          0xDFE0
+ID              [15:8]   LANES           56
+ID              [7:0]    NTAPS           the number of taps (0xDFE0_3807 at NTAPS 7)
+STATUS          [0]      DSP_RESET       the clk_dsp domain is in reset, as seen in
+                                         pclk
+STATUS          [1]      RESEND          settings are being sent again and input is
+                                         discarded
+IRQ_STATUS      [0]      OVERFLOW        set by a rising overflow flag
+IRQ_STATUS      [1]      CAPTURE_DONE    set by a rising capture DONE
+IRQ_ENABLE      [1:0]                    enables for the IRQ_STATUS bits
+FREEZE          [8:0]    TAP             bit j freezes the integrator of tap j
+                                         (bits >= NTAPS read 0)
+FREEZE          [16]     C               integrator of c frozen
+FREEZE          [17]     AMP             integrator of A frozen
+STEP            [2:0]    STEP_FFE        step of the tap integrators, 0 to 7
+STEP            [10:8]   STEP_C          step of the c integrator
+STEP            [18:16]  STEP_AMP        step of the A integrator
+REL_SHIFT       [2:0]    SHIFT           right shift of the reliability magnitude
+COMMAND         [0]      ARM             start a capture
+COMMAND         [1]      CLEAR           clear the overflow flag and FIFO_DROPS
+CAPTURE_STATUS  [0]      RUNNING         a capture is being taken
+CAPTURE_STATUS  [1]      DONE            the last capture has ended, sticky until
+                                         the next arm
+FIFO_STATUS     [8:0]    LEVEL           words stored in the FIFO, 0 to 256
+FIFO_STATUS     [16]     OVERFLOW        sticky overflow flag
+FIFO_DROPS      [15:0]   DROPS           dropped words, saturating
+COEF_LOAD[j]    [19:0]   VALUE           loads integrator j (0x0004_0000 for j = 1,
+                                         0 otherwise, 0 for j >= NTAPS)
+C_LOAD          [19:0]   VALUE           loads the c integrator
+AMP_LOAD        [19:0]   VALUE           loads the A integrator
+COEF[j]         [19:0]   VALUE           live tap integrator (reset as COEF_LOAD[j])
+C, AMP          [19:0]   VALUE           live c and A integrators
+==============  =======  ==============  ===========================================
+
+A write of 1 to a COMMAND bit acts once. Both bits in one write act in the
+same clk_dsp cycle. A write of a COEF_LOAD, C_LOAD or AMP_LOAD loads its
+integrator whether or not it is frozen.
+
+Capture readback
+----------------
+
+A write of COMMAND.ARM starts a capture of 256 consecutive clk_dsp cycles from
+the cycle after the arm is applied (row layout in the specification, section
+Capture buffer). RUNNING is 1 from the arm to the end of the capture. At the
+end RUNNING falls, DONE rises and the interrupt event CAPTURE_DONE follows.
+
+A read of 0x4000 + 64*row + 4*word returns, for word 0 to 9, row bits
+[32*word+31:32*word], which macro word/2 holds. Words 10 to 15 read 0. A
+readback requested while RUNNING is 1 waits until the capture has ended and
+then returns the new contents. Reset does not clear the capture memory, so a
+readback before the first capture after power-up returns undefined data.
+
+Interrupt
+---------
+
+The overflow flag and capture DONE cross to pclk as levels through two flops
+each. A rising edge seen in pclk sets the matching IRQ_STATUS bit, and a write
+of 1 clears it. irq is a register that holds the OR of the IRQ_STATUS
+bits masked by IRQ_ENABLE, so it follows them one pclk cycle later. presetn clears the two
+level synchronizers and the edge detector, so a level that is still 1 when the
+pclk domain leaves reset sets its IRQ_STATUS bit again. A new OVERFLOW event needs
+the flag to be cleared with COMMAND.CLEAR first. Drops while the flag is 1 are
+counted but raise no event.
+
+Resets
+======
+
+Each reset passes a two-flop synchronizer in its own domain. The clk_dsp
+domain enters reset at the second rising clk_dsp edge after rst_dsp_n falls
+and leaves it at the second edge after rst_dsp_n rises. Its registers take
+their reset values from the third edge on. The same holds for presetn and the
+pclk domain. An edge that samples a reset input while it changes may count
+either way.
+
+Each reset must be low for at least 20 ns with both clocks running, which is
+4 pclk cycles and 18 clk_dsp cycles in mode func. A reset of that length
+passes its synchronizer with cycles to spare in either clock, so the pclk side
+always sees a clk_dsp reset in STATUS.DSP_RESET. Every pipeline, FIFO and
+handshake register that a reset clears takes its reset value at one edge, and
+during a 20 ns presetn the clk_dsp side sees the request fall and lowers its
+acknowledge, so the handshake is idle when the pclk domain leaves reset. No
+port accepts a transfer while the logic behind it is in reset.
+
+STATUS.DSP_RESET is the OR of the synchronized !rst_dsp_n and the
+synchronized reset state of the clk_dsp domain, both in pclk. It rises within
+two pclk edges of rst_dsp_n falling and falls when both the input and the
+domain have left reset. presetn does not clear these two synchronizers, so
+DSP_RESET is valid in every cycle after the pclk domain leaves reset.
+
+==========================  ==========================  ==========================
+item                        presetn alone               rst_dsp_n alone
+==========================  ==========================  ==========================
+cleared                     shadows to their reset      valid bits, FIFO state,
+                            values, IRQ_STATUS,         capture state,
+                            IRQ_ENABLE, irq, the pclk   integrators, clk_dsp copies
+                            side of the crossing        of the settings, wrap and
+                                                        ring registers, accept 0
+kept                        all clk_dsp state, so       shadows, IRQ_STATUS,
+                            traffic flows until the     IRQ_ENABLE, the SRAM
+                            resend discards input       contents
+APB during the reset        pready 0, a transfer        clk_dsp accesses end with
+                            waits                       pslverr, local accesses
+                                                        as usual
+ports                       no APB transfer completes   no input is taken and no
+                                                        word is output
+after the reset             resend with the default     resend with the programmed
+                            shadows                     shadows
+result                      the datapath takes the      the datapath takes the
+                            defaults that APB reads     programmed settings again,
+                            back, integrators reloaded  integrators loaded from
+                            with the defaults           the shadows
+==========================  ==========================  ==========================
+
+A word in flight when rst_dsp_n acts is lost, and after the reset no word
+leaves the pipeline or the FIFO until new input is accepted. The slave acts on
+an access phase whenever psel and penable are 1, so a transfer held across
+presetn is carried out after the reset ends.
+
+Resend
+------
+
+A resend starts when DSP_RESET falls, and when the pclk domain leaves reset
+with DSP_RESET 0. The pclk side then sends, as clk_dsp transfers in this
+order:
+
+#. DISCARD. clk_dsp stops accepting input at the input register and
+   acknowledges 32 clk_dsp cycles later, when the pipeline and the adaptation
+   loop are empty.
+#. FREEZE, STEP and REL_SHIFT from their shadows.
+#. COEF_LOAD[0] to COEF_LOAD[NTAPS-1], C_LOAD and AMP_LOAD, as integrator
+   loads.
+#. COMMIT. clk_dsp accepts input again.
+
+STATUS.RESEND is 1 from the event that starts the resend until COMMIT is
+acknowledged. Because accept resets to 0, input after a clk_dsp reset is
+discarded until COMMIT as well. A resend cut by a clk_dsp reset is abandoned and starts again when
+DSP_RESET falls. A resend cut by presetn starts again when the pclk domain
+leaves reset. Whatever the order and overlap of the two resets, a resend
+follows the end of the later one. RESEND is already 1 in the first pclk cycle
+in which DSP_RESET is 0 after a clk_dsp reset, and in the first cycle after
+the pclk domain leaves reset, so no APB access can overtake the resend. RESEND
+has no meaning while DSP_RESET is 1.
+
+An access in the first cycle after a reset ends behaves as follows. After
+presetn, a pclk-local access ends at once and a clk_dsp access waits for the
+resend, or ends with pslverr while DSP_RESET is 1. After rst_dsp_n, a clk_dsp access ends with pslverr until DSP_RESET
+falls and then waits for the resend.
+
+Collisions
+==========
+
+Where two requests meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - clk_dsp access while DSP_RESET is 1
+     - pready and pslverr 1 in the first access cycle, and nothing changes
+   * - acknowledge seen in the pclk cycle in which DSP_RESET is first 1
+     - pslverr 1, and the shadow keeps its old value even if clk_dsp applied the write before its reset
+   * - clk_dsp access during a resend
+     - waits until RESEND falls, then runs as usual
+   * - presetn during a clk_dsp access
+     - the request is dropped. Whether a COMMAND already seen by clk_dsp acts is free. The resend then restores every setting.
+   * - readback while a capture runs
+     - waits until the capture ends, then returns the new contents
+   * - arm while a capture runs
+     - ignored when RUNNING is 1 in the cycle the arm is applied, and the write itself ends as usual
+   * - ARM and CLEAR in one write
+     - both act in the same cycle
+   * - CLEAR in the cycle of a drop
+     - the drop is counted after the clear, so FIFO_DROPS reads 1 and OVERFLOW is 1
+   * - drop with FIFO_DROPS at 0xFFFF
+     - the counter stays at 0xFFFF
+   * - load in the cycle of an integrator update
+     - the load wins and the update of that cycle is lost
+   * - load while adaptation runs
+     - the integrator takes the value in the cycle of the load, and later updates, including those of words already in the pipeline, add to it
+   * - FREEZE or STEP written while updates run
+     - which update first sees the new value is free
+   * - write of 1 to an IRQ_STATUS bit in the cycle in which a new event sets it
+     - the new event wins and the bit stays 1
+   * - snapshot read while the value changes
+     - the value of the cycle in which clk_dsp saw the request, and which cycle that is is free
+
+Settings during traffic
+=======================
+
+A setting written while words flow takes effect in a clk_dsp cycle that
+depends on the phase of the two clocks, and can therefore meet word t or word
+t+1. Results are bit-exact only for settings written while the input is idle
+and the pipeline empty, which means at least 32 clk_dsp cycles since the last
+valid word, with the input kept idle until the write has ended. The testbench
+keeps to this rule. COMMAND and the reads are not settings and may be used at
+any time.
+
+Interface between the datapath and dfe_cfg_dsp
+==============================================
+
+dfe_control holds both reset synchronizers, the pclk register file, the
+crossing, the resend sequencer and the interrupt, and it drives dsp_rst_n, the
+clk_dsp domain's synchronous reset (active low), to every clk_dsp register of
+the top and to every tile's rst_n. Its clk_dsp side dfe_cfg_dsp exchanges the
+following signals with the top's datapath. Integrator k is a tap for k <
+NTAPS, c for k = NTAPS and A for k = NTAPS+1.
+
+=============  ====  =============  ==========================================
+signal         dir   width          meaning
+=============  ====  =============  ==========================================
+accept         out   1              stage 1 takes adc_valid only when 1
+freeze         out   NTAPS+2        integrator k frozen
+step_ffe       out   3
+step_c         out   3
+step_amp       out   3
+rel_shift      out   3
+load_strobe    out   NTAPS+2        one-cycle pulse, integrator k loads
+                                    load_value
+load_value     out   20
+cap_arm        out   1              one-cycle pulse
+fifo_clear     out   1              one-cycle pulse
+integrators    in    20*(NTAPS+2)   integrator k at [20k+19:20k]
+fifo_level     in    9
+fifo_overflow  in    1              sticky flag
+fifo_drops     in    16
+cap_running    in    1
+cap_done       in    1
+cap_rd_req     out   1              one-cycle pulse, read macro cap_rd_macro at
+                                    row cap_rd_row
+cap_rd_row     out   8
+cap_rd_macro   out   3
+cap_rd_done    in    1              one-cycle pulse with cap_rd_data
+cap_rd_data    in    64             64 bits of that macro's row
+=============  ====  =============  ==========================================
+
+Directions are seen from dfe_cfg_dsp. accept, freeze, the steps and rel_shift
+reset to the reset values of FREEZE, STEP and REL_SHIFT, and accept resets to 0.
