@@ -110,7 +110,8 @@ E16   tile       the tile's coefficient register
 
 The broadcast register and the tile's coefficient register load in every
 cycle, without a clock gate and without a reset. They follow the integrators
-one and two cycles later. All eight tiles load a new coefficient in the same
+one and two cycles later, so they hold the reset coefficients two cycles after
+the integrators reset, well within the minimum reset length. All eight tiles load a new coefficient in the same
 cycle because the broadcast has the same register depth to every tile.
 
 Coefficient timing
@@ -203,7 +204,7 @@ nbr_out sample m, for m = 0 to NTAPS-2, is w[7+m] taken from the stage-3
 values. For NTAPS up to 8 these are own samples. For NTAPS 9, sample 0 is
 nbr_in sample 7 passed through. Tile k > 0 takes nbr_in from tile k-1's
 nbr_out. Tile 0 takes it from the wrap register, which holds tile 7's nbr_out
-of the previous valid word.
+of the previous valid word and resets to 0.
 
 Sum, rounding and saturation
 ----------------------------
@@ -247,7 +248,8 @@ Stage 9 resolves ``d = carry_in ? d_1 : d_0``. carry_out is
 ``carry_in ? d_1[6] : d_0[6]``, a combinational select of two stage-8
 registers, so each tile adds one 2:1 select and its wires to the ring. Tile
 k > 0 takes carry_in from tile k-1's carry_out. Tile 0 takes it from the ring
-register, which holds the decision of lane 55 of the previous valid word.
+register, which holds the decision of lane 55 of the previous valid word and
+resets to 0 (a decision of -1).
 
 Error, reliability and correlators
 ----------------------------------
@@ -385,7 +387,8 @@ row bits   contents
 
 Macro m (m = 0 to 4) holds row bits [64m+63:64m]. After row 255 the capture
 stops with RUNNING 0 and DONE 1, and DONE stays until the next arm. In a cycle
-with cap_valid 0, cap_data holds the samples of the last valid word. Readback
+with cap_valid 0, cap_data holds the samples of the last valid word, and
+before the first valid word after a reset it is undefined. Readback
 is described with the registers.
 
 Memories
