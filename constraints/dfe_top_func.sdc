@@ -1,0 +1,63 @@
+# clocks
+create_clock -name clk_dsp -period 1111 [get_ports clk_dsp]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk_dsp pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_dsp pclk}]
+
+# mode
+# functional mode holds scan shift off, so the scan muxes pass functional data only
+set_case_analysis 0 [get_ports scan_en]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM macro has a typical view only, so it carries twice the derate of the cells
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# neighbouring blocks
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set dsp_outside [at_mean_arrival clk_dsp]
+set apb_outside [at_mean_arrival pclk]
+
+# clk_dsp: ADC samples from the abutting AFE
+set adc_inputs [get_ports {adc_data[*] adc_valid}]
+set_input_delay {*}$dsp_outside -max 445 $adc_inputs
+set_input_delay {*}$dsp_outside -min 0 $adc_inputs
+
+# clk_dsp: decisions to the LDPC decoder
+set ldpc_outputs [get_ports {ldpc_data[*] ldpc_valid}]
+set_output_delay {*}$dsp_outside -max 500 $ldpc_outputs
+set_output_delay {*}$dsp_outside -min 0 $ldpc_outputs
+set_input_delay {*}$dsp_outside -max 500 [get_ports ldpc_ready]
+set_input_delay {*}$dsp_outside -min 0 [get_ports ldpc_ready]
+
+# pclk: APB and its interrupt
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr irq}]
+set_input_delay {*}$apb_outside -max 2500 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 2500 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan ports carry no data while scan_en is held at 0, and their budgets belong to the shift mode
+set_false_path -to [get_ports {scan_out[*]}]
+
+# asynchronous resets
+# each reset reaches a two-flop synchronizer in its own domain, so only its wire is bounded (one clk_dsp period) and hold is not checked
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_dsp_n presetn}]
+set_false_path -hold -from [get_ports {rst_dsp_n presetn}]
+
+# clock crossings
+# every crossing between pclk and clk_dsp is a request and acknowledge through two-flop synchronizers, with its data held stable while the request is high
+# one period of the faster clock keeps the data ahead of the synchronized request, and hold has no meaning between unrelated edges
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_dsp]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_dsp] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_dsp]
+set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks pclk]
