@@ -1,0 +1,25 @@
+module dfe_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic enable;
+
+  // the macro is not scanned, so it stays idle while the chains shift
+  assign enable = ce & ~scan_en;
+
+  fakeram_256x64 u_ram (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule

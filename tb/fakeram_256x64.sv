@@ -1,0 +1,30 @@
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [256];
+
+  // an unknown enable or address spoils what it could have written
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1 && !$isunknown(addr_in)) begin
+      if (we_in === 1'b1)
+        mem[addr_in] <= wd_in;
+      else if (we_in !== 1'b0)
+        mem[addr_in] <= 'x;
+      rd_out <= mem[addr_in];
+    end else if (ce_in === 1'b0) begin
+      rd_out <= 'x;
+    end else begin
+      if (we_in !== 1'b0)
+        for (int a = 0; a < 256; a++)
+          mem[a] <= 'x;
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
