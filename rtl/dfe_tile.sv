@@ -58,12 +58,15 @@ module dfe_tile #(
   logic [LANES-1:0]      speculate1;
   logic                  previous0;
   logic                  previous1;
-  logic [LANES-1:0]      decision0;
-  logic [LANES-1:0]      decision1;
+  logic [LANES-1:0]      candidate0;
+  logic [LANES-1:0]      candidate1;
+  logic [1:0]            carry_candidate;
   logic [LANES-1:0][7:0] y_s8;
 
-  logic [LANES-1:0]      decision;
+  logic [LANES-1:0]      candidate0_s9;
+  logic [LANES-1:0]      candidate1_s9;
   logic                  carry_s9;
+  logic [LANES-1:0]      decision;
   logic [LANES-1:0][7:0] y_s9;
 
   logic [LANES-1:0]      prior;
@@ -82,9 +85,12 @@ module dfe_tile #(
   logic                  carry_s10;
   logic [LANES-1:0]      prior_s10;
 
-  logic [NTAPS-1:0][3:0] corr_ffe_next;
-  logic [3:0]            corr_c_next;
-  logic [3:0]            corr_amp_next;
+  logic [NTAPS-1:0][2:0] agree_ffe;
+  logic [2:0]            agree_c;
+  logic [2:0]            agree_amp;
+  logic [NTAPS-1:0][2:0] half_ffe;
+  logic [2:0]            half_c;
+  logic [2:0]            half_amp;
 
   // scan chains are stitched in layout
   assign scan_out = '0;
@@ -186,23 +192,28 @@ module dfe_tile #(
   end
 
   always_ff @(posedge stage_clk[8]) begin
-    decision0 <= speculate0;
-    decision1 <= speculate1;
+    candidate0 <= speculate0;
+    candidate1 <= speculate1;
+    carry_candidate <= {speculate1[LANES-1], speculate0[LANES-1]};
     y_s8 <= y;
     x_sign_s8 <= x_sign_s7;
   end
 
   // stage 9: ring select
-  assign carry_out = carry_in ? decision1[LANES-1] : decision0[LANES-1];
+  // carry_in drives only this select and the carry_s9 flop, so the candidates are held at
+  // stage 9 and resolved by the registered carry on the way to stage 10
+  assign carry_out = carry_in ? carry_candidate[1] : carry_candidate[0];
 
   always_ff @(posedge stage_clk[9]) begin
-    decision <= carry_in ? decision1 : decision0;
+    candidate0_s9 <= candidate0;
+    candidate1_s9 <= candidate1;
     carry_s9 <= carry_in;
     y_s9 <= y_s8;
     x_sign_s9 <= x_sign_s8;
   end
 
   // stage 10: error sign and reliability
+  assign decision = carry_s9 ? candidate1_s9 : candidate0_s9;
   assign prior = {decision[LANES-2:0], carry_s9};
 
   always_comb begin
@@ -236,30 +247,38 @@ module dfe_tile #(
   // stage 11: sign-sign correlators
   assign prior_s10 = {decision_s10[LANES-2:0], carry_s10};
 
+  // the FFE term is -se * sx, so it is +1 where the error sign bit equals the sample's sign bit
   always_comb begin
-    corr_c_next = '0;
-    corr_amp_next = '0;
+    agree_c = '0;
+    agree_amp = '0;
     for (int i = 0; i < LANES; i++) begin
-      corr_c_next = corr_c_next + ((error_sign[i] == prior_s10[i]) ? 4'd1 : 4'd15);
-      corr_amp_next = corr_amp_next + ((error_sign[i] == decision_s10[i]) ? 4'd1 : 4'd15);
+      agree_c = agree_c + 3'(error_sign[i] == prior_s10[i]);
+      agree_amp = agree_amp + 3'(error_sign[i] == decision_s10[i]);
     end
-  end
-
-  // the FFE term is -se * sx, so it counts +1 when the error sign bit equals the sample's sign bit
-  always_comb begin
     for (int j = 0; j < NTAPS; j++) begin
-      corr_ffe_next[j] = '0;
+      agree_ffe[j] = '0;
       for (int i = 0; i < LANES; i++) begin
-        corr_ffe_next[j] = corr_ffe_next[j] + ((error_sign[i] == x_sign_s10[NTAPS-1+i-j]) ? 4'd1 : 4'd15);
+        agree_ffe[j] = agree_ffe[j] + 3'(error_sign[i] == x_sign_s10[NTAPS-1+i-j]);
       end
     end
   end
 
+  // a sum of seven +1 and -1 terms is odd, so bit 0 is a constant 1 and the register holds
+  // the upper bits, (sum - 1) / 2 = agree - 4
   always_ff @(posedge stage_clk[11]) begin
-    corr_ffe <= corr_ffe_next;
-    corr_c <= corr_c_next;
-    corr_amp <= corr_amp_next;
+    for (int j = 0; j < NTAPS; j++) begin
+      half_ffe[j] <= agree_ffe[j] - 3'd4;
+    end
+    half_c <= agree_c - 3'd4;
+    half_amp <= agree_amp - 3'd4;
   end
+
+  for (genvar j = 0; j < NTAPS; j++) begin : g_corr
+    assign corr_ffe[4*j +: 4] = {half_ffe[j], 1'b1};
+  end
+
+  assign corr_c = {half_c, 1'b1};
+  assign corr_amp = {half_amp, 1'b1};
 
   assign corr_valid = valid[11];
 

@@ -16,8 +16,8 @@ module dfe_tile_lane #(
 
   logic signed [13:0]          product [NTAPS];
   logic signed [SUM_WIDTH-1:0] sum_next;
-  logic signed [SUM_WIDTH-1:0] sum;
-  logic signed [SUM_WIDTH:0]   rounded;
+  logic signed [SUM_WIDTH-1:5] sum;
+  logic signed [SUM_WIDTH-5:0] rounded;
   logic signed [SUM_WIDTH-6:0] quotient;
   logic signed [7:0]           y_next;
   logic signed [8:0]           minus_c;
@@ -39,14 +39,15 @@ module dfe_tile_lane #(
     end
   end
 
+  // bits 4:0 of the sum cannot change y, so they are not held
   always_ff @(posedge clk_sum) begin
-    sum <= sum_next;
+    sum <= sum_next[SUM_WIDTH-1:5];
   end
 
   // round half up and saturate
   always_comb begin
-    rounded = (SUM_WIDTH+1)'(sum) + (SUM_WIDTH+1)'(32);
-    quotient = (SUM_WIDTH-5)'(rounded >>> 6);
+    rounded = (SUM_WIDTH-4)'(sum) + (SUM_WIDTH-4)'(1);
+    quotient = (SUM_WIDTH-5)'(rounded >>> 1);
     if (quotient > (SUM_WIDTH-5)'(127)) begin
       y_next = 8'sd127;
     end else if (quotient < -(SUM_WIDTH-5)'(128)) begin
