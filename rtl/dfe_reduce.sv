@@ -1,0 +1,72 @@
+module dfe_reduce #(
+  parameter int unsigned NTAPS = 7
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [32*(NTAPS+2)-1:0]   corr,
+  input  logic                      corr_valid,
+  output logic [7*(NTAPS+2)-1:0]    total,
+  output logic                      total_valid
+);
+
+  localparam int unsigned COUNT = NTAPS + 2;
+
+  logic [6*COUNT-1:0] low;
+  logic [6*COUNT-1:0] high;
+  logic [6*COUNT-1:0] low_sum;
+  logic [6*COUNT-1:0] high_sum;
+  logic [7*COUNT-1:0] total_sum;
+  logic               partial_valid;
+  logic               partial_clk;
+  logic               total_clk;
+
+  // tile t carries correlator k at bits [4*(COUNT*t+k)+3 : 4*(COUNT*t+k)]
+  for (genvar k = 0; k < COUNT; k++) begin : g_corr
+    logic [5:0] term [8];
+
+    for (genvar t = 0; t < 8; t++) begin : g_tile
+      assign term[t] = {{2{corr[4*(COUNT*t+k)+3]}}, corr[4*(COUNT*t+k) +: 4]};
+    end
+
+    assign low_sum[6*k +: 6] = (term[0] + term[1]) + (term[2] + term[3]);
+    assign high_sum[6*k +: 6] = (term[4] + term[5]) + (term[6] + term[7]);
+    assign total_sum[7*k +: 7] = {low[6*k+5], low[6*k +: 6]} + {high[6*k+5], high[6*k +: 6]};
+  end
+
+  // stage 1: tiles 0-3 and 4-7
+  dfe_clock_gate u_partial_gate (
+    .clk        (clk),
+    .enable     (corr_valid),
+    .test_enable(scan_en),
+    .gated_clk  (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    low  <= low_sum;
+    high <= high_sum;
+  end
+
+  // stage 2: all eight tiles
+  dfe_clock_gate u_total_gate (
+    .clk        (clk),
+    .enable     (partial_valid),
+    .test_enable(scan_en),
+    .gated_clk  (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
+    total <= total_sum;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      total_valid   <= 1'b0;
+    end else begin
+      partial_valid <= corr_valid;
+      total_valid   <= partial_valid;
+    end
+  end
+
+endmodule
