@@ -191,6 +191,7 @@ module dfe_tile #(
     end
   end
 
+  // carry_candidate repeats lane 6 in flops of its own that start the ring path
   always_ff @(posedge stage_clk[8]) begin
     candidate0 <= speculate0;
     candidate1 <= speculate1;
