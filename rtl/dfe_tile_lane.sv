@@ -1,5 +1,5 @@
 module dfe_tile_lane #(
-  parameter int unsigned NTAPS = 7
+  parameter int unsigned NTAPS = 9
 ) (
   input  logic               clk_product,
   input  logic               clk_sum,

@@ -23,7 +23,7 @@ module dfe_top (
 );
 
   // must equal the default of dfe_tile, which is never overridden
-  localparam int unsigned NTAPS = 7;
+  localparam int unsigned NTAPS = 9;
   localparam int unsigned COUNT = NTAPS + 2;
   localparam int unsigned NBR = 6 * (NTAPS - 1);
 
