@@ -43,7 +43,10 @@ set_output_delay {*}$apb_outside -max 5000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # asynchronous resets
-# each reset reaches a two-flop synchronizer in its own domain, so only its wire is bounded (one functional clk_dsp period) and hold is not checked
+# each reset reaches two-flop synchronizers, so its delay only starts the path, only its wire is
+# bounded (one functional clk_dsp period) and hold is not checked
+set_input_delay {*}$dsp_outside 0 [get_ports rst_dsp_n]
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_dsp_n presetn}]
 set_false_path -hold -from [get_ports {rst_dsp_n presetn}]
 

@@ -3,7 +3,7 @@
 set lanes 56
 set track 0.048
 set track_offset 0.012
-set pitch_tracks 12
+set pitch_tracks 9
 set first_track 104
 
 proc pin_order {bus bits_per_lane lanes middle} {

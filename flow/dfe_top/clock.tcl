@@ -1,0 +1,28 @@
+set stage clock
+set previous_stage place
+source flow/dfe_top/setup.tcl
+source flow/dfe_top/reports.tcl
+
+# clock tree
+# the platform's clock wire values are far above those of the M4 to M7 that the tree uses
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -max_skew 30
+set_propagated_clock [all_clocks]
+
+# port budgets move to the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# timing repair
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+
+write_db $build_dir/clock.odb
+write_def $build_dir/clock.def
+estimate_parasitics -placement
+stage_reports clock

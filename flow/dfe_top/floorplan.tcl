@@ -1,0 +1,141 @@
+set stage floorplan
+source flow/dfe_top/setup.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set site_master [[lindex [$db getLibs] 0] findSite $site]
+set site_width [expr {[$site_master getWidth] / 1e3}]
+set row [expr {[$site_master getHeight] / 1e3}]
+
+proc on_grid {value step} {
+    expr {$step * ceil($value / $step - 1e-6)}
+}
+
+# sizes
+set tile_master [$db findMaster dfe_tile]
+set tile_width [ord::dbu_to_microns [$tile_master getWidth]]
+set tile_height [ord::dbu_to_microns [$tile_master getHeight]]
+set sram_master [$db findMaster fakeram_256x64]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# strips, channels and margins
+set edge 1.080
+set south_strip 19.980
+set north_strip 19.980
+set column_channel 5.994
+set row_channel 9.990
+set west_margin 10.800
+set east_margin 10.800
+set sram_gap 4.320
+
+# outline
+# the die width is a whole number of sites and of M5 tracks, so the LDPC pins, measured from the
+# east corner, stay on track
+set array_width [expr {4 * $tile_width + 3 * $column_channel}]
+set x_capture_outer $edge
+set x_capture_inner [expr {$x_capture_outer + $sram_width + $sram_gap}]
+set x_array [on_grid [expr {$x_capture_inner + $sram_width + $west_margin}] $site_width]
+set x_fifo_inner [on_grid [expr {$x_array + $array_width + $east_margin}] $site_width]
+set x_fifo_outer [expr {$x_fifo_inner + $sram_width + $sram_gap}]
+set die_width [on_grid [expr {$x_fifo_outer + $sram_width + $edge}] 0.432]
+set y_south_row [on_grid $south_strip $row]
+set y_north_row [on_grid [expr {$y_south_row + $tile_height + $row_channel}] $row]
+set die_height [on_grid [expr {$y_north_row + $tile_height + $north_strip}] $row]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $edge $edge [expr {$die_width - $edge}] [expr {$die_height - $edge}]] \
+    -site $site
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+puts [format "floorplan: outline %.3f x %.3f um, ratio %.2f, tiles %.3f x %.3f um" \
+    $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height]
+
+# tiles
+# the ring runs east along the south row and back west along the north row, whose tiles are
+# mirrored so that carry and neighbour pins face each other at the east and west turns
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dfe_tile"} continue
+    regexp {tile\D*(\d+)} [$inst getName] -> index
+    if {$index < 4} {
+        set x [expr {$x_array + $index * ($tile_width + $column_channel)}]
+        place_macro -macro_name [$inst getName] -location [list $x $y_south_row] -orientation R0
+    } else {
+        set column [expr {7 - $index}]
+        set x [expr {$x_array + $column * ($tile_width + $column_channel)}]
+        place_macro -macro_name [$inst getName] -location [list $x $y_north_row] -orientation MY
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# SRAMs
+# the FIFO stands east by the LDPC pins with its pins facing west, the capture buffer west of
+# the ring and wrap registers with its pins facing east; each column keeps a gap for its pins' hold cells
+set fifo {}
+set capture {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    if {[string match -nocase *fifo* [$inst getName]]} {
+        lappend fifo [$inst getName]
+    } else {
+        lappend capture [$inst getName]
+    }
+}
+set fifo [lsort -dictionary $fifo]
+set capture [lsort -dictionary $capture]
+
+set y_fifo $y_south_row
+set fifo_places [list \
+    [list $x_fifo_inner $y_fifo] \
+    [list $x_fifo_inner [expr {$y_fifo + $sram_height}]] \
+    [list $x_fifo_outer $y_fifo] \
+    [list $x_fifo_outer [expr {$y_fifo + $sram_height}]]]
+foreach name $fifo place [lrange $fifo_places 0 [llength $fifo]-1] {
+    place_macro -macro_name $name -location $place -orientation R0
+}
+
+# the south row's capture samples arrive along the channel between the rows, the north row's along the north strip
+set core_top [expr {$die_height - $edge}]
+set y_capture [expr {min(max($y_south_row, $y_north_row + $tile_height - 3 * $sram_height), $core_top - 3 * $sram_height)}]
+set capture_places [list \
+    [list $x_capture_inner $y_capture] \
+    [list $x_capture_inner [expr {$y_capture + $sram_height}]] \
+    [list $x_capture_inner [expr {$y_capture + 2 * $sram_height}]] \
+    [list $x_capture_outer [expr {$y_capture + $sram_height}]] \
+    [list $x_capture_outer [expr {$y_capture + 2 * $sram_height}]]]
+foreach name $capture place [lrange $capture_places 0 [llength $capture]-1] {
+    place_macro -macro_name $name -location $place -orientation MY
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# pins
+# the south edge keeps the committed order of the AFE and the decoder
+set pin_file [open flow/dfe_top/south_pins.txt]
+while {[gets $pin_file line] >= 0} {
+    if {[string match "#*" $line] || [llength $line] < 4} continue
+    lassign $line port corner distance layer
+    set x [expr {$corner eq "west" ? $distance : $die_width - $distance}]
+    place_pin -pin_name $port -layer $layer -location [list $x 0] -force_to_die_boundary
+}
+close $pin_file
+
+# clk_dsp enters at the middle of the north edge, above the array's centre
+set x_middle [expr {$x_array + $array_width / 2}]
+place_pin -pin_name clk_dsp -layer M5 -location [list $x_middle $die_height] -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {pclk presetn paddr[*] psel penable pwrite pwdata[*] prdata[*] pready pslverr irq}] \
+    -region top:[format %.3f $x_array]-[format %.3f [expr {$x_middle - 2}]]
+set_io_pin_constraint -pin_names [get_ports {rst_dsp_n scan_en scan_in[*] scan_out[*]}] \
+    -region top:[format %.3f [expr {$x_middle + 2}]]-[format %.3f [expr {$x_array + $array_width}]]
+place_pins -hor_layers M4 -ver_layers M5
+
+# rows and taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.08 -halo_width_y 0.54
+
+source flow/dfe_top/power.tcl
+check_supplies
+
+write_db $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def
