@@ -1,0 +1,35 @@
+# synthesis of one level at the slow corner: gatesyn tools/synth.tcl
+# environment: TOP, RTL (files), SDC, OUT (folder), THREADS
+source flow/common.tcl
+
+set top $::env(TOP)
+set out $::env(OUT)
+set_thread_count $::env(THREADS)
+
+# cells
+foreach lib [liberty_files SS] { read_liberty $lib }
+set_dont_use $dont_use_cells
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+
+# design
+read_rtl -top $top {*}$::env(RTL)
+
+# registers pair by name with the RTL for the equivalence check and sign-off's rtl check, store
+# the RTL's value rather than its complement, and none is merged or dropped as constant
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# constraints of the functional mode
+read_sdc -read_dir /opt/signoff $::env(SDC)
+
+synthesize -stages $out/stages
+write_netlist $out/$top.v
+
+# reports
+report_results > $out/results.rpt
+report_cell_usage >> $out/results.rpt
+report_estimate > $out/estimate.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_self_check

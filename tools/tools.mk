@@ -1,0 +1,59 @@
+# synthesis gatesyn, layout laypnr, equivalence eqcheck; the stage rules in the Makefile call these
+TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; eqcheck --version)
+
+# slow-corner libraries in the order of flow/common.tcl
+TOOL_LIBRARIES := $(shell echo 'source flow/common.tcl; puts [liberty_files SS]' | tclsh)
+
+# synthesis of level $(1) into BUILD/$(1)/synth
+define run_synthesis
+	TOP=$($(1)_TOP) RTL="$($(1)_RTL)" SDC=$(firstword $($(1)_SDC)) OUT=$(BUILD)/$(1)/synth THREADS=$(THREADS) \
+	  gatesyn --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
+	  > $(BUILD)/$(1)/synth/log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(BUILD)/$(1)/synth/log
+endef
+
+# layout stage $(2) of level $(1), flow/$(1)/$(2).tcl, into BUILD/$(1)/$(2). Under --no-guess a
+# constraint that matches nothing stops the run, and the checks that the script names by check_run
+# end it.
+define run_layout
+	BUILD_DIR=$(BUILD)/$(1) laypnr -exit -no_splash -threads $(THREADS) --no-guess \
+	  --run-record $(BUILD)/$(1)/$(2)/run.json flow/$(1)/$(2).tcl \
+	  > $(BUILD)/$(1)/$(2)/log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2)/log; exit 1; }
+	grep -h '^$(2):' $(BUILD)/$(1)/$(2)/log
+endef
+
+# equivalence of the netlist of stage $(2) of level $(1) with the RTL, in BUILD/$(1)/equiv_$(2).
+# The job's inputs lie one folder below it and outside the build link, as the checker asks. Behind
+# the synthesis the scan outputs leave both sides, and scan_en is held low.
+define run_equivalence
+	rm -rf $(BUILD)/$(1)/equiv_$(2)/in
+	mkdir -p $(BUILD)/$(1)/equiv_$(2)/in
+	gatesyn ref --top $($(1)_TOP) $(addprefix --lib ,$(TOOL_LIBRARIES)) $(if $(filter synth,$(2)),,--remove-port scan_out) \
+	  --findings $(BUILD)/$(1)/equiv_$(2)/in/findings.txt -o $(BUILD)/$(1)/equiv_$(2)/in/ref.v $($(1)_RTL) \
+	  > $(BUILD)/$(1)/equiv_$(2)/ref.log 2>&1 || { tail -30 $(BUILD)/$(1)/equiv_$(2)/ref.log; exit 1; }
+	$(if $(filter synth,$(2)), \
+	  cp $(BUILD)/$(1)/synth/$($(1)_TOP).v $(BUILD)/$(1)/equiv_$(2)/in/net.v, \
+	  BUILD_DIR=$(BUILD)/$(1) TOP=$($(1)_TOP) NETLIST_STAGE=$(2) DROP_PORTS='scan_out*' \
+	    NETLIST=$(BUILD)/$(1)/equiv_$(2)/in/net.v laypnr -exit -no_splash flow/netlist.tcl \
+	    > $(BUILD)/$(1)/equiv_$(2)/netlist.log 2>&1 || { tail -30 $(BUILD)/$(1)/equiv_$(2)/netlist.log; exit 1; })
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/equiv_$(2)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$($(1)_TOP)'"; \
+	  echo "verilog_design2_top: '$($(1)_TOP)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(TOOL_LIBRARIES),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['$($(1)_CLOCK)']"; \
+	  $(if $(filter synth,$(2)),,echo "constants: {scan_en: 0}";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "threads: $(THREADS)"; } > $(BUILD)/$(1)/equiv_$(2)/job.yaml
+	cd $$(realpath $(BUILD)/$(1)/equiv_$(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -30 eqcheck.log; exit 1; }
+	grep -h 'Verdict' $(BUILD)/$(1)/equiv_$(2)/eqcheck.log
+endef
+comma := ,
+space := $() $()
