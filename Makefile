@@ -1,0 +1,112 @@
+# every result is rebuilt from the committed files: make all, or one stage with make STAGE-LEVEL
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.NOTINTERMEDIATE:
+.SECONDEXPANSION:
+
+BUILD := build
+THREADS := 8
+LEVELS :=
+
+include tools/tools.mk
+include flow/dfe_tile.mk
+-include flow/dfe_top.mk
+
+# content stamps
+# Each stage of a level has a folder BUILD/LEVEL/STAGE. inputs.sha256 hashes what the stage reads
+# and is rewritten only when that changes; outputs.sha256 hashes what it wrote. So a stage is redone
+# when the content of its inputs changes, and never for their dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+layout_outputs = sha256sum $(BUILD)/$*/$(1)/$($*_TOP).odb $(BUILD)/$*/$(1)/$($*_TOP).def > $@
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(BUILD)/%/synth/inputs.sha256: $$($$*_RTL) $$($$*_SDC) flow/common.tcl tools/synth.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/synth/outputs.sha256: $(BUILD)/%/synth/inputs.sha256
+	$(call run_synthesis,$*)
+	sha256sum $(BUILD)/$*/synth/$($*_TOP).v > $@
+
+# floorplan: outline, pins, scan flops, taps and power grid
+$(BUILD)/%/floorplan/inputs.sha256: $(BUILD)/%/synth/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/floorplan.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/floorplan/outputs.sha256: $(BUILD)/%/floorplan/inputs.sha256
+	$(call run_layout,$*,floorplan)
+	$(call layout_outputs,floorplan)
+
+# global placement, with the scan chains stitched by place
+$(BUILD)/%/global/inputs.sha256: $(BUILD)/%/floorplan/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/global.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/global/outputs.sha256: $(BUILD)/%/global/inputs.sha256
+	$(call run_layout,$*,global)
+	$(call layout_outputs,global)
+
+# repair and detailed placement
+$(BUILD)/%/place/inputs.sha256: $(BUILD)/%/global/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/place.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/place/outputs.sha256: $(BUILD)/%/place/inputs.sha256
+	$(call run_layout,$*,place)
+	$(call layout_outputs,place)
+
+# equivalence with the RTL, of the synthesized and of the globally placed netlist
+$(BUILD)/%/equiv_synth/inputs.sha256: $(BUILD)/%/synth/outputs.sha256 $$($$*_RTL) tools/tools.mk FORCE
+	$(call stamp)
+$(BUILD)/%/equiv_synth/outputs.sha256: $(BUILD)/%/equiv_synth/inputs.sha256
+	$(call run_equivalence,$*,synth)
+	sha256sum $(BUILD)/$*/equiv_synth/job.yaml > $@
+$(BUILD)/%/equiv_global/inputs.sha256: $(BUILD)/%/global/outputs.sha256 $$($$*_RTL) flow/netlist.tcl tools/tools.mk FORCE
+	$(call stamp)
+$(BUILD)/%/equiv_global/outputs.sha256: $(BUILD)/%/equiv_global/inputs.sha256
+	$(call run_equivalence,$*,global)
+	sha256sum $(BUILD)/$*/equiv_global/job.yaml > $@
+
+# floorplan and scan targets, held against a placed stage
+CELL_LEFS := $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh)
+check-%-global: $(BUILD)/%/global/outputs.sha256
+	python3 scripts/check_floorplan.py --level $* --def $(BUILD)/$*/global/$($*_TOP).def \
+	  --record $(BUILD)/$*/floorplan/figures.json --settings flow/common.tcl --lef $(CELL_LEFS)
+check-%-place: $(BUILD)/%/place/outputs.sha256
+	python3 scripts/check_floorplan.py --level $* --def $(BUILD)/$*/place/$($*_TOP).def \
+	  --record $(BUILD)/$*/floorplan/figures.json --settings flow/common.tcl --lef $(CELL_LEFS)
+
+# pictures of the placed layout, drawn from the DEF; the documents take one cut to 16 colours
+$(BUILD)/%/picture/inputs.sha256: $(BUILD)/%/place/outputs.sha256 flow/picture.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/picture/outputs.sha256: $(BUILD)/%/picture/inputs.sha256
+	BUILD_DIR=$(BUILD)/$* TOP=$($*_TOP) STAGE=place PICTURE=$(BUILD)/$*/picture/$($*_TOP).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/$*/picture/log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/picture/log; exit 1; }
+	sha256sum $(BUILD)/$*/picture/*.png > $@
+doc/images/%.png: $(BUILD)/%/picture/outputs.sha256
+	mkdir -p $(@D)
+	magick $(BUILD)/$*/picture/$($*_TOP).png -colors 16 PNG8:$@
+
+# sign-off's early run on the placed layout
+early-%: $(BUILD)/%/place/outputs.sha256
+	signoff run $($*_SIGNOFF) --early $(BUILD)/$*/place/$($*_TOP).def
+
+# stage names per level
+level_target = $(foreach level,$(LEVELS),$(eval $(1)-$(level): $(2)))
+$(call level_target,synth,$(BUILD)/$$(level)/synth/outputs.sha256)
+$(call level_target,floorplan,$(BUILD)/$$(level)/floorplan/outputs.sha256)
+$(call level_target,global,$(BUILD)/$$(level)/global/outputs.sha256)
+$(call level_target,place,$(BUILD)/$$(level)/place/outputs.sha256)
+$(call level_target,equiv,$(BUILD)/$$(level)/equiv_synth/outputs.sha256 $(BUILD)/$$(level)/equiv_global/outputs.sha256)
+$(call level_target,picture,doc/images/$$(level).png)
+
+# continuous integration: synthesis and global placement, the equivalence check of that netlist,
+# then the floorplan check
+$(call level_target,ci,global-$$(level) $(BUILD)/$$(level)/equiv_global/outputs.sha256 check-$$(level)-global)
+
+# the checks and sign-off's early run stay out of .PHONY, which would bar their pattern rules
+LEVEL_TARGETS := synth floorplan global place equiv picture ci
+.PHONY: all ci $(foreach level,$(LEVELS),$(addsuffix -$(level),$(LEVEL_TARGETS)))
+all: $(foreach level,$(LEVELS),place-$(level) equiv-$(level) check-$(level)-place)
+ci: $(foreach level,$(LEVELS),ci-$(level))

@@ -1,0 +1,30 @@
+source flow/common.tcl
+
+set top dfe_tile
+set build_dir $::env(BUILD_DIR)
+set sdc constraints/dfe_tile_func.sdc
+set ring_path {carry_in carry_out}
+
+# design: the synthesized netlist for the floorplan, the last stage's database after it
+read_cells SS
+if {$stage eq "floorplan"} {
+    read_verilog $build_dir/synth/$top.v
+    link_design $top
+} else {
+    read_db $build_dir/$previous_stage/$top.odb
+}
+
+# constraints of the functional mode
+read_sdc $sdc
+
+# shift paths are timed in the flow too, so that they get hold repair; the sign-off modes hold scan_en
+unset_case_analysis [get_ports scan_en]
+set_signoff_aim
+
+# wires and cells
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use $dont_use_cells
+if {$stage ne "floorplan"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
