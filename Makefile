@@ -86,7 +86,7 @@ $(BUILD)/%/picture/outputs.sha256: $(BUILD)/%/picture/inputs.sha256
 	sha256sum $(BUILD)/$*/picture/*.png > $@
 doc/images/%.png: $(BUILD)/%/picture/outputs.sha256
 	mkdir -p $(@D)
-	magick $(BUILD)/$*/picture/$($*_TOP).png -colors 16 PNG8:$@
+	magick $(BUILD)/$*/picture/$($*_TOP).png -colors 16 -set comment "made by flow/picture.tcl, make picture-$*" PNG8:$@
 
 # sign-off's early run on the placed layout
 early-%: $(BUILD)/%/place/outputs.sha256

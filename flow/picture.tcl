@@ -1,4 +1,5 @@
-# the placed layout with its straps and pins, and the estimated congestion
+# the placed layout with its straps and pins (M4 west and east, M5 south and north), and the
+# estimated congestion
 source flow/common.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -6,6 +7,7 @@ read_def $::env(BUILD_DIR)/$::env(STAGE)/$::env(TOP).def
 
 gui::show {
     gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M4" visible true
     gui::set_display_controls "Layers/M5" visible true
     gui::set_display_controls "Layers/M6" visible true
     gui::set_display_controls "Instances/Physical/*" visible false
