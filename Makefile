@@ -55,7 +55,7 @@ $(BUILD)/%/place/outputs.sha256: $(BUILD)/%/place/inputs.sha256
 	$(call run_layout,$*,place)
 	$(call layout_outputs,place)
 
-# equivalence with the RTL, of the synthesized and of the globally placed netlist
+# equivalence with the RTL, of the synthesized, the globally placed and the placed netlist
 $(BUILD)/%/equiv_synth/inputs.sha256: $(BUILD)/%/synth/outputs.sha256 $$($$*_RTL) tools/tools.mk FORCE
 	$(call stamp)
 $(BUILD)/%/equiv_synth/outputs.sha256: $(BUILD)/%/equiv_synth/inputs.sha256
@@ -66,6 +66,11 @@ $(BUILD)/%/equiv_global/inputs.sha256: $(BUILD)/%/global/outputs.sha256 $$($$*_R
 $(BUILD)/%/equiv_global/outputs.sha256: $(BUILD)/%/equiv_global/inputs.sha256
 	$(call run_equivalence,$*,global)
 	sha256sum $(BUILD)/$*/equiv_global/job.yaml > $@
+$(BUILD)/%/equiv_place/inputs.sha256: $(BUILD)/%/place/outputs.sha256 $$($$*_RTL) flow/netlist.tcl tools/tools.mk FORCE
+	$(call stamp)
+$(BUILD)/%/equiv_place/outputs.sha256: $(BUILD)/%/equiv_place/inputs.sha256
+	$(call run_equivalence,$*,place)
+	sha256sum $(BUILD)/$*/equiv_place/job.yaml > $@
 
 # floorplan and scan targets, held against a placed stage
 CELL_LEFS := $(shell echo 'source flow/common.tcl; puts "$$tech_lef $$cell_lefs"' | tclsh)
@@ -98,7 +103,7 @@ $(call level_target,synth,$(BUILD)/$$(level)/synth/outputs.sha256)
 $(call level_target,floorplan,$(BUILD)/$$(level)/floorplan/outputs.sha256)
 $(call level_target,global,$(BUILD)/$$(level)/global/outputs.sha256)
 $(call level_target,place,$(BUILD)/$$(level)/place/outputs.sha256)
-$(call level_target,equiv,$(BUILD)/$$(level)/equiv_synth/outputs.sha256 $(BUILD)/$$(level)/equiv_global/outputs.sha256)
+$(call level_target,equiv,$(foreach stage,synth global place,$(BUILD)/$$(level)/equiv_$(stage)/outputs.sha256))
 $(call level_target,picture,doc/images/$$(level).png)
 
 # continuous integration: synthesis and global placement, the equivalence check of that netlist,
