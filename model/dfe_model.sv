@@ -51,7 +51,7 @@ module dfe_model #(
 
   // ring and wrap registers
   bit ring;
-  byte wrap [HISTORY];
+  int wrap [HISTORY];
 
   // stage registers: valid and the word record they hold
   bit valid [1:LAST_STAGE];
@@ -59,8 +59,8 @@ module dfe_model #(
   int next_record;
 
   // word records, written stage by stage as a word advances
-  byte window [RECORDS][WINDOW];
-  int product [RECORDS][LANES * TAPS];
+  int window [RECORDS][WINDOW];
+  bit [63:0] sample_sign [RECORDS];
   int sum [RECORDS][LANES];
   int y [RECORDS][LANES];
   bit [LANES-1:0] above_plus [RECORDS];
@@ -88,6 +88,7 @@ module dfe_model #(
 
   // capture rows, one per cycle
   bit [319:0] rows [ROWS];
+  int row_index;
 
   assign ldpc_valid = out_valid;
   assign ldpc_data = out_data;
@@ -106,10 +107,6 @@ module dfe_model #(
 
   function automatic int coefficient_of(input int acc);
     return acc >>> 12;
-  endfunction
-
-  function automatic int sign_of(input bit positive);
-    return positive ? 1 : -1;
   endfunction
 
   function automatic int step_of(input int k);
@@ -221,25 +218,22 @@ module dfe_model #(
   // stage work, done when the stage register loads
 
   task automatic take_samples(input int r);
-    for (int i = 0; i < LANES; i++) window[r][HISTORY + i] = byte'($signed(adc_data[6 * i +: 6]));
+    for (int i = 0; i < LANES; i++) window[r][HISTORY + i] = int'($signed(adc_data[6 * i +: 6]));
   endtask
 
   task automatic form_window(input int r);
     for (int m = 0; m < HISTORY; m++) window[r][m] = wrap[m];
     for (int m = 0; m < HISTORY; m++) wrap[m] = window[r][LANES + m];
+    sample_sign[r] = '0;
+    for (int q = 0; q < WINDOW; q++) sample_sign[r][q] = window[r][q] >= 0;
   endtask
 
-  task automatic multiply(input int r);
-    for (int n = 0; n < LANES; n++)
-      for (int j = 0; j < TAPS; j++)
-        product[r][n * TAPS + j] = coefficients_seen[j] * int'(window[r][HISTORY + n - j]);
-  endtask
-
-  task automatic add(input int r);
+  // products and their sum are formed together at E5, since stage 6 only adds them
+  task automatic filter(input int r);
     int total;
     for (int n = 0; n < LANES; n++) begin
       total = 0;
-      for (int j = 0; j < TAPS; j++) total += product[r][n * TAPS + j];
+      for (int j = 0; j < TAPS; j++) total += coefficients_seen[j] * window[r][HISTORY + n - j];
       sum[r][n] = total;
     end
   endtask
@@ -273,19 +267,19 @@ module dfe_model #(
   task automatic grade(input int r);
     int a;
     int c;
-    int d;
-    int d1;
+    int amplitude;
+    int cursor;
     int error;
     int size;
     int reliability;
     a = coefficients_seen[A_INDEX];
     c = coefficients_seen[C_INDEX];
     for (int n = 0; n < LANES; n++) begin
-      d = sign_of(decision[r][n]);
-      d1 = sign_of(previous[r][n]);
-      error = y[r][n] - a * d - c * d1;
+      amplitude = decision[r][n] ? a : -a;
+      cursor = previous[r][n] ? c : -c;
+      error = y[r][n] - amplitude - cursor;
       error_sign[r][n] = error >= 0;
-      size = y[r][n] - c * d1;
+      size = y[r][n] - cursor;
       if (size < 0) size = -size;
       reliability = size >> rel_shift;
       if (reliability > 7) reliability = 7;
@@ -294,36 +288,15 @@ module dfe_model #(
     sign_edge[r] = edges;
   endtask
 
+  // each sum of sign products counts the lanes where two sign masks differ
   task automatic correlate(input int r);
-    int se;
-    int total;
+    bit [LANES-1:0] past_sign;
     for (int j = 0; j < TAPS; j++) begin
-      total = 0;
-      for (int n = 0; n < LANES; n++) begin
-        se = sign_of(error_sign[r][n]);
-        total -= se * sign_of(window[r][HISTORY + n - j] >= 0);
-      end
-      correlation[r][j] = total;
+      past_sign = LANES'(sample_sign[r] >> (HISTORY - j));
+      correlation[r][j] = 2 * $countones(error_sign[r] ^ past_sign) - LANES;
     end
-    total = 0;
-    for (int n = 0; n < LANES; n++) total += sign_of(error_sign[r][n]) * sign_of(previous[r][n]);
-    correlation[r][C_INDEX] = total;
-    total = 0;
-    for (int n = 0; n < LANES; n++) total += sign_of(error_sign[r][n]) * sign_of(decision[r][n]);
-    correlation[r][A_INDEX] = total;
-  endtask
-
-  task automatic advance(input int stage, input int r);
-    case (stage)
-      4: form_window(r);
-      5: multiply(r);
-      6: add(r);
-      7: slice(r);
-      9: resolve(r);
-      10: grade(r);
-      11: correlate(r);
-      default: ;
-    endcase
+    correlation[r][C_INDEX] = LANES - 2 * $countones(error_sign[r] ^ previous[r]);
+    correlation[r][A_INDEX] = LANES - 2 * $countones(error_sign[r] ^ decision[r]);
   endtask
 
   // integrators (E14)
@@ -394,6 +367,7 @@ module dfe_model #(
   initial begin
     cycle = 0;
     edges = 0;
+    row_index = 0;
     adapt_latency = -1;
     reset_sync = 2'b00;
     out_valid = 1'b0;
@@ -422,8 +396,9 @@ module dfe_model #(
     in_reset = !reset_sync[1];
     reset_sync = {reset_sync[0], rst_dsp_n === 1'b1};
 
-    rows[int'((edges - 1) % ROWS)] = {27'd0, 9'(fifo_count), overflow_flag, ldpc_ready === 1'b1,
+    rows[row_index] = {27'd0, 9'(fifo_count), overflow_flag, ldpc_ready === 1'b1,
                                       queue_count != 0, valid[7], cap_word[word_at[7]]};
+    row_index = (row_index + 1) % int'(ROWS);
 
     // tile coefficient register (E16) and broadcast register (E15)
     coefficients_seen = coefficients;
@@ -439,13 +414,15 @@ module dfe_model #(
     move_output();
 
     // data stages, oldest first so that each reads the stage before it as it was
-    for (int s = LAST_STAGE; s >= 2; s--) begin
-      if (valid[s - 1]) begin
-        word_at[s] = word_at[s - 1];
-        advance(s, word_at[s]);
-      end
-      valid[s] = valid[s - 1] && !in_reset;
-    end
+    for (int stage = LAST_STAGE; stage >= 2; stage--)
+      if (valid[stage - 1]) word_at[stage] = word_at[stage - 1];
+    if (valid[10]) correlate(word_at[11]);
+    if (valid[9]) grade(word_at[10]);
+    if (valid[8]) resolve(word_at[9]);
+    if (valid[6]) slice(word_at[7]);
+    if (valid[4]) filter(word_at[5]);
+    if (valid[3]) form_window(word_at[4]);
+    for (int stage = LAST_STAGE; stage >= 2; stage--) valid[stage] = valid[stage - 1] && !in_reset;
 
     take = adc_valid === 1'b1 && accept;
     if (take) begin
