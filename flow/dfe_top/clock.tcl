@@ -22,7 +22,7 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
 
-write_db $build_dir/clock.odb
-write_def $build_dir/clock.def
+write_db $build_dir/clock/$top.odb
+write_def $build_dir/clock/$top.def
 estimate_parasitics -placement
 stage_reports clock

@@ -110,6 +110,19 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
+# ring register
+# it stands beside tile 0's carry_in, so that the return wire from tile 7 is driven by the tile's
+# strong carry_out and not by the register
+set tile0 [[$block findInst u_tile0] getBBox]
+set ring_region [odb::dbRegion_create $block ring]
+odb::dbBox_create $ring_region [expr {[$tile0 xMin] - int($west_margin * 1000)}] [$tile0 yMin] [$tile0 xMin] [$tile0 yMax]
+set ring_group [odb::dbGroup_create $ring_region ring]
+foreach inst [$block getInsts] {
+    if {[string match u_ring.ring* [$inst getName]] || [string match u_ring.u_ring_gate.* [$inst getName]]} {
+        $ring_group addInst $inst
+    }
+}
+
 # pins
 # the south edge keeps the committed order of the AFE and the decoder
 set pin_file [open flow/dfe_top/south_pins.txt]
@@ -137,5 +150,5 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 source flow/dfe_top/power.tcl
 check_supplies
 
-write_db $build_dir/floorplan.odb
-write_def $build_dir/floorplan.def
+write_db $build_dir/floorplan/$top.odb
+write_def $build_dir/floorplan/$top.def

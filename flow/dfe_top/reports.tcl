@@ -42,7 +42,7 @@ proc ring_report {file} {
 
 # the stage's paths, ring, skew and limits, and one summary line for the make log
 proc stage_reports {stage} {
-    set file $::build_dir/$stage.timing.rpt
+    set file $::build_dir/$stage/timing.rpt
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
         -fields {slew cap fanout input_pins} -digits 1 > $file
     report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
@@ -53,7 +53,7 @@ proc stage_reports {stage} {
     report_worst_slack -min -digits 1 >> $file
     report_design_area >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-    ring_report $::build_dir/$stage.ring.rpt
+    ring_report $::build_dir/$stage/ring.rpt
     puts [format "%s: wns %.1f ps, tns %.1f ps, hold %.1f ps" $stage \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }

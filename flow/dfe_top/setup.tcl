@@ -21,10 +21,10 @@ if {$stage eq "floorplan"} {
     foreach lef $cell_lefs { read_lef $lef }
     read_lef $sram_lef
     read_lef $views/dfe_tile.lef
-    read_verilog $build_dir/synth.v
+    read_verilog $build_dir/synth/$top.v
     link_design $top
 } else {
-    read_db $build_dir/$previous_stage.odb
+    read_db $build_dir/$previous_stage/$top.odb
 }
 
 # constraints of the functional mode

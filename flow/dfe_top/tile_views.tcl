@@ -7,17 +7,23 @@ set tile_build [file dirname $build_dir]/dfe_tile
 file mkdir $views
 
 # the views' constraints are the tile's own, without set_driving_cell, whose cell the timing
-# model would count into every arc
+# model would count into every arc, and without derates, which the top applies to the model
 set sdc $views/dfe_tile_views.sdc
 
 foreach lib [corner_libraries [dict get {slow SS fast FF} $corner]] { read_liberty $lib }
 
-set placed [lindex [glob -nocomplain $tile_build/detail/dfe_tile.odb $tile_build/detail.odb] 0]
-if {$placed ne ""} {
+if {[file exists $tile_build/place/dfe_tile.odb]} {
     set source "the placed tile"
-    read_db $placed
+    read_db $tile_build/place/dfe_tile.odb
     read_sdc $sdc
     source $platform/setRC.tcl
+    # a tile placed without its clock tree gets one in this session, unsaved, so that the model has
+    # a tree's latency and clock edges, not those of one unbuffered net
+    if {![llength [get_cells -quiet clkbuf_*]]} {
+        set source "the placed tile, with a clock tree of this session"
+        set_wire_rc -clock -layer M5
+        clock_tree_synthesis
+    }
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 } else {
@@ -26,7 +32,7 @@ if {$placed ne ""} {
     set source "the synthesized tile"
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
-    read_verilog $tile_build/synth.v
+    read_verilog $tile_build/synth/dfe_tile.v
     link_design dfe_tile
     read_sdc $sdc
     source $platform/setRC.tcl
@@ -93,6 +99,7 @@ if {$placed ne ""} {
     estimate_parasitics -placement
     repair_design
     detailed_placement
+    set_wire_rc -clock -layer M5
     clock_tree_synthesis
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
