@@ -1,19 +1,27 @@
 # synthesis of one level at the slow corner: gatesyn tools/synth.tcl
-# environment: TOP, RTL (files), SDC, OUT (folder), THREADS
+# environment: TOP, RTL (files), SDC, OUT (folder), THREADS; for a level with macros also
+# BLACKBOXES (modules), MACRO_LIBS and MACRO_LEFS
 source flow/common.tcl
+proc from_environment {name} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return {}
+}
 
 set top $::env(TOP)
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
 
-# cells
+# cells, then the macros, whose views come last so that the kit's set the units
 foreach lib [liberty_files SS] { read_liberty $lib }
+foreach lib [from_environment MACRO_LIBS] { read_liberty $lib }
 set_dont_use $dont_use_cells
 read_lef $tech_lef
-foreach lef $cell_lefs { read_lef $lef }
+foreach lef [concat $cell_lefs [from_environment MACRO_LEFS]] { read_lef $lef }
 
-# design
-read_rtl -top $top {*}$::env(RTL)
+# design; a hardened block stays an instance
+set boxes {}
+foreach box [from_environment BLACKBOXES] { lappend boxes -blackbox $box }
+read_rtl -top $top {*}$boxes {*}$::env(RTL)
 
 # registers pair by name with the RTL for the equivalence check and sign-off's rtl check, store
 # the RTL's value rather than its complement, and none is merged or dropped as constant

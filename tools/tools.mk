@@ -19,7 +19,7 @@ define run_layout
 	BUILD_DIR=$(BUILD)/$(1) laypnr -exit -no_splash -threads $(THREADS) --no-guess \
 	  --run-record $(BUILD)/$(1)/$(2)/run.json flow/$(1)/$(2).tcl \
 	  > $(BUILD)/$(1)/$(2)/log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2)/log; exit 1; }
-	grep -h '^$(2):' $(BUILD)/$(1)/$(2)/log
+	grep -h '^$(2):' $(BUILD)/$(1)/$(2)/log || true
 endef
 
 # equivalence of the netlist of stage $(2) of level $(1) with the RTL, in BUILD/$(1)/equiv_$(2).
