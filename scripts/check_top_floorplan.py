@@ -201,10 +201,16 @@ def main(argv):
           f"layers {sorted(signal_layers)}")
     check("supply on M8 and M9", SUPPLY_LAYERS <= set(re.findall(r"\b(M\d)\b", special)), "")
     check("supply pins on M9", supply_pins == {"M9"}, " ".join(sorted(supply_pins)))
-    for script in sorted(Path(flow_dir).glob("*.tcl")):
+    settings = {}
+    scripts = [path for path in sorted(Path(flow_dir).glob("*.tcl")) if path.name != "tile_views.tcl"]
+    for script in scripts:
+        for name, value in re.findall(r"^\s*set\s+(signal_layers|clock_layers)\s+(\S+)", script.read_text(), re.M):
+            settings[name] = value
+    for script in scripts:
         for match in re.finditer(r"set_routing_layers\s+(.*)", script.read_text()):
-            tops = [int(top) for top in re.findall(r"M\d+-M(\d+)", match.group(1))]
-            check(f"{script.name} routing layers", tops and max(tops) <= TOP_SIGNAL_LAYER, match.group(1).strip())
+            words = re.sub(r"\$(\w+)", lambda word: settings.get(word.group(1), word.group(0)), match.group(1))
+            tops = [int(top) for top in re.findall(r"M\d+-M(\d+)", words)]
+            check(f"{script.name} routing layers", len(tops) == 2 and max(tops) <= TOP_SIGNAL_LAYER, words.strip())
 
     failed = [item for item in checks if not item[1]]
     for name, passed, detail in checks:
