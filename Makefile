@@ -62,6 +62,13 @@ $(BUILD)/%/clock/outputs.sha256: $(BUILD)/%/clock/inputs.sha256
 	$(call run_layout,$*,clock)
 	$(call layout_outputs,clock)
 
+# global and detailed routing, fill
+$(BUILD)/%/route/inputs.sha256: $(BUILD)/%/clock/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/route.tcl FORCE
+	$(call stamp)
+$(BUILD)/%/route/outputs.sha256: $(BUILD)/%/route/inputs.sha256
+	$(call run_layout,$*,route)
+	$(call layout_outputs,route)
+
 # equivalence with the RTL, of the synthesized, the globally placed and the placed netlist
 $(BUILD)/%/equiv_synth/inputs.sha256: $(BUILD)/%/synth/outputs.sha256 $$($$*_RTL) tools/tools.mk FORCE
 	$(call stamp)
@@ -111,6 +118,7 @@ $(call level_target,floorplan,$(BUILD)/$$(level)/floorplan/outputs.sha256)
 $(call level_target,global,$(BUILD)/$$(level)/global/outputs.sha256)
 $(call level_target,place,$(BUILD)/$$(level)/place/outputs.sha256)
 $(call level_target,clock,$(BUILD)/$$(level)/clock/outputs.sha256)
+$(call level_target,route,$(BUILD)/$$(level)/route/outputs.sha256)
 $(call level_target,equiv,$(foreach stage,synth global place,$(BUILD)/$$(level)/equiv_$(stage)/outputs.sha256))
 $(call level_target,picture,doc/images/$$(level).png)
 
@@ -119,7 +127,7 @@ $(call level_target,picture,doc/images/$$(level).png)
 $(call level_target,ci,global-$$(level) $(BUILD)/$$(level)/equiv_global/outputs.sha256 check-$$(level)-global)
 
 # the checks and sign-off's early run stay out of .PHONY, which would bar their pattern rules
-LEVEL_TARGETS := synth floorplan global place clock equiv picture ci
+LEVEL_TARGETS := synth floorplan global place clock route equiv picture ci
 .PHONY: all ci $(foreach level,$(LEVELS),$(addsuffix -$(level),$(LEVEL_TARGETS)))
-all: $(foreach level,$(LEVELS),clock-$(level) equiv-$(level) check-$(level)-place picture-$(level))
+all: $(foreach level,$(LEVELS),route-$(level) equiv-$(level) check-$(level)-place picture-$(level))
 ci: $(foreach level,$(LEVELS),ci-$(level))

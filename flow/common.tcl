@@ -42,10 +42,18 @@ set clock_layers M4-M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-proc read_cells {corner} {
+# with several corners, the first is the one that setup and reports go by
+proc read_cells {corners} {
     read_lef $::tech_lef
     foreach lef $::cell_lefs { read_lef $lef }
-    foreach lib [liberty_files $corner] { read_liberty $lib }
+    if {[llength $corners] == 1} {
+        foreach lib [liberty_files $corners] { read_liberty $lib }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [liberty_files $corner] { read_liberty -corner $corner $lib }
+    }
 }
 
 # stage databases

@@ -1,7 +1,9 @@
 set stage clock
 set previous_stage place
+# reports and setup go by SS, hold repair by both corners
+set corners {SS FF}
 source flow/dfe_tile/setup.tcl
-check_run {placement power_grid clocked timed}
+check_run -allow STA-1556 {placement power_grid clocked timed}
 
 # clock tree on M4 to M6
 # The kit's estimate for clock wires (51 ohm/um) is far above M5's; the tree is timed on M5. Skew
@@ -16,7 +18,7 @@ set clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 
-# setup and hold repair behind the tree, hold in shift paths too
+# setup and hold repair behind the tree, hold at both corners and in shift paths too
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 5

@@ -6,7 +6,8 @@ set sdc constraints/dfe_tile_func.sdc
 set ring_path {carry_in carry_out}
 
 # design: the synthesized netlist for the floorplan, the last stage's database after it
-read_cells SS
+if {![info exists corners]} { set corners SS }
+read_cells $corners
 if {$stage eq "floorplan"} {
     read_verilog $build_dir/synth/$top.v
     link_design $top
