@@ -9,6 +9,7 @@ TILE_BUILD := $(BUILD)/dfe_tile
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 TOP_VIEWS := $(TOP_BUILD)/views/dfe_tile.lef $(TOP_BUILD)/views/dfe_tile_slow.lib $(TOP_BUILD)/views/dfe_tile_fast.lib \
+  $(TOP_BUILD)/views/dfe_tile_typical.lib \
   $(TOP_BUILD)/views/fakeram_256x64_slow.lib $(TOP_BUILD)/views/fakeram_256x64_fast.lib
 top_outputs = sha256sum $(TOP_BUILD)/$(1)/dfe_top.odb $(TOP_BUILD)/$(1)/dfe_top.def > $@
 
@@ -18,13 +19,15 @@ top_outputs = sha256sum $(TOP_BUILD)/$(1)/dfe_top.odb $(TOP_BUILD)/$(1)/dfe_top.
 # and the derates, which the top applies to the model
 TILE_VIEW_SOURCE := $(firstword $(wildcard $(TILE_BUILD)/place/dfe_tile.odb) $(TILE_BUILD)/synth/outputs.sha256)
 $(TOP_BUILD)/views/inputs.sha256: $(TILE_VIEW_SOURCE) constraints/dfe_tile_func.sdc flow/common.tcl \
-  flow/dfe_top/libraries.tcl flow/dfe_top/tile_views.tcl flow/dfe_top/views_slow.tcl flow/dfe_top/views_fast.tcl FORCE
+  flow/dfe_top/libraries.tcl flow/dfe_top/tile_views.tcl flow/dfe_top/views_slow.tcl flow/dfe_top/views_fast.tcl \
+  flow/dfe_top/views_typical.tcl FORCE
 	$(call stamp)
 $(TOP_BUILD)/views/outputs.sha256: $(TOP_BUILD)/views/inputs.sha256
 	grep -v -e set_driving_cell -e set_timing_derate constraints/dfe_tile_func.sdc > $(TOP_BUILD)/views/dfe_tile_views.sdc
-	mkdir -p $(TOP_BUILD)/views_slow $(TOP_BUILD)/views_fast
+	mkdir -p $(TOP_BUILD)/views_slow $(TOP_BUILD)/views_fast $(TOP_BUILD)/views_typical
 	$(call run_layout,dfe_top,views_slow)
 	$(call run_layout,dfe_top,views_fast)
+	$(call run_layout,dfe_top,views_typical)
 	sed 's/^library *( *fakeram_256x64 *)/library(fakeram_256x64_slow)/' $(SRAM_LIB) > $(TOP_BUILD)/views/fakeram_256x64_slow.lib
 	sed 's/^library *( *fakeram_256x64 *)/library(fakeram_256x64_fast)/' $(SRAM_LIB) > $(TOP_BUILD)/views/fakeram_256x64_fast.lib
 	sha256sum $(TOP_VIEWS) > $@

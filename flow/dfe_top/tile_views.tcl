@@ -10,7 +10,7 @@ file mkdir $views
 # model would count into every arc, and without derates, which the top applies to the model
 set sdc $views/dfe_tile_views.sdc
 
-foreach lib [corner_libraries [dict get {slow SS fast FF} $corner]] { read_liberty $lib }
+foreach lib [corner_libraries [dict get {slow SS typical TT fast FF} $corner]] { read_liberty $lib }
 
 if {[file exists $tile_build/place/dfe_tile.odb]} {
     set source "the placed tile"

@@ -1,0 +1,2 @@
+set corner typical
+source flow/dfe_top/tile_views.tcl
