@@ -1,5 +1,5 @@
 module dfe_model #(
-  parameter int unsigned NTAPS = 7
+  parameter int unsigned NTAPS = 9
 ) (
   input  logic         clk_dsp,
   input  logic         rst_dsp_n,
@@ -26,7 +26,7 @@ module dfe_model #(
   longint cycle;
   int adapt_latency;
 
-  // edges seen so far, updated at once (cycle follows it after the edge)
+  // edges so far, counted at once; cycle follows in the nonblocking region
   longint edges;
 
   // reset synchronizer, [0] first flop
@@ -396,8 +396,9 @@ module dfe_model #(
     in_reset = !reset_sync[1];
     reset_sync = {reset_sync[0], rst_dsp_n === 1'b1};
 
+    // capture row of the cycle that this edge ends
     rows[row_index] = {27'd0, 9'(fifo_count), overflow_flag, ldpc_ready === 1'b1,
-                                      queue_count != 0, valid[7], cap_word[word_at[7]]};
+                       queue_count != 0, valid[7], cap_word[word_at[7]]};
     row_index = (row_index + 1) % int'(ROWS);
 
     // tile coefficient register (E16) and broadcast register (E15)
