@@ -14,10 +14,12 @@ TOP_VIEWS := $(TOP_BUILD)/views/dfe_tile.lef $(TOP_BUILD)/views/dfe_tile_slow.li
 top_outputs = sha256sum $(TOP_BUILD)/$(1)/dfe_top.odb $(TOP_BUILD)/$(1)/dfe_top.def > $@
 
 # tile views
-# from the placed tile once the tile flow has placed it, else from its synthesized netlist; the
+# from the tile behind its clock tree or else placed, once the tile flow has got so far, else from
+# its synthesized netlist; the
 # tile's constraints lose set_driving_cell, whose cell the timing model would count into every arc,
 # and the derates, which the top applies to the model
-TILE_VIEW_SOURCE := $(firstword $(wildcard $(TILE_BUILD)/place/dfe_tile.odb) $(TILE_BUILD)/synth/outputs.sha256)
+TILE_VIEW_SOURCE := $(firstword $(wildcard $(TILE_BUILD)/clock/dfe_tile.odb $(TILE_BUILD)/place/dfe_tile.odb) \
+  $(TILE_BUILD)/synth/outputs.sha256)
 $(TOP_BUILD)/views/inputs.sha256: $(TILE_VIEW_SOURCE) constraints/dfe_tile_func.sdc flow/common.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/tile_views.tcl flow/dfe_top/views_slow.tcl flow/dfe_top/views_fast.tcl \
   flow/dfe_top/views_typical.tcl FORCE

@@ -12,15 +12,16 @@ set sdc $views/dfe_tile_views.sdc
 
 foreach lib [corner_libraries [dict get {slow SS typical TT fast FF} $corner]] { read_liberty $lib }
 
-if {[file exists $tile_build/place/dfe_tile.odb]} {
-    set source "the placed tile"
-    read_db $tile_build/place/dfe_tile.odb
+set placed [lindex [glob -nocomplain $tile_build/clock/dfe_tile.odb $tile_build/place/dfe_tile.odb] 0]
+if {$placed ne ""} {
+    set source "the tile's [file tail [file dirname $placed]] stage"
+    read_db $placed
     read_sdc $sdc
     source $platform/setRC.tcl
     # a tile placed without its clock tree gets one in this session, unsaved, so that the model has
     # a tree's latency and clock edges, not those of one unbuffered net
     if {![llength [get_cells -quiet clkbuf_*]]} {
-        set source "the placed tile, with a clock tree of this session"
+        append source ", with a clock tree of this session"
         set_wire_rc -clock -layer M5
         clock_tree_synthesis
     }
