@@ -12,7 +12,11 @@ set chained [stitch_scan_chains 8 scan_in scan_out BUFx2_ASAP7_75t_L]
 puts "global: $chained scan flops in 8 chains"
 global_connect
 
-# the placement proper, timed, with the chains in the netlist
+# a buffer behind every input, as sign-off asks, placed with the rest; outputs get theirs from
+# the repairs, and a second one would cost the ring path its margin
+buffer_ports -inputs
+
+# the placement proper, timed, with the chains and input buffers in the netlist
 global_placement -timing_driven -routability_driven -density $density
 
 # checks for every landing

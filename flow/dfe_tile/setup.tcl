@@ -22,6 +22,9 @@ read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 set_signoff_aim
 
+# sign-off wants a buffer at every port that switches, and repairs are to keep them
+set_opt_config -keep_port_buffers 1
+
 # wires and cells
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
