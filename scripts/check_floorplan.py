@@ -13,6 +13,7 @@ ASPECT_TOLERANCE = 0.05
 TOP_LAYER = 6
 SUPPLY_LAYER = "M6"
 CHAINS = 8
+BUFFER_DEPTH = 24
 
 # pin sides of each level, by port name pattern
 SIDES = {
@@ -295,11 +296,12 @@ def check_scan(checks, design, cells):
     checks.expect(not plain and flops, "scan flops", f"{len(flops)} scan flops, {len(plain)} plain {plain[:3]}")
 
     def next_links(net, out_pin):
-        # the SI pins and the scan output that a net reaches through buffers and inverters
+        # the SI pins and the scan output that a net reaches through buffers and inverters; the
+        # repairs may have put the link behind the flop's whole fanout tree
         found = []
         frontier = [net]
         seen = set()
-        for _ in range(6):
+        for _ in range(BUFFER_DEPTH):
             following = []
             for current in frontier:
                 if current in seen:
@@ -362,7 +364,7 @@ def check_scan(checks, design, cells):
     for flop in flops:
         net = pin_net.get((flop, "SE"))
         inversions = 0
-        for _ in range(16):
+        for _ in range(BUFFER_DEPTH):
             instance, pin = driver.get(net, (None, None))
             if instance == "PIN" or instance is None:
                 break
