@@ -58,6 +58,10 @@ set_output_delay {*}$apb_outside 0 [get_ports scan_out[11]]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
+# scan_en is constant here; the layout flow frees it to repair the shift paths, and a delay of 0
+# leaves the period to its buffer tree, whose paths into the pclk chain fall under the crossing bound
+set_input_delay {*}$dsp_outside 0 [get_ports scan_en]
+
 # asynchronous resets
 # each reset reaches two-flop synchronizers, so its delay only starts the path, only its wire is
 # bounded (one clk_dsp period) and hold is not checked

@@ -57,7 +57,8 @@ $(TOP_BUILD)/floorplan/outputs.sha256: $(TOP_BUILD)/floorplan/inputs.sha256
 
 # global placement, electrical and setup repair, detailed placement
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/floorplan/outputs.sha256 $(dfe_top_SDC) flow/common.tcl \
-  flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/place.tcl flow/dfe_top/reports.tcl FORCE
+  flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/place.tcl flow/dfe_top/reports.tcl \
+  flow/dfe_top/scan.tcl FORCE
 	$(call stamp)
 $(TOP_BUILD)/place/outputs.sha256: $(TOP_BUILD)/place/inputs.sha256
 	$(call run_layout,dfe_top,place)

@@ -158,6 +158,10 @@ set_io_pin_constraint -pin_names [get_ports {rst_dsp_n scan_en scan_in[*] scan_o
     -region top:[format %.3f [expr {$x_middle + 2}]]-[format %.3f [expr {$x_array + $array_width}]]
 place_pins -hor_layers M4 -ver_layers M5
 
+# scan flops in place of the plain ones
+set scan_flops [swap_scan_flops $scan_twins scan_en]
+puts "floorplan: $scan_flops flops swapped for scan flops"
+
 # rows and taps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 1.08 -halo_width_y 0.54
