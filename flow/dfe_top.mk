@@ -87,7 +87,7 @@ $(TOP_BUILD)/picture/outputs.sha256: $(TOP_BUILD)/picture/inputs.sha256
 	sha256sum $(TOP_BUILD)/picture/dfe_top.png > $@
 doc/images/dfe_top.png: $(TOP_BUILD)/picture/outputs.sha256
 	mkdir -p $(@D)
-	cp $(TOP_BUILD)/picture/dfe_top.png $@
+	magick $(TOP_BUILD)/picture/dfe_top.png -colors 16 PNG8:$@
 
 # sign-off's early run on the placed top
 early-dfe_top: $(TOP_BUILD)/place/outputs.sha256
