@@ -17,9 +17,10 @@ proc clock_root {iterm} {
     return ""
 }
 
-# chains of the top's own scan flops, one set for each clock, cut by place into strips and run
-# up and down each strip; a chain never ends on a synchronizer's first stage, whose output would
-# then reach a port unsynchronized
+# chains of the top's own scan flops, one set for each clock, cut by place into strips; in a strip
+# the flops behind one clock gate follow each other, so that neighbours in a chain share a branch of
+# the tree and need few hold cells, and the gates' groups run up the strip; a chain never ends on a
+# synchronizer's first stage, whose output would then reach a port unsynchronized
 proc stitch_top_chains {plan out_buffer} {
     set block [ord::get_db_block]
     set flops {}
@@ -37,9 +38,16 @@ proc stitch_top_chains {plan out_buffer} {
             set index [lsearch $chains $chain]
             set strip [lrange $domain [expr {$index * $count / [llength $chains]}] \
                 [expr {($index + 1) * $count / [llength $chains] - 1}]]
-            set half [expr {[llength $strip] / 2}]
-            set order [concat [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]] \
-                [lsort -integer -decreasing -index 2 [lrange $strip $half end]]]
+            set groups {}
+            foreach flop $strip {
+                dict lappend groups [[[lindex $flop 0] findITerm CLK] getNet] $flop
+            }
+            set ranked {}
+            dict for {net members} $groups {
+                set y [expr {[tcl::mathop::+ {*}[lmap flop $members { lindex $flop 2 }]] / [llength $members]}]
+                lappend ranked [list $y [lsort -integer -index 2 $members]]
+            }
+            set order [concat {*}[lmap group [lsort -real -index 0 $ranked] { lindex $group 1 }]]
             if {[string match *stage1* [[lindex $order end 0] getName]]} {
                 set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
             }
