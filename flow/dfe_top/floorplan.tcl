@@ -110,33 +110,22 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
-# placement region
-proc region {name box patterns} {
-    set block [ord::get_db_block]
-    set region [odb::dbRegion_create $block $name]
-    lassign [lmap value $box { expr {int(round($value * 1000))} }] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
+# ring register
+# it stands beside tile 0's carry_in, so that the return wire from tile 7 is driven by the tile's
+# strong carry_out and not by the register
+set tile0 [$block findInst u_tile0]
+set x1 [[$tile0 getBBox] xMin]
+set x0 [expr {$x1 - int($west_margin * 1000)}]
+set carry_in [[[$tile0 findITerm carry_in] getBBox] yCenter]
+set ring_region [odb::dbRegion_create $block ring]
+odb::dbBox_create $ring_region $x0 [expr {$carry_in - 2700}] $x1 [expr {$carry_in + 2700}]
+set ring_group [odb::dbGroup_create $ring_region ring]
+foreach inst [$block getInsts] {
+    if {[string match u_ring.ring* [$inst getName]] || [string match u_ring.u_ring_gate.* [$inst getName]]} {
+        $ring_group addInst $inst
     }
-    puts [format "floorplan: region %s holds %d cells" $name $count]
 }
-
-set tile0_x0 [expr {[[[$block findInst u_tile0] getBBox] xMin] / 1000.0}]
-# the ring register stands beside tile 0's carry_in, so that the return wire from tile 7 is driven
-# by the tile's strong carry_out and not by the register
-set carry_in [[[[$block findInst u_tile0] findITerm carry_in] getBBox] yCenter]
-set carry_in [expr {$carry_in / 1000.0}]
-region ring [list [expr {$tile0_x0 - $west_margin}] [expr {$carry_in - 2.7}] $tile0_x0 [expr {$carry_in + 2.7}]] \
-    {u_ring.ring* u_ring.u_ring_gate.*}
+puts "floorplan: region ring holds [llength [$ring_group getInsts]] cells"
 
 # pins
 # the south edge keeps the committed order of the AFE and the decoder
