@@ -60,8 +60,7 @@
  "flow": {
   "config": "flow/dfe_tile.mk",
   "sdc": [
-   "constraints/dfe_tile_func.sdc",
-   "constraints/dfe_tile_shift.sdc"
+   "constraints/dfe_tile_func.sdc"
   ]
  },
  "goal": null,

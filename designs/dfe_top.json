@@ -84,8 +84,7 @@
  "flow": {
   "config": "flow/dfe_top.mk",
   "sdc": [
-   "constraints/dfe_top_func.sdc",
-   "constraints/dfe_top_shift.sdc"
+   "constraints/dfe_top_func.sdc"
   ]
  },
  "goal": null,

@@ -11,7 +11,52 @@ sdc = ["constraints/dfe_tile_shift.sdc"]
 
 [files]
 synth = "build/dfe_tile/synth/dfe_tile.v"
-def = "build/dfe_tile/place/dfe_tile.def"
+def = "build/dfe_tile/route/dfe_tile.def"
+
+# Port budgets derived from the top. The ring allows 85 ps a tile pin to pin and 150 ps for the
+# top's wiring (six channel crossings of 10 ps, the east turn 40 ps, the west turn and return
+# 50 ps), so carry_in is latest at tile 7: 73 ps of ring-register clock-to-output, seven tiles,
+# six crossings and the east turn, with the 5% derate on the top's share.
+[[timing.port]]
+name = ["carry_in"]
+modes = ["func"]
+input_ns = [0.0, 0.78]
+
+[[timing.port]]
+name = ["carry_out"]
+modes = ["func"]
+output_ns = [0.0, 0.219]
+
+# at nine taps neighbour sample 0 passes straight through a tile: 150 ps inside, 30 ps of channel
+[[timing.port]]
+name = ["nbr_in[0]", "nbr_in[1]", "nbr_in[2]", "nbr_in[3]", "nbr_in[4]", "nbr_in[5]"]
+modes = ["func"]
+input_ns = [0.0, 0.735]
+
+[[timing.port]]
+name = ["nbr_out[0]", "nbr_out[1]", "nbr_out[2]", "nbr_out[3]", "nbr_out[4]", "nbr_out[5]"]
+modes = ["func"]
+output_ns = [0.0, 0.379]
+
+# every other port is registered on both sides in the top: half the period each way
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# scan shift at 100 MHz
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# the top's cells drive every input and load every output, as the top's own ports
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[inserted]]
 hold = { scan_en = 0 }
