@@ -4,6 +4,12 @@ dfe_top_RTL := $(sort $(wildcard rtl/*.sv))
 dfe_top_SDC := constraints/dfe_top_func.sdc constraints/dfe_top_shift.sdc
 dfe_top_SIGNOFF := signoff/dfe_top.toml
 
+# messages that the layout stages may pass: the tile's model has pins without arcs (bit 0 of each
+# correlator sum is constant, scan_en reaches only scan muxes) and pins that switch together, the
+# kit's fast RVT XOR and XNOR views hold an arc that the slow ones lack, and the run's closing
+# checks name no corner in a session of two
+dfe_top_ALLOW := STA-9716,STA-3792,STA-1122,STA-1556
+
 TOP_BUILD := $(BUILD)/dfe_top
 TILE_BUILD := $(BUILD)/dfe_tile
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
