@@ -57,3 +57,13 @@ define run_equivalence
 endef
 comma := ,
 space := $() $()
+
+# a self-checking testbench $(1) of files $(2) in the simulator, in folder $(3); its last line
+# must be BENCH PASS
+define run_simulation
+	rm -rf $(3)
+	mkdir -p $(3)
+	poppy sim $(2) --top $(1) > $(3)/sim.log 2>&1 || { tail -30 $(3)/sim.log; exit 1; }
+	tail -1 $(3)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(3)/sim.log; exit 1; }
+	grep -c '^ok ' $(3)/sim.log
+endef
