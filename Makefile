@@ -131,3 +131,13 @@ LEVEL_TARGETS := synth floorplan global place clock route equiv picture ci
 .PHONY: all ci $(foreach level,$(LEVELS),$(addsuffix -$(level),$(LEVEL_TARGETS)))
 all: $(foreach level,$(LEVELS),route-$(level) equiv-$(level) check-$(level)-place picture-$(level))
 ci: $(foreach level,$(LEVELS),ci-$(level))
+
+# the SRAM model's own test
+SRAM_MODEL_TEST := tb/fakeram_256x64.sv tb/fakeram_256x64_tb.sv
+.PHONY: sram-model-test check
+sram-model-test:
+	$(call run_simulation,fakeram_256x64_tb,$(SRAM_MODEL_TEST),$(BUILD)/sram_model)
+
+# the test command of continuous integration
+check:
+	scripts/check.sh

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# the project's test command (make check): the testbench and its mutants on the RTL, the SRAM
+# model's own test, the tile's flow through global placement with its equivalence and floorplan
+# checks, and sign-off's early run on both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/check
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -40 "$out/$name.log"
+  fi
+  grep -h '^SIGNOFF \|^PASS \|^FAIL \|^figures:' "$out/$name.log" || true
+}
+
+step function signoff run signoff/dfe_top.toml --only lock,design,bench,mutants --out "$out/function"
+step tile_design signoff run signoff/dfe_tile.toml --only lock,design --out "$out/tile_design"
+step sram_model make sram-model-test
+step tile_flow make ci-dfe_tile
+step tile_early signoff run signoff/dfe_tile.toml --early build/dfe_tile/global/dfe_tile.def --out "$out/tile_early"
+step top_synth make synth-dfe_top
+step top_early signoff run signoff/dfe_top.toml --early build/dfe_top/synth/dfe_top.v --out "$out/top_early"
+
+echo "check: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
