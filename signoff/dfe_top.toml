@@ -18,6 +18,12 @@ def = "build/dfe_top/place/dfe_top.def"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# the hardened tile, by the views written from its own layout
+[[macro]]
+name = "dfe_tile"
+lef = "build/dfe_top/views/dfe_tile.lef"
+lib = { slow = "build/dfe_top/views/dfe_tile_slow.lib", typical = "build/dfe_top/views/dfe_tile_typical.lib", fast = "build/dfe_top/views/dfe_tile_fast.lib" }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
