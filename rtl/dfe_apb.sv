@@ -65,7 +65,8 @@ module dfe_apb #(
   typedef enum logic [1:0] {
     APB_IDLE,
     APB_QUEUE,
-    APB_WAIT
+    APB_WAIT,
+    APB_FINISH
   } apb_state_t;
 
   apb_state_t       apb_state;
@@ -98,16 +99,19 @@ module dfe_apb #(
   logic             local_write;
 
   logic             ready;
+  logic             error;
+  logic             dsp_abort;
+  logic             dsp_finish;
   logic             respond;
   logic             respond_error;
   logic [31:0]      respond_data;
+  logic             prdata_load;
   logic             apb_start;
   logic             can_start;
   logic             prdata_clk;
 
   logic             link_idle;
   logic             link_done;
-  logic             link_abort;
   logic             link_start;
   logic [12:0]      start_address;
   logic             start_write;
@@ -165,12 +169,12 @@ module dfe_apb #(
     assign hit_integrator[k] = register_space & (word == load_word(k) + 12'h040);
   end
 
-  // taps NTAPS to 8 are mapped but absent: they read 0 and ignore writes
+  // taps NTAPS to 8 are mapped but absent: their accesses keep their class and change or return nothing
   assign hit_unused_load = register_space & (word[11:4] == 8'h04) & (word[3:0] >= 4'(NTAPS)) & (word[3:0] <= 4'd8);
   assign hit_unused_integrator = register_space & (word[11:4] == 8'h08) & (word[3:0] >= 4'(NTAPS)) & (word[3:0] <= 4'd8);
 
-  assign dsp_write = pwrite & (hit_freeze | hit_step | hit_rel_shift | hit_command | (|hit_load));
-  assign dsp_read = !pwrite & (hit_capture_status | hit_fifo_status | hit_fifo_drops | (|hit_integrator) | capture_space);
+  assign dsp_write = pwrite & (hit_freeze | hit_step | hit_rel_shift | hit_command | (|hit_load) | hit_unused_load);
+  assign dsp_read = !pwrite & (hit_capture_status | hit_fifo_status | hit_fifo_drops | (|hit_integrator) | hit_unused_integrator | capture_space);
   assign dsp_access = dsp_write | dsp_read;
 
   assign mapped = hit_id
@@ -225,7 +229,7 @@ module dfe_apb #(
   end
 
   // transfer control; local writes take effect as their transfer completes
-  assign local_write = pready & psel & penable & pwrite;
+  assign local_write = ready & psel & penable & pwrite;
   assign can_start = !resend & !dsp_reset & link_idle;
 
   always_comb begin
@@ -233,15 +237,14 @@ module dfe_apb #(
     respond = 1'b0;
     respond_error = 1'b0;
     respond_data = '0;
+    prdata_load = 1'b0;
     apb_start = 1'b0;
     if (!ready) begin
       case (apb_state)
         APB_IDLE: begin
           if (psel) begin
+            prdata_load = 1'b1;
             if (!mapped) begin
-              respond = 1'b1;
-              respond_error = 1'b1;
-            end else if (dsp_access & dsp_reset) begin
               respond = 1'b1;
               respond_error = 1'b1;
             end else if (dsp_access & can_start) begin
@@ -259,8 +262,6 @@ module dfe_apb #(
         end
         APB_QUEUE: begin
           if (dsp_reset) begin
-            respond = 1'b1;
-            respond_error = 1'b1;
             apb_state_next = APB_IDLE;
           end else if (can_start) begin
             apb_start = 1'b1;
@@ -268,16 +269,14 @@ module dfe_apb #(
           end
         end
         APB_WAIT: begin
-          if (link_abort) begin
-            respond = 1'b1;
-            respond_error = 1'b1;
+          if (dsp_reset) begin
             apb_state_next = APB_IDLE;
           end else if (link_done) begin
-            respond = 1'b1;
+            prdata_load = 1'b1;
             if (!request_write) begin
               respond_data = response_data;
             end
-            apb_state_next = APB_IDLE;
+            apb_state_next = APB_FINISH;
           end
         end
         default: begin
@@ -287,24 +286,32 @@ module dfe_apb #(
     end
   end
 
+  // a clk_dsp access on the bus during the reset waits in the queue from the first cycle after it,
+  // so that DSP_RESET can end its first access cycle
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      apb_state <= APB_IDLE;
+      apb_state <= (psel & dsp_access) ? APB_QUEUE : APB_IDLE;
       ready <= 1'b0;
-      pslverr <= 1'b0;
+      error <= 1'b0;
     end else begin
       apb_state <= apb_state_next;
       ready <= respond;
-      pslverr <= respond_error;
+      error <= respond_error;
     end
   end
 
-  // no transfer completes in the first cycle of a pclk reset
-  assign pready = ready & rst_n;
+  // a clk_dsp access ends with pslverr in every cycle in which DSP_RESET is 1, so this
+  // completion comes straight from the synchronizers
+  assign dsp_abort = (apb_state != APB_IDLE) & dsp_reset;
+  assign dsp_finish = (apb_state == APB_FINISH) & !dsp_reset;
+
+  // no transfer completes in a cycle of a pclk reset
+  assign pready = (ready | dsp_abort | dsp_finish) & rst_n;
+  assign pslverr = error | dsp_abort;
 
   dfe_clock_gate u_prdata_gate (
     .clk        (pclk),
-    .enable     (respond),
+    .enable     (prdata_load),
     .test_enable(scan_en),
     .gated_clk  (prdata_clk)
   );
@@ -377,17 +384,16 @@ module dfe_apb #(
     .start_data      (start_data),
     .idle            (link_idle),
     .done            (link_done),
-    .abort           (link_abort),
     .request         (request),
     .request_address (request_address),
     .request_write   (request_write),
     .request_data    (request_data)
   );
 
-  // shadows change when their write is acknowledged
+  // shadows change as their write ends without error
   assign request_word = request_address[11:0];
   assign request_register = !request_address[12];
-  assign settings_done = link_done & request_write & request_register;
+  assign settings_done = dsp_finish & request_write & request_register;
 
   dfe_clock_gate u_freeze_gate (
     .clk        (pclk),
@@ -459,22 +465,21 @@ module dfe_apb #(
     assign load_shadow[k] = shadow;
   end
 
-  // interrupt: rising levels set IRQ_STATUS, writes of 1 clear it
+  // interrupt: rising levels set IRQ_STATUS, writes of 1 clear it; the edge history resets to 0,
+  // so a level still high after a pclk reset is a new event
   assign irq_event = {capture_done_sync & !capture_done_seen, overflow_sync & !overflow_seen};
   assign irq_clear = (local_write & hit_irq_status) ? pwdata[1:0] : 2'b00;
 
-  // the edge history runs through a pclk reset so that a flag already set is no new event
-  always_ff @(posedge pclk) begin
-    overflow_seen <= overflow_sync;
-    capture_done_seen <= capture_done_sync;
-  end
-
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
+      overflow_seen <= 1'b0;
+      capture_done_seen <= 1'b0;
       irq_status <= '0;
       irq_enable <= '0;
       irq <= 1'b0;
     end else begin
+      overflow_seen <= overflow_sync;
+      capture_done_seen <= capture_done_sync;
       irq_status <= (irq_status & ~irq_clear) | irq_event;
       if (local_write & hit_irq_enable) begin
         irq_enable <= pwdata[1:0];

@@ -10,7 +10,6 @@ module dfe_cdc_request (
   input  logic [19:0] start_data,
   output logic        idle,
   output logic        done,
-  output logic        abort,
   output logic        request,
   output logic [12:0] request_address,
   output logic        request_write,
@@ -25,6 +24,7 @@ module dfe_cdc_request (
   } state_t;
 
   state_t state;
+  logic   abort;
   logic   load;
   logic   request_clk;
 
@@ -47,7 +47,8 @@ module dfe_cdc_request (
     request_data <= start_data;
   end
 
-  // four-phase handshake; after reset or a withdrawn request the acknowledge must fall first
+  // four-phase handshake; after reset or a withdrawn request the acknowledge must fall first.
+  // No request rises once DSP_RESET is seen, which keeps the shortest rst_dsp_n at two pclk periods.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       state <= RELEASE;

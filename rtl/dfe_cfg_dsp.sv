@@ -47,6 +47,7 @@ module dfe_cfg_dsp #(
   localparam logic [NTAPS+1:0] FREEZE_RESET = {1'b1, {(NTAPS + 1){1'b0}}};
   localparam logic [2:0] REL_SHIFT_RESET = 3'd3;
 
+  // the acknowledge of a discard rises this many edges after accept falls
   localparam int unsigned DRAIN_CYCLES = 32;
 
   // word address of integrator k's load register (its snapshot is 0x040 words above)
@@ -64,7 +65,6 @@ module dfe_cfg_dsp #(
     DRAIN,
     CAPTURE_WAIT,
     CAPTURE_READ,
-    CAPTURE_DROP,
     RESPOND,
     ACKNOWLEDGE
   } state_t;
@@ -158,7 +158,7 @@ module dfe_cfg_dsp #(
   assign discard = write & hit_accept & !data[0];
   assign capture_read = !write & capture_space;
 
-  // every state that waits drops a request that falls, and RESPOND checks it once more
+  // the waits drop a request that falls, and RESPOND checks it once more before the acknowledge
   always_comb begin
     state_next = state;
     case (state)
@@ -184,7 +184,7 @@ module dfe_cfg_dsp #(
       DRAIN: begin
         if (!request_sync) begin
           state_next = IDLE;
-        end else if (drain_count == 5'(DRAIN_CYCLES - 1)) begin
+        end else if (drain_count == 5'(DRAIN_CYCLES - 2)) begin
           state_next = RESPOND;
         end
       end
@@ -198,13 +198,6 @@ module dfe_cfg_dsp #(
       CAPTURE_READ: begin
         if (cap_rd_done) begin
           state_next = RESPOND;
-        end else if (!request_sync) begin
-          state_next = CAPTURE_DROP;
-        end
-      end
-      CAPTURE_DROP: begin
-        if (cap_rd_done) begin
-          state_next = IDLE;
         end
       end
       RESPOND: begin
