@@ -1,6 +1,6 @@
 # synthesis of one level at the slow corner: gatesyn tools/synth.tcl
 # environment: TOP, RTL (files), SDC, OUT (folder), THREADS; for a level with macros also
-# BLACKBOXES (modules), MACRO_LIBS and MACRO_LEFS
+# BLACKBOXES (modules), MACRO_LIBS and MACRO_LEFS; PARAMETERS (NAME=VALUE) for a trial
 source flow/common.tcl
 proc from_environment {name} {
     if {[info exists ::env($name)]} { return $::env($name) }
@@ -21,6 +21,7 @@ foreach lef [concat $cell_lefs [from_environment MACRO_LEFS]] { read_lef $lef }
 # design; a hardened block stays an instance
 set boxes {}
 foreach box [from_environment BLACKBOXES] { lappend boxes -blackbox $box }
+foreach parameter [from_environment PARAMETERS] { lappend boxes -parameter $parameter }
 read_rtl -top $top {*}$boxes {*}$::env(RTL)
 
 # registers pair by name with the RTL for the equivalence check and sign-off's rtl check, store

@@ -67,3 +67,22 @@ define run_simulation
 	tail -1 $(3)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(3)/sim.log; exit 1; }
 	grep -c '^ok ' $(3)/sim.log
 endef
+
+# trial synthesis of the tile at each allowed NTAPS, for the choice of NTAPS: one line a value
+# with cells, registers, area and the estimated worst slack, from the synthesis results
+define run_ntaps_sweep
+	mkdir -p $(BUILD)/ntaps
+	for taps in 5 6 7 8 9; do \
+	  mkdir -p $(BUILD)/ntaps/$$taps; \
+	  TOP=dfe_tile RTL="$(dfe_tile_RTL)" SDC=$(firstword $(dfe_tile_SDC)) OUT=$(BUILD)/ntaps/$$taps THREADS=$(THREADS) \
+	    PARAMETERS=NTAPS=$$taps BUILD_DIR=$(BUILD)/ntaps/$$taps gatesyn tools/synth.tcl \
+	    > $(BUILD)/ntaps/$$taps/log 2>&1 || { tail -30 $(BUILD)/ntaps/$$taps/log; exit 1; }; \
+	done
+	{ echo "ntaps cells registers area_um2 worst_slack_ps"; \
+	  for taps in 5 6 7 8 9; do \
+	    awk -v taps=$$taps '/^cells /{c=$$2} /^registers /{r=$$2} /^area /{a=$$2} /^worst slack /{s=$$3} \
+	      END {if (c == "" || r == "" || a == "" || s == "") exit 1; print taps, c, r, a, s}' \
+	      $(BUILD)/ntaps/$$taps/results.rpt || { echo "no results for NTAPS $$taps" >&2; exit 1; }; \
+	  done; } > $(BUILD)/ntaps/table.txt
+	cat $(BUILD)/ntaps/table.txt
+endef
