@@ -141,3 +141,8 @@ sram-model-test:
 # the test command of continuous integration
 check:
 	scripts/check.sh
+
+# trial synthesis of the tile at NTAPS 5 to 9
+.PHONY: ntaps-sweep
+ntaps-sweep:
+	$(call run_ntaps_sweep)
