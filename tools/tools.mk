@@ -13,14 +13,18 @@ define run_synthesis
 endef
 
 # layout stage $(2) of level $(1), flow/$(1)/$(2).tcl, into BUILD/$(1)/$(2). Under --no-guess a
-# constraint that matches nothing stops the run, and the checks that the script names by check_run
-# end it.
+# message stops the run unless the level's $(1)_ALLOW or the stage's $(1)_$(2)_ALLOW lets it pass,
+# and tools/stage.tcl hands the stage's $(1)_$(2)_CHECKS to check_run, which end it; a stage that
+# names none ends by every check that applies.
 define run_layout
-	BUILD_DIR=$(BUILD)/$(1) laypnr -exit -no_splash -threads $(THREADS) --no-guess \
-	  --run-record $(BUILD)/$(1)/$(2)/run.json flow/$(1)/$(2).tcl \
+	BUILD_DIR=$(BUILD)/$(1) STAGE_SCRIPT=flow/$(1)/$(2).tcl STAGE_CHECKS="$($(1)_$(2)_CHECKS)" \
+	  laypnr -exit -no_splash -threads $(THREADS) --no-guess $(call allow_option,$(1),$(2)) \
+	  --run-record $(BUILD)/$(1)/$(2)/run.json tools/stage.tcl \
 	  > $(BUILD)/$(1)/$(2)/log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2)/log; exit 1; }
 	grep -h '^$(2):' $(BUILD)/$(1)/$(2)/log || true
 endef
+allow_codes = $(strip $($(1)_ALLOW) $($(1)_$(2)_ALLOW))
+allow_option = $(if $(call allow_codes,$(1),$(2)),--allow $(subst $(space),$(comma),$(call allow_codes,$(1),$(2))))
 
 # equivalence of the netlist of stage $(2) of level $(1) with the RTL, in BUILD/$(1)/equiv_$(2).
 # The job's inputs lie one folder below it and outside the build link, as the checker asks. Behind
