@@ -8,7 +8,12 @@ dfe_top_SIGNOFF := signoff/dfe_top.toml
 # correlator sum is constant, scan_en reaches only scan muxes) and pins that switch together, the
 # kit's fast RVT XOR and XNOR views hold an arc that the slow ones lack, and the run's closing
 # checks name no corner in a session of two
-dfe_top_ALLOW := STA-9716,STA-3792,STA-1122,STA-1556
+dfe_top_ALLOW := STA-9716 STA-3792 STA-1122 STA-1556
+
+# checks that end each layout stage; hold, and the clock limits of pulse width, period and skew,
+# are judged behind the clock tree
+dfe_top_place_CHECKS := placement power_grid timed
+dfe_top_clock_CHECKS := placement power_grid clocked timed setup hold limits
 
 TOP_BUILD := $(BUILD)/dfe_top
 TILE_BUILD := $(BUILD)/dfe_tile
