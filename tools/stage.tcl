@@ -1,7 +1,8 @@
-# one layout stage: the checks that end the run, then the stage's script
+# one layout stage: the checks that end the run, the hooks, then the stage's script
 if {[string trim $::env(STAGE_CHECKS)] ne ""} {
     check_run $::env(STAGE_CHECKS)
 }
+source tools/hooks.tcl
 source $::env(STAGE_SCRIPT)
 
 # The closing check of timed ends counts an input that drives nothing as an unconstrained end

@@ -26,6 +26,31 @@ endef
 allow_codes = $(strip $($(1)_ALLOW) $($(1)_$(2)_ALLOW))
 allow_option = $(if $(call allow_codes,$(1),$(2)),--allow $(subst $(space),$(comma),$(call allow_codes,$(1),$(2))))
 
+# what a layout stage reads from this folder, and its checks and messages, for the stage's input stamp
+LAYOUT_TOOL_FILES := tools/stage.tcl tools/hooks.tcl
+layout_settings = checks: $($(1)_$(2)_CHECKS); allowed: $(call allow_codes,$(1),$(2))
+
+# closing checks of the layout stages
+dfe_tile_global_CHECKS := timed
+dfe_tile_place_CHECKS := placement power_grid timed
+dfe_tile_clock_CHECKS := placement power_grid clocked timed
+dfe_tile_route_CHECKS := placement power_grid routed route_violations clocked timed
+dfe_top_place_CHECKS := placement power_grid timed
+dfe_top_clock_CHECKS := placement power_grid clocked timed setup hold limits
+
+# messages that the layout stages may pass
+# The tile's clock stage times two corners, and the run's closing checks name no corner then
+# (STA-1556). Metal density is left to the deck, since no step of the router holds the LEF's
+# density rules (DRT-9890).
+dfe_tile_clock_ALLOW := STA-1556
+dfe_tile_route_ALLOW := DRT-9890
+
+# At the top, the tile's model has pins without arcs, because bit 0 of each correlator sum is
+# constant and scan_en reaches only scan muxes (STA-9716), and pins that switch together
+# (STA-3792). The kit's fast RVT XOR and XNOR views hold an arc that the slow ones lack
+# (STA-1122), and the closing checks name no corner in a session of two (STA-1556).
+dfe_top_ALLOW := STA-9716 STA-3792 STA-1122 STA-1556
+
 # equivalence of the netlist of stage $(2) of level $(1) with the RTL, in BUILD/$(1)/equiv_$(2).
 # The job's inputs lie one folder below it and outside the build link, as the checker asks. Behind
 # the synthesis the scan outputs leave both sides, and scan_en is held low.
