@@ -19,7 +19,7 @@ include flow/dfe_tile.mk
 # when the content of its inputs changes, and never for their dates.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOOL_VERSIONS)"; echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 layout_outputs = sha256sum $(BUILD)/$*/$(1)/$($*_TOP).odb $(BUILD)/$*/$(1)/$($*_TOP).def > $@
@@ -35,36 +35,36 @@ $(BUILD)/%/synth/outputs.sha256: $(BUILD)/%/synth/inputs.sha256
 	sha256sum $(BUILD)/$*/synth/$($*_TOP).v > $@
 
 # floorplan: outline, pins, scan flops, taps and power grid
-$(BUILD)/%/floorplan/inputs.sha256: $(BUILD)/%/synth/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/floorplan.tcl FORCE
-	$(call stamp)
+$(BUILD)/%/floorplan/inputs.sha256: $(BUILD)/%/synth/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/floorplan.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,$*,floorplan))
 $(BUILD)/%/floorplan/outputs.sha256: $(BUILD)/%/floorplan/inputs.sha256
 	$(call run_layout,$*,floorplan)
 	$(call layout_outputs,floorplan)
 
 # global placement, with the scan chains stitched by place
-$(BUILD)/%/global/inputs.sha256: $(BUILD)/%/floorplan/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/global.tcl FORCE
-	$(call stamp)
+$(BUILD)/%/global/inputs.sha256: $(BUILD)/%/floorplan/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/global.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,$*,global))
 $(BUILD)/%/global/outputs.sha256: $(BUILD)/%/global/inputs.sha256
 	$(call run_layout,$*,global)
 	$(call layout_outputs,global)
 
 # repair and detailed placement
-$(BUILD)/%/place/inputs.sha256: $(BUILD)/%/global/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/place.tcl FORCE
-	$(call stamp)
+$(BUILD)/%/place/inputs.sha256: $(BUILD)/%/global/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/place.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,$*,place))
 $(BUILD)/%/place/outputs.sha256: $(BUILD)/%/place/inputs.sha256
 	$(call run_layout,$*,place)
 	$(call layout_outputs,place)
 
 # clock tree, and setup and hold repair behind it
-$(BUILD)/%/clock/inputs.sha256: $(BUILD)/%/place/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/clock.tcl FORCE
-	$(call stamp)
+$(BUILD)/%/clock/inputs.sha256: $(BUILD)/%/place/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/clock.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,$*,clock))
 $(BUILD)/%/clock/outputs.sha256: $(BUILD)/%/clock/inputs.sha256
 	$(call run_layout,$*,clock)
 	$(call layout_outputs,clock)
 
 # global and detailed routing, fill
-$(BUILD)/%/route/inputs.sha256: $(BUILD)/%/clock/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/route.tcl FORCE
-	$(call stamp)
+$(BUILD)/%/route/inputs.sha256: $(BUILD)/%/clock/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/%/setup.tcl flow/%/route.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,$*,route))
 $(BUILD)/%/route/outputs.sha256: $(BUILD)/%/route/inputs.sha256
 	$(call run_layout,$*,route)
 	$(call layout_outputs,route)

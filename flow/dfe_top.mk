@@ -4,17 +4,6 @@ dfe_top_RTL := $(sort $(wildcard rtl/*.sv))
 dfe_top_SDC := constraints/dfe_top_func.sdc constraints/dfe_top_shift.sdc
 dfe_top_SIGNOFF := signoff/dfe_top.toml
 
-# messages that the layout stages may pass: the tile's model has pins without arcs (bit 0 of each
-# correlator sum is constant, scan_en reaches only scan muxes) and pins that switch together, the
-# kit's fast RVT XOR and XNOR views hold an arc that the slow ones lack, and the run's closing
-# checks name no corner in a session of two
-dfe_top_ALLOW := STA-9716 STA-3792 STA-1122 STA-1556
-
-# checks that end each layout stage; hold, and the clock limits of pulse width, period and skew,
-# are judged behind the clock tree
-dfe_top_place_CHECKS := placement power_grid timed
-dfe_top_clock_CHECKS := placement power_grid clocked timed setup hold limits
-
 TOP_BUILD := $(BUILD)/dfe_top
 TILE_BUILD := $(BUILD)/dfe_tile
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
@@ -33,8 +22,8 @@ TILE_VIEW_SOURCE := $(firstword $(wildcard $(TILE_BUILD)/clock/dfe_tile.odb $(TI
   $(TILE_BUILD)/synth/outputs.sha256)
 $(TOP_BUILD)/views/inputs.sha256: $(TILE_VIEW_SOURCE) constraints/dfe_tile_func.sdc flow/common.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/tile_views.tcl flow/dfe_top/views_slow.tcl flow/dfe_top/views_fast.tcl \
-  flow/dfe_top/views_typical.tcl FORCE
-	$(call stamp)
+  flow/dfe_top/views_typical.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(foreach corner,slow fast typical,$(call layout_settings,dfe_top,views_$(corner))))
 $(TOP_BUILD)/views/outputs.sha256: $(TOP_BUILD)/views/inputs.sha256
 	grep -v -e set_driving_cell -e set_timing_derate constraints/dfe_tile_func.sdc > $(TOP_BUILD)/views/dfe_tile_views.sdc
 	mkdir -p $(TOP_BUILD)/views_slow $(TOP_BUILD)/views_fast $(TOP_BUILD)/views_typical
@@ -60,8 +49,8 @@ $(TOP_BUILD)/synth/outputs.sha256: $(TOP_BUILD)/synth/inputs.sha256
 # floorplan: outline, tiles, SRAMs, pins, taps and power grid
 $(TOP_BUILD)/floorplan/inputs.sha256: $(TOP_BUILD)/synth/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
   $(dfe_top_SDC) flow/common.tcl flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/floorplan.tcl \
-  flow/dfe_top/power.tcl flow/dfe_top/south_pins.txt FORCE
-	$(call stamp)
+  flow/dfe_top/power.tcl flow/dfe_top/south_pins.txt $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,dfe_top,floorplan))
 $(TOP_BUILD)/floorplan/outputs.sha256: $(TOP_BUILD)/floorplan/inputs.sha256
 	$(call run_layout,dfe_top,floorplan)
 	$(call top_outputs,floorplan)
@@ -69,16 +58,16 @@ $(TOP_BUILD)/floorplan/outputs.sha256: $(TOP_BUILD)/floorplan/inputs.sha256
 # global placement, electrical and setup repair, detailed placement
 $(TOP_BUILD)/place/inputs.sha256: $(TOP_BUILD)/floorplan/outputs.sha256 $(dfe_top_SDC) flow/common.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/place.tcl flow/dfe_top/reports.tcl \
-  flow/dfe_top/scan.tcl FORCE
-	$(call stamp)
+  flow/dfe_top/scan.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,dfe_top,place))
 $(TOP_BUILD)/place/outputs.sha256: $(TOP_BUILD)/place/inputs.sha256
 	$(call run_layout,dfe_top,place)
 	$(call top_outputs,place)
 
 # clock tree, setup and hold repair
 $(TOP_BUILD)/clock/inputs.sha256: $(TOP_BUILD)/place/outputs.sha256 $(dfe_top_SDC) flow/common.tcl \
-  flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/clock.tcl flow/dfe_top/reports.tcl FORCE
-	$(call stamp)
+  flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/clock.tcl flow/dfe_top/reports.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,dfe_top,clock))
 $(TOP_BUILD)/clock/outputs.sha256: $(TOP_BUILD)/clock/inputs.sha256
 	$(call run_layout,dfe_top,clock)
 	$(call top_outputs,clock)

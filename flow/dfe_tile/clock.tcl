@@ -3,14 +3,13 @@ set previous_stage place
 # reports and setup go by SS, hold repair by both corners
 set corners {SS FF}
 source flow/dfe_tile/setup.tcl
-check_run -allow STA-1556 {placement power_grid clocked timed}
 
 # clock tree on M4 to M6
 # The kit's estimate for clock wires (51 ohm/um) is far above M5's; the tree is timed on M5. Skew
 # inside the tile is held to 30 ps of the 100 ps that the tiles and the top share.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30
+build_clock_tree 30
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the tree's mean arrival

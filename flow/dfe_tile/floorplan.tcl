@@ -22,14 +22,16 @@ set site_width [expr {[$site_master getWidth] / 1e3}]
 set row_height [expr {[$site_master getHeight] / 1e3}]
 set rows [expr {int(round($side / $row_height))}]
 set sites [expr {int(round($side / $site_width))}]
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set die [$block getDieArea]
-set die_width [expr {[$die dx] / 1e3}]
-set die_height [expr {[$die dy] / 1e3}]
-set core_area [expr {$rows * $row_height * $sites * $site_width}]
+set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: %d rows of %d sites, core %.2f um2, die %.2f x %.2f um, %.1f%% of the core" \
     $rows $sites $core_area $die_width $die_height [expr {100 * ($netlist_area + $scan_area) / $core_area}]]
 

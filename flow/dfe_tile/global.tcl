@@ -1,7 +1,6 @@
 set stage global
 set previous_stage floorplan
 source flow/dfe_tile/setup.tcl
-check_run timed
 
 # a first placement without timing, only to find where the flops sit
 set density 0.64

@@ -1,7 +1,6 @@
 set stage place
 set previous_stage global
 source flow/dfe_tile/setup.tcl
-check_run {placement power_grid timed}
 
 # electrical repair; scan_en gets its buffer tree here
 estimate_parasitics -placement
@@ -23,7 +22,6 @@ check_supplies
 check_flavours
 foreach net {VDD VSS} { check_power_grid -net $net }
 timing_reports $stage $ring_path
-report_failing_paths -format tsv -max_count 200 -file $build_dir/$stage/failing.tsv
-check_routability -report_file $build_dir/$stage/congestion.rpt
+report_placement_problems $build_dir/$stage
 
 save_stage $stage

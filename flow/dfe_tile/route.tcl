@@ -1,8 +1,6 @@
 set stage route
 set previous_stage clock
 source flow/dfe_tile/setup.tcl
-# metal density is left to the deck: no step of the router holds the LEF's density rules
-check_run -allow DRT-9890 {placement power_grid routed route_violations clocked timed}
 
 # the tree is in place: clocks are propagated and the budgets count from its mean arrival
 set clock_tree_built 1
@@ -28,5 +26,7 @@ check_supplies
 
 # the database and DEF are written before extraction, which drops the router's patches
 save_stage $stage
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/$stage/$top.spef
+read_spef $build_dir/$stage/$top.spef
 timing_reports $stage $ring_path

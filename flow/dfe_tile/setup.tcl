@@ -20,14 +20,13 @@ read_sdc $sdc
 
 # shift paths are timed in the flow too, so that they get hold repair; the sign-off modes hold scan_en
 unset_case_analysis [get_ports scan_en]
-set_signoff_aim
 
 # sign-off wants a buffer at every port that switches, and repairs are to keep them
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
-# wires and cells
+# wires and cells; timing and repair aim at sign-off's reading of the extracted layout
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+match_sign_off_timing
 set_dont_use $dont_use_cells
 if {$stage ne "floorplan"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers

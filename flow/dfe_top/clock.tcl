@@ -6,7 +6,7 @@ source flow/dfe_top/reports.tcl
 # clock tree
 # the platform's clock wire values are far above those of the M4 to M7 that the tree uses
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew 30
+build_clock_tree 30
 set_propagated_clock [all_clocks]
 
 # port budgets move to the mean arrival of the built tree

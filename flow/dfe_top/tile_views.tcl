@@ -50,7 +50,12 @@ if {$placed ne ""} {
     set row_height [expr {[$site_master getHeight] / 1e3}]
     set rows [expr {int(ceil(sqrt($cell_area / $utilization) / $row_height))}]
     set sites [expr {int(ceil($cell_area / $utilization / ($rows * $row_height) / $site_width))}]
-    initialize_floorplan -rows $rows -sites $sites -core_space 1.08 -site $site
+    set margin 1.08
+    set core_width [expr {$sites * $site_width}]
+    set core_height [expr {$rows * $row_height}]
+    initialize_floorplan -site $site \
+        -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+        -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
     source $platform/openRoad/make_tracks.tcl
     set_routing_layers -signal $signal_layers -clock $clock_layers
     tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
