@@ -15,9 +15,10 @@ read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# timing repair
+# timing repair; the setup repair's new buffers get their slew and load limits mended before hold
 estimate_parasitics -placement
 repair_timing -setup
+repair_design
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement
