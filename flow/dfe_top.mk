@@ -14,13 +14,8 @@ TOP_VIEWS := $(TOP_BUILD)/views/dfe_tile.lef $(TOP_BUILD)/views/dfe_tile_slow.li
 top_outputs = sha256sum $(TOP_BUILD)/$(1)/dfe_top.odb $(TOP_BUILD)/$(1)/dfe_top.def > $@
 
 # tile views
-# from the tile behind its clock tree or else placed, once the tile flow has got so far, else from
-# its synthesized netlist; the
-# tile's constraints lose set_driving_cell, whose cell the timing model would count into every arc,
-# and the derates, which the top applies to the model
-TILE_VIEW_SOURCE := $(firstword $(wildcard $(TILE_BUILD)/clock/dfe_tile.odb $(TILE_BUILD)/place/dfe_tile.odb) \
-  $(TILE_BUILD)/synth/outputs.sha256)
-$(TOP_BUILD)/views/inputs.sha256: $(TILE_VIEW_SOURCE) constraints/dfe_tile_func.sdc flow/common.tcl \
+# from the routed tile, so that the top's results follow only the committed files
+$(TOP_BUILD)/views/inputs.sha256: $(TILE_BUILD)/route/outputs.sha256 constraints/dfe_tile_func.sdc flow/common.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/tile_views.tcl flow/dfe_top/views_slow.tcl flow/dfe_top/views_fast.tcl \
   flow/dfe_top/views_typical.tcl $(LAYOUT_TOOL_FILES) FORCE
 	$(call stamp,$(foreach corner,slow fast typical,$(call layout_settings,dfe_top,views_$(corner))))
@@ -39,9 +34,9 @@ $(TOP_BUILD)/views/outputs.sha256: $(TOP_BUILD)/views/inputs.sha256
 $(TOP_BUILD)/synth/inputs.sha256: $(dfe_top_RTL) $(dfe_top_SDC) $(TOP_BUILD)/views/outputs.sha256 flow/common.tcl \
   tools/synth.tcl FORCE
 	$(call stamp)
-$(TOP_BUILD)/synth/outputs.sha256: export BLACKBOXES := dfe_tile
-$(TOP_BUILD)/synth/outputs.sha256: export MACRO_LIBS := $(SRAM_LIB) $(TOP_BUILD)/views/dfe_tile_slow.lib
-$(TOP_BUILD)/synth/outputs.sha256: export MACRO_LEFS := $(SRAM_LEF)
+$(TOP_BUILD)/synth/outputs.sha256: private export BLACKBOXES := dfe_tile
+$(TOP_BUILD)/synth/outputs.sha256: private export MACRO_LIBS := $(SRAM_LIB) $(TOP_BUILD)/views/dfe_tile_slow.lib
+$(TOP_BUILD)/synth/outputs.sha256: private export MACRO_LEFS := $(SRAM_LEF)
 $(TOP_BUILD)/synth/outputs.sha256: $(TOP_BUILD)/synth/inputs.sha256
 	$(call run_synthesis,dfe_top)
 	sha256sum $(TOP_BUILD)/synth/dfe_top.v > $@
