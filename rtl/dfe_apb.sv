@@ -279,7 +279,7 @@ module dfe_apb #(
             apb_state_next = APB_FINISH;
           end
         end
-        default: begin
+        APB_FINISH: begin
           apb_state_next = APB_IDLE;
         end
       endcase
@@ -335,29 +335,25 @@ module dfe_apb #(
     .step     (resend_step)
   );
 
+  // DISCARD and COMMIT are writes of 0 and 1 to ACCEPT, a word that APB cannot reach
   always_comb begin
     resend_address = {1'b0, ACCEPT_WORD};
-    resend_data = '0;
-    case (resend_step)
-      4'd0: begin
-        resend_data = 20'd0;
-      end
-      4'd1: begin
-        resend_address = {1'b0, FREEZE_WORD};
-        resend_data = freeze_register[19:0];
-      end
-      4'd2: begin
-        resend_address = {1'b0, STEP_WORD};
-        resend_data = step_register[19:0];
-      end
-      4'd3: begin
-        resend_address = {1'b0, REL_SHIFT_WORD};
-        resend_data = {17'd0, rel_shift_shadow};
-      end
-      default: begin
-        resend_data = 20'd1;
-      end
-    endcase
+    resend_data = 20'd0;
+    if (resend_step == 4'd1) begin
+      resend_address = {1'b0, FREEZE_WORD};
+      resend_data = freeze_register[19:0];
+    end
+    if (resend_step == 4'd2) begin
+      resend_address = {1'b0, STEP_WORD};
+      resend_data = step_register[19:0];
+    end
+    if (resend_step == 4'd3) begin
+      resend_address = {1'b0, REL_SHIFT_WORD};
+      resend_data = {17'd0, rel_shift_shadow};
+    end
+    if (resend_step == 4'(STEPS - 1)) begin
+      resend_data = 20'd1;
+    end
     for (int k = 0; k < LOADS; k++) begin
       if (resend_step == 4'(k + 4)) begin
         resend_address = {1'b0, load_word(k)};

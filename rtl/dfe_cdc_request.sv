@@ -74,7 +74,7 @@ module dfe_cdc_request (
             request <= 1'b0;
           end
         end
-        default: begin
+        RELEASE: begin
           if (!acknowledge_sync) begin
             state <= IDLE;
           end

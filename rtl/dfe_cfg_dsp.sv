@@ -40,6 +40,7 @@ module dfe_cfg_dsp #(
   localparam logic [11:0] REL_SHIFT_WORD = 12'h006;
   localparam logic [11:0] COMMAND_WORD = 12'h008;
   localparam logic [11:0] CAPTURE_STATUS_WORD = 12'h009;
+  // only the resend writes ACCEPT: 0 is DISCARD, 1 is COMMIT
   localparam logic [11:0] ACCEPT_WORD = 12'h00A;
   localparam logic [11:0] FIFO_STATUS_WORD = 12'h00C;
   localparam logic [11:0] FIFO_DROPS_WORD = 12'h00D;
@@ -58,7 +59,7 @@ module dfe_cfg_dsp #(
     return 12'h050 + 12'(k - NTAPS);
   endfunction
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     WAIT_LOW,
     IDLE,
     EXECUTE,
@@ -207,9 +208,6 @@ module dfe_cfg_dsp #(
         if (!request_sync) begin
           state_next = IDLE;
         end
-      end
-      default: begin
-        state_next = WAIT_LOW;
       end
     endcase
   end
