@@ -11,8 +11,7 @@ set_propagated_clock [all_clocks]
 
 # port budgets move to the mean arrival of the built tree
 set ::clock_tree_built 1
-read_sdc $sdc
-unset_case_analysis [get_ports scan_en]
+read_constraints
 set_propagated_clock [all_clocks]
 
 # timing repair; the setup repair's new buffers get their slew and load limits mended before hold

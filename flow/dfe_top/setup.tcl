@@ -28,10 +28,16 @@ if {$stage eq "floorplan"} {
 }
 
 # constraints of the functional mode
-read_sdc $sdc
-
-# shift paths are timed in the flow too, so that they get hold repair; the sign-off modes hold scan_en
-unset_case_analysis [get_ports scan_en]
+# Shift paths are timed in the flow too, so that they get hold repair, and so are the scan ports,
+# whose false paths would leave each chain's first link and the tiles' scan inputs untimed. The
+# sign-off modes hold scan_en.
+proc read_constraints {} {
+    read_sdc $::sdc
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -from [get_ports {scan_in[*]}]
+    unset_path_exceptions -to [get_ports {scan_out[*]}]
+}
+read_constraints
 
 # wires and cells
 # hold cells are freed at the top, where the SRAM pins and the short tile-to-tile paths need them
