@@ -3,7 +3,36 @@ set previous_stage floorplan
 source flow/dfe_top/setup.tcl
 source flow/dfe_top/reports.tcl
 source flow/dfe_top/scan.tcl
-set density 0.60
+set density 0.50
+
+# channels between the tiles
+# The ring, the north row's buses and the hold cells at the tiles' pins need the channels' tracks,
+# so global placement fills at most a third of each channel with the top's own logic. A channel
+# lies between two tiles side by side or one above the other, less than 12 um apart. The
+# blockages go before legalization, whose check would take them for hard ones over the taps.
+set channels {}
+set block [ord::get_db_block]
+set tiles [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "dfe_tile"} continue
+    $inst getBBox
+}]
+foreach box $tiles {
+    foreach other $tiles {
+        set gap_x [expr {[$other xMin] - [$box xMax]}]
+        set gap_y [expr {[$other yMin] - [$box yMax]}]
+        set beside [expr {$gap_x > 0 && $gap_x < 12000 && abs([$other yMin] - [$box yMin]) < 1000}]
+        set above [expr {$gap_y > 0 && $gap_y < 12000 && abs([$other xMin] - [$box xMin]) < 1000}]
+        if {$beside} {
+            set channel [odb::dbBlockage_create $block [$box xMax] [$box yMin] [$other xMin] [$box yMax]]
+        } elseif {$above} {
+            set channel [odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [$other yMin]]
+        } else {
+            continue
+        }
+        $channel setMaxDensity 33
+        lappend channels $channel
+    }
+}
 
 # a first placement without timing, only to find where the flops sit
 global_placement -skip_io -density $density
@@ -19,7 +48,8 @@ puts "place: $chained scan flops in 4 chains"
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
 # global placement
-global_placement -timing_driven -density $density
+global_placement -timing_driven -routability_driven -density $density
+foreach channel $channels { odb::dbBlockage_destroy $channel }
 estimate_parasitics -placement
 
 # electrical repair
