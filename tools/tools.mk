@@ -37,6 +37,7 @@ dfe_tile_clock_CHECKS := placement power_grid clocked timed
 dfe_tile_route_CHECKS := placement power_grid routed route_violations clocked timed
 dfe_top_place_CHECKS := placement power_grid timed
 dfe_top_clock_CHECKS := placement power_grid clocked timed setup hold limits
+dfe_top_global_route_CHECKS := placement power_grid clocked timed setup hold limits
 
 # messages that the layout stages may pass
 # The tile's clock stage times two corners, and the run's closing checks name no corner then
