@@ -1,4 +1,5 @@
-# every result is rebuilt from the committed files: make all, or one stage with make STAGE-LEVEL
+# every result is rebuilt from the committed files: make all builds the tile through routing and the
+# top through global routing, each with its checks and picture; make STAGE-LEVEL builds one stage
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -129,7 +130,7 @@ $(call level_target,ci,global-$$(level) $(BUILD)/$$(level)/equiv_global/outputs.
 # the checks and sign-off's early run stay out of .PHONY, which would bar their pattern rules
 LEVEL_TARGETS := synth floorplan global place clock route equiv picture ci
 .PHONY: all ci $(foreach level,$(LEVELS),$(addsuffix -$(level),$(LEVEL_TARGETS)))
-all: $(foreach level,$(LEVELS),route-$(level) equiv-$(level) check-$(level)-place picture-$(level))
+all: $(foreach level,$(LEVELS),route-$(level) equiv-$(level) check-$(level)-place picture-$(level)) $(TOP_TARGETS)
 ci: $(foreach level,$(LEVELS),ci-$(level))
 
 # the SRAM model's own test

@@ -67,6 +67,15 @@ $(TOP_BUILD)/clock/outputs.sha256: $(TOP_BUILD)/clock/inputs.sha256
 	$(call run_layout,dfe_top,clock)
 	$(call top_outputs,clock)
 
+# global routing
+$(TOP_BUILD)/global_route/inputs.sha256: $(TOP_BUILD)/clock/outputs.sha256 $(dfe_top_SDC) flow/common.tcl \
+  flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/global_route.tcl flow/dfe_top/reports.tcl \
+  $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,dfe_top,global_route))
+$(TOP_BUILD)/global_route/outputs.sha256: $(TOP_BUILD)/global_route/inputs.sha256
+	$(call run_layout,dfe_top,global_route)
+	$(call top_outputs,global_route)
+
 # floorplan targets, held against a placed stage
 check-dfe_top-%: $(TOP_BUILD)/%/outputs.sha256 scripts/check_top_floorplan.py
 	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/$*/dfe_top.def $(TOP_BUILD)/views/dfe_tile.lef $(SRAM_LEF) \
@@ -88,10 +97,15 @@ doc/images/dfe_top.png: $(TOP_BUILD)/picture/outputs.sha256
 early-dfe_top: $(TOP_BUILD)/place/outputs.sha256
 	signoff run $(dfe_top_SIGNOFF) --early $(TOP_BUILD)/place/dfe_top.def
 
-.PHONY: views-dfe_top synth-dfe_top floorplan-dfe_top place-dfe_top clock-dfe_top picture-dfe_top early-dfe_top
+.PHONY: views-dfe_top synth-dfe_top floorplan-dfe_top place-dfe_top clock-dfe_top global_route-dfe_top picture-dfe_top \
+  early-dfe_top
 views-dfe_top: $(TOP_BUILD)/views/outputs.sha256
 synth-dfe_top: $(TOP_BUILD)/synth/outputs.sha256
 floorplan-dfe_top: $(TOP_BUILD)/floorplan/outputs.sha256
 place-dfe_top: $(TOP_BUILD)/place/outputs.sha256
 clock-dfe_top: $(TOP_BUILD)/clock/outputs.sha256
+global_route-dfe_top: $(TOP_BUILD)/global_route/outputs.sha256
+
+# the top's part of make all: its last stage, the floorplan check on it and the picture
+TOP_TARGETS := global_route-dfe_top check-dfe_top-global_route picture-dfe_top
 picture-dfe_top: doc/images/dfe_top.png
