@@ -7,7 +7,7 @@ proc match_sign_off_timing {} {
 }
 
 # every port keeps a buffer of its own through all repairs
-proc keep_port_buffers {} {
+proc preserve_port_buffers {} {
     set_opt_config -keep_port_buffers 1
 }
 
