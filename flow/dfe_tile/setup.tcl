@@ -22,7 +22,7 @@ read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
 
 # sign-off wants a buffer at every port that switches, and repairs are to keep them
-keep_port_buffers
+preserve_port_buffers
 
 # wires and cells; timing and repair aim at sign-off's reading of the extracted layout
 source $platform/setRC.tcl
