@@ -78,7 +78,8 @@
  "spec": "doc/specification.rst",
  "model": "model/dfe_model.sv",
  "macros": [
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "dfe_tile"
  ],
  "platform": "asap7",
  "flow": {
