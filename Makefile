@@ -13,6 +13,7 @@ LEVELS :=
 include tools/tools.mk
 include flow/dfe_tile.mk
 -include flow/dfe_top.mk
+-include flow/dfe_tile_finish.mk
 
 # content stamps
 # Each stage of a level has a folder BUILD/LEVEL/STAGE. inputs.sha256 hashes what the stage reads

@@ -12,6 +12,7 @@ sdc = ["constraints/dfe_tile_shift.sdc"]
 [files]
 synth = "build/dfe_tile/synth/dfe_tile.v"
 def = "build/dfe_tile/route/dfe_tile.def"
+gds = "build/dfe_tile/gds/dfe_tile.gds"
 
 # Port budgets derived from the top. The ring allows 85 ps a tile pin to pin and 150 ps for the
 # top's wiring (six channel crossings of 10 ps, the east turn 40 ps, the west turn and return
