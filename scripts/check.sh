@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# the project's test command (make check): the testbench and its mutants on the RTL, the SRAM
+# the project's test command (make check): the testbench, its coverage and its mutants on the RTL, the SRAM
 # model's own test, the tile's flow through global placement with its equivalence and floorplan
 # checks, and sign-off's early run on both levels
 set -uo pipefail
@@ -29,7 +29,7 @@ step() {
   grep -h '^SIGNOFF \|^PASS \|^FAIL \|^figures:' "$out/$name.log" || true
 }
 
-step function signoff run signoff/dfe_top.toml --only lock,design,bench,mutants --out "$out/function"
+step function signoff run signoff/dfe_top.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 step tile_design signoff run signoff/dfe_tile.toml --only lock,design --out "$out/tile_design"
 step sram_model make sram-model-test
 step tile_flow make ci-dfe_tile
