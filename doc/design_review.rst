@@ -5,8 +5,9 @@ Design review
 The plan was checked by working concrete cases through it in three passes:
 ordinary operation, then limits, errors and mode changes, then budgets.
 Rows DR1 to DR10 are the faults found there, and rows R1 to R3 come from a
-second reading. No test or run has been made yet, so every entry in the last
-column is planned.
+second reading. The last column names what covers each row: a run of the
+top-level testbench (test=NAME), a script, or a run record. An entry still
+marked planned has no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,15 +25,17 @@ column is planned.
      - high
      - The project's own model (plain write, old word on rd_out in a write
        cycle, X after an idle cycle), named to sign-off as the macro's model.
-     - tb/fakeram_256x64_tb.sv, a word written over another, old word in the
-       write cycle and new one after
+     - tb/fakeram_256x64_tb.sv, run by make sram-model-test, which writes a
+       word over another and reads the old word in the write cycle and the
+       new one after it
    * - DR2
      - With rst_dsp_n low and adc_valid 0, the gates of the ring, wrap and
        integrator registers never open, so they stay X, and a load before
        traffic is never clocked in.
      - high
      - These gates also open on reset and on the load strobe.
-     - test=idle_load, and the four-state simulation after reset
+     - test=idle_load, resets and loads with adc_valid held low, then traffic
+       against the model. The four-state simulation after reset is planned.
    * - DR3
      - A load written during rst_dsp_n waits for an acknowledge held in
        reset. After rst_dsp_n alone the datapath runs on defaults while APB
@@ -40,29 +43,35 @@ column is planned.
      - high
      - STATUS.DSP_RESET in pclk, pslverr and a withdrawn request while it is
        1, and every setting sent again at its end.
-     - test=resets, each reset alone and both at minimum length, in traffic
-       and in each cycle of a transfer, then an access in the first cycle
-       after each reset
+     - test=resets, each reset alone in traffic and during a write, accesses
+       while DSP_RESET is 1, an access in the first cycle after each reset
+       and a transfer held across presetn. test=reset_min, each reset and
+       both at the minimum length from a random start state, in each
+       clk_dsp cycle of a transfer.
    * - DR4
      - A 73 um tile with 46 um macro strips north and south gives about
        338 x 248 um (1.36:1), and no tile size reaches 2:1.
      - high
-     - Macros at the ends of the array and 15 to 20 um strips, about
-       423 x 196 um (2.16:1).
-     - the floorplan check of outline ratio and channel widths
+     - Macros at the ends of the array and strips of about 20 um, which
+       give about 2.1:1 with the tile as built.
+     - scripts/check_floorplan.py for the tile (58% and square) and
+       scripts/check_top_floorplan.py for the top (outline ratio, channels,
+       macro columns and their facing, south pin order)
    * - DR5
      - A gap pops the one queued word (read at edge t+1). A new word then
        bypasses at edge t+2, where the read word lands too.
      - medium
      - Bypass only with count 0 and no read in flight.
-     - test=stalls, a one-cycle ldpc_ready drop, a gap, then a word
+     - test=stalls, ldpc_ready drops of one to three cycles, then words, a
+       gap and more words, against the cycle-true model
    * - DR6
      - Port to port is 12 cycles, not 11, and a sample in the last D lanes is
        decided in the next word, 13 cycles later.
      - medium
      - Latency per symbol through the main-cursor tap, at most four added
        stages.
-     - test=workload, worst lane reported as latency_cycles
+     - test=workload, lanes decided in the same word and in the next both
+       checked, and the worst reported as latency_cycles
    * - DR7
      - A load of c from 12 to 20 in traffic lands at word t or t+1 by the
        clocks' phase, and a lane with y = 15 after +1 decides differently.
@@ -76,40 +85,44 @@ column is planned.
        follow NTAPS.
      - low
      - A 17-bit sum for NTAPS 8 and 9, and NTAPS+2 integrators.
-     - test=extremes, and elaboration at NTAPS 5 and 9
+     - test=extremes at NTAPS 9, full-scale samples and coefficients against
+       the testbench's own arithmetic, and R01, synthesis at NTAPS 5 to 9
    * - DR9
      - The reliability shift is programmable, but no tile port carried it.
      - low
      - rel_shift[2:0] on the tile's south edge.
-     - test=reliability at two shift settings
+     - test=reliability at rel_shift 1 and 6
    * - DR10
      - A slot table with two read and two write ports costs about 9,000
        cells, two thirds of the top's estimate.
      - low
      - A slot queue with one port each way and a free map, about 6,000 cells.
-     - the FIFO's cells in the trial synthesis
+     - the FIFO's cells in the top's synthesis, planned (no run record yet)
    * - R1
      - Scaling the taps, c and A alike leaves every error sign unchanged, so
        adapting all of them lets the equalizer shrink towards zero.
      - high
      - A frozen by default (FREEZE reset 0x0002_0000), and A or the main tap
        kept frozen by software.
-     - test=adapt, a long noisy adaptation with decisions checked against the
-       transmitted bits
+     - FREEZE resets with A frozen (test=registers), and test=adaptation, a
+       long noisy run from the reset defaults that checks the decisions
+       against the transmitted bits and that the scale holds (A at its reset
+       value, the main tap not below 1.0)
    * - R2
      - After a clk_dsp reset in traffic, words were equalized with reset or
        half-restored settings.
      - medium
      - Input discarded at stage 1 until every setting is sent again and
        acknowledged (STATUS.RESEND).
-     - test=resets, a clk_dsp reset in traffic, bit-exact after COMMIT
+     - test=resets, rst_dsp_n in traffic with input offered through the
+       reset and into the resend, and the output against the model
    * - R3
      - After presetn alone the registers and the datapath differed, and a
        later clk_dsp reset loaded the wrong settings.
      - medium
      - Every setting sent again when presetn ends.
-     - test=resets, presetn alone and then rst_dsp_n, readback and output
-       against the model
+     - test=resets, presetn alone, traffic, then rst_dsp_n alone, with the
+       readback and the integrators against the model after each
 
 The readings also found these sound: the slot bookkeeping through fill, full
 with a pop and drain, the drop at 256, the FFE history and the ring across

@@ -59,17 +59,21 @@ carry_in    in    1             decision before own lane 0
 carry_out   out   1             combinational, carry_in selects between the
                                 two stage-8 candidates
 nbr_in      in    6*(NTAPS-1)   older samples, sample m at [6m+5:6m], m = 0 the
-                                oldest
-nbr_out     out   6*(NTAPS-1)   same layout, from the stage-3 register
+                                oldest (48 bits at NTAPS 9)
+nbr_out     out   6*(NTAPS-1)   same layout. Samples 1 to 7 come from the
+                                stage-3 register, sample 0 is nbr_in sample 7
+                                passed through.
 smp_data    in    42            own lane i at [6i+5:6i], from the top's feeder
 smp_valid   in    1
-coef_ffe    in    8*NTAPS       tap j at [8j+7:8j]
+coef_ffe    in    8*NTAPS       tap j at [8j+7:8j] (72 bits at NTAPS 9)
 coef_c      in    8
 coef_amp    in    8
 rel_shift   in    3             static bus
 corr_ffe    out   4*NTAPS       tap j at [4j+3:4j], 4-bit two's complement
-corr_c      out   4
-corr_amp    out   4
+                                (36 bits at NTAPS 9). A sum is odd, so its bit
+                                0 is always 1.
+corr_c      out   4             the format of a corr_ffe sum
+corr_amp    out   4             the format of a corr_ffe sum
 corr_valid  out   1
 dec_data    out   28            lane i at [4i+3:4i], the format of ldpc_data
 dec_valid   out   1
@@ -84,9 +88,9 @@ ADC input
 ---------
 
 adc_data is taken at every rising clk_dsp edge at which adc_valid is 1 and
-the accept flag is 1. There is no back pressure. accept resets to 0, falls in
-the cycle in which a resend's DISCARD is applied and rises in the cycle in
-which its COMMIT is applied. A word offered while accept is 0 is discarded at
+the accept flag is 1. There is no back pressure. accept resets to 0, falls at
+the edge at which a resend's DISCARD is applied and rises at the edge at which
+its COMMIT is applied. A word offered while accept is 0 is discarded at
 the input register and is not counted as a drop. The FFE history and the
 speculation carry continue from the last accepted word.
 
@@ -100,16 +104,15 @@ order they were accepted, and none is repeated.
 
 With the FIFO empty and the output queue free, a word bypasses the FIFO and
 reaches ldpc_data with the latency given in the specification, section
-Latency. When ldpc_ready stays 0,
-the three words of the output queue fill first and the FIFO then stores up to
-256 words. From an empty block with ldpc_ready held 0, 259 consecutive words
-are kept and the 260th is dropped. Once words are queued, the FIFO drains one
-word a cycle in input gaps while ldpc_ready is 1, and holds its level while
-words flow in and out. A word that arrives with 256 words stored and no room
-in the output queue is dropped. A drop sets the overflow flag (FIFO_STATUS
-OVERFLOW), adds 1 to FIFO_DROPS (saturating at 0xFFFF) and raises the
-interrupt event OVERFLOW. The cycle-true algorithm is given in the
-specification, section Output FIFO.
+Latency. When ldpc_ready stays 0, the three words of the output queue fill
+first and the FIFO then stores up to 256 words. From an empty block with
+ldpc_ready held 0, 259 consecutive words are kept and the 260th is dropped.
+Once words are queued, the FIFO drains one word a cycle in input gaps while
+ldpc_ready is 1, and holds its level while words flow in and out. A word that
+arrives with 256 words stored and no room in the output queue is dropped. A
+drop sets the overflow flag (FIFO_STATUS OVERFLOW), adds 1 to FIFO_DROPS
+(saturating at 0xFFFF) and raises the interrupt event OVERFLOW. The cycle-true
+algorithm is given in the specification, section Output FIFO.
 
 APB
 ===
@@ -136,31 +139,34 @@ COEF_LOAD, C_LOAD, AMP_LOAD) and of COMMAND, and reads of the snapshots
 (CAPTURE_STATUS, FIFO_STATUS, FIFO_DROPS, COEF, C, AMP) and of CAPTURE. The
 pclk side raises the request with its address and data, which stay stable
 while the request is high. The clk_dsp side sees it through two flops, acts and
-raises the acknowledge when the action is complete. The pclk side sees the acknowledge
-through two flops and ends the access with pready 1, then lowers the request.
-The clk_dsp side lowers the acknowledge when it sees the request low, and the
-pclk side raises a new request only after it sees the acknowledge low. The
-number of wait states depends on the phase of the clocks.
+raises the acknowledge when the action is complete. The pclk side sees the
+acknowledge through two flops, lowers the request at the next edge and ends
+the access with pready 1 in the cycle after that edge. The clk_dsp side lowers
+the acknowledge when it sees the request low, and the pclk side raises a new
+request only after it sees the acknowledge low. The number of wait states
+depends on the phase of the clocks.
 
-A write of a setting changes the clk_dsp copy (or loads the integrator) in the
-clk_dsp cycle in which the request is seen, and changes the pclk shadow in the
-cycle in which the write ends. A snapshot read returns the value of the clk_dsp
-cycle in which the request is seen. For j >= NTAPS, a write of COEF_LOAD[j]
-is a clk_dsp access that changes nothing, and COEF_LOAD[j] and COEF[j] read 0
-in their usual classes.
+The clk_dsp side takes the request at the first edge at which it is idle and
+its synchronized request is 1. At the next edge it writes a setting's clk_dsp
+copy or the accept flag, takes a snapshot for a read and raises a one-cycle
+load or COMMAND strobe. At the edge after that the integrator loads or the
+command acts, and the acknowledge rises. A DISCARD and a CAPTURE read hold the
+acknowledge back as described below. The pclk shadow of a setting changes in
+the cycle in which its write ends without pslverr.
 
 While STATUS.DSP_RESET is 1, every access cycle of a clk_dsp access ends the
 access with pready 1 and pslverr 1 and changes nothing. This also ends an
 access that was already waiting when DSP_RESET rose, in the first cycle in
-which DSP_RESET is 1, and its request is withdrawn. While STATUS.RESEND is 1
-and DSP_RESET is 0, a clk_dsp access waits with pready 0 until RESEND falls.
-pclk-local accesses are not affected by either bit.
+which DSP_RESET is 1, and its request is withdrawn. While STATUS.RESEND is 1,
+a clk_dsp access waits with pready 0 until RESEND falls. pclk-local accesses
+are not affected by either bit.
 
 Register map
 ------------
 
-RW setting means a pclk shadow that reads back the last acknowledged write,
-with a copy in clk_dsp. Snapshot means a value taken in clk_dsp when read.
+RW setting means a pclk shadow that reads back the last write that ended
+without pslverr, with a copy in clk_dsp. Snapshot means a value taken in
+clk_dsp when read.
 
 =============  ==============  ==========  ============  =========================
 offset         name            access      reset         class
@@ -185,8 +191,9 @@ offset         name            access      reset         class
 0x4000-0x7FFC  CAPTURE         RO          undefined     clk_dsp
 =============  ==============  ==========  ============  =========================
 
-j runs from 0 to 8. Every other address is unmapped. The reset values of the
-snapshots are those of the clk_dsp state after rst_dsp_n.
+j runs from 0 to 8, which at NTAPS 9 covers every tap. Every other address is
+unmapped. The reset values of the snapshots are those of the clk_dsp state
+after rst_dsp_n.
 
 Fields
 ------
@@ -196,16 +203,17 @@ register        bits     field           description
 ==============  =======  ==============  ===========================================
 ID              [31:16]  DEVICE          0xDFE0
 ID              [15:8]   LANES           56
-ID              [7:0]    NTAPS           the number of taps (0xDFE0_3807 at NTAPS 7)
+ID              [7:0]    NTAPS           the number of taps, so ID reads
+                                         0xDFE0_3809
 STATUS          [0]      DSP_RESET       the clk_dsp domain is in reset, as seen in
                                          pclk
 STATUS          [1]      RESEND          settings are being sent again and input is
-                                         discarded
+                                         discarded. It reads 0 while DSP_RESET
+                                         is 1.
 IRQ_STATUS      [0]      OVERFLOW        set by a rising overflow flag
 IRQ_STATUS      [1]      CAPTURE_DONE    set by a rising capture DONE
 IRQ_ENABLE      [1:0]                    enables for the IRQ_STATUS bits
 FREEZE          [8:0]    TAP             bit j freezes the integrator of tap j
-                                         (bits >= NTAPS read 0)
 FREEZE          [16]     C               integrator of c frozen
 FREEZE          [17]     AMP             integrator of A frozen
 STEP            [2:0]    STEP_FFE        step of the tap integrators, 0 to 7
@@ -221,7 +229,7 @@ FIFO_STATUS     [8:0]    LEVEL           words stored in the FIFO, 0 to 256
 FIFO_STATUS     [16]     OVERFLOW        sticky overflow flag
 FIFO_DROPS      [15:0]   DROPS           dropped words, saturating
 COEF_LOAD[j]    [19:0]   VALUE           loads integrator j (0x0004_0000 for j = 1,
-                                         0 otherwise, 0 for j >= NTAPS)
+                                         0 otherwise)
 C_LOAD          [19:0]   VALUE           loads the c integrator
 AMP_LOAD        [19:0]   VALUE           loads the A integrator
 COEF[j]         [19:0]   VALUE           live tap integrator (reset as COEF_LOAD[j])
@@ -230,20 +238,25 @@ C, AMP          [19:0]   VALUE           live c and A integrators
 
 A write of 1 to a COMMAND bit acts once. Both bits in one write act in the
 same clk_dsp cycle. A write of a COEF_LOAD, C_LOAD or AMP_LOAD loads its
-integrator whether or not it is frozen.
+integrator whether or not it is frozen. At an NTAPS below 9 the taps from
+NTAPS to 8 keep the addresses and classes of the others, their FREEZE bits,
+COEF_LOAD and COEF read 0, and a write of their COEF_LOAD changes nothing.
 
 Capture readback
 ----------------
 
 A write of COMMAND.ARM starts a capture of 256 consecutive clk_dsp cycles from
 the cycle after the arm is applied (row layout in the specification, section
-Capture buffer). RUNNING is 1 from the arm to the end of the capture. At the
-end RUNNING falls, DONE rises and the interrupt event CAPTURE_DONE follows.
+Capture buffer). RUNNING rises at the first of these cycles and stays 1 for
+257 cycles, because each row passes a row register before the macros and the
+last row is written one cycle after it is sampled. DONE rises as RUNNING
+falls, stays 1 until the next arm and raises the interrupt event
+CAPTURE_DONE.
 
 A read of 0x4000 + 64*row + 4*word returns, for word 0 to 9, row bits
 [32*word+31:32*word], which macro word/2 holds. Words 10 to 15 read 0. A
-readback requested while RUNNING is 1 waits until the capture has ended and
-then returns the new contents. Reset does not clear the capture memory, so a
+readback of any word requested while RUNNING is 1 waits until RUNNING falls,
+and then returns the new contents. Reset does not clear the capture memory, so a
 readback before the first capture after power-up returns undefined data.
 
 Interrupt
@@ -251,12 +264,12 @@ Interrupt
 
 The overflow flag and capture DONE cross to pclk as levels through two flops
 each. A rising edge seen in pclk sets the matching IRQ_STATUS bit, and a write
-of 1 clears it. irq is a register that holds the OR of the IRQ_STATUS
-bits masked by IRQ_ENABLE, so it follows them one pclk cycle later. presetn clears the two
-level synchronizers and the edge detector, so a level that is still 1 when the
-pclk domain leaves reset sets its IRQ_STATUS bit again. A new OVERFLOW event needs
-the flag to be cleared with COMMAND.CLEAR first. Drops while the flag is 1 are
-counted but raise no event.
+of 1 clears it. irq is a register that holds the OR of the IRQ_STATUS bits
+masked by IRQ_ENABLE, so it follows them one pclk cycle later. presetn clears
+the edge history but not the two level synchronizers, so a level that is still
+1 when the pclk domain leaves reset sets its IRQ_STATUS bit again. A new
+OVERFLOW event needs the flag to be cleared with COMMAND.CLEAR first. Drops
+while the flag is 1 are counted but raise no event.
 
 Resets
 ======
@@ -269,13 +282,25 @@ pclk domain. An edge that samples a reset input while it changes may count
 either way.
 
 Each reset must be low for at least 20 ns with both clocks running, which is
-4 pclk cycles and 18 clk_dsp cycles in mode func. A reset of that length
-passes its synchronizer with cycles to spare in either clock, so the pclk side
-always sees a clk_dsp reset in STATUS.DSP_RESET. Every pipeline, FIFO and
-handshake register that a reset clears takes its reset value at one edge, and
-during a 20 ns presetn the clk_dsp side sees the request fall and lowers its
-acknowledge, so the handshake is idle when the pclk domain leaves reset. No
-port accepts a transfer while the logic behind it is in reset.
+4 pclk cycles and 18 clk_dsp cycles in mode func. This is the specification's
+minimum, and it leaves a margin over what the design needs. Every pipeline,
+FIFO and handshake register that a reset clears takes its reset value at one
+edge, so each reset needs one edge of its own clock and a synchronizer window.
+The handshake sets the rest:
+
+- rst_dsp_n needs about 11.2 ns (two pclk periods, one clk_dsp period and a
+  synchronizer window). The pclk side can raise one last request until
+  DSP_RESET reaches it, two pclk edges after rst_dsp_n falls, and raises none
+  after that. The clk_dsp side ignores a request that it sees on leaving reset
+  until the request falls. The reset must therefore last until that last
+  request has passed clk_dsp's request synchronizer, or the stale request
+  could be carried out after the reset.
+- presetn needs about 5.1 ns (one pclk period and a synchronizer window), so
+  that one pclk edge takes it. After the reset the pclk side raises no request
+  until it sees the acknowledge low, so the handshake need not be idle when
+  the pclk domain leaves reset.
+
+No port accepts a transfer while the logic behind it is in reset.
 
 STATUS.DSP_RESET is the OR of the synchronized !rst_dsp_n and the
 synchronized reset state of the clk_dsp domain, both in pclk. It rises within
@@ -288,9 +313,11 @@ item                        presetn alone               rst_dsp_n alone
 ==========================  ==========================  ==========================
 cleared                     shadows to their reset      valid bits, FIFO state,
                             values, IRQ_STATUS,         capture state,
-                            IRQ_ENABLE, irq, the pclk   integrators, clk_dsp copies
-                            side of the crossing        of the settings, wrap and
-                                                        ring registers, accept 0
+                            IRQ_ENABLE, irq, the        integrators, clk_dsp copies
+                            interrupt edge history,     of the settings, wrap and
+                            the pclk side of the        ring registers, accept 0,
+                            crossing                    the clk_dsp side of the
+                                                        crossing
 kept                        all clk_dsp state, so       shadows, IRQ_STATUS,
                             traffic flows until the     IRQ_ENABLE, the SRAM
                             resend discards input       contents
@@ -319,28 +346,32 @@ A resend starts when DSP_RESET falls, and when the pclk domain leaves reset
 with DSP_RESET 0. The pclk side then sends, as clk_dsp transfers in this
 order:
 
-#. DISCARD. clk_dsp stops accepting input at the input register and
-   acknowledges 32 clk_dsp cycles later, when the pipeline and the adaptation
-   loop are empty.
+#. DISCARD. accept falls, and the acknowledge rises 32 clk_dsp edges later,
+   by which time the last accepted word has left the pipeline and the
+   adaptation loop.
 #. FREEZE, STEP and REL_SHIFT from their shadows.
-#. COEF_LOAD[0] to COEF_LOAD[NTAPS-1], C_LOAD and AMP_LOAD, as integrator
-   loads.
-#. COMMIT. clk_dsp accepts input again.
+#. COEF_LOAD[0] to COEF_LOAD[8], C_LOAD and AMP_LOAD, as integrator loads.
+#. COMMIT. accept rises and clk_dsp takes input again.
+
+That is 16 transfers at NTAPS 9. DISCARD and COMMIT are writes of 0 and 1 to
+an internal word at offset 0x028, which only the resend writes. To APB that
+offset is unmapped.
 
 STATUS.RESEND is 1 from the event that starts the resend until COMMIT is
 acknowledged. Because accept resets to 0, input after a clk_dsp reset is
-discarded until COMMIT as well. A resend cut by a clk_dsp reset is abandoned and starts again when
-DSP_RESET falls. A resend cut by presetn starts again when the pclk domain
-leaves reset. Whatever the order and overlap of the two resets, a resend
-follows the end of the later one. RESEND is already 1 in the first pclk cycle
-in which DSP_RESET is 0 after a clk_dsp reset, and in the first cycle after
-the pclk domain leaves reset, so no APB access can overtake the resend. RESEND
-has no meaning while DSP_RESET is 1.
+discarded until COMMIT as well. A resend cut by a clk_dsp reset is abandoned
+and starts again when DSP_RESET falls. A resend cut by presetn starts again
+when the pclk domain leaves reset. Whatever the order and overlap of the two
+resets, a resend follows the end of the later one. RESEND is already 1 in the
+first pclk cycle in which DSP_RESET is 0 after a clk_dsp reset, and in the
+first cycle after the pclk domain leaves reset, so no APB access can overtake
+the resend.
 
 An access in the first cycle after a reset ends behaves as follows. After
 presetn, a pclk-local access ends at once and a clk_dsp access waits for the
-resend, or ends with pslverr while DSP_RESET is 1. After rst_dsp_n, a clk_dsp access ends with pslverr until DSP_RESET
-falls and then waits for the resend.
+resend, or ends with pslverr while DSP_RESET is 1. After rst_dsp_n, a clk_dsp
+access ends with pslverr until DSP_RESET falls and then waits for the
+resend.
 
 Collisions
 ==========
@@ -361,7 +392,7 @@ follows.
    * - clk_dsp access during a resend
      - waits until RESEND falls, then runs as usual
    * - presetn during a clk_dsp access
-     - the request is dropped. Whether a COMMAND already seen by clk_dsp acts is free. The resend then restores every setting.
+     - the request is dropped. A request that the clk_dsp side has already taken is carried out and one that it has not seen is lost, and which of the two happens depends on the clocks' phase. The resend then restores every setting.
    * - readback while a capture runs
      - waits until the capture ends, then returns the new contents
    * - arm while a capture runs

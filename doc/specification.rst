@@ -11,32 +11,42 @@ sample with an FFE of NTAPS taps and resolves 56 decisions of a one-tap
 speculative DFE against the 1+aD partial-response target. Each decision
 leaves with a 3-bit reliability for the LDPC decoder. Sign-sign LMS adapts the
 FFE taps, the DFE tap c and the amplitude reference A. The block is a hard
-macro on ASAP7, closed at 900 MHz at the SS corner (0.63 V, 100 C).
+macro on ASAP7, timed for 900 MHz at the SS corner (0.63 V, 100 C).
 
 The design has two levels. The tile is hardened once and placed eight times.
 Tile k holds lanes 7k to 7k+6 of the word. The top holds the nine SRAMs and
 every function that spans tiles.
 
-=====  ========  ======================  ======================================
-level  module    instances               planned cells
-=====  ========  ======================  ======================================
-tile   dfe_tile  8 (u_tile0 to u_tile7)  28,000 each
-top    dfe_top   1                       14,000 own, 238,000 in all
-=====  ========  ======================  ======================================
+=====  ========  ======================  ==========================  ======================
+level  module    instances               planned cells               synthesized cells
+=====  ========  ======================  ==========================  ======================
+tile   dfe_tile  8 (u_tile0 to u_tile7)  28,000 each                 10,041 each (run R01)
+top    dfe_top   1                       14,000 own, 238,000 in all  recorded in runs/
+=====  ========  ======================  ==========================  ======================
 
-The tile has one parameter, NTAPS. Its default is 7, the allowed range is 5
-to 9, and trial synthesis sets the final value. It is set by the default
-alone and never overridden at an instance. Every width that depends on it
-follows it.
+The tile has one parameter, NTAPS, which the design allows from 5 to 9 and
+which is 9. It is set by the tile's default alone and never overridden at an
+instance, and dfe_top holds the same value in a local parameter that it passes
+to its own units. Trial synthesis of the tile (run R01) gave 6,538, 7,405, 8,350, 9,258
+and 10,041 cells for NTAPS 5 to 9. Every value falls far short of the planned
+28,000 and 9 comes nearest, so 9 was chosen. No logic was added to approach
+the planned size. Every width that depends on NTAPS follows it.
 
-=================================  ===========================================
-quantity                           width
-=================================  ===========================================
-nbr_in, nbr_out                    6*(NTAPS-1)
-coef_ffe, corr_ffe                 8*NTAPS, 4*NTAPS
-full-precision sum                 16 bits up to NTAPS 7, 17 bits for 8 and 9
-integrators                        NTAPS+2 of 20 bits (taps, then c, then A)
-=================================  ===========================================
+=================================  ===========================  ==========
+quantity                           rule                         NTAPS 9
+=================================  ===========================  ==========
+nbr_in, nbr_out                    6*(NTAPS-1) bits             48 bits
+coef_ffe                           8*NTAPS bits                 72 bits
+corr_ffe                           4*NTAPS bits                 36 bits
+full-precision sum                 16 bits up to NTAPS 7,       17 bits
+                                   17 bits for 8 and 9
+integrators of 20 bits             NTAPS+2 (taps, c, A)         11
+=================================  ===========================  ==========
+
+At NTAPS 9 a tile needs eight older samples, one more than the tile before it
+holds. Neighbour sample 0 therefore passes straight through each tile to the
+next, a combinational path from nbr_in to nbr_out with its own port budget
+(section Tile port budgets).
 
 RTL modules
 -----------
@@ -45,23 +55,41 @@ Every module name starts with dfe\_, and each module has its own file
 ``rtl/<module>.sv``. Clock gates, synchronizers and SRAMs are instantiated
 only through their wrappers.
 
-===============  ==============================================================
-module           contents
-===============  ==============================================================
-dfe_top          the eight tiles, u_control and the top's datapath (feeders,
-                 wrap and ring registers, reduction, integrators, broadcast,
-                 collection, FIFO, capture)
-dfe_tile         seven lanes of FFE, speculation, slicers and correlators
-dfe_control      both reset synchronizers, the pclk register file, the
-                 request/acknowledge crossing, dfe_cfg_dsp, the resend
-                 sequencer and the interrupt (every pclk register of the block)
-dfe_cfg_dsp      the clk_dsp side of the APB crossing
-dfe_clock_gate   ports clk, enable, test_enable, gated_clk around
-                 ICGx1_ASAP7_75t_L
-dfe_sync         two flops with parameters WIDTH and RESET_VALUE, ports clk,
-                 rst_n (synchronous clear), d, q
-dfe_sram_256x64  one fakeram_256x64 macro
-===============  ==============================================================
+================  =============================================================
+module            contents
+================  =============================================================
+dfe_top           the eight tiles, u_control and the top's datapath
+dfe_tile          seven lanes of FFE, speculation, slicers and correlators
+dfe_tile_lane     one lane's products, sum, rounding and comparisons (stages 5
+                  to 7)
+dfe_input         the input register (stage 1) and its accept qualifier
+dfe_feed          the feeder register of one column (stage 2), for tile c
+                  below and tile 7-c above
+dfe_ring          the wrap and ring registers
+dfe_collect       the decision collection (stage 11)
+dfe_reduce        the two reduction stages (stages 12 and 13)
+dfe_integrator    one integrator (stage 14)
+dfe_broadcast     the broadcast register (stage 15)
+dfe_fifo          the output FIFO around its four macros
+dfe_slot_queue    the slot queue of the FIFO
+dfe_free_map      the free map of the FIFO with its lowest-free tree
+dfe_output_queue  the output register and the two skid registers behind it
+dfe_capture       capture control, row register, five macros and readback
+dfe_control       both reset synchronizers, the synchronizers of the crossing
+                  and of the interrupt levels, dfe_apb and dfe_cfg_dsp (every
+                  pclk register of the block)
+dfe_apb           the pclk register file, the interrupt, dfe_cdc_request and
+                  dfe_resend
+dfe_cdc_request   the pclk side of the request and acknowledge handshake
+dfe_resend        the resend sequencer
+dfe_cfg_dsp       the clk_dsp side of the crossing (settings copies, accept,
+                  load and command strobes, snapshots, capture reads)
+dfe_clock_gate    ports clk, enable, test_enable, gated_clk around
+                  ICGx1_ASAP7_75t_L
+dfe_sync          two flops with parameters WIDTH and RESET_VALUE, ports clk,
+                  rst_n (synchronous clear), d, q
+dfe_sram_256x64   one fakeram_256x64 macro, with ce_in held low in shift mode
+================  =============================================================
 
 Datapath registers have no reset. Valid bits, loop state and control reset
 synchronously.
@@ -85,24 +113,25 @@ edge  level      register
 ====  =========  ==============================================================
 E1    top        input register beside the ADC pins (valid = adc_valid and
                  accept)
-E2    top        feeder register for each tile column (smp_data, smp_valid)
-E3    tile       own seven samples, which also drive nbr_out
+E2    top        feeder register for each tile column, serving tile c and
+                 tile 7-c (smp_data, smp_valid)
+E3    tile       own seven samples, which also drive nbr_out samples 1 to 7
 E4    tile, top  FFE window (own samples and nbr_in). The wrap register loads
                  tile 7's nbr_out.
 E5    tile       products, reading the taps
-E6    tile       full-precision sum
+E6    tile       full-precision sum, bits 5 and up
 E7    tile       y and the comparisons with c and -c, reading c (cap_data,
                  cap_valid)
 E8    tile       decisions and carry-out for carry-in 0 and for carry-in 1
-E9    tile, top  resolved decisions. The ring register loads tile 7's
-                 carry_out.
-E10   tile       error sign, reliability, decisions (dec_data, dec_valid),
-                 reading c and A
-E11   tile, top  correlator sums (corr_*, corr_valid). The top collects the 224
-                 decision bits.
+E9    tile, top  both decision sets and the registered carry_in. The ring
+                 register loads tile 7's carry_out.
+E10   tile       decisions resolved by the registered carry_in, error sign,
+                 reliability (dec_data, dec_valid), reading c and A
+E11   tile, top  correlator sums without their constant bit 0 (corr_*,
+                 corr_valid). The top collects the 224 decision bits.
 E12   top        output register (ldpc_data, ldpc_valid), from the collection
                  or the FIFO. First reduction stage (tiles 0 to 3 and 4 to 7).
-E13   top        second reduction stage
+E13   top        second reduction stage, half the total
 E14   top        integrators
 E15   top        broadcast register
 E16   tile       the tile's coefficient register
@@ -111,8 +140,9 @@ E16   tile       the tile's coefficient register
 The broadcast register and the tile's coefficient register load in every
 cycle, without a clock gate and without a reset. They follow the integrators
 one and two cycles later, so they hold the reset coefficients two cycles after
-the integrators reset, well within the minimum reset length. All eight tiles load a new coefficient in the same
-cycle because the broadcast has the same register depth to every tile.
+the integrators reset, well within the minimum reset length. All eight tiles
+load a new coefficient in the same cycle because the broadcast has the same
+register depth to every tile.
 
 Coefficient timing
 ------------------
@@ -142,8 +172,8 @@ Adaptation loop
 The loop runs from the error sign at E10 through the tile's correlator sums
 (E11), the two reduction stages (E12, E13), the integrator (E14) and the
 broadcast register (E15) to the tile's coefficient register (E16). That is 6
-cycles against the specification's limit of 10. The testbench reports it as
-the figure adapt_latency_cycles.
+cycles against the specification's limit of 10. The testbench's workload run
+reports it as the figure adapt_latency_cycles.
 
 Latency
 -------
@@ -161,8 +191,9 @@ ldpc_data with ldpc_valid 1, minus the cycle in which its sample was on
 adc_data with adc_valid 1. It is 12 cycles for a decision in the same word
 and 13 for one in the next word, measured with no gap between the two words,
 the FIFO empty and ldpc_ready 1. The specification's limit is 17, so
-placement may add at most four feeder or collection stages. The testbench
-measures latency per lane and reports the worst lane as latency_cycles.
+placement may add at most four feeder or collection stages. The testbench's
+workload run measures latency per lane and reports the worst lane as
+latency_cycles.
 
 Arithmetic
 ==========
@@ -182,11 +213,11 @@ tap coef_j                     8-bit two's complement with 6 fractional bits
 c, A                           8-bit two's complement, [-128, 127], integers in
                                the units of y
 product p_j = coef_j * x[n-j]  14-bit two's complement
-sum s                          exact, 16 or 17 bits by NTAPS
+sum s                          exact, 17 bits at NTAPS 9
 equalized sample y             8-bit two's complement, [-128, 127]
 error e                        10-bit two's complement, exact
 reliability r                  3-bit unsigned
-correlator sums                4-bit two's complement, [-7, 7]
+correlator sums                4-bit two's complement, odd, [-7, 7]
 integrators                    20-bit two's complement
 =============================  ================================================
 
@@ -201,10 +232,11 @@ at bits [6m+5:6m], m = 0 the oldest). w[NTAPS-1+i] is own lane i. Lane i uses
 ``x[n-j] = w[NTAPS-1+i-j]``.
 
 nbr_out sample m, for m = 0 to NTAPS-2, is w[7+m] taken from the stage-3
-values. For NTAPS up to 8 these are own samples. For NTAPS 9, sample 0 is
-nbr_in sample 7 passed through. Tile k > 0 takes nbr_in from tile k-1's
-nbr_out. Tile 0 takes it from the wrap register, which holds tile 7's nbr_out
-of the previous valid word and resets to 0.
+values. At NTAPS 9, samples 1 to 7 are the own samples of the stage-3 register
+and sample 0 is nbr_in sample 7, passed through the tile without a register.
+Tile k > 0 takes nbr_in from tile k-1's nbr_out. Tile 0 takes it from the wrap
+register, which holds tile 7's nbr_out of the previous valid word and resets
+to 0.
 
 Sum, rounding and saturation
 ----------------------------
@@ -215,6 +247,10 @@ and needs 17 bits for 8 (32,768) and 9 (36,864). y is the sum rounded half up
 at bit 6 and saturated:
 
 ``y = clamp(floor((s + 32) / 64), -128, 127)``
+
+Bits 4:0 of s cannot change y, so the stage-6 register holds only s[16:5],
+and y is formed as ``clamp(floor((s[16:5] + 1) / 2), -128, 127)``, which
+gives the same value.
 
 =====  ========================================================================
 s      y
@@ -244,12 +280,17 @@ chains each tile's seven lanes once for carry-in b = 0 and once for b = 1:
 - ``d_b[0] = b ? cand_p[0] : cand_m[0]``
 - ``d_b[i] = d_b[i-1] ? cand_p[i] : cand_m[i]`` for i = 1 to 6
 
-Stage 9 resolves ``d = carry_in ? d_1 : d_0``. carry_out is
-``carry_in ? d_1[6] : d_0[6]``, a combinational select of two stage-8
-registers, so each tile adds one 2:1 select and its wires to the ring. Tile
-k > 0 takes carry_in from tile k-1's carry_out. Tile 0 takes it from the ring
-register, which holds the decision of lane 55 of the previous valid word and
-resets to 0 (a decision of -1).
+carry_out is ``carry_in ? d_1[6] : d_0[6]``, a combinational select of two
+stage-8 registers that repeat lane 6 of the two sets, so each tile adds one
+2:1 select and its wires to the ring. carry_in drives only that select and a
+register of stage 9. The stage-9 register holds d_0, d_1 and carry_in, and
+stage 10 resolves ``d = carry ? d_1 : d_0`` from it, with carry the
+registered carry_in. The decisions on the tile's ports are the same in every
+cycle as if stage 9 had resolved them.
+
+Tile k > 0 takes carry_in from tile k-1's carry_out. Tile 0 takes it from the
+ring register, which holds the decision of lane 55 of the previous valid word
+and resets to 0 (a decision of -1).
 
 Error, reliability and correlators
 ----------------------------------
@@ -265,14 +306,20 @@ Stage 10 and stage 11 compute, for each lane n of a tile:
 - ``corr_ffe_j = sum over the 7 lanes of (-se[n] * sx[n-j])``
 - ``corr_c = sum of (se[n] * d1[n])`` and ``corr_amp = sum of (se[n] * d[n])``
 
-x, y, d and d1 belong to the same word and are delayed with it. Each sum lies
-in [-7, 7].
+x, y, d and d1 belong to the same word and are delayed with it. Each sum v
+lies in [-7, 7] and, being a sum of seven terms of +1 or -1, is odd. Its bit 0
+is therefore always 1 and is not registered. The stage-11 register holds
+(v - 1) / 2, which drives bits 3:1 of the port, and bit 0 is tied to 1.
 
 Reduction and integrators
 -------------------------
 
 The top adds the eight tiles' sums for each coefficient k, tiles 0 to 3 and 4
-to 7 separately at E12 and the total, in [-56, 56], at E13. Integrator k
+to 7 separately at E12 and the total, in [-56, 56], at E13. Only bits 3:1 of
+each tile's sum v enter the adders, as (v - 1) / 2, and the eight constant
+ones are added back as a constant. The E12 registers hold the sums of
+(v - 1) / 2 over four tiles, and the E13 register holds half the total, which
+is even. Integrator k
 (k = 0 to NTAPS-1 for the taps, NTAPS for c, NTAPS+1 for A) updates at E14
 on a valid total when it is not frozen:
 
@@ -385,11 +432,11 @@ row bits   contents
 [319:293]  0
 =========  ====================================================================
 
-Macro m (m = 0 to 4) holds row bits [64m+63:64m]. After row 255 the capture
-stops with RUNNING 0 and DONE 1, and DONE stays until the next arm. In a cycle
-with cap_valid 0, cap_data holds the samples of the last valid word, and
-before the first valid word after a reset it is undefined. Readback
-is described with the registers.
+Macro m (m = 0 to 4) holds row bits [64m+63:64m]. Every row passes a row
+register and is written into the macros in the cycle after it is sampled. The capture stops once row 255 is written.
+In a cycle with cap_valid 0, cap_data holds the samples of the last valid
+word, and before the first valid word after a reset it is undefined. The
+status bits and the readback are described with the registers.
 
 Memories
 ========
@@ -454,18 +501,22 @@ dsp_rst_n drives every clk_dsp register of the top and the rst_n of every
 tile. Both clocks must run for a reset to act. What each reset does and its
 minimum length are given in the interface description.
 
+Every synchronizer of a crossing is a dfe_sync with rst_n tied 1, so neither
+reset clears it and each side always sees the other's true level.
+
 ====================  =========  ========  ===================================
 crossing              from       to        method
 ====================  =========  ========  ===================================
 settings, COMMAND,    pclk       clk_dsp   four-phase request and acknowledge,
-snapshot and capture                       two flops each way, data held while
-requests                                   the request is high
+snapshot and capture                       two flops each way, data held in
+requests                                   registers while the request is high
 !rst_dsp_n            raw input  pclk      two flops, ORed into
                                            STATUS.DSP_RESET
 clk_dsp reset state   clk_dsp    pclk      two flops, ORed into
                                            STATUS.DSP_RESET
 overflow flag,        clk_dsp    pclk      two flops each as levels, edge
-capture DONE                               detected in pclk
+capture DONE                               detected in pclk against an edge
+                                           history that presetn clears
 ====================  =========  ========  ===================================
 
 Scan
@@ -493,90 +544,126 @@ Floorplan
 Tile
 ----
 
-The tile is near-square at 58% utilization and is sized from its synthesized
-area with scan. Until that area exists, the plan figure below stands in and
-will be replaced.
+The tile is square at 58% utilization. Its outline is derived from the
+synthesized area with the scan flops in place of the plain ones, which the
+floorplan computes from the netlist.
 
-================================  ============================================
-item                              figure
-================================  ============================================
-cells (plan figure)               28,000
-cell area at about 0.11 um2 each  3,080 um2
-outline at 58%                    3,080 / 0.58 = 5,310 um2
-outline                           73 x 73 um (5,329 um2, 57.8%)
-================================  ============================================
+============================  ==============================  ================
+item                          derivation                      figure
+============================  ==============================  ================
+cell area at NTAPS 9          synthesis (run R01)             1,487.8 um2
+scan flops                    1,570 scan flops in place of    114.5 um2 more
+                              plain ones
+core side at 58%              sqrt(1,602.3 / 0.58)            52.56 um
+core                          973 sites of 0.054 um by 195    52.54 x 52.65 um
+                              rows of 0.27 um                 (2,766.3 um2)
+utilization of the core       1,602.3 / 2,766.3               57.9%
+die                           core and a 1.08 um margin on    54.70 x 54.81 um
+                              every side
+============================  ==============================  ================
 
 The ring pins face each other on the west edge (carry_in, nbr_in) and the east
 edge (carry_out, nbr_out) at the same heights, so they align across the
-channels. Feed, adaptation, decisions, clock, reset and scan leave by the
-south edge, and the capture samples by the north edge.
+channels. In the mirrored north row the two edges swap and the heights stay.
+Feed, adaptation, decisions, clock, reset and scan leave by the south edge, and
+the capture samples by the north edge. Pins are spread evenly between the core
+margins, on M4 on the west and east edges and on M5 on the south and north
+edges.
 
-=====  ===============  =======================================================
-edge   pins at NTAPS 7  pitch over 73 um
-=====  ===============  =======================================================
-west   37               2.0 um
-east   37               2.0 um
-south  203              0.36 um
-north  36               2.0 um
-=====  ===============  =======================================================
+=====  ==============================================  =======================
+edge   pins at NTAPS 9                                 spacing
+=====  ==============================================  =======================
+west   49, nbr_in with carry_in in the middle          about 1.07 um
+east   49, nbr_out with carry_out in the middle        about 1.07 um
+south  144 inputs west of the middle (smp_*, coef_*,   about 0.18 um west and
+       rel_shift, rst_n, scan_en, scan_in), clk_dsp    0.31 um east
+       at the middle, 82 outputs east of it (corr_*,
+       dec_*, scan_out)
+north  36, cap_data and cap_valid                      about 1.46 um
+=====  ==============================================  =======================
 
-The tile routes on M1 to M6 and has its power pins on M6.
+The tile routes its signals on M2 to M6 and its clock on M4 to M6, and has its
+power pins on the M6 straps of its grid.
 
 Top
 ---
 
-The top is about 2:1. The tiles stand in two rows of four with channels of at
-most 10 um. The south row holds tiles 0 to 3 from west to east, unrotated. The
-north row holds tiles 4 to 7 from east to west, mirrored about the vertical
-axis, so tile 4 sits above tile 3 and tile 7 above tile 0. The ring runs west
-to east along the south row, turns up the east margin, runs back along the
-north row and returns down the west margin to the ring register at the west
-edge of tile 0. The neighbour samples follow the same path.
+The top is about 2:1. The tiles stand in two rows of four. The south row
+holds tiles 0 to 3 from west to east, unrotated. The north row holds tiles 4
+to 7 from east to west, mirrored about the vertical axis, so tile 4 sits above
+tile 3 and tile 7 above tile 0. The ring runs west to east along the south
+row, turns up the east margin, runs back along the north row and returns down
+the west margin to the ring register beside tile 0's carry_in. The neighbour
+samples follow the same path.
 
-Strips for the macros north and south of the array would make the outline
-about 1.4:1, so the macros stand at the ends of the array. The four FIFO
-macros stand in two columns at the east end by the LDPC pins. The five capture
-macros stand in two columns at the west end, outside the ring register, the
-wrap register and the west turn. A macro has its pins on one long edge (M4)
-and faces them towards the logic it serves.
+.. image:: images/dfe_top.png
+   :width: 100%
 
-===============  ===============================  =============
-item             derivation                       figure
-===============  ===============================  =============
-array width      4 x 73 + 3 x 10                  322 um
-array height     2 x 73 + 10                      156 um
-capture columns  3 macros of 42.0 um              126 um high
-FIFO columns     2 macros of 42.0 um              84 um high
-each end         10 + 16.72 + 5 + 16.72 + 2       50.44 um
-width            322 + 2 x 50.44                  about 423 um
-height           156 + 2 x 20                     196 um
-ratio            423 / 196                        2.16
-===============  ===============================  =============
+Strips deep enough for the 16.72 x 42 um macros north and south of the array
+would make the outline far squarer than 2:1, so the macros stand at the ends
+of the array. The outline follows from the tile and macro sizes, the channels,
+the margins and the strips.
 
-Each end holds, from the array outwards, a 10 um margin for the ring turn and
-the ring or wrap register, the inner macro column, 5 um for the outer column's
-pin access and hold buffers, the outer column and 2 um to the edge. The height
-takes the 20 um end of the strip range.
+===============  =================================================  ==========
+item             derivation                                         figure
+===============  =================================================  ==========
+array width      4 x 54.702 + 3 x 5.994                             236.79 um
+array height     2 x 54.81 + 9.99                                   119.61 um
+west end         1.08 edge, 16.72 outer capture column, 4.32 gap,   49.68 um
+                 16.72 inner column, 10.80 margin, 49.64 rounded
+                 up to the site grid
+east end         10.80 margin, 16.72 inner FIFO column, 4.32 gap,   49.64 um
+                 16.72 outer column, 1.08 edge
+width            49.68 + 236.79 + 49.64 = 336.11, rounded up to a   336.528 um
+                 multiple of 0.432 um
+height           19.98 south strip + 119.61 + 19.98 north strip     159.57 um
+ratio            336.528 / 159.57                                   2.11
+===============  =================================================  ==========
 
-Both macro groups fit within the array height. A strip of 15 to 20 um south of
-the array holds the input registers at the ADC pins in the west half, a feeder
-group under each column, the reduction and integrators in the middle, and the
-collection, output queue and FIFO control by the LDPC pins in the east half. A
-strip of the same depth north of the array holds the APB logic, the capture
-control and the clock entry. The top's own 14,000 cells (about 1,540 um2) take
-a small part of the strips, which are set by the pins and wiring, not by cell
-area.
+The channels are about 6.0 um (5.994 um, 111 sites) between tile columns and
+about 10.0 um (9.990 um, 37 rows) between the rows, within the specification's
+limit of 10 um. The strips are 74 rows deep. The width is rounded to the pin pitch so
+that the LDPC pins, which are measured from the east corner, stay on their M5
+tracks, which leaves 1.50 um east of the outer FIFO column.
 
-The ADC bus (337 pins) and the LDPC bus (226 pins) stand on the south edge in
-the pin order of the AFE and the decoder, in the west and east halves. The
-west half gives the ADC pins a pitch of about 0.63 um. APB, clocks, resets and
-scan stand on the north edge.
+The four FIFO macros stand in two columns of two at the east end, from the
+bottom of the south row, with their pins facing west towards the array and the
+LDPC pins. The five capture macros stand in two columns at the west end,
+mirrored so that their pins face east. The inner column holds three macros
+from the bottom of the south row, and the outer column two beside the upper
+two of them. A column of three macros is taller than the array, so the capture
+columns reach into the north strip. A macro has its pins on one long edge
+(M4), and each column keeps the 4.32 um gap beside it for the hold cells at
+those pins.
 
-The north row's south-edge buses cross the south row on M7 (about 200 signals
-a column against about 1,100 tracks over a tile). The south row's capture
-buses run west along the channel between the rows, and the north row's along
-the north strip. M8 and M9 carry the top's power grid, which reaches the
-tiles' M6 pins through M7. The top's signals route on M1 to M7.
+The 10.80 um margin between the array and the macros at each end carries the
+ring's turn and the neighbour samples. The ring register is held in a region
+10.8 um wide and 5.4 um high west of tile 0, centred on the height of
+carry_in, so that tile 7's carry_out drives the long return wire and the
+register drives only a short one. The rest of the top's logic, the wrap
+register included, is placed by timing-driven placement in the strips and the
+end margins. Global placement may fill at most a third of each channel, which
+keeps the channels' tracks for the ring, the north row's buses and the hold
+cells at the tile pins.
+
+The ADC bus with adc_valid (337 pins) and the LDPC bus with ldpc_valid and
+ldpc_ready (226 pins) stand on the south edge in the pin order of the AFE and
+the decoder, each with its valid (and ready) in the middle of its bus. The ADC
+pins run from 5.004 um to 150.156 um from the west corner, and the LDPC pins
+from 4.980 um to 102.180 um from the east corner. The pitch is 0.432 um, nine
+M5 tracks. The order is kept in flow/dfe_top/south_pins.txt, made by
+flow/dfe_top/south_pins.tcl, and stays fixed. clk_dsp enters at the middle of
+the north edge above the array's centre, with pclk, presetn, the APB ports
+and irq west of it and rst_dsp_n and the scan ports east of it, all above the
+array.
+
+The north row's south-edge buses cross the south row on M7, about 230 signals
+a column against about 850 M7 tracks over a tile (54.7 um at a pitch of
+0.064 um), less the M7 power straps. The south row's capture buses leave into
+the channel between the rows and the north row's into the north strip, and
+both run west to the capture macros. M8 and M9 carry the top's power grid over
+the whole die, with the supply pins on M9, and M7 straps bring it down to the
+rails and to the tiles' M6 pins. The top's signals route on M2 to M7.
 
 Ring budget
 -----------
@@ -593,6 +680,38 @@ ring wire and logic                                 830 ps
 period less setup uncertainty                       1111 - 27 = 1084 ps
 clock-to-output, setup, the 5% derate and skew      254 ps left
 ==================================================  ==========================
+
+Tile port budgets
+-----------------
+
+The tile's port delays count from the mean clock arrival at its registers. A
+port between two registers takes half the period each way. The ring and the
+neighbour feed-through cross tiles without a register and have budgets of
+their own.
+
+========================  ===========  ===========  ==========================
+port                      input delay  output       reason
+                                       delay
+========================  ===========  ===========  ==========================
+carry_in, carry_out       780 ps       219 ps       carry_in reaches tile 7
+                                                    last, after the ring
+                                                    register's 73 ps
+                                                    clock-to-output, seven
+                                                    tiles, six crossings of
+                                                    10 ps and the east turn
+                                                    of 40 ps, with the 5%
+                                                    derate on the top's share.
+                                                    The tile keeps 85 ps.
+nbr_in sample 7 to        555 ps       379 ps       the feed-through keeps
+nbr_out sample 0                                    150 ps in the tile
+nbr_in sample 0           735 ps                    it arrives 150 ps in the
+                                                    tile before and 30 ps of
+                                                    channel after the
+                                                    registered samples
+every other port          555 ps       555 ps       half the period
+every port in shift       4 ns         4 ns         leaves 2 ns for carry_in
+                                                    to carry_out
+========================  ===========  ===========  ==========================
 
 Power and Vt
 ------------
