@@ -1,5 +1,5 @@
 module dfe_apb #(
-  parameter int unsigned NTAPS = 7
+  parameter int unsigned NTAPS = 9
 ) (
   input  logic        pclk,
   input  logic        rst_n,

@@ -1,5 +1,5 @@
 module dfe_broadcast #(
-  parameter int unsigned NTAPS = 7
+  parameter int unsigned NTAPS = 9
 ) (
   input  logic                    clk,
   input  logic [20*(NTAPS+2)-1:0] integrators,

@@ -1,5 +1,5 @@
 module dfe_cfg_dsp #(
-  parameter int unsigned NTAPS = 7
+  parameter int unsigned NTAPS = 9
 ) (
   input  logic                    clk_dsp,
   input  logic                    rst_n,

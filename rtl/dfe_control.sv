@@ -1,5 +1,5 @@
 module dfe_control #(
-  parameter int unsigned NTAPS = 7
+  parameter int unsigned NTAPS = 9
 ) (
   input  logic                    clk_dsp,
   input  logic                    pclk,

@@ -1,5 +1,5 @@
 module dfe_ring #(
-  parameter int unsigned NTAPS = 7
+  parameter int unsigned NTAPS = 9
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
