@@ -116,3 +116,15 @@ define run_ntaps_sweep
 	  done; } > $(BUILD)/ntaps/table.txt
 	cat $(BUILD)/ntaps/table.txt
 endef
+
+# a self-checking testbench $(1) of files $(2) in four states, in folder $(3), with the plusargs $(4)
+# and the cell models listed in file $(5), whose paths and timing checks stay off. Its last line
+# must be BENCH PASS; a run past SIMULATION_TIMEOUT seconds fails.
+SIMULATION_TIMEOUT := 1800
+define run_check_simulation
+	mkdir -p $(3)
+	timeout $(SIMULATION_TIMEOUT) poppy sim --threads $(THREADS) --seed 1 -nospecify -f $(5) $(2) --top $(1) $(4) \
+	  > $(3)/sim.log 2>&1 || { status=$$?; tail -30 $(3)/sim.log; echo "FAIL $(1): the simulator ended with status $$status"; exit 1; }
+	tail -1 $(3)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(3)/sim.log; exit 1; }
+	grep -h '^ok \|^[0-9]' $(3)/sim.log || true
+endef
