@@ -148,3 +148,4 @@ check:
 .PHONY: ntaps-sweep
 ntaps-sweep:
 	$(call run_ntaps_sweep)
+-include flow/checks.mk

@@ -1,0 +1,61 @@
+# the project's own checks beyond sign-off, with their results in BUILD/checks; the top's are taken
+# from its last layout stage
+CHECKS := $(BUILD)/checks
+TOP_CHECK_STAGE ?= $(if $(wildcard flow/dfe_top/fill.tcl),fill,global_route)
+CHECK_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(TOP_BUILD)/views/dfe_tile.lef
+
+# the kit's cell models, which name only RVT cells, renamed once for each flavour the flow uses
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODEL_FILES := asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
+CELL_MODELS := $(CHECKS)/models/cells.f
+$(CELL_MODELS): $(addprefix $(KIT_MODELS)/,$(KIT_MODEL_FILES))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for flavour in L SL; do \
+	  for file in $(KIT_MODEL_FILES); do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODELS)/$$file > $(@D)/$${flavour}_$$file; \
+	  done; \
+	done
+	ls $(@D)/*.v > $@
+
+# netlists of the routed tile and of the top's last stage
+$(CHECKS)/netlists/dfe_tile.v: $(TILE_BUILD)/route/outputs.sha256 scripts/def_netlist.tcl
+	mkdir -p $(@D)
+	DEF=$(TILE_BUILD)/route/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
+	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+$(CHECKS)/netlists/dfe_top.v: $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
+  scripts/def_netlist.tcl
+	mkdir -p $(@D)
+	DEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.def LEFS="$(CHECK_LEFS)" NETLIST=$@ \
+	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+
+# scan shift through every chain of a level's netlist, with scan_en high. The chains are traced
+# first, and their lengths are what the simulation expects. Seen to fail: SCAN_FAULT=cut ties the
+# first SI pin of the netlist to 0 (the trace and the simulation fail that chain), SCAN_FAULT=length
+# makes the simulation expect chain 0 one flop longer than traced.
+SCAN_FAULT :=
+scan_cut = sed -i '0,/\.SI([^)]*)/s//.SI(1\x27b0)/'
+scan_longer = perl -pi -e 's/(chain_length_0=)(\d+)/$$1.($$2+1)/e'
+scan_chains_dfe_tile := 8
+scan_chains_dfe_top := 12
+scan_files_dfe_tile := tb/scan_shift.sv tb/scan_shift_tile_tb.sv
+scan_files_dfe_top := $(CHECKS)/netlists/dfe_tile.v tb/fakeram_256x64.sv tb/scan_shift.sv tb/scan_shift_top_tb.sv
+define run_scan_check
+	rm -rf $(CHECKS)/scan_$(1)
+	mkdir -p $(CHECKS)/scan_$(1)
+	cp $(CHECKS)/netlists/$(1).v $(CHECKS)/scan_$(1)/netlist.v
+	$(if $(filter cut,$(SCAN_FAULT)),$(scan_cut) $(CHECKS)/scan_$(1)/netlist.v)
+	python3 scripts/scan_chains.py --top $(1) --chains $(scan_chains_$(1)) --plusargs $(CHECKS)/scan_$(1)/plusargs \
+	  --netlist $(CHECKS)/scan_$(1)/netlist.v $(filter %.v,$(scan_files_$(1))) | tee $(CHECKS)/scan_$(1)/trace.log \
+	  || touch $(CHECKS)/scan_$(1)/broken
+	$(if $(filter length,$(SCAN_FAULT)),$(scan_longer) $(CHECKS)/scan_$(1)/plusargs)
+	$(call run_check_simulation,scan_shift_$(1:dfe_%=%)_tb,$(CHECKS)/scan_$(1)/netlist.v $(scan_files_$(1)),$(CHECKS)/scan_$(1),$$(cat $(CHECKS)/scan_$(1)/plusargs),$(CELL_MODELS))
+	test ! -e $(CHECKS)/scan_$(1)/broken || { echo "FAIL check-scan-$(1): the trace found a broken chain"; exit 1; }
+	echo "PASS check-scan-$(1)"
+endef
+.PHONY: check-scan-dfe_tile check-scan-dfe_top
+check-scan-dfe_tile: $(CHECKS)/netlists/dfe_tile.v $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_tile)
+	$(call run_scan_check,dfe_tile)
+check-scan-dfe_top: $(CHECKS)/netlists/dfe_top.v $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_top)
+	$(call run_scan_check,dfe_top)
