@@ -59,3 +59,17 @@ check-scan-dfe_tile: $(CHECKS)/netlists/dfe_tile.v $(CELL_MODELS) scripts/scan_c
 	$(call run_scan_check,dfe_tile)
 check-scan-dfe_top: $(CHECKS)/netlists/dfe_top.v $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_top)
 	$(call run_scan_check,dfe_top)
+
+# four-state simulation after both resets at their minimum length, on the top's RTL and on the
+# routed tile. Seen to fail: FOUR_STATE_ARGS=+reset_ns=8 (the top) or +reset_ns=0.5 (the tile), and
+# FOUR_STATE_ARGS=+inject_x on either.
+FOUR_STATE_ARGS :=
+.PHONY: check-four-state check-four-state-dfe_tile
+check-four-state: $(dfe_top_RTL) tb/fakeram_256x64.sv tb/four_state_tb.sv $(CELL_MODELS)
+	rm -rf $(CHECKS)/four_state
+	$(call run_check_simulation,four_state_tb,$(dfe_top_RTL) tb/fakeram_256x64.sv tb/four_state_tb.sv,$(CHECKS)/four_state,$(FOUR_STATE_ARGS),$(CELL_MODELS))
+	echo "PASS check-four-state"
+check-four-state-dfe_tile: $(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.sv $(CELL_MODELS)
+	rm -rf $(CHECKS)/four_state_dfe_tile
+	$(call run_check_simulation,four_state_tile_tb,$(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.sv,$(CHECKS)/four_state_dfe_tile,$(FOUR_STATE_ARGS),$(CELL_MODELS))
+	echo "PASS check-four-state-dfe_tile"
