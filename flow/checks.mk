@@ -73,3 +73,13 @@ check-four-state-dfe_tile: $(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.s
 	rm -rf $(CHECKS)/four_state_dfe_tile
 	$(call run_check_simulation,four_state_tile_tb,$(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.sv,$(CHECKS)/four_state_dfe_tile,$(FOUR_STATE_ARGS),$(CELL_MODELS))
 	echo "PASS check-four-state-dfe_tile"
+
+# SLVT share of each level, the tile's utilization and both outlines, from the routed tile and the
+# top's last stage. Seen to fail: SLVT_ARGS=--slvt-limit 0.01.
+SLVT_ARGS :=
+.PHONY: check-slvt
+check-slvt: $(TILE_BUILD)/route/outputs.sha256 $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/slvt_share.py
+	mkdir -p $(CHECKS)
+	python3 scripts/slvt_share.py --tile-def $(TILE_BUILD)/route/dfe_tile.def \
+	  --tile-record $(TILE_BUILD)/floorplan/figures.json --top-def $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.def \
+	  --lef $(CHECK_LEFS) $(SLVT_ARGS) | tee $(CHECKS)/slvt.log
