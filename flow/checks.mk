@@ -83,3 +83,13 @@ check-slvt: $(TILE_BUILD)/route/outputs.sha256 $(TOP_BUILD)/$(TOP_CHECK_STAGE)/o
 	python3 scripts/slvt_share.py --tile-def $(TILE_BUILD)/route/dfe_tile.def \
 	  --tile-record $(TILE_BUILD)/floorplan/figures.json --top-def $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.def \
 	  --lef $(CHECK_LEFS) $(SLVT_ARGS) | tee $(CHECKS)/slvt.log
+
+# IR drops of both levels added, from their sign-off runs, whose reports lie in sign-off's default
+# folders unless named. Seen to fail: IR_TILE_REPORT naming the report of an early run, which has
+# no IR figure.
+IR_TILE_REPORT := build/signoff/dfe_tile/report.json
+IR_TOP_REPORT := build/signoff/dfe_top/report.json
+.PHONY: check-ir
+check-ir: scripts/ir_budget.py
+	mkdir -p $(CHECKS)
+	python3 scripts/ir_budget.py $(IR_TILE_REPORT) $(IR_TOP_REPORT) | tee $(CHECKS)/ir.log
