@@ -64,3 +64,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["corr_ffe[0]", "corr_ffe[4]", "corr_ffe[8]", "corr_ffe[12]", "corr_ffe[16]", "corr_ffe[20]",
+         "corr_ffe[24]", "corr_ffe[28]", "corr_ffe[32]", "corr_c[0]", "corr_amp[0]"]
+reason = "a sum of seven terms of +1 and -1 is odd, so bit 0 of every correlator sum is a constant 1"

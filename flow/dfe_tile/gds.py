@@ -1,6 +1,7 @@
 """Streams a routed DEF to GDS with the kit's cell layouts, in KLayout."""
 
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -52,10 +53,22 @@ for index in top.called_cells():
 orphans = [cell.name for cell in layout.top_cells() if cell.name != args.top]
 problems += [f"cell {name} is placed nowhere" for name in orphans]
 
-# vias of the routing must have come through
-via_cells = [name for name in used if name.startswith("VIA")]
-if not via_cells:
-    problems.append("the GDS holds no via cell, so the LEF's vias were not read")
+# every via that the routing names has its layout, which a LEF that was not read leaves out
+vias = set()
+with open(args.def_file) as text:
+    routing = False
+    for line in text:
+        if line.startswith(("NETS", "SPECIALNETS")):
+            routing = True
+        elif line.startswith(("END NETS", "END SPECIALNETS")):
+            routing = False
+        elif routing:
+            vias.update(re.findall(r"\)\s+(?!MASK\b|NEW\b|RECT\b|VIRTUAL\b)([A-Za-z_][\w.]*)", line))
+for via in sorted(vias):
+    cell = layout.cell(f"VIA_{via}")
+    if cell is None or cell.is_empty():
+        problems.append(f"via {via} has no layout")
+via_cells = [name for name in used if name.startswith("VIA_")]
 
 # pin shapes, copied to the datatypes that the top's tools look for
 copied = 0
