@@ -18,3 +18,8 @@ $(BUILD)/dfe_tile/gds/outputs.sha256: $(BUILD)/dfe_tile/gds/inputs.sha256
 .PHONY: gds-dfe_tile
 gds-dfe_tile: $(BUILD)/dfe_tile/gds/outputs.sha256
 all: gds-dfe_tile
+
+# the tile's whole sign-off on its GDS, in build/signoff/dfe_tile
+.PHONY: signoff-dfe_tile
+signoff-dfe_tile: gds-dfe_tile $(BUILD)/dfe_tile/synth/outputs.sha256
+	signoff run $(dfe_tile_SIGNOFF) -j $(THREADS)
