@@ -50,7 +50,18 @@
   "seconds": 40,
   "instance": "dut.u_tile0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=gaps",
+   "+test=stalls",
+   "+test=resets",
+   "+test=reset_min",
+   "+test=idle_load",
+   "+test=registers",
+   "+test=capture",
+   "+test=settings",
+   "+test=extremes",
+   "+test=reliability",
+   "+test=adaptation"
   ]
  },
  "spec": "doc/specification.rst",
