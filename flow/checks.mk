@@ -20,11 +20,12 @@ $(CELL_MODELS): $(addprefix $(KIT_MODELS)/,$(KIT_MODEL_FILES))
 	ls $(@D)/*.v > $@
 
 # netlists of the routed tile and of the top's last stage
+TOP_NETLIST := $(CHECKS)/netlists/dfe_top_$(TOP_CHECK_STAGE).v
 $(CHECKS)/netlists/dfe_tile.v: $(TILE_BUILD)/route/outputs.sha256 scripts/def_netlist.tcl
 	mkdir -p $(@D)
 	DEF=$(TILE_BUILD)/route/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
-$(CHECKS)/netlists/dfe_top.v: $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
+$(TOP_NETLIST): $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
   scripts/def_netlist.tcl
 	mkdir -p $(@D)
 	DEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.def LEFS="$(CHECK_LEFS)" NETLIST=$@ \
@@ -39,12 +40,14 @@ scan_cut = sed -i '0,/\.SI([^)]*)/s//.SI(1\x27b0)/'
 scan_longer = perl -pi -e 's/(chain_length_0=)(\d+)/$$1.($$2+1)/e'
 scan_chains_dfe_tile := 8
 scan_chains_dfe_top := 12
+scan_netlist_dfe_tile := $(CHECKS)/netlists/dfe_tile.v
+scan_netlist_dfe_top := $(TOP_NETLIST)
 scan_files_dfe_tile := tb/scan_shift.sv tb/scan_shift_tile_tb.sv
 scan_files_dfe_top := $(CHECKS)/netlists/dfe_tile.v tb/fakeram_256x64.sv tb/scan_shift.sv tb/scan_shift_top_tb.sv
 define run_scan_check
 	rm -rf $(CHECKS)/scan_$(1)
 	mkdir -p $(CHECKS)/scan_$(1)
-	cp $(CHECKS)/netlists/$(1).v $(CHECKS)/scan_$(1)/netlist.v
+	cp $(scan_netlist_$(1)) $(CHECKS)/scan_$(1)/netlist.v
 	$(if $(filter cut,$(SCAN_FAULT)),$(scan_cut) $(CHECKS)/scan_$(1)/netlist.v)
 	python3 scripts/scan_chains.py --top $(1) --chains $(scan_chains_$(1)) --plusargs $(CHECKS)/scan_$(1)/plusargs \
 	  --netlist $(CHECKS)/scan_$(1)/netlist.v $(filter %.v,$(scan_files_$(1))) | tee $(CHECKS)/scan_$(1)/trace.log \
@@ -57,7 +60,7 @@ endef
 .PHONY: check-scan-dfe_tile check-scan-dfe_top
 check-scan-dfe_tile: $(CHECKS)/netlists/dfe_tile.v $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_tile)
 	$(call run_scan_check,dfe_tile)
-check-scan-dfe_top: $(CHECKS)/netlists/dfe_top.v $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_top)
+check-scan-dfe_top: $(TOP_NETLIST) $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_top)
 	$(call run_scan_check,dfe_top)
 
 # four-state simulation after both resets at their minimum length, on the top's RTL and on the
@@ -93,3 +96,34 @@ IR_TOP_REPORT := build/signoff/dfe_top/report.json
 check-ir: scripts/ir_budget.py
 	mkdir -p $(CHECKS)
 	python3 scripts/ir_budget.py $(IR_TILE_REPORT) $(IR_TOP_REPORT) | tee $(CHECKS)/ir.log
+
+# flat timing of the routed top with the routed tile's netlist and parasitics in every instance,
+# in both modes at SS and FF, each run in a session of its own. Seen to fail: FLAT_MARGIN=100 asks
+# 100 ps of every slack, which the hold paths lack.
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+FLAT_MARGIN := 0
+FLAT_TIMEOUT := 1800
+.PHONY: check-flat-timing
+check-flat-timing: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_timing.tcl $(dfe_top_SDC) \
+  flow/common.tcl flow/dfe_top/libraries.tcl
+	test -e $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
+	  || { echo "FAIL check-flat-timing: the top's stage $(TOP_CHECK_STAGE) is not routed and has no parasitics"; exit 1; }
+	rm -rf $(CHECKS)/flat
+	mkdir -p $(CHECKS)/flat
+	for run in $(FLAT_RUNS); do \
+	  { MODE=$${run%_*} CORNER=$${run#*_} MARGIN=$(FLAT_MARGIN) SRAM_LIB=$(SRAM_LIB) \
+	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
+	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/route/dfe_tile.spef \
+	      REPORT=$(CHECKS)/flat/$$run.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl \
+	      > $(CHECKS)/flat/$$run.log 2>&1 && echo 0 > $(CHECKS)/flat/$$run.status || echo $$? > $(CHECKS)/flat/$$run.status; } & \
+	done; wait
+	cat $(CHECKS)/flat/*.rpt 2>/dev/null | grep '^slack ' | tee $(CHECKS)/flat/slack.txt || true
+	for run in $(FLAT_RUNS); do \
+	  test "$$(cat $(CHECKS)/flat/$$run.status)" = 0 || { grep -h '^Error' $(CHECKS)/flat/$$run.log; echo "FAIL $$run"; }; \
+	done | tee $(CHECKS)/flat/failed.txt
+	test ! -s $(CHECKS)/flat/failed.txt || { echo "FAIL check-flat-timing"; exit 1; }
+	echo "PASS check-flat-timing: setup and hold met in $(FLAT_RUNS)"
+
+.PHONY: checks
+checks: check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
+  check-flat-timing
