@@ -8,8 +8,9 @@ A chain that forks, ends early or meets a flop twice is reported broken; its len
 0, so that the shift test fails it too. The exit status is 1 when a chain is broken or a flop is
 left out, and 2 when the netlist cannot be read.
 
-Seen to fail: a copy of the tile's netlist with the SI pin of one flop of chain 3 tied to 1'b0
-(make check-scan-dfe_tile SCAN_CUT=3) gives "chain 3 ends after ... flops" and exit status 1.
+Seen to fail: a copy of the tile's netlist with its first SI pin tied to 1'b0 (make
+check-scan-dfe_tile SCAN_FAULT=cut) gives "chain 2 ends after 106 flops" and "90 scan flops in no
+chain", with exit status 1.
 """
 
 import argparse
@@ -55,8 +56,7 @@ def bits_of(expression, widths):
     if expression.startswith("{"):
         return [bit for part in split_top(expression[1:-1]) for bit in bits_of(part, widths)]
     if re.fullmatch(r"\d+'[bh][0-9a-fA-FxXzZ_]+", expression):
-        size, value = expression.split("'")
-        return [f"const_{value[0]}"] * int(size)
+        return [f"constant {expression}"] * int(expression.split("'")[0])
     name = expression.rstrip()
     if name in widths and widths[name] is not None:
         high, low = widths[name]
@@ -73,19 +73,16 @@ def read_modules(paths):
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
         for match in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
             name, body = match.group(1), match.group(3)
-            widths, directions, instances = {}, {}, []
+            widths, instances = {}, []
             for statement in body.split(";"):
                 statement = statement.strip()
                 if not statement:
                     continue
                 declared = re.match(r"(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
                 if declared:
-                    kind, _, high, low, names = declared.groups()
+                    _, _, high, low, names = declared.groups()
                     for net in split_top(names):
-                        net = net.strip()
-                        widths[net] = (int(high), int(low)) if high is not None else None
-                        if kind != "wire":
-                            directions[net] = kind
+                        widths[net.strip()] = (int(high), int(low)) if high is not None else None
                     continue
                 placed = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
                 if not placed:
@@ -101,7 +98,7 @@ def read_modules(paths):
                         raise InputError(f"{path}: {instance}: unread connection {connection[:60]!r}")
                     pins[pin.group(1).strip()] = pin.group(2)
                 instances.append((master, instance.strip(), pins))
-            modules[name] = {"widths": widths, "directions": directions, "instances": instances}
+            modules[name] = {"widths": widths, "instances": instances}
     if not modules:
         raise InputError("no modules in the netlists")
     return modules
@@ -115,7 +112,6 @@ class Module:
         self.modules = modules
         source = modules[name]
         self.widths = source["widths"]
-        self.directions = source["directions"]
         self.cells = {}
         self.loads = {}
         for master, instance, pins in source["instances"]:
