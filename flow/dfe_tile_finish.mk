@@ -19,7 +19,7 @@ $(BUILD)/dfe_tile/gds/outputs.sha256: $(BUILD)/dfe_tile/gds/inputs.sha256
 gds-dfe_tile: $(BUILD)/dfe_tile/gds/outputs.sha256
 all: gds-dfe_tile
 
-# the tile's whole sign-off on its GDS, in build/signoff/dfe_tile
+# the tile's whole sign-off on its GDS, in build/signoff/dfe_tile, and its printed report
 .PHONY: signoff-dfe_tile
 signoff-dfe_tile: gds-dfe_tile $(BUILD)/dfe_tile/synth/outputs.sha256
-	signoff run $(dfe_tile_SIGNOFF) -j $(THREADS)
+	signoff run $(dfe_tile_SIGNOFF) -j $(THREADS) 2>&1 | tee $(BUILD)/dfe_tile/signoff.log
