@@ -5,7 +5,8 @@ Design review
 The plan was checked by working concrete cases through it in three passes:
 ordinary operation, then limits, errors and mode changes, then budgets.
 Rows DR1 to DR10 are the faults found there, and rows R1 to R3 come from a
-second reading. The last column names what covers each row: a run of the
+second reading. Rows AB1 to AB3 come from a review of the changes made after
+it (section Later changes). The last column names what covers each row: a run of the
 top-level testbench (test=NAME), a script, or a run record. An entry still
 marked planned has no test yet.
 
@@ -129,3 +130,100 @@ with a pop and drain, the drop at 256, the FFE history and the ring across
 gaps, tile 0's wrap from tile 7, equal broadcast depth, the ring budget, the
 FFE stages, the SRAM paths with the 10% derate, the south-edge pin pitch, the
 north row's buses over the south row on M7, and the adaptation loop.
+
+Later changes
+=============
+
+The changes made after the review were checked in the same way, by working
+concrete cases through them: NTAPS 9 with the neighbour feed-through, the wrap
+register and their port budgets, the stage-9 register that holds both
+decision sets, the reduction of the correlators' upper bits, the output queue,
+the resend with the FREEZE reset value and the reset lengths, and the
+floorplan as built with the ring budget. The documents, the RTL, the
+constraints and the layout scripts were read, and the budgets and the
+floorplan figures were recomputed. Three comparisons were also run in the
+simulator, in a scratch folder outside the tree:
+
+- the tile against a copy that resolves the decisions at stage 9, for 200,000
+  cycles with gaps and resets, with every port equal in every cycle
+- the reduction against the direct sum of the eight tiles' sums, for 1.1
+  million totals with the extremes of -56 and 56 among them
+- the FIFO and its output queue against the specification's cycle rules, for
+  400,000 cycles with random input, ldpc_ready, clears and resets, which also
+  kept 259 words from empty with ldpc_ready held low and dropped the 260th
+
+Each comparison was seen to fail on a deliberately altered copy. The timing
+figures below were read from the routed tile, timed again with the committed
+constraints, and from the ring report of the top's clock-tree stage. The top
+has not been routed, so its congestion and its flat timing after routing were
+not checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AB1
+     - The path from the stage-8 carry flops to carry_out is timed only
+       against carry_out's output delay of 219 ps, which allows it 865 ps.
+       In the ring it starts at tile 0 in place of the ring register, where
+       the budget gives it about 158 ps (73 ps clock-to-output and 85 ps pin
+       to pin). The routed tile takes 152.9 ps. A tile with 300 ps there
+       passes its own sign-off and lengthens the ring path from tile 0 by
+       about 140 ps, most of the 157 ps left for derate and skew.
+     - low
+     - A maximum delay of about 160 ps from the carry flops to carry_out in
+       the tile's constraints, with its reason, and that path in the top's
+       ring report.
+     - open
+   * - AB2
+     - The budget of neighbour sample 0 adds up only with a 30 ps channel.
+       At the east turn it runs 529 ps in tile 2, 26 ps across the channel,
+       150 ps through tile 3, then about 65 um up to tile 4, and 349 ps in
+       tile 4, 1,084 ps in all. The ring budgets that turn at 40 ps, and the
+       carry took 44.0 ps over it at the top's clock-tree stage, so tiles
+       that use their budgets miss by 10 to 14 ps. The routed tile has
+       221 ps of slack from nbr_in[0], so the path has slack today.
+     - low
+     - An input delay of 745 ps on nbr_in sample 0 (a 40 ps crossing), the
+       same for every tile, and the same figure in the specification.
+     - open
+   * - AB3
+     - ldpc_valid is a register that clears at the third edge of a clk_dsp
+       reset, so a word on the port in the first cycle of the reset moves at
+       that edge when ldpc_ready is 1. The interface says that no word is
+       output during the reset. In the FIFO comparison, 52 of 138 resets
+       moved a word at that edge. The testbench skips that edge as a reset
+       edge, so it does not flag it.
+     - low
+     - ldpc_valid gated by the clk_dsp reset, as pready is gated by the pclk
+       reset, or the interface stating that the word on the port when the
+       reset takes effect can still move.
+     - open
+
+These were found sound: the 17-bit sum and its 12 held bits at the extremes
+(36,864 gives 127 and -36,576 gives -128); the window and nbr_out at NTAPS 9,
+where tile 1's lane 0 reaches symbol 55 of the previous word through the wrap
+register and tile 0; the wrap and ring registers across gaps and after
+reset; the feed-through inside the routed tile (66 ps of its 150 ps); the
+tile's ports against the planned stage-9 form; the reduction of the upper bits with
+the constant 8 added back; the output queue's order, hold and room rules with
+at most three words, and the drop at 256 stored words; the resend's 16
+transfers in their order; DISCARD's acknowledge 32 edges after accept falls,
+where the last accepted word reaches the coefficient register 15 edges after
+it; RESEND in the first pclk cycle after each reset; FREEZE and its clk_dsp
+copy resetting to 0x0002_0000; the need of rst_dsp_n for about 11.1 ns (a
+last request up to 10 ns after the fall, 3.3 ns through the synchronizer,
+less the 2.2 ns before the domain leaves reset) and of presetn for one pclk
+period, both within the 20 ns minimum; the tile outline (973 sites by 195
+rows, 57.9%); the top outline (336.528 x 159.57 um, ratio 2.11); the channels
+as placed (5.97 to 6.02 um between columns, 9.99 um between rows); the macro
+columns and the facing of their pins; the south pins on M5 tracks at
+0.432 um, the least common multiple of the 0.048 um track and the 0.054 um
+site; the tiles' pins on the top's M4 and M5 tracks as placed, the mirrored
+row included; and the ring budget (8 x 85 + 150 = 830 ps against 1,084 ps),
+with 149.9 ps of ring slack at the top's clock-tree stage.
