@@ -1,6 +1,6 @@
-==================================
+=============================
 R01 Trial synthesis and NTAPS
-==================================
+=============================
 
 Run: ``make ntaps-sweep`` at commit 5bdb410, synthesis of dfe_tile at the SS
 corner (LVT and SLVT cells, registers kept by name) at 1111 ps, for each
@@ -26,7 +26,7 @@ to reach the planned size.
 The estimated worst path at every NTAPS is the ring's carry_in to carry_out
 (two cells, an inverter and an AO22, plus the modelled port buffers). The
 negative estimates at NTAPS 5 and 6 come from that path and the estimate's
-port buffers; placement, not synthesis, decides it (see R02).
+port buffers; placement, not synthesis, decides it (runs R04).
 
 At NTAPS 9 the sum has 17 bits, and the newest neighbour sample of a tile
 passes straight through it to the next (nbr_in to nbr_out), which needs its

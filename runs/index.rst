@@ -1,0 +1,28 @@
+====
+Runs
+====
+
+One row for each run that decided something. Times are at SS for setup and
+at FF for hold, from the stage's own timer unless the row names sign-off.
+Overflow is the global router's, DRC the detailed router's violations, area
+the die.
+
+====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
+run   commit   level      stage reached         WNS (ps)    TNS (ps)  hold (ps)   overflow  DRC    area (um2)
+====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
+R01   5bdb410  dfe_tile   synthesis, NTAPS 5-9  +4.4 at 9   0         -           -         -      1,487.8 cells
+R04   d3fc488  dfe_tile   placement             +1.0        0         -           0         -      2,998 die
+R04   d3fc488  dfe_tile   clock tree            -32.5 (a)   -32.5     +6.8        -         -      2,998 die
+R04   d3fc488  dfe_tile   detailed route        -20.5 (a)   -20.5     -           -         0      2,998 die
+R05   d3fc488  dfe_top    placement             +119.7      0         (b)         -         -      53,700 die
+R05   d3fc488  dfe_top    clock tree            +76.3       0         +10.1       -         -      53,700 die
+R05   d3fc488  dfe_top    global route          +75.8       0         +10.0       0         -      53,700 die
+====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
+
+(a) the ring path, which the layout tool reads 20 to 33 ps late behind the
+clock tree (runs R04); sign-off's timing of the routed tile is in R02.
+(b) hold before the clock tree is not judged.
+
+Records: r01_ntaps_trial.rst (R01), r02_tile_signoff.rst (R02),
+r03_top_layout.rst (R03), r04_tile_placement.rst (R04),
+r05_top_placement.rst (R05). Failed runs are described in their records.
