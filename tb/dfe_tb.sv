@@ -900,6 +900,11 @@ module dfe_tb;
       fail($sformatf("%s: FIFO_DROPS reads %h, the model counts %0d", where, data, model.drops()));
   endtask
 
+  task automatic wait_pclk_running();
+    while (pclk_in_reset || pclk_reset_edges != 0)
+      @(negedge pclk);
+  endtask
+
   // resend: STATUS goes from DSP_RESET through RESEND to 0
   task automatic wait_resend(input string where, input bit expect_resend);
     logic [31:0] status;
@@ -909,8 +914,7 @@ module dfe_tb;
     seen_resend = 1'b0;
     seen_zero = 1'b0;
     start = $realtime;
-    while (pclk_in_reset || pclk_reset_edges != 0)
-      @(negedge pclk);
+    wait_pclk_running();
     forever begin
       read_local(ADDR_STATUS, status);
       if ((status & ~32'h3) != 0)
@@ -1436,12 +1440,20 @@ module dfe_tb;
     logic [31:0] rdata;
     realtime reset_end;
     string where;
+    logic [15:0] addr;
     where = $sformatf("presetn in traffic %0d", index);
     traffic(test_range(900, 1000), test_range(600, 1000));
     run(test_range(60, 400));
+    // index 2 drops a capture readback that waits for a running capture
+    if (index == 2)
+      write_reg(ADDR_COMMAND, 32'h1);
+    case (index % 3)
+      0: addr = ADDR_FIFO_STATUS;
+      1: addr = coef_address(test_range(0, COEFS - 1));
+      default: addr = ADDR_CAPTURE + 16'(64 * test_range(0, 255));
+    endcase
     fork
-      apb_transfer(1'b0, index % 2 == 0 ? ADDR_FIFO_STATUS : coef_address(test_range(0, COEFS - 1)), '0,
-                   rdata, error, waits, aborted);
+      apb_transfer(1'b0, addr, '0, rdata, error, waits, aborted);
       begin
         #(real'(test_range(0, 25000)) / 1000.0);
         presetn = 1'b0;
@@ -1468,6 +1480,10 @@ module dfe_tb;
     after_reset(where, 1'b0, index == 0);
     if (irq !== 1'b0)
       fail($sformatf("%s: irq is %b after presetn", where, irq));
+    if (index == 2) begin
+      expect_reg(ADDR_CAPTURE_STATUS, 32'h2, {where, ": CAPTURE_STATUS"});
+      read_reg(ADDR_CAPTURE + 16'(64 * test_range(0, 255)), rdata);
+    end
     traffic(990, 1000);
     run(120);
   endtask
@@ -1676,6 +1692,74 @@ module dfe_tb;
     check_integrators("traffic after both resets");
   endtask
 
+  // a resend cut by the other reset, and overlapping resets in every order
+  task automatic resend_cut(input bit dsp_first);
+    logic [31:0] status;
+    int polls;
+    string where;
+    where = dsp_first ? "resend after rst_dsp_n cut by presetn" : "resend after presetn cut by rst_dsp_n";
+    quiesce();
+    random_settings(1'b1);
+    pulse_resets(dsp_first, !dsp_first, reset_min_ns);
+    if (!dsp_first)
+      default_shadows();
+    wait_pclk_running();
+    polls = 0;
+    do begin
+      read_local(ADDR_STATUS, status);
+      polls++;
+    end while (status != 32'h2 && polls < 200);
+    if (status != 32'h2)
+      fail($sformatf("%s: STATUS never showed RESEND", where));
+    #(real'(test_range(0, 300)));
+    pulse_resets(!dsp_first, dsp_first, reset_min_ns + real'(test_range(0, 30)));
+    default_shadows();
+    after_reset(where, 1'b1, 1'b1);
+    traffic(990, 1000);
+    run(200);
+    quiesce();
+    check_integrators(where);
+  endtask
+
+  task automatic overlapping_resets(input int order);
+    realtime later_end;
+    string where;
+    where = $sformatf("overlapping resets, order %0d", order);
+    random_settings(1'b1);
+    traffic(test_range(900, 1000), test_range(500, 1000));
+    run(test_range(50, 200));
+    @(negedge pclk);
+    settle_off_edges();
+    if (order < 2)
+      rst_dsp_n = 1'b0;
+    else
+      presetn = 1'b0;
+    #(real'(test_range(3, 30)));
+    settle_off_edges();
+    rst_dsp_n = 1'b0;
+    presetn = 1'b0;
+    default_shadows();
+    #(reset_min_ns + real'(test_range(0, 30)));
+    settle_off_edges();
+    if (order == 0 || order == 3)
+      rst_dsp_n = 1'b1;
+    else
+      presetn = 1'b1;
+    #(real'(test_range(3, 30)));
+    settle_off_edges();
+    rst_dsp_n = 1'b1;
+    presetn = 1'b1;
+    later_end = $realtime;
+
+    // the clk_dsp reset cleared accept, so input offered until well before the commit is discarded
+    while ($realtime < later_end + 100.0)
+      @(negedge clk_dsp);
+    quiesce();
+    after_reset(where, 1'b1, order == 0);
+    traffic(990, 1000);
+    run(150);
+  endtask
+
   task automatic test_resets();
     source = SRC_RANDOM;
     random_settings(1'b1);
@@ -1683,7 +1767,7 @@ module dfe_tb;
     note_shadow(ADDR_IRQ_ENABLE, 32'h3);
     for (int i = 0; i < 8; i++)
       dsp_reset_mid_traffic(i);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 6; i++)
       apb_reset_mid_traffic(i);
     for (int i = 0; i < 4; i++) begin
       reset_mid_write(1'b1, 1'b0, i);
@@ -1696,6 +1780,10 @@ module dfe_tb;
       first_access_after(1'b0, kind);
     end
     transfer_across_presetn();
+    resend_cut(1'b1);
+    resend_cut(1'b0);
+    for (int order = 0; order < 4; order++)
+      overlapping_resets(order);
     preset_then_dsp_reset();
   endtask
 
