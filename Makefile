@@ -149,3 +149,14 @@ check:
 ntaps-sweep:
 	$(call run_ntaps_sweep)
 -include flow/checks.mk
+
+# the output FIFO's bookkeeping alone (slot queue, free map and control), for its cell count:
+# the output queue and the SRAM wrappers stay black boxes
+-include tools/trial.mk
+FIFO_TRIAL_RTL := rtl/dfe_fifo.sv rtl/dfe_slot_queue.sv rtl/dfe_free_map.sv rtl/dfe_clock_gate.sv \
+  rtl/dfe_output_queue.sv rtl/dfe_sram_256x64.sv
+.PHONY: fifo-trial
+fifo-trial:
+	$(call run_trial_synthesis,dfe_fifo,$(FIFO_TRIAL_RTL),dfe_output_queue dfe_sram_256x64,constraints/unit_trial.sdc)
+	$(call run_trial_synthesis,dfe_slot_queue,rtl/dfe_slot_queue.sv rtl/dfe_clock_gate.sv,,constraints/unit_trial.sdc)
+	$(call run_trial_synthesis,dfe_free_map,rtl/dfe_free_map.sv rtl/dfe_clock_gate.sv,,constraints/unit_trial.sdc)
