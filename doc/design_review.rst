@@ -36,7 +36,8 @@ marked planned has no test yet.
      - high
      - These gates also open on reset and on the load strobe.
      - test=idle_load, resets and loads with adc_valid held low, then traffic
-       against the model. The four-state simulation after reset is planned.
+       against the model, and the four-state simulation after reset
+       (make check-four-state)
    * - DR3
      - A load written during rst_dsp_n waits for an acknowledge held in
        reset. After rst_dsp_n alone the datapath runs on defaults while APB
@@ -98,7 +99,8 @@ marked planned has no test yet.
        cells, two thirds of the top's estimate.
      - low
      - A slot queue with one port each way and a free map, about 6,000 cells.
-     - the FIFO's cells in the top's synthesis, planned (no run record yet)
+     - runs R05, the FIFO bookkeeping synthesized alone (make fifo-trial):
+       5,644 cells
    * - R1
      - Scaling the taps, c and A alike leaves every error sign unchanged, so
        adapting all of them lets the equalizer shrink towards zero.

@@ -46,6 +46,11 @@ clock          +76.3      0        +10.1
 global route   +75.8      0        +10.0      no overflow
 =============  ========  ========  =========  ==================================
 
+The output FIFO's bookkeeping, synthesized alone by ``make fifo-trial`` at
+commit 1a963ea, comes to 5,644 cells with 2,346 registers: the slot queue 3,693
+cells (2,048 registers), the free map with its priority encoder 1,528 cells,
+and the control the rest. The plan's estimate was about 6,000.
+
 The worst setup path behind the tree is a step setting register through an
 integrator's shift, add and saturation.
 
