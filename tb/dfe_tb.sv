@@ -389,7 +389,9 @@ module dfe_tb;
     logic v;
     logic r;
     logic [335:0] junk;
+    logic valid_before;
     #(dsp_period / 8.0);
+    valid_before = ldpc_valid;
     if (pattern.size() > 0) begin
       {v, r} = pattern.pop_front();
     end else begin
@@ -412,6 +414,11 @@ module dfe_tb;
         junk[32*k +: 32] = traffic_rand();
       adc_data = junk;
     end
+
+    // ldpc_valid must not follow ldpc_ready within the cycle
+    #(dsp_period / 8.0);
+    if (compare_enable && ldpc_valid !== valid_before)
+      fail("ldpc_valid changed with ldpc_ready between clock edges");
   end
 
   task automatic run(input int cycles);
@@ -1318,6 +1325,22 @@ module dfe_tb;
     model.clear_overflow();
     expect_reg(ADDR_FIFO_STATUS, 32'h0, "FIFO_STATUS after recovery and CLEAR");
     expect_local(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after recovery");
+
+    // the drop counter saturates at 0xFFFF
+    dropped += model.drops();
+    write_reg(ADDR_COMMAND, 32'h2);
+    model.clear_overflow();
+    traffic(0, 0);
+    push(1'b1, 1'b0, 259 + 65535 + 20);
+    push(1'b0, 1'b0, 40);
+    play();
+    expect_reg(ADDR_FIFO_DROPS, 32'h0000_FFFF, "FIFO_DROPS after 65555 drops");
+    expect_reg(ADDR_FIFO_STATUS, 32'h0001_0100, "FIFO_STATUS after 65555 drops");
+    check_fifo_status("saturated drop counter");
+    dropped += 65555;
+    write_reg(ADDR_COMMAND, 32'h2);
+    model.clear_overflow();
+    expect_reg(ADDR_FIFO_DROPS, 32'h0, "FIFO_DROPS after CLEAR");
 
     // random back pressure
     traffic(950, 600);
