@@ -38,6 +38,8 @@ dfe_tile_route_CHECKS := placement power_grid routed route_violations clocked ti
 dfe_top_place_CHECKS := placement power_grid timed
 dfe_top_clock_CHECKS := placement power_grid clocked timed setup hold limits
 dfe_top_global_route_CHECKS := placement power_grid clocked timed setup hold limits
+dfe_top_route_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
+dfe_top_fill_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
 
 # messages that the layout stages may pass
 # The tile's clock stage times two corners, and the run's closing checks name no corner then
@@ -51,6 +53,9 @@ dfe_tile_route_ALLOW := DRT-9890
 # (STA-3792). The kit's fast RVT XOR and XNOR views hold an arc that the slow ones lack
 # (STA-1122), and the closing checks name no corner in a session of two (STA-1556).
 dfe_top_ALLOW := STA-9716 STA-3792 STA-1122 STA-1556
+# The top's routing and its check after fill leave metal density to the deck too.
+dfe_top_route_ALLOW := DRT-9890
+dfe_top_fill_ALLOW := DRT-9890
 
 # equivalence of the netlist of stage $(2) of level $(1) with the RTL, in BUILD/$(1)/equiv_$(2).
 # The job's inputs lie one folder below it and outside the build link, as the checker asks. Behind
