@@ -28,6 +28,7 @@ set row_channel 9.990
 set west_margin 10.800
 set east_margin 10.800
 set sram_gap 4.320
+set sram_stack_gap 0.540
 
 # outline
 # the die width is a whole number of sites and of M5 tracks, so the LDPC pins, measured from the
@@ -69,7 +70,10 @@ foreach inst [$block getInsts] {
 
 # SRAMs
 # the FIFO stands east by the LDPC pins with its pins facing west, the capture buffer west of
-# the ring and wrap registers with its pins facing east; each column keeps a gap for its pins' hold cells
+# the ring and wrap registers with its pins facing east; each column keeps a gap for its pins' hold cells.
+# Macros in a column stand two rows apart: abutting, the upper one's lowest pin (rd_out[0], 48 nm
+# above its edge) can be reached only by a wire too close to the lower one's M4 obstruction.
+set sram_pitch [expr {$sram_height + $sram_stack_gap}]
 set fifo {}
 set capture {}
 foreach inst [$block getInsts] {
@@ -86,22 +90,23 @@ set capture [lsort -dictionary $capture]
 set y_fifo $y_south_row
 set fifo_places [list \
     [list $x_fifo_inner $y_fifo] \
-    [list $x_fifo_inner [expr {$y_fifo + $sram_height}]] \
+    [list $x_fifo_inner [expr {$y_fifo + $sram_pitch}]] \
     [list $x_fifo_outer $y_fifo] \
-    [list $x_fifo_outer [expr {$y_fifo + $sram_height}]]]
+    [list $x_fifo_outer [expr {$y_fifo + $sram_pitch}]]]
 foreach name $fifo place [lrange $fifo_places 0 [llength $fifo]-1] {
     place_macro -macro_name $name -location $place -orientation R0
 }
 
 # the south row's capture samples arrive along the channel between the rows, the north row's along the north strip
 set core_top [expr {$die_height - $edge}]
-set y_capture [expr {min(max($y_south_row, $y_north_row + $tile_height - 3 * $sram_height), $core_top - 3 * $sram_height)}]
+set capture_height [expr {3 * $sram_height + 2 * $sram_stack_gap}]
+set y_capture [expr {min(max($y_south_row, $y_north_row + $tile_height - $capture_height), $core_top - $capture_height)}]
 set capture_places [list \
     [list $x_capture_inner $y_capture] \
-    [list $x_capture_inner [expr {$y_capture + $sram_height}]] \
-    [list $x_capture_inner [expr {$y_capture + 2 * $sram_height}]] \
-    [list $x_capture_outer [expr {$y_capture + $sram_height}]] \
-    [list $x_capture_outer [expr {$y_capture + 2 * $sram_height}]]]
+    [list $x_capture_inner [expr {$y_capture + $sram_pitch}]] \
+    [list $x_capture_inner [expr {$y_capture + 2 * $sram_pitch}]] \
+    [list $x_capture_outer [expr {$y_capture + $sram_pitch}]] \
+    [list $x_capture_outer [expr {$y_capture + 2 * $sram_pitch}]]]
 foreach name $capture place [lrange $capture_places 0 [llength $capture]-1] {
     place_macro -macro_name $name -location $place -orientation MY
 }
