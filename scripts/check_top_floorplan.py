@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold the placed dfe_top to its floorplan.
 
-usage: check_top_floorplan.py PLACED.def TILE.lef SRAM.lef SOUTH_PINS.txt FLOW_DIR
+usage: check_top_floorplan.py PLACED.def TILE.lef SRAM.lef SOUTH_PINS.txt FLOW_DIR SIGNOFF.toml
 
 Exits 0 when every check passes and 1 otherwise, also when a file is missing or a
 section of the DEF can't be read.
@@ -9,6 +9,7 @@ section of the DEF can't be read.
 
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 RATIO_RANGE = (1.8, 2.2)
@@ -19,6 +20,7 @@ NORTH_PORTS = ("clk_dsp", "pclk", "rst_dsp_n", "presetn", "paddr", "psel", "pena
                "pwdata", "prdata", "pready", "pslverr", "irq", "scan_en", "scan_in", "scan_out")
 SOUTH_PORTS = ("adc_data", "adc_valid", "ldpc_data", "ldpc_valid", "ldpc_ready")
 TOLERANCE_UM = 0.05
+SOURCE_INSET_UM = 0.1
 
 # orientation: (x sign, y sign); the pin edge of a macro whose pins sit on its west edge in R0
 FLIPS_X = {"N": False, "FS": False, "S": True, "FN": True}
@@ -71,7 +73,24 @@ def read_def(path):
 
     special = section(text, "SPECIALNETS")
     nets = section(text, "NETS")
-    return die, components, pins, supply_pins, special, nets
+    return die, components, pins, supply_pins, special, nets, supply_straps(special, scale)
+
+
+def supply_straps(special, scale):
+    """Rectangles of each supply net's straps, by net and layer, in um."""
+    straps = {}
+    for block in re.split(r"^\s*-\s+", special, flags=re.M)[1:]:
+        net = block.split()[0]
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(M\d)\s+(\d+)\s+\+\s+SHAPE\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)", block):
+            half = int(width) / 2
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            box = (min(x0, x1) - half * (x0 == x1), min(y0, y1) - half * (y0 == y1),
+                   max(x0, x1) + half * (x0 == x1), max(y0, y1) + half * (y0 == y1))
+            straps.setdefault((net, layer), []).append(tuple(value / scale for value in box))
+    return straps
 
 
 def read_macro(path, name):
@@ -104,16 +123,16 @@ def port_group(pin):
 
 
 def main(argv):
-    if len(argv) != 6:
+    if len(argv) != 7:
         print(__doc__.strip())
         return 1
-    def_path, tile_lef, sram_lef, pin_file, flow_dir = argv[1:]
+    def_path, tile_lef, sram_lef, pin_file, flow_dir, signoff_path = argv[1:]
     checks = []
 
     def check(name, passed, detail):
         checks.append((name, passed, detail))
 
-    die, components, pins, supply_pins, special, nets = read_def(def_path)
+    die, components, pins, supply_pins, special, nets, straps = read_def(def_path)
     tile_width, tile_height, _ = read_macro(tile_lef, "dfe_tile")
     sram_width, sram_height, sram_edges = read_macro(sram_lef, "fakeram_256x64")
     width, height = die[2] - die[0], die[3] - die[1]
@@ -211,6 +230,16 @@ def main(argv):
             words = re.sub(r"\$(\w+)", lambda word: settings.get(word.group(1), word.group(0)), match.group(1))
             tops = [int(top) for top in re.findall(r"M\d+-M(\d+)", words)]
             check(f"{script.name} routing layers", len(tops) == 2 and max(tops) <= TOP_SIGNAL_LAYER, words.strip())
+
+    # the bumps' feed points of sign-off's IR check lie on straps of their nets
+    sources = tomllib.loads(Path(signoff_path).read_text()).get("power", {}).get("sources", {})
+    check("bump sources", set(sources) == {"VDD", "VSS"}, " ".join(sorted(sources)) or "none")
+    for net, points in sources.items():
+        missed = [f"({x}, {y})" for layer, x, y in points
+                  if not any(x0 + SOURCE_INSET_UM <= x <= x1 - SOURCE_INSET_UM and y0 + SOURCE_INSET_UM <= y <= y1 - SOURCE_INSET_UM
+                             for x0, y0, x1, y1 in straps.get((net, layer), []))]
+        check(f"{net} sources on its straps", points and not missed,
+              f"{len(points)} points" + (", off the straps: " + " ".join(missed[:4]) if missed else ""))
 
     failed = [item for item in checks if not item[1]]
     for name, passed, detail in checks:
