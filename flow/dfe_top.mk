@@ -76,36 +76,75 @@ $(TOP_BUILD)/global_route/outputs.sha256: $(TOP_BUILD)/global_route/inputs.sha25
 	$(call run_layout,dfe_top,global_route)
 	$(call top_outputs,global_route)
 
-# floorplan targets, held against a placed stage
-check-dfe_top-%: $(TOP_BUILD)/%/outputs.sha256 scripts/check_top_floorplan.py
-	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/$*/dfe_top.def $(TOP_BUILD)/views/dfe_tile.lef $(SRAM_LEF) \
-	  flow/dfe_top/south_pins.txt flow/dfe_top
+# detailed routing
+$(TOP_BUILD)/route/inputs.sha256: $(TOP_BUILD)/global_route/outputs.sha256 $(dfe_top_SDC) flow/common.tcl \
+  flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/route.tcl flow/dfe_top/reports.tcl \
+  $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,dfe_top,route))
+$(TOP_BUILD)/route/outputs.sha256: $(TOP_BUILD)/route/inputs.sha256
+	$(call run_layout,dfe_top,route)
+	$(call top_outputs,route)
 
-# picture of the top behind its clock tree, for the documents
-$(TOP_BUILD)/picture/inputs.sha256: $(TOP_BUILD)/clock/outputs.sha256 flow/dfe_top/picture.tcl FORCE
+# fill
+$(TOP_BUILD)/fill/inputs.sha256: $(TOP_BUILD)/route/outputs.sha256 $(dfe_top_SDC) flow/common.tcl \
+  flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/fill.tcl flow/dfe_top/reports.tcl \
+  $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,dfe_top,fill))
+$(TOP_BUILD)/fill/outputs.sha256: $(TOP_BUILD)/fill/inputs.sha256
+	$(call run_layout,dfe_top,fill)
+	$(call top_outputs,fill)
+
+# GDS: the kit's cell layouts and the tile's GDS merged in KLayout. The kit has no layout of the
+# SRAM, which stays an empty cell that its LEF stands for. The kit's pin datatype is 251, which the
+# decks read, and the pins are drawn on 20 too.
+TOP_PYTHON = $(or $(PYTHON_EXE),python3)
+TOP_CELL_GDS = $(shell echo 'source flow/common.tcl; puts [lmap flavour $$flavours { string cat $$platform/gds/asap7sc7p5t_28_[dict get $$lef_tags $$flavour]_220121a.gds }]' | tclsh)
+TOP_TECHNOLOGY = $(shell echo 'source flow/common.tcl; puts $$platform/KLayout/asap7.lyt' | tclsh)
+$(TOP_BUILD)/gds/inputs.sha256: $(TOP_BUILD)/fill/outputs.sha256 $(TILE_BUILD)/gds/outputs.sha256 \
+  $(TOP_BUILD)/views/outputs.sha256 flow/dfe_top/gds.py flow/common.tcl FORCE
+	$(call stamp,$(shell $(TOP_PYTHON) -c 'import klayout; print("klayout", klayout.__version__)'))
+$(TOP_BUILD)/gds/outputs.sha256: $(TOP_BUILD)/gds/inputs.sha256
+	$(TOP_PYTHON) flow/dfe_top/gds.py --def $(TOP_BUILD)/fill/dfe_top.def --top dfe_top \
+	  --technology $(TOP_TECHNOLOGY) --lef $(CELL_LEFS) $(SRAM_LEF) $(TOP_BUILD)/views/dfe_tile.lef \
+	  --cells $(TOP_CELL_GDS) --blocks $(TILE_BUILD)/gds/dfe_tile.gds --empty fakeram_256x64 \
+	  --pin-datatype 251 --pin-copies 20 --out $(TOP_BUILD)/gds/dfe_top.gds \
+	  > $(TOP_BUILD)/gds/log 2>&1 || { tail -30 $(TOP_BUILD)/gds/log; exit 1; }
+	grep -h '^gds:' $(TOP_BUILD)/gds/log
+	sha256sum $(TOP_BUILD)/gds/dfe_top.gds > $@
+
+# floorplan targets, held against a placed stage
+check-dfe_top-%: $(TOP_BUILD)/%/outputs.sha256 scripts/check_top_floorplan.py signoff/dfe_top.toml
+	python3 scripts/check_top_floorplan.py $(TOP_BUILD)/$*/dfe_top.def $(TOP_BUILD)/views/dfe_tile.lef $(SRAM_LEF) \
+	  flow/dfe_top/south_pins.txt flow/dfe_top signoff/dfe_top.toml
+
+# picture of the routed and filled top, for the documents
+$(TOP_BUILD)/picture/inputs.sha256: $(TOP_BUILD)/fill/outputs.sha256 flow/dfe_top/picture.tcl FORCE
 	$(call stamp)
 $(TOP_BUILD)/picture/outputs.sha256: $(TOP_BUILD)/picture/inputs.sha256
-	BUILD_DIR=$(TOP_BUILD) STAGE=clock PICTURE=$(TOP_BUILD)/picture/dfe_top.png QT_QPA_PLATFORM=offscreen \
+	BUILD_DIR=$(TOP_BUILD) STAGE=fill PICTURE=$(TOP_BUILD)/picture/dfe_top.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/dfe_top/picture.tcl > $(TOP_BUILD)/picture/log 2>&1 \
 	  || { tail -30 $(TOP_BUILD)/picture/log; exit 1; }
 	sha256sum $(TOP_BUILD)/picture/dfe_top.png > $@
 doc/images/dfe_top.png: $(TOP_BUILD)/picture/outputs.sha256
 	mkdir -p $(@D)
-	magick $(TOP_BUILD)/picture/dfe_top.png -colors 16 PNG8:$@
+	magick $(TOP_BUILD)/picture/dfe_top.png -colors 16 -set comment "made by flow/dfe_top/picture.tcl, make picture-dfe_top" PNG8:$@
 
 # sign-off's early run on the placed top
 early-dfe_top: $(TOP_BUILD)/place/outputs.sha256
 	signoff run $(dfe_top_SIGNOFF) --early $(TOP_BUILD)/place/dfe_top.def
 
-.PHONY: views-dfe_top synth-dfe_top floorplan-dfe_top place-dfe_top clock-dfe_top global_route-dfe_top picture-dfe_top \
-  early-dfe_top
+.PHONY: views-dfe_top synth-dfe_top floorplan-dfe_top place-dfe_top clock-dfe_top global_route-dfe_top route-dfe_top \
+  fill-dfe_top gds-dfe_top picture-dfe_top early-dfe_top
 views-dfe_top: $(TOP_BUILD)/views/outputs.sha256
 synth-dfe_top: $(TOP_BUILD)/synth/outputs.sha256
 floorplan-dfe_top: $(TOP_BUILD)/floorplan/outputs.sha256
 place-dfe_top: $(TOP_BUILD)/place/outputs.sha256
 clock-dfe_top: $(TOP_BUILD)/clock/outputs.sha256
 global_route-dfe_top: $(TOP_BUILD)/global_route/outputs.sha256
+route-dfe_top: $(TOP_BUILD)/route/outputs.sha256
+fill-dfe_top: $(TOP_BUILD)/fill/outputs.sha256
+gds-dfe_top: $(TOP_BUILD)/gds/outputs.sha256
 
-# the top's part of make all: its last stage, the floorplan check on it and the picture
-TOP_TARGETS := global_route-dfe_top check-dfe_top-global_route picture-dfe_top
+# the top's part of make all: its GDS, the floorplan check on the filled layout and the picture
+TOP_TARGETS := gds-dfe_top check-dfe_top-fill picture-dfe_top
 picture-dfe_top: doc/images/dfe_top.png

@@ -7,8 +7,9 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $build_dir/views/dfe_tile.lef
 read_def $build_dir/$::env(STAGE)/dfe_top.def
 
-# cells, macros and pins; the supply straps and wires would hide the floorplan at this size
+# cells, macros, pins and signal wires; the supply straps and the clock tree would hide the
+# floorplan at this size
 save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+    -display_option {Nets/Clock false} \
     -display_option {{Misc/Detailed view} true} -display_option {{Instances/Physical/Fill cell} false} \
     $::env(PICTURE)

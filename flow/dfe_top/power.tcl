@@ -37,7 +37,7 @@ define_pdn_grid -macro -cells dfe_tile -name tile -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs
-# their supply pins are M4 bars across the macro, which M5 and M6 straps lift to the M7 straps
+# their supply pins are M4 bars across the macro, which M5, M6 and M7 straps lift to the M8 straps
 define_pdn_grid -macro -cells fakeram_256x64 -name sram -voltage_domains CORE -halo {1.08 0.27}
 add_pdn_stripe -grid sram -layer M5 -width 0.408 -spacing 0.12 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid sram -layer M6 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.08
