@@ -1595,6 +1595,64 @@ module dfe_tb;
     after_reset("accesses in a clk_dsp reset", 1'b1, 1'b0);
   endtask
 
+  // DSP_RESET rises two pclk edges after rst_dsp_n falls, and falls two pclk edges after the
+  // clk_dsp domain has left reset; the cycle is seen through clk_dsp accesses placed around it
+  task automatic dsp_reset_edges_timing();
+    bit error;
+    bit aborted;
+    int waits;
+    logic [31:0] rdata;
+    for (int trial = 0; trial < 4; trial++) begin
+      quiesce();
+      if (trial == 0) begin
+        // access cycle P1..P2 after the fall: waits one cycle, then pslverr
+        fork
+          apb_transfer(1'b0, ADDR_FIFO_STATUS, '0, rdata, error, waits, aborted);
+          begin
+            @(negedge pclk);
+            #(1.0);
+            rst_dsp_n = 1'b0;
+          end
+        join
+        if (!error || waits != 1)
+          fail($sformatf("access in the cycle after rst_dsp_n fell: pslverr %b after %0d wait states, expected 1 after 1",
+                         error, waits));
+      end else if (trial == 1) begin
+        // access cycle P2..P3 after the fall: pslverr at once
+        @(negedge pclk);
+        #(1.0);
+        rst_dsp_n = 1'b0;
+        apb_transfer(1'b0, ADDR_FIFO_STATUS, '0, rdata, error, waits, aborted);
+        if (!error || waits != 0)
+          fail($sformatf("access two cycles after rst_dsp_n fell: pslverr %b after %0d wait states, expected 1 after 0",
+                         error, waits));
+      end else begin
+        // rise shortly before a pclk edge P1, so that the clk_dsp domain leaves reset after P1
+        settle_off_edges();
+        rst_dsp_n = 1'b0;
+        #(reset_min_ns + 10.0);
+        @(posedge pclk);
+        #(pclk_period - real'(test_range(400, 900)) / 1000.0);
+        settle_off_edges();
+        rst_dsp_n = 1'b1;
+        if (trial == 3)
+          @(negedge pclk);
+        apb_transfer(1'b0, ADDR_FIFO_STATUS, '0, rdata, error, waits, aborted);
+        if (trial == 2 && (!error || waits != 0))
+          fail($sformatf("access in cycle P2..P3 after rst_dsp_n rose: pslverr %b after %0d wait states, expected 1 after 0",
+                         error, waits));
+        if (trial == 3 && error)
+          fail("access in cycle P3..P4 after rst_dsp_n rose ended with pslverr, expected to wait for the resend");
+      end
+      if (trial < 2) begin
+        #(reset_min_ns);
+        settle_off_edges();
+        rst_dsp_n = 1'b1;
+      end
+      after_reset($sformatf("DSP_RESET timing %0d", trial), 1'b1, 1'b0, trial != 3);
+    end
+  endtask
+
   // an access in the first cycle after a reset ends
   task automatic first_access_after(input bit apb, input int kind);
     bit error;
@@ -1798,6 +1856,7 @@ module dfe_tb;
       reset_mid_write(1'b1, 1'b1, i);
     end
     dsp_reset_accesses();
+    dsp_reset_edges_timing();
     for (int kind = 0; kind < 5; kind++) begin
       first_access_after(1'b1, kind);
       first_access_after(1'b0, kind);
