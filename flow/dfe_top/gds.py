@@ -1,6 +1,7 @@
 """Streams the routed top to GDS in KLayout, with the kit's cell layouts and the hardened tile's GDS."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -19,13 +20,16 @@ parser.add_argument("--pin-copies", nargs="*", type=int, default=[], help="datat
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-# reader settings of the kit, with the LEF paths given in full, since relative ones count from the
-# DEF's folder and a miss drops the vias with only a warning
+# reader settings of the kit, with the LEF paths made absolute, since relative ones count from the
+# DEF's folder and a miss drops vias or whole macros with only a warning
+missing = [path for path in args.lef if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"gds: no LEF {' '.join(missing)}")
 technology = db.Technology()
 technology.load(args.technology)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
-lefdef.lef_files = args.lef
+lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
 lefdef.read_lef_with_def = False
 
 # cells and blocks come from their GDS by the LEF's FOREIGN names
