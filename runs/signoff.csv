@@ -1,0 +1,17 @@
+name,figure,value
+dfe_tile,bench_adapt_latency_cycles,6
+dfe_tile,bench_cycles,19229
+dfe_tile,bench_latency_cycles,13
+dfe_tile,bench_symbols_per_valid_cycle,56
+dfe_tile,cell_area_um2,1736.57
+dfe_tile,core_area_um2,2766.34
+dfe_tile,die_area_um2,2998.22
+dfe_tile,excepted_endpoints,0
+dfe_tile,exceptions,2
+dfe_tile,hold_slack_ns,0.005919
+dfe_tile,period_ns,1.111
+dfe_tile,power_mw,5.73944
+dfe_tile,setup_slack_ns,0.005567
+dfe_tile,synth_cells,10041
+dfe_tile,timed_endpoints,6610
+dfe_tile,wire_length_um,64778.1
