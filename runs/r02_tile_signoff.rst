@@ -95,11 +95,35 @@ fill, the grid and the routing passed from the first run and needed no
 change. The kit has no antenna rules. Power and IR drop moved between runs 1 and
 7 only with the testbench's workload.
 
+Record and the passing run
+--------------------------
+
+Run 8, a whole run with ``--record`` from a clean checkout at commit 716546e,
+wrote the tile's figures into runs/signoff.csv. Its only failing item was the
+pending row of the record itself, which was then removed (commit d907492).
+Run 9, a whole run from a clean checkout at commit d907492 (``make
+gds-dfe_tile``, then ``signoff run signoff/dfe_tile.toml``), signed the tile
+off::
+
+    PASS  slack        30 of 30 items passed, 58 s
+    PASS  clocks       10 of 10 items passed, 114 s
+    PASS  drc          3 of 3 items passed, 442 s
+            note: 12203 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  gatesim      24 of 24 items passed, 444 s
+    PASS  mutants      2 of 2 items passed, 467 s
+            note: survivor 91 (control): rtl/dfe_tile.sv:101: rst_n stuck at 1 as the condition of 'valid <= '0;', in the logic of valid
+    PASS  ir           2 of 2 items passed, 472 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The surviving mutant keeps the tile's valid bits out of reset. The tile is
+tested through the top, whose reset also clears the valids feeding the tile,
+so the tile's own reset of them is not seen at its ports within the bench's
+runs. It is within the bars (13 non-equivalent control mutants drawn) and is
+listed here as a weakness of the bench.
+
 Not run or not judged
 ---------------------
-
-- record stays open until a whole run with ``--record`` writes the tile's row
-  into runs/signoff.csv and that file is committed.
 - The antenna check has no rules to apply on this kit, and ASAP7 has no LVS
   deck: the GDS's metal and vias were traced to the cells' pins, with no
   device extracted. The 12,203 DRC markers of the 12 rules that stock blocks
