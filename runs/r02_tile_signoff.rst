@@ -117,9 +117,9 @@ off::
     SIGNOFF PASS dfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 The surviving mutant keeps the tile's valid bits out of reset. The tile is
-tested through the top, whose reset also clears the valids feeding the tile,
-so the tile's own reset of them is not seen at its ports within the bench's
-runs. It is within the bars (13 non-equivalent control mutants drawn) and is
+tested through the top, whose reset also clears smp_valid, so a reset of the
+minimum length (18 clk_dsp cycles) flushes the tile's nine valid bits with
+zeros and the tile's own reset of them is never seen at its ports. It is within the bars (13 non-equivalent control mutants drawn) and is
 listed here as a weakness of the bench.
 
 Not run or not judged
