@@ -1903,20 +1903,23 @@ module dfe_tb;
     span += 14;
     $display("reset offsets swept over %0d clk_dsp cycles from the setup phase", span);
 
+    // presetn reaches only pclk flops, so its sweep steps two clk_dsp cycles at a random phase
     for (int mode = 0; mode < 3; mode++)
-      for (int offset = 0; offset < span; offset++) begin
+      for (int offset = 0; offset < span; offset += mode == 1 ? 2 : 1) begin
         bit dsp;
         bit apb;
         dsp = mode != 1;
         apb = mode != 0;
         where = $sformatf("%s reset at offset %0d", mode == 0 ? "clk_dsp" : mode == 1 ? "pclk" : "double", offset);
 
-        // random start state
+        // random start state, sometimes with a capture running
         if (test_rand() % 4 == 0)
           random_settings(1'b1);
         traffic(test_range(500, 1000), test_range(300, 1000));
         run(test_range(30, 120));
         quiesce();
+        if (test_rand() % 5 == 0)
+          write_reg(ADDR_COMMAND, 32'h1);
 
         // a CLEAR that presetn may or may not let act must find nothing to clear
         if (model.overflow() || model.drops() != 0) begin
