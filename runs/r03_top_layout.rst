@@ -1,0 +1,140 @@
+=========================================================
+R03 Detailed routing, fill, GDS and sign-off of the top
+=========================================================
+
+The top goes from its global routes to GDS in three stages. ``make route-dfe_top``
+routes the signals on M2 to M7 in detail (34 s on 8 threads), ``make fill-dfe_top``
+fills every row with LVT and SLVT filler and decap cells, checks the filled rows with
+the router's checker and extracts the wires (10 s), and ``make gds-dfe_top`` merges
+the kit's cell layouts and the tile's GDS into the filled DEF in KLayout (25 s). The
+SRAM has no layout in the kit and stays an empty cell that its LEF stands for. From
+the floorplan to the GDS the top takes about 2.5 minutes, and a whole sign-off run
+18 minutes (``signoff run signoff/dfe_top.toml``).
+
+Runs
+----
+
+====  ========================  =====================================  ==============================
+run   commit                    scope                                  result
+====  ========================  =====================================  ==============================
+1     644ff87, route stage new  detailed route                         5 violations left, stopped
+2     a2291fd                   detailed route and fill                0 violations
+3     working tree              sign-off timing, layout, logic         FAIL structure, crossings
+4     working tree              sign-off power and ir, five grids      see the table below
+5     716546e                   ``make gds-dfe_top`` in the tree       FAIL, tile cell empty
+6     e123c4d                   whole sign-off                         FAIL levels, record
+====  ========================  =====================================  ==============================
+
+Run 1 ended after five rounds with five violations that no new start removed::
+
+    [WARNING DRT-9934] 5 pins can be entered only through a routing blockage or too near one
+    (first: u_capture.g_sram\[1\].u_sram.u_ram/rd_out[0]).
+    [WARNING DRT-9910] 5 violations are left after 5 rounds; this layout does not close.
+    violation type: Metal Spacing
+        srcs: net:_05444_ inst:u_capture.g_sram\[1\].u_sram.u_ram
+        bbox = (38.8160, 104.0160) - (38.8400, 104.0640) on Layer M4
+
+All five lay where two SRAMs of a column abut (three in the capture columns, two in
+the FIFO columns). The upper macro's rd_out[0] pin is 48 nm above its edge, so the
+wire into it ran too close to the lower macro's M4 obstruction. The floorplan now
+stands the macros of a column two rows (0.54 um) apart, and run 2 closed with no
+violation in 26 s of routing.
+
+Run 3 failed two checks. Fourteen APB inputs are unread by design (paddr[1:0] and
+pwdata[31:20]) and are now listed under ``[[allow]]``. The crossing check drafted
+82 unlisted crossings, which are now listed: the reset inputs into their
+synchronizers (functional mode), the request, acknowledge, reset state, overflow
+and capture-done levels into two-flop synchronizers, the request fields behind
+u_cfg's request gate and prdata behind the acknowledge as qualified, and the scan
+inputs of the tiles as static in the functional mode. An entry of its own for the
+reset in scan shift failed (``matches no crossing``), because sign-off searches no
+crossing in shift, and it was dropped.
+
+Run 4 took the power grid from feeding the IR check over every M9 strap to the
+chip's bump array (8 x 4 bumps at 43.2 um, VDD and VSS alternating, three feed
+points on each of the three straps of its net under every 16 um pad). Every trial
+rebuilt the top from its floorplan.
+
+====================================================  =============  ============  ==================================
+grid                                                  feed           drop          notes
+====================================================  =============  ============  ==================================
+as given: M7 0.544 at 10.8, M8 and M9 1.6 at 21.6     all M9 straps  1.40%         worst at the SRAMs, tiles at 0 mW
+M8 2.0 at 10.8, M9 4.0 in pairs under the bumps       bumps          1.21%         M9 over 2 um breaks the deck
+and M7 at 5.4, SRAM M5 0.408 and M6 0.544             bumps          0.88%         global route WNS -30.7 ps
+M7 at 10.8, SRAM M7 0.544 at 2.7                      bumps          1.10%         cells west of tile 0 drop most
+M8 and M9 1.6 at 2.7, core M7 at 5.4                  not run        -             global route WNS -3.7 ps
+M8 and M9 1.6 at 2.7, M7 at 10.8, SRAM M7 at 2.7      bumps          1.04%, 1.29%  committed, tiles at 5.74 mW
+====================================================  =============  ============  ==================================
+
+Pitches are of each net, in um. The deck's M9.W.5 allows M9 up to 2 um wide. A
+core M7 at 5.4 um took the tracks that the global routes needed, and the late paths
+(the FIFO count at -30.7 ps) failed the global route stage both times, so M7 stays
+at 10.8 um but over the SRAMs. The last row gives VDD and VSS, with each tile at
+the power of its own sign-off run.
+
+The floorplan check now also holds every feed point of sign-off's IR check to a
+strap of its net in the DEF. It failed once, on the first pairs of M9, whose
+offset had set the strap's edge rather than its centre under the bumps.
+
+Run 5 merged an empty tile (``gds: cell dfe_tile has no layout``, ``block
+dfe_tile lost shapes in the merge``). KLayout resolves relative LEF paths from the
+DEF's folder, so the tile's LEF, given relative to the project, was not found. The
+merge now makes every LEF path absolute (247fdf2).
+
+Sign-off
+--------
+
+Run 6, at commit e123c4d, on the layout of ``make gds-dfe_top``::
+
+    PASS  slack        36 of 36 items passed, 218 s
+    PASS  lvs          7 of 7 items passed, 280 s
+    PASS  ir           2 of 2 items passed, 846 s
+            note: static, with ideal supplies: VDD at the 144 points of power.sources; VSS at the
+            144 points of power.sources
+    PASS  drc          3 of 3 items passed, 975 s
+            note: the deck ran on 109 of the die's 544 windows; --seed draws others
+            note: 127333 markers lie in 14 rules that stock blocks break too, and are not judged
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dfe_tile: build/signoff/dfe_tile/report.json says FAIL
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dfe_top: run once with --record, and commit it
+    SIGNOFF FAIL dfe_top (not signed off): 28 passed; failed: levels, record; not applicable:
+            frozen, antenna, rebuilt, faults
+
+Both failing items are listed in signoff/pending. The tile's report beside its GDS
+is from a tile run before its testbench was committed. The tile passed in a clean
+clone (R02, run 7), and ``make signoff-dfe_tile`` in the tree renews the report
+that the top's levels check reads. The record needs a whole run with ``--record``.
+
+Figures
+-------
+
+=========================================  ==============  ==============  ==============
+item                                       global route    fill            sign-off
+=========================================  ==============  ==============  ==============
+setup WNS, func SS                         +85.5 ps        +112.2 ps       +117.7 ps
+setup WNS, func FF                         -               -               +337.0 ps
+setup WNS, shift SS / FF                   -               -               +448.3 / +736.6 ps
+TNS                                        0               0               0
+hold WNS, func SS / TT / FF                -               -               +28.4 / +16.2 / +8.9 ps
+hold WNS, both corners                     +10.0 ps        +9.3 ps         -
+ring slack                                 +127.9 ps       +143.0 ps       -
+overflow, router violations, deck faults   0, -, -         -, 0, -         -, 0, 0
+die area                                   53,700 um2      53,700 um2      53,700 um2
+utilization of the core                    66.7%           66.7%           66.3%
+wire length, vias                          -               -               420,327 um, 343,784
+power, IR drop                             -               -               96.3 mW, 1.29%
+=========================================  ==============  ==============  ==============
+
+The global route stage ends without ``-allow_congestion``, so it stops on any
+overflow left. The fill column is the flow's own timer on its extraction, the
+sign-off column sign-off's. The project's flat timing of the filled top with the
+routed tile in all eight places read +67.1 ps of setup at SS and +6.7 ps of hold at
+FF, and its IR budget check read 1.24% (VDD) and 1.48% (VSS) for both levels
+together.
+
+Not run or not judged: the deck ran on 109 of 544 windows, as sign-off draws them.
+Density rules were not asked for. Sign-off searched no crossing in scan shift. The
+SRAM's timing and power rest on its typical view and the assumed 2.0 mW, so the
+slack into it and the IR drop are estimates. The run with ``--record`` and a whole
+run after the tile's report is renewed in the tree are still to be made.
