@@ -90,7 +90,7 @@ module dfe_model #(
   bit [319:0] rows [ROWS];
   int row_index;
 
-  assign ldpc_valid = out_valid;
+  assign ldpc_valid = out_valid && reset_sync[1];
   assign ldpc_data = out_data;
 
   function automatic int reset_integrator(input int k);
@@ -398,7 +398,7 @@ module dfe_model #(
 
     // capture row of the cycle that this edge ends
     rows[row_index] = {27'd0, 9'(fifo_count), overflow_flag, ldpc_ready === 1'b1,
-                       queue_count != 0, valid[7], cap_word[word_at[7]]};
+                       queue_count != 0 && !in_reset, valid[7], cap_word[word_at[7]]};
     row_index = (row_index + 1) % int'(ROWS);
 
     // tile coefficient register (E16) and broadcast register (E15)

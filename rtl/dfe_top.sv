@@ -84,6 +84,7 @@ module dfe_top (
   logic [279:0]          cap_all;
   logic [223:0]          collect_data;
   logic                  collect_valid;
+  logic                  fifo_valid;
 
   dfe_control #(
     .NTAPS(NTAPS)
@@ -420,11 +421,15 @@ module dfe_top (
     .ldpc_ready(ldpc_ready),
     .clear     (fifo_clear),
     .ldpc_data (ldpc_data),
-    .ldpc_valid(ldpc_valid),
+    .ldpc_valid(fifo_valid),
     .level     (fifo_level),
     .overflow  (fifo_overflow),
     .drops     (fifo_drops)
   );
+
+  // The output register clears only at the first edge inside a clk_dsp reset, so its valid is
+  // masked while the reset is asserted, and no word moves to the decoder during the reset.
+  assign ldpc_valid = fifo_valid & dsp_rst_n;
 
   // stages 12 and 13
   dfe_reduce #(
