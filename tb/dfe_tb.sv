@@ -544,7 +544,7 @@ module dfe_tb;
     bit popped;
     bit reset_between;
     popped = prev_valid && ldpc_ready === 1'b1;
-    reset_between = dsp_resets != prev_resets || dsp_reset_edges != 0;
+    reset_between = dsp_resets != prev_resets || dsp_reset_edges != 0 || !dsp_sync[1];
     if (compare_enable) begin
       if ($isunknown(ldpc_valid)) begin
         fail("ldpc_valid is unknown");
@@ -555,7 +555,7 @@ module dfe_tb;
         mismatches++;
         fail($sformatf("ldpc_data: %s", lane_diff(ldpc_data, ref_data)));
       end
-      if (dsp_reset_edges != 0 && ldpc_valid === 1'b1)
+      if ((dsp_reset_edges != 0 || !dsp_sync[1]) && ldpc_valid === 1'b1)
         fail("ldpc_valid is 1 while the clk_dsp domain is in reset");
       if (!reset_between && prev_valid === 1'b1 && !popped) begin
         if (ldpc_valid !== 1'b1)
