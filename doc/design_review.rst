@@ -202,10 +202,11 @@ not checked.
        moved a word at that edge. The testbench skips that edge as a reset
        edge, so it does not flag it.
      - low
-     - ldpc_valid gated by the clk_dsp reset, as pready is gated by the pclk
-       reset, or the interface stating that the word on the port when the
-       reset takes effect can still move.
-     - open
+     - ldpc_valid is masked by the synchronized clk_dsp reset, in the design
+       and the reference model, so it is 0 from the first cycle of the reset.
+     - test=resets and test=reset_min check that ldpc_valid is 0 in every
+       cycle of a clk_dsp reset; the check failed on the design before the
+       fix
 
 These were found sound: the 17-bit sum and its 12 held bits at the extremes
 (36,864 gives 127 and -36,576 gives -128); the window and nbr_out at NTAPS 9,

@@ -277,9 +277,10 @@ Resets
 Each reset passes a two-flop synchronizer in its own domain. The clk_dsp
 domain enters reset at the second rising clk_dsp edge after rst_dsp_n falls
 and leaves it at the second edge after rst_dsp_n rises. Its registers take
-their reset values from the third edge on. The same holds for presetn and the
-pclk domain. An edge that samples a reset input while it changes may count
-either way.
+their reset values from the third edge on. ldpc_valid is masked by the
+synchronized reset, so it is 0 from the second edge on and no word moves to
+the decoder at the third. The same holds for presetn and the pclk domain. An
+edge that samples a reset input while it changes may count either way.
 
 Each reset must be low for at least 20 ns with both clocks running, which is
 4 pclk cycles and 18 clk_dsp cycles in mode func. This is the specification's
