@@ -1,0 +1,92 @@
+# Allemande-DFE
+
+Allemande-DFE is the receive equalizer of a 50G-PON ONU. In every clk_dsp cycle it takes 56
+baud-spaced 6-bit ADC samples, filters each with a 9-tap FFE, resolves 56 decisions of a one-tap
+speculative DFE against the 1+aD partial-response target and hands each decision with a 3-bit
+reliability to the LDPC decoder. Sign-sign LMS adapts the FFE taps, the DFE tap c and the
+amplitude reference A. The block is a hard macro on ASAP7 for 900 MHz at the SS corner, built as
+eight copies of one hardened tile (dfe_tile, seven lanes each) and a top level (dfe_top) with the
+speculation ring, the adaptation loop, a 256-word output FIFO, a capture buffer and the APB
+registers, on nine 256x64 SRAMs.
+
+![placed top](doc/images/dfe_top.png)
+
+The placed top: tiles 0 to 3 in the south row, the mirrored tiles 4 to 7 above them, the capture
+macros at the west end and the FIFO macros at the east end.
+
+**The design is not signed off.** See the status below and `signoff/pending`.
+
+## Targets and results
+
+Measured on the committed flow; each row names its run (records in `runs/`) and the commit it
+was made at. Timing figures are sign-off's, at SS for setup and FF for hold, with 5% OCV.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| throughput | 56 symbols per valid cycle, bit-exact | 56, bit-exact against the model | bench test=workload, 54fa703 |
+| latency, sample to decision, FIFO empty | at most 17 cycles | 13 (worst lane) | bench test=workload, 54fa703 |
+| error sign to coefficient in use | at most 10 cycles | 6 | bench test=workload, 54fa703 |
+| clock, setup at SS | 1.111 ns | tile +5.6 ps; top +117.7 ps | R02 run 9, d907492; R03 run 6, e123c4d |
+| hold at SS and FF | met | tile +20.6 / +5.9 ps; top +28.4 / +8.9 ps | R02 run 9; R03 run 6 |
+| skew within clk_dsp, flat | at most 100 ps | tile alone 9.8 ps; flat across tiles and top not measured | R02 run 9 |
+| flat timing across the hierarchy | met | setup +67.1 ps at SS, hold +6.7 ps at FF | `make check-flat-timing`, R03 |
+| tile utilization, outline | 58%, near square | 57.9% at sizing (63.4% routed), 54.70 x 54.81 um | R02, R04 |
+| top outline, channels | about 2:1, at most 10 um | 336.5 x 159.6 um (2.11), 6.0 and 10.0 um | R05 |
+| layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R02, R03 |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.204%; top 1.29%; sum 1.48% (estimate: SRAM at 2.0 mW) | R02 run 9; R03 run 6 |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.2% | `make check-slvt` |
+| cells | tile about 28,000, top about 14,000 | tile 10,041 (NTAPS 9), top 14,364 | R01, R05 |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top not yet (see Status) | R02 run 9; R03 run 6 |
+
+## Status
+
+- **dfe_tile is signed off**: `signoff run signoff/dfe_tile.toml` gave SIGNOFF PASS from a clean
+  checkout at commit d907492 (runs R02, run 9).
+- **dfe_top is not signed off.** Its last whole run (R03, run 6, commit e123c4d) passed 28 checks
+  and failed two, both listed in `signoff/pending`: `levels`, because the tile's report beside its
+  GDS in that build predated the committed testbench, and `record`, because `runs/signoff.csv` has
+  no row for the top yet. Since then the RTL of the top changed once (ldpc_valid is now masked by
+  the clk_dsp reset, commit 511a3c2), so the top's layout and its sign-off must be run again.
+- The trial synthesis set NTAPS to 9 (R01). Every allowed value gives far fewer cells than the plan's
+  28,000 a tile, so the whole block is about 95,000 synthesized cells instead of 238,000. No logic
+  was added to reach the planned size.
+- The ring path meets the clock with about 143 ps to spare at the top, but the top's share of it
+  (channel crossings, turns and return, 240 ps after routing) is over its 150 ps budget, and tiles 0
+  and 4 read 85 ps in the top's view against their 85 ps (R05, R03). This split stays open.
+- Two budget findings of the review of later changes are open (`doc/design_review.rst`, AB1 and AB2):
+  the tile constrains the path from its stage-8 carry flops to carry_out only by the output delay,
+  and the neighbour feed-through's budget leaves no margin at the east turn.
+- Skew within clk_dsp has not been measured flat across all tiles and the top, and no ECO stage
+  has been needed or written yet. RTL freeze is not declared.
+
+## Documents
+
+- `doc/specification.rst`: the block's specification, with its arithmetic, pipeline, floorplan
+  and clocking.
+- `doc/interface.rst`: ports, registers, resets and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review of the plan and of the design as built.
+- `runs/`: the table of runs and a record of each run that decided something.
+- `tb/README.rst`: what each testbench run checks.
+- `tools/README.rst`: the tools, their versions and which tool runs each step.
+
+## Tools
+
+The project needs the machine's sign-off command `signoff`, which judges every level (only its
+SIGNOFF PASS signs a level off), and the synthesis, layout, simulation and equivalence tools
+named in `tools/README.rst`, all of which are called only from `tools/`. Open tools draw the
+pictures and merge the GDS: OpenROAD and KLayout, with Python 3 and GNU make. The ASAP7 kit comes
+from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is kept here.
+
+## Building and testing
+
+| command | what it does |
+|---|---|
+| `make check` | the test command: testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, and the early sign-off run of both levels |
+| `make all` | every result from the committed files: the tile through routing and GDS, its views, the top through its last stage, and the pictures |
+| `make ntaps-sweep` | the tile's trial synthesis at NTAPS 5 to 9 |
+| `make signoff-dfe_tile` | the whole sign-off run of the tile |
+| `make checks` | the project's own checks: scan shift through every chain, the four-state reset simulation, SLVT share and outlines, the IR budget of both levels, flat timing |
+| `make fifo-trial` | the FIFO bookkeeping's trial synthesis |
+
+A stage is redone when the content of its inputs changes, never for their dates. Results go to
+`build/`, which may be a link to a cache folder and is never committed.
