@@ -9,9 +9,9 @@ eight copies of one hardened tile (dfe_tile, seven lanes each) and a top level (
 speculation ring, the adaptation loop, a 256-word output FIFO, a capture buffer and the APB
 registers, on nine 256x64 SRAMs.
 
-![placed top](doc/images/dfe_top.png)
+![routed top](doc/images/dfe_top.png)
 
-The placed top: tiles 0 to 3 in the south row, the mirrored tiles 4 to 7 above them, the capture
+The routed top (`make picture-dfe_top`): tiles 0 to 3 in the south row, the mirrored tiles 4 to 7 above them, the capture
 macros at the west end and the FIFO macros at the east end.
 
 **The design is not signed off.** See the status below and `signoff/pending`.
