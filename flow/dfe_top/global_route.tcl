@@ -24,6 +24,15 @@ check_placement
 global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
 estimate_parasitics -global_routing
 
+# the hold cells and the nets routed again cost setup on the late FIFO paths, which a last setup
+# repair on the new routes takes back
+global_route -start_incremental
+repair_timing -setup
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $build_dir/$stage/congestion.rpt
+estimate_parasitics -global_routing
+
 write_db $build_dir/$stage/$top.odb
 write_def $build_dir/$stage/$top.def
 stage_reports $stage
