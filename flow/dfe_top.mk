@@ -127,7 +127,8 @@ $(TOP_BUILD)/picture/outputs.sha256: $(TOP_BUILD)/picture/inputs.sha256
 	sha256sum $(TOP_BUILD)/picture/dfe_top.png > $@
 doc/images/dfe_top.png: $(TOP_BUILD)/picture/outputs.sha256
 	mkdir -p $(@D)
-	magick $(TOP_BUILD)/picture/dfe_top.png -colors 16 -set comment "made by flow/dfe_top/picture.tcl, make picture-dfe_top" PNG8:$@
+	magick $(TOP_BUILD)/picture/dfe_top.png -colors 16 -set comment "made by flow/dfe_top/picture.tcl, make picture-dfe_top" \
+	  -define png:exclude-chunks=date,time PNG8:$@
 
 # sign-off's early run on the placed top
 early-dfe_top: $(TOP_BUILD)/place/outputs.sha256

@@ -32,7 +32,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# registers are 32-bit words at word addresses, and no writable field lies above bit 19
 [[allow]]
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]",
