@@ -74,7 +74,7 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
 The project needs the machine's sign-off command `signoff`, which judges every level (only its
 SIGNOFF PASS signs a level off), and the synthesis, layout, simulation and equivalence tools
 named in `tools/README.rst`, all of which are called only from `tools/`. Open tools draw the
-pictures and merge the GDS: OpenROAD and KLayout, with Python 3 and GNU make. The ASAP7 kit comes
+pictures and merge the GDS: OpenROAD, KLayout and ImageMagick, with Python 3 and GNU make. The ASAP7 kit comes
 from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is kept here.
 
 ## Building and testing
