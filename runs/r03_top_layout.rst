@@ -8,7 +8,8 @@ fills every row with LVT and SLVT filler and decap cells, checks the filled rows
 the router's checker and extracts the wires (10 s), and ``make gds-dfe_top`` merges
 the kit's cell layouts and the tile's GDS into the filled DEF in KLayout (25 s). The
 SRAM has no layout in the kit and stays an empty cell that its LEF stands for. From
-the floorplan to the GDS the top takes about 2.5 minutes, and a whole sign-off run
+the floorplan to the GDS the top takes about 1.5 minutes, ``make all`` builds both
+levels to GDS in 2 minutes from a clean clone, and a whole sign-off run takes 11 to
 18 minutes (``signoff run signoff/dfe_top.toml``).
 
 Runs
@@ -20,9 +21,11 @@ run   commit                    scope                                  result
 1     644ff87, route stage new  detailed route                         5 violations left, stopped
 2     a2291fd                   detailed route and fill                0 violations
 3     working tree              sign-off timing, layout, logic         FAIL structure, crossings
-4     working tree              sign-off power and ir, five grids      see the table below
+4     working tree              sign-off power and ir, six grids       see the table below
 5     716546e                   ``make gds-dfe_top`` in the tree       FAIL, tile cell empty
 6     e123c4d                   whole sign-off                         FAIL levels, record
+7     4776afa, 1e541e8          global route after the RTL's change    +2.9 ps, then +116.7 ps
+8     5acafac                   whole sign-off                         OPEN levels, record
 ====  ========================  =====================================  ==============================
 
 Run 1 ended after five rounds with five violations that no new start removed::
@@ -67,10 +70,11 @@ M8 and M9 1.6 at 2.7, M7 at 10.8, SRAM M7 at 2.7      bumps          1.04%, 1.29
 ====================================================  =============  ============  ==================================
 
 Pitches are of each net, in um. The deck's M9.W.5 allows M9 up to 2 um wide. A
-core M7 at 5.4 um took the tracks that the global routes needed, and the late paths
-(the FIFO count at -30.7 ps) failed the global route stage both times, so M7 stays
-at 10.8 um but over the SRAMs. The last row gives VDD and VSS, with each tile at
-the power of its own sign-off run.
+core M7 at 5.4 um took tracks that the global routes needed, and late paths (the
+FIFO count at -30.7 ps, an integrator at -3.7 ps) failed the global route stage
+both times, so M7 stays at 10.8 um but over the SRAMs. Both trials came before the
+stage's last setup repair (run 7) and were not repeated. The last row gives VDD
+and VSS, with each tile at the power of its own sign-off run.
 
 The floorplan check now also holds every feed point of sign-off's IR check to a
 strap of its net in the DEF. It failed once, on the first pairs of M9, whose
@@ -80,6 +84,19 @@ Run 5 merged an empty tile (``gds: cell dfe_tile has no layout``, ``block
 dfe_tile lost shapes in the merge``). KLayout resolves relative LEF paths from the
 DEF's folder, so the tile's LEF, given relative to the project, was not found. The
 merge now makes every LEF path absolute (247fdf2).
+
+Run 7 rebuilt the top after the RTL masked ldpc_valid with the clk_dsp reset
+(511a3c2). Its global route stage passed with +2.9 ps only: setup repair had
+reached +80.9 ps, and the hold cells (1,213), the slew repair and the nets routed
+again took 78 ps from the FIFO's count and free-map paths::
+
+    Startpoint: u_fifo.count[8]$_SDFF_PP0_
+    Endpoint: u_fifo.u_free_map.u_gate.u_icg
+                                   2.9   slack (MET)
+
+The stage now ends with a setup repair on the rerouted nets (1e541e8), which closed
+at +116.7 ps with hold still at +10.0 ps, and the routed layout gained 58 ps
+(+68.7 to +126.3 ps).
 
 Sign-off
 --------
@@ -106,32 +123,53 @@ is from a tile run before its testbench was committed. The tile passed in a clea
 clone (R02, run 7), and ``make signoff-dfe_tile`` in the tree renews the report
 that the top's levels check reads. The record needs a whole run with ``--record``.
 
+Run 8, at commit 5acafac, on the layout rebuilt from the present RTL, with the two
+rows listed::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 569 s
+            note: 127643 markers lie in 14 rules that stock blocks break too, and are not judged
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail dfe_tile: build/signoff/dfe_tile/report.json says FAIL, but changed since:
+            rtl/dfe_top.sv [open: ...]
+    OPEN  record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dfe_top: run once with --record, and
+            commit it [open: ...]
+    SIGNOFF OPEN dfe_top (not signed off): 28 passed; open: levels, record; not applicable:
+            frozen, antenna, rebuilt, faults
+
 Figures
 -------
 
-=========================================  ==============  ==============  ==============
-item                                       global route    fill            sign-off
-=========================================  ==============  ==============  ==============
-setup WNS, func SS                         +85.5 ps        +112.2 ps       +117.7 ps
-setup WNS, func FF                         -               -               +337.0 ps
-setup WNS, shift SS / FF                   -               -               +448.3 / +736.6 ps
-TNS                                        0               0               0
-hold WNS, func SS / TT / FF                -               -               +28.4 / +16.2 / +8.9 ps
-hold WNS, both corners                     +10.0 ps        +9.3 ps         -
-ring slack                                 +127.9 ps       +143.0 ps       -
-overflow, router violations, deck faults   0, -, -         -, 0, -         -, 0, 0
-die area                                   53,700 um2      53,700 um2      53,700 um2
-utilization of the core                    66.7%           66.7%           66.3%
-wire length, vias                          -               -               420,327 um, 343,784
-power, IR drop                             -               -               96.3 mW, 1.29%
-=========================================  ==============  ==============  ==============
+===========================================  ============  ============  ==================  ==================
+item                                         global route  fill          sign-off, run 6     sign-off, run 8
+===========================================  ============  ============  ==================  ==================
+setup WNS, func SS                           +116.7 ps     +125.9 ps     +117.7 ps           +129.5 ps
+setup WNS, func FF                           -             -             +337.0 ps           +347.0 ps
+setup WNS, shift SS / FF                     -             -             +448.3 / +736.6 ps  +451.1 / +742.4 ps
+TNS                                          0             0             0                   0
+hold WNS, func SS / TT / FF                  -             -             +28.4 / +16.2 /     +19.8 / +13.9 /
+                                                                         +8.9 ps             +8.6 ps
+hold WNS, both corners                       +10.0 ps      +7.3 ps       -                   -
+ring slack                                   +144.1 ps     +163.4 ps     -                   -
+overflow                                     0             -             -                   -
+router violations, deck faults               -             0, -          0, 0                0, 0
+die area                                     53,700 um2    53,700 um2    53,700 um2          53,700 um2
+utilization of the core                      66.7%         66.7%         66.3%               66.3%
+wire length                                  -             -             420,327 um          428,018 um
+power, IR drop (VDD, VSS)                    -             -             96.3 mW, 1.04%,     96.2 mW, 1.19%,
+                                                                         1.29%               1.05%
+===========================================  ============  ============  ==================  ==================
+
+The first two columns are run 8's layout, timed by the flow's own timer (the fill
+column on its extraction).
 
 The global route stage ends without ``-allow_congestion``, so it stops on any
-overflow left. The fill column is the flow's own timer on its extraction, the
-sign-off column sign-off's. The project's flat timing of the filled top with the
+overflow left. The project's flat timing of the filled top with the
 routed tile in all eight places read +67.1 ps of setup at SS and +6.7 ps of hold at
-FF, and its IR budget check read 1.24% (VDD) and 1.48% (VSS) for both levels
-together.
+FF on run 8's layout, its worst paths inside the tiles, and its IR budget check read
+1.39% (VDD) and 1.25% (VSS) for both levels together.
 
 Not run or not judged: the deck ran on 109 of 544 windows, as sign-off draws them.
 Density rules were not asked for. Sign-off searched no crossing in scan shift. The
