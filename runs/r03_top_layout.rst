@@ -171,7 +171,8 @@ routed tile in all eight places read +67.1 ps of setup at SS and +6.7 ps of hold
 FF on run 8's layout, its worst paths inside the tiles, and its IR budget check read
 1.39% (VDD) and 1.25% (VSS) for both levels together.
 
-Not run or not judged: the deck ran on 109 of 544 windows, as sign-off draws them.
+Not run or not judged: the deck ran on 109 of 544 windows, as sign-off draws them;
+a second draw (``--only drc --seed 2`` on run 8's GDS) passed its 109 windows too.
 Density rules were not asked for. Sign-off searched no crossing in scan shift. The
 SRAM's timing and power rest on its typical view and the assumed 2.0 mW, so the
 slack into it and the IR drop are estimates. The run with ``--record`` and a whole
