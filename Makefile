@@ -1,5 +1,5 @@
-# every result is rebuilt from the committed files: make all builds the tile through routing and the
-# top through global routing, each with its checks and picture; make STAGE-LEVEL builds one stage
+# every result is rebuilt from the committed files: make all builds the tile and the top through
+# routing, fill and GDS, each with its checks and picture; make STAGE-LEVEL builds one stage
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:

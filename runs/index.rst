@@ -17,6 +17,9 @@ R04   d3fc488  dfe_tile   detailed route        -20.5 (a)   -20.5     -         
 R05   d3fc488  dfe_top    placement             +119.7      0         (b)         -         -      53,700 die
 R05   d3fc488  dfe_top    clock tree            +76.3       0         +10.1       -         -      53,700 die
 R05   d3fc488  dfe_top    global route          +75.8       0         +10.0       0         -      53,700 die
+R02   d907492  dfe_tile   sign-off, PASS        +5.6        0         +5.9        -         0      2,998 die
+R03   5acafac  dfe_top    global route          +116.7      0         +10.0       0         -      53,700 die
+R03   5acafac  dfe_top    sign-off, OPEN        +129.5      0         +8.6        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the

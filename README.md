@@ -26,33 +26,33 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
 | throughput | 56 symbols per valid cycle, bit-exact | 56, bit-exact against the model | bench test=workload, 54fa703 |
 | latency, sample to decision, FIFO empty | at most 17 cycles | 13 (worst lane) | bench test=workload, 54fa703 |
 | error sign to coefficient in use | at most 10 cycles | 6 | bench test=workload, 54fa703 |
-| clock, setup at SS | 1.111 ns | tile +5.6 ps; top +117.7 ps | R02 run 9, d907492; R03 run 6, e123c4d |
-| hold at SS and FF | met | tile +20.6 / +5.9 ps; top +28.4 / +8.9 ps | R02 run 9; R03 run 6 |
-| skew within clk_dsp, flat | at most 100 ps | tile alone 9.8 ps; flat across tiles and top not measured | R02 run 9 |
-| flat timing across the hierarchy | met | setup +67.1 ps at SS, hold +6.7 ps at FF | `make check-flat-timing`, R03 |
+| clock, setup at SS | 1.111 ns | tile +5.6 ps; top +129.5 ps | R02 run 9, d907492; R03 run 8, 5acafac |
+| hold at SS and FF | met | tile +20.6 / +5.9 ps; top +19.8 / +8.6 ps | R02 run 9; R03 run 8 |
+| skew within clk_dsp, flat | at most 100 ps | tile alone 9.8 ps, top's own registers 27 ps; flat across tiles and top not measured | R02 run 9; R03 run 8 |
+| flat timing across the hierarchy | met | setup +67.1 ps at SS, hold +6.7 ps at FF | `make check-flat-timing` on run 8's layout, R03 |
 | tile utilization, outline | 58%, near square | 57.9% at sizing (63.4% routed), 54.70 x 54.81 um | R02, R04 |
 | top outline, channels | about 2:1, at most 10 um | 336.5 x 159.6 um (2.11), 6.0 and 10.0 um | R05 |
 | layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R02, R03 |
-| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.204%; top 1.29%; sum 1.48% (estimate: SRAM at 2.0 mW) | R02 run 9; R03 run 6 |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.204%; top 1.19% (VDD), 1.05% (VSS); sum 1.39%, 1.25% (estimates: SRAM at 2.0 mW) | R02 run 9; R03 run 8 |
 | SLVT share | at most 32% a level | tile 3.8%, top 8.2% | `make check-slvt` |
 | cells | tile about 28,000, top about 14,000 | tile 10,041 (NTAPS 9), top 14,364 | R01, R05 |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top not yet (see Status) | R02 run 9; R03 run 6 |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top OPEN on levels and record (see Status) | R02 run 9; R03 run 8 |
 
 ## Status
 
 - **dfe_tile is signed off**: `signoff run signoff/dfe_tile.toml` gave SIGNOFF PASS from a clean
   checkout at commit d907492 (runs R02, run 9).
-- **dfe_top is not signed off.** Its last whole run (R03, run 6, commit e123c4d) passed 28 checks
-  and failed two, both listed in `signoff/pending`: `levels`, because the tile's report beside its
-  GDS in that build predated the committed testbench, and `record`, because `runs/signoff.csv` has
-  no row for the top yet. Since then the RTL of the top changed once (ldpc_valid is now masked by
-  the clk_dsp reset, commit 511a3c2), so the top's layout and its sign-off must be run again.
+- **dfe_top is not signed off.** Its last whole run (R03, run 8, commit 5acafac, on the layout of
+  the present RTL) passed 28 checks, and the two open items are listed in `signoff/pending`:
+  `levels`, because the tile's report beside its GDS in that build predated the committed
+  testbench, and `record`, because `runs/signoff.csv` has no row for the top yet.
 - The trial synthesis set NTAPS to 9 (R01). Every allowed value gives far fewer cells than the plan's
   28,000 a tile, so the whole block is about 95,000 synthesized cells instead of 238,000. No logic
   was added to reach the planned size.
-- The ring path meets the clock with about 143 ps to spare at the top, but the top's share of it
-  (channel crossings, turns and return, 240 ps after routing) is over its 150 ps budget, and tiles 0
-  and 4 read 85 ps in the top's view against their 85 ps (R05, R03). This split stays open.
+- The ring path meets the clock with 163.7 ps to spare in the routed top, but the top's share of it
+  (channel crossings, turns, return and their buffers, 211.0 ps after routing) is over its 150 ps
+  budget, while the tiles read 76.5 to 83.5 ps in the top's view against their 85 ps (R05, and the
+  route stage's ring report). This split stays open.
 - Two budget findings of the review of later changes are open (`doc/design_review.rst`, AB1 and AB2):
   the tile constrains the path from its stage-8 carry flops to carry_out only by the output delay,
   and the neighbour feed-through's budget leaves no margin at the east turn.
