@@ -727,3 +727,9 @@ power of each SRAM        2.0 mW (assumed, so IR figures that use it are
 SLVT cells                at most 32% of the cells of each level, with LVT as
                           the main flavour
 ========================  =====================================================
+
+The top's grid is fed from the chip's bumps above it. The drop is computed for
+an array of 8 by 4 bumps at a pitch of 43.2 um, VDD and VSS alternating, each
+a 16 um pad over the M9 straps of its net, since the chip's bump plan is not
+given. The grid runs M8 and M9 straps of 1.6 um at 2.7 um, and M7 straps at
+10.8 um over the core and 2.7 um over the SRAMs, down to the tiles' M6 pins.
