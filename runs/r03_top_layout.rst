@@ -175,5 +175,28 @@ Not run or not judged: the deck ran on 109 of 544 windows, as sign-off draws the
 a second draw (``--only drc --seed 2`` on run 8's GDS) passed its 109 windows too.
 Density rules were not asked for. Sign-off searched no crossing in scan shift. The
 SRAM's timing and power rest on its typical view and the assumed 2.0 mW, so the
-slack into it and the IR drop are estimates. The run with ``--record`` and a whole
-run after the tile's report is renewed in the tree are still to be made.
+slack into it and the IR drop are estimates.
+
+Record and the passing run
+--------------------------
+
+``make signoff-dfe_tile`` in the tree renewed the tile's report beside its GDS
+(SIGNOFF PASS dfe_tile: 27 passed). Run 9, a whole run of the top with
+``--record`` in the tree at commit 88cd118, on the layout of run 8 (no flow or
+RTL change since 5acafac) and with both pending rows removed, signed the top
+off and wrote its figures into runs/signoff.csv (commit ffa26a1)::
+
+    PASS  slack        36 of 36 items passed, 104 s
+    PASS  gatesim      24 of 24 items passed, 497 s
+    PASS  clocks       16 of 16 items passed, 599 s
+    PASS  drc          3 of 3 items passed, 653 s
+    PASS  ir           2 of 2 items passed, 666 s
+    PASS  mutants      2 of 2 items passed, 712 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dfe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup slack +129.5 ps and hold slack +8.6 ps, 14,284 synthesized
+cells, 96.2 mW at the workload, 26,671 timed endpoints. The record was written,
+not compared, in this run.

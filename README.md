@@ -14,7 +14,10 @@ registers, on nine 256x64 SRAMs.
 The routed top (`make picture-dfe_top`): tiles 0 to 3 in the south row, the mirrored tiles 4 to 7 above them, the capture
 macros at the west end and the FIFO macros at the east end.
 
-**The design is not signed off.** See the status below and `signoff/pending`.
+Both levels have given SIGNOFF PASS: the tile from a clean checkout at commit d907492 and the top
+at commit 88cd118 (runs R02 and R03). The open items that stand outside the sign-off command are
+listed under Status. The design counts as signed off only once a single rebuild from a clean
+checkout passes both levels and the project's own checks, and that target does not exist yet.
 
 ## Targets and results
 
@@ -29,23 +32,23 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
 | clock, setup at SS | 1.111 ns | tile +5.6 ps; top +129.5 ps | R02 run 9, d907492; R03 run 8, 5acafac |
 | hold at SS and FF | met | tile +20.6 / +5.9 ps; top +19.8 / +8.6 ps | R02 run 9; R03 run 8 |
 | skew within clk_dsp, flat | at most 100 ps | tile alone 9.8 ps, top's own registers 27 ps; flat across tiles and top not measured | R02 run 9; R03 run 8 |
-| flat timing across the hierarchy | met | setup +67.1 ps at SS, hold +6.7 ps at FF | `make check-flat-timing` on run 8's layout, R03 |
+| flat timing across the hierarchy | met | met in func and shift at SS and FF; setup +67.1 ps at SS, hold +6.7 ps at FF | `make checks` at 88cd118, R03 |
 | tile utilization, outline | 58%, near square | 57.9% at sizing (63.4% routed), 54.70 x 54.81 um | R02, R04 |
 | top outline, channels | about 2:1, at most 10 um | 336.5 x 159.6 um (2.11), 6.0 and 10.0 um | R05 |
 | layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R02, R03 |
-| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.204%; top 1.19% (VDD), 1.05% (VSS); sum 1.39%, 1.25% (estimates: SRAM at 2.0 mW) | R02 run 9; R03 run 8 |
-| SLVT share | at most 32% a level | tile 3.8%, top 8.2% | `make check-slvt` |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.204%; top 1.185% (VDD), 1.054% (VSS); sum 1.389%, 1.248% (estimates: SRAM at 2.0 mW) | R02 run 9; R03 run 9; `make checks` |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.7% | `make checks` at 88cd118 |
 | cells | tile about 28,000, top about 14,000 | tile 10,041 (NTAPS 9), top 14,364 | R01, R05 |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top OPEN on levels and record (see Status) | R02 run 9; R03 run 8 |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top PASS | R02 run 9, d907492; R03 run 9, 88cd118 |
 
 ## Status
 
-- **dfe_tile is signed off**: `signoff run signoff/dfe_tile.toml` gave SIGNOFF PASS from a clean
-  checkout at commit d907492 (runs R02, run 9).
-- **dfe_top is not signed off.** Its last whole run (R03, run 8, commit 5acafac, on the layout of
-  the present RTL) passed 28 checks, and the two open items are listed in `signoff/pending`:
-  `levels`, because the tile's report beside its GDS in that build predated the committed
-  testbench, and `record`, because `runs/signoff.csv` has no row for the top yet.
+- **dfe_tile gave SIGNOFF PASS**: `signoff run signoff/dfe_tile.toml` gave SIGNOFF PASS from a clean
+  checkout at commit d907492 (runs R02, run 9), and again in the tree at commit 88cd118.
+- **dfe_top gave SIGNOFF PASS**: a whole run with `--record` in the tree at commit 88cd118, on the
+  layout built from commit 5acafac and with the tile's passing report beside its GDS, gave
+  SIGNOFF PASS with 29 checks passed (runs R03, run 9); that run wrote the record rather than
+  compared it.
 - The trial synthesis set NTAPS to 9 (R01). Every allowed value gives far fewer cells than the plan's
   28,000 a tile, so the whole block is about 95,000 synthesized cells instead of 238,000. No logic
   was added to reach the planned size.
@@ -53,11 +56,16 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
   (channel crossings, turns, return and their buffers, 211.0 ps after routing) is over its 150 ps
   budget, while the tiles read 76.5 to 83.5 ps in the top's view against their 85 ps (R05, and the
   route stage's ring report). This split stays open.
+- The project's own checks (`make checks`: scan shift through every chain of both netlists, the
+  four-state reset simulation of the RTL and of the routed tile, SLVT share, utilization and
+  outlines, the IR budget of both levels, flat timing in both modes at SS and FF) all passed in the
+  tree at commit 88cd118.
 - Two budget findings of the review of later changes are open (`doc/design_review.rst`, AB1 and AB2):
   the tile constrains the path from its stage-8 carry flops to carry_out only by the output delay,
   and the neighbour feed-through's budget leaves no margin at the east turn.
 - Skew within clk_dsp has not been measured flat across all tiles and the top, and no ECO stage
-  has been needed or written yet. RTL freeze is not declared.
+  has been needed or written yet. There is no single `make signoff` target over both levels yet,
+  nor a target for the hand-off views. RTL freeze is not declared.
 
 ## Documents
 
