@@ -21,6 +21,7 @@ R02   d907492  dfe_tile   sign-off, PASS        +5.6        0         +5.9      
 R03   5acafac  dfe_top    global route          +116.7      0         +10.0       0         -      53,700 die
 R03   5acafac  dfe_top    sign-off, OPEN        +129.5      0         +8.6        -         0      53,700 die
 R03   88cd118  dfe_top    sign-off, PASS        +129.5      0         +8.6        -         0      53,700 die
+R03   ffa26a1  dfe_top    sign-off, PASS        +129.5      0         +8.6        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the

@@ -200,3 +200,10 @@ off and wrote its figures into runs/signoff.csv (commit ffa26a1)::
 Its figures: setup slack +129.5 ps and hold slack +8.6 ps, 14,284 synthesized
 cells, 96.2 mW at the workload, 26,671 timed endpoints. The record was written,
 not compared, in this run.
+
+Run 10, a whole run in the tree at commit ffa26a1 with the record committed,
+compared the figures with runs/signoff.csv and passed every check::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

@@ -15,7 +15,7 @@ The routed top (`make picture-dfe_top`): tiles 0 to 3 in the south row, the mirr
 macros at the west end and the FIFO macros at the east end.
 
 Both levels have given SIGNOFF PASS: the tile from a clean checkout at commit d907492 and the top
-at commit 88cd118 (runs R02 and R03). The open items that stand outside the sign-off command are
+at commit ffa26a1 (runs R02 and R03). The open items that stand outside the sign-off command are
 listed under Status. The design counts as signed off only once a single rebuild from a clean
 checkout passes both levels and the project's own checks, and that target does not exist yet.
 
@@ -39,16 +39,16 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
 | static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.204%; top 1.185% (VDD), 1.054% (VSS); sum 1.389%, 1.248% (estimates: SRAM at 2.0 mW) | R02 run 9; R03 run 9; `make checks` |
 | SLVT share | at most 32% a level | tile 3.8%, top 8.7% | `make checks` at 88cd118 |
 | cells | tile about 28,000, top about 14,000 | tile 10,041 (NTAPS 9), top 14,364 | R01, R05 |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top PASS | R02 run 9, d907492; R03 run 9, 88cd118 |
+| sign-off | SIGNOFF PASS at every level | tile PASS; top PASS | R02 run 9, d907492; R03 run 10, ffa26a1 |
 
 ## Status
 
 - **dfe_tile gave SIGNOFF PASS**: `signoff run signoff/dfe_tile.toml` gave SIGNOFF PASS from a clean
   checkout at commit d907492 (runs R02, run 9), and again in the tree at commit 88cd118.
-- **dfe_top gave SIGNOFF PASS**: a whole run with `--record` in the tree at commit 88cd118, on the
-  layout built from commit 5acafac and with the tile's passing report beside its GDS, gave
-  SIGNOFF PASS with 29 checks passed (runs R03, run 9); that run wrote the record rather than
-  compared it.
+- **dfe_top gave SIGNOFF PASS**: a whole run in the tree at commit ffa26a1, on the layout built
+  from commit 5acafac (no flow or RTL change since) and with the tile's passing report beside its
+  GDS, passed 30 checks, the record compared (runs R03, run 10). These runs were made in the
+  working tree, not from one clean rebuild.
 - The trial synthesis set NTAPS to 9 (R01). Every allowed value gives far fewer cells than the plan's
   28,000 a tile, so the whole block is about 95,000 synthesized cells instead of 238,000. No logic
   was added to reach the planned size.
