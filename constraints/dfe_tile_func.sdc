@@ -28,11 +28,18 @@ set_input_delay {*}$outside -max 780 [get_ports carry_in]
 set_input_delay {*}$outside -min 0 [get_ports carry_in]
 set_output_delay {*}$outside -max 219 [get_ports carry_out]
 set_output_delay {*}$outside -min 0 [get_ports carry_out]
+# In tile 0 the ring starts at the carry flops in place of the ring register, so the ring budget
+# gives them its 73 ps of clock-to-output and the tile's 85 ps pin to pin: about 160 ps from their
+# clock pin to carry_out, which the output delay alone allows 865 ps (design review, AB1). The timer
+# takes the output delay of 219 ps off a maximum delay to an output, so the bound is written as
+# 160 + 219 ps, counted from the flops' own clock pin.
+set_max_delay [expr {160 + 219}] -ignore_clock_latency -from [get_cells {carry_candidate*}] -to [get_ports carry_out]
 
 # neighbour samples, registered on both sides: half the period each way
 # At nine taps sample 0 of nbr_out is the newest sample of nbr_in passed straight through, so the
 # path from the register two tiles back crosses the tile between. That tile takes 150 ps of it, and
-# the sample reaches the next window 150 ps and a 30 ps channel after the registered ones.
+# the sample reaches the next window 150 ps and a 40 ps crossing after the registered ones: the
+# east turn between the rows is the longest crossing (design review, AB2).
 set neighbour_bits [llength [get_ports nbr_in*]]
 set passed_bits [expr {$neighbour_bits == 48 ? 6 : 0}]
 set registered_in {}
@@ -53,7 +60,7 @@ set_input_delay {*}$outside -min 0 [get_ports $registered_in]
 set_output_delay {*}$outside -max 555 [get_ports $registered_out]
 set_output_delay {*}$outside -min 0 [get_ports $registered_out]
 if {$passed_bits} {
-    set_input_delay {*}$outside -max 735 [get_ports $passed_in]
+    set_input_delay {*}$outside -max 745 [get_ports $passed_in]
     set_input_delay {*}$outside -min 0 [get_ports $passed_in]
     set_output_delay {*}$outside -max 379 [get_ports $passed_out]
     set_output_delay {*}$outside -min 0 [get_ports $passed_out]

@@ -704,10 +704,11 @@ carry_in, carry_out       780 ps       219 ps       carry_in reaches tile 7
                                                     The tile keeps 85 ps.
 nbr_in sample 7 to        555 ps       379 ps       the feed-through keeps
 nbr_out sample 0                                    150 ps in the tile
-nbr_in sample 0           735 ps                    it arrives 150 ps in the
-                                                    tile before and 30 ps of
-                                                    channel after the
-                                                    registered samples
+nbr_in sample 0           745 ps                    it arrives 150 ps in the
+                                                    tile before and 40 ps of
+                                                    crossing (the east turn)
+                                                    after the registered
+                                                    samples
 every other port          555 ps       555 ps       half the period
 every port in shift       4 ns         4 ns         leaves 2 ns for carry_in
                                                     to carry_out

@@ -28,11 +28,12 @@ name = ["carry_out"]
 modes = ["func"]
 output_ns = [0.0, 0.219]
 
-# at nine taps neighbour sample 0 passes straight through a tile: 150 ps inside, 30 ps of channel
+# at nine taps neighbour sample 0 passes straight through a tile: 150 ps inside, and 40 ps for the
+# longest crossing, the east turn
 [[timing.port]]
 name = ["nbr_in[0]", "nbr_in[1]", "nbr_in[2]", "nbr_in[3]", "nbr_in[4]", "nbr_in[5]"]
 modes = ["func"]
-input_ns = [0.0, 0.735]
+input_ns = [0.0, 0.745]
 
 [[timing.port]]
 name = ["nbr_out[0]", "nbr_out[1]", "nbr_out[2]", "nbr_out[3]", "nbr_out[4]", "nbr_out[5]"]

@@ -80,6 +80,9 @@ place_along [concat [port_names cap_data*] cap_valid] north $pin_layer_vertical 
     [expr {$die_width - $core_margin}]
 
 # scan flops in place of the plain ones
+# The swap replaces each flop by a new instance of the same name, so the carry flops' maximum delay,
+# which names them, is taken off first. Every later stage reads the constraints again.
+unset_path_exceptions -from [get_cells {carry_candidate*}] -to [get_ports carry_out]
 set scan_flops [swap_scan_flops $scan_twins scan_en]
 puts "floorplan: $scan_flops flops swapped for scan flops"
 

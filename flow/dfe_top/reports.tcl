@@ -36,8 +36,24 @@ proc ring_report {file} {
     }
     puts $channel [format "  top wires and cells   %6.1f ps (budget 150)" $top]
     puts $channel [format "  slack                 %6.1f ps" $slack]
+
+    # the ring from tile 0's carry flops, which start it in place of the ring register: the tile's
+    # view gives their clock-to-carry_out arc from its clock pin
+    sta::with_output_to_variable start {
+        report_checks -path_delay max -from [get_pins u_tile0/clk_dsp] -through [get_pins u_tile0/carry_out] \
+            -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 1
+    }
+    if {![regexp {(-?[\d.]+)\s+slack} $start -> start_slack]
+        || ![regexp {(-?[\d.]+)\s+[\d.]+\s+[v^]\s+u_tile0/carry_out} $start -> start_arc]} {
+        error "no ring path from tile 0's carry flops"
+    }
+    puts $channel "\nring from tile 0's carry flops"
+    puts $channel $start
+    puts $channel [format "  tile 0 clock pin to carry_out  %6.1f ps" $start_arc]
+    puts $channel [format "  slack                          %6.1f ps" $start_slack]
     close $channel
-    puts [format "$::stage: ring tiles %s ps, top %.1f ps, slack %.1f ps" [join [dict values $tiles] /] $top $slack]
+    puts [format "$::stage: ring tiles %s ps, top %.1f ps, slack %.1f ps; from tile 0's carry flops %.1f ps, slack %.1f ps" \
+        [join [dict values $tiles] /] $top $slack $start_arc $start_slack]
 }
 
 # the stage's paths, ring, skew and limits, and one summary line for the make log
