@@ -53,6 +53,11 @@ dfe_tile_route_ALLOW := DRT-9890
 # (STA-3792). The kit's fast RVT XOR and XNOR views hold an arc that the slow ones lack
 # (STA-1122), and the closing checks name no corner in a session of two (STA-1556).
 dfe_top_ALLOW := STA-9716 STA-3792 STA-1122 STA-1556
+# The hand-off's timing models leave out the top's path exceptions (the bounds of the crossings
+# between pclk and clk_dsp and of the resets, and the scan ports' false paths of the functional
+# mode), so their arcs can only be the tighter (LPN-0006).
+dfe_top_handoff_slow_ALLOW := LPN-0006
+dfe_top_handoff_fast_ALLOW := LPN-0006
 # The top's routing and its check after fill leave metal density to the deck too.
 dfe_top_route_ALLOW := DRT-9890
 dfe_top_fill_ALLOW := DRT-9890
