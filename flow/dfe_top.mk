@@ -14,13 +14,15 @@ TOP_VIEWS := $(TOP_BUILD)/views/dfe_tile.lef $(TOP_BUILD)/views/dfe_tile_slow.li
 top_outputs = sha256sum $(TOP_BUILD)/$(1)/dfe_top.odb $(TOP_BUILD)/$(1)/dfe_top.def > $@
 
 # tile views
-# from the routed tile, so that the top's results follow only the committed files
+# from the routed tile, so that the top's results follow only the committed files. Their SDC leaves
+# out the driving cells, which would count into every arc, the derates, and the carry flops' maximum
+# delay, which bounds the tile's own layout only.
 $(TOP_BUILD)/views/inputs.sha256: $(TILE_BUILD)/route/outputs.sha256 constraints/dfe_tile_func.sdc flow/common.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/tile_views.tcl flow/dfe_top/views_slow.tcl flow/dfe_top/views_fast.tcl \
   flow/dfe_top/views_typical.tcl $(LAYOUT_TOOL_FILES) FORCE
 	$(call stamp,$(foreach corner,slow fast typical,$(call layout_settings,dfe_top,views_$(corner))))
 $(TOP_BUILD)/views/outputs.sha256: $(TOP_BUILD)/views/inputs.sha256
-	grep -v -e set_driving_cell -e set_timing_derate constraints/dfe_tile_func.sdc > $(TOP_BUILD)/views/dfe_tile_views.sdc
+	grep -v -e set_driving_cell -e set_timing_derate -e set_max_delay constraints/dfe_tile_func.sdc > $(TOP_BUILD)/views/dfe_tile_views.sdc
 	mkdir -p $(TOP_BUILD)/views_slow $(TOP_BUILD)/views_fast $(TOP_BUILD)/views_typical
 	$(call run_layout,dfe_top,views_slow)
 	$(call run_layout,dfe_top,views_fast)
@@ -149,3 +151,38 @@ gds-dfe_top: $(TOP_BUILD)/gds/outputs.sha256
 # the top's part of make all: its GDS, the floorplan check on the filled layout and the picture
 TOP_TARGETS := gds-dfe_top check-dfe_top-fill picture-dfe_top
 picture-dfe_top: doc/images/dfe_top.png
+
+# hand-off views of the macro, in build/dfe_top/handoff: the GDS; the LEF; Liberty at SS and FF, each
+# written in a session of its own from the functional constraints without set_driving_cell or
+# derates; the netlist of the top and the tile; the SPEF of each; the SDC of both modes as the timer
+# holds them; the pin order file and a table of the pins. handoff_pins.py checks that every view
+# names the same ports. Seen to fail: HANDOFF_FAULT=lef drops the first signal pin from the LEF.
+HANDOFF := $(TOP_BUILD)/handoff
+HANDOFF_FAULT :=
+HANDOFF_SCRIPTS := flow/dfe_top/handoff.tcl flow/dfe_top/handoff_slow.tcl flow/dfe_top/handoff_fast.tcl \
+  flow/dfe_top/handoff_sdc.tcl flow/dfe_top/handoff_func.tcl flow/dfe_top/handoff_shift.tcl
+HANDOFF_FILES := dfe_top.gds dfe_top.lef dfe_top_slow.lib dfe_top_fast.lib dfe_top.v dfe_top.spef dfe_tile.spef \
+  dfe_top_func.sdc dfe_top_shift.sdc dfe_top.pins dfe_top_pins.csv
+$(HANDOFF)/inputs.sha256: $(TOP_BUILD)/fill/outputs.sha256 $(TOP_BUILD)/gds/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
+  $(TILE_BUILD)/route/outputs.sha256 $(CHECKS)/netlists/dfe_tile.v $(dfe_top_SDC) flow/common.tcl flow/dfe_top/libraries.tcl \
+  $(HANDOFF_SCRIPTS) scripts/handoff_pins.py $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(HANDOFF_FAULT) $(foreach stage,slow fast func shift,$(call layout_settings,dfe_top,handoff_$(stage))))
+$(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
+	find $(HANDOFF) -mindepth 1 ! -name inputs.sha256 -delete
+	grep -v -e set_driving_cell -e set_timing_derate constraints/dfe_top_func.sdc > $(HANDOFF)/dfe_top_views.sdc
+	mkdir -p $(foreach stage,slow fast func shift,$(TOP_BUILD)/handoff_$(stage))
+	$(call run_layout,dfe_top,handoff_slow)
+	$(call run_layout,dfe_top,handoff_fast)
+	$(call run_layout,dfe_top,handoff_func)
+	$(call run_layout,dfe_top,handoff_shift)
+	cat $(HANDOFF)/dfe_top_only.v $(CHECKS)/netlists/dfe_tile.v > $(HANDOFF)/dfe_top.v
+	rm $(HANDOFF)/dfe_top_only.v $(HANDOFF)/dfe_top_views.sdc
+	cp $(TOP_BUILD)/gds/dfe_top.gds $(TOP_BUILD)/fill/dfe_top.spef $(HANDOFF)/
+	cp $(TILE_BUILD)/route/dfe_tile.spef $(HANDOFF)/
+	$(if $(filter lef,$(HANDOFF_FAULT)),perl -0pi -e 's/^  PIN (?!VDD|VSS)\S+\n.*?^  END \S+\n//ms' $(HANDOFF)/dfe_top.lef)
+	python3 scripts/handoff_pins.py --block dfe_top --def $(TOP_BUILD)/fill/dfe_top.def --lef $(HANDOFF)/dfe_top.lef \
+	  --liberty $(HANDOFF)/dfe_top_slow.lib $(HANDOFF)/dfe_top_fast.lib --netlist $(HANDOFF)/dfe_top.v --out $(HANDOFF)
+	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > $(abspath $(HANDOFF))/manifest.sha256
+	sha256sum $(HANDOFF)/manifest.sha256 > $@
+.PHONY: handoff
+handoff: $(HANDOFF)/outputs.sha256

@@ -1,0 +1,28 @@
+# hand-off views of the filled top, one corner a session: with several loaded, the fast timing model
+# would get the slow clock-to-output
+source flow/common.tcl
+source flow/dfe_top/libraries.tcl
+
+set build_dir $::env(BUILD_DIR)
+set views $build_dir/views
+set handoff $build_dir/handoff
+file mkdir $handoff
+
+foreach lib [corner_libraries [dict get {slow SS fast FF} $corner]] { read_liberty $lib }
+read_liberty $views/fakeram_256x64_$corner.lib
+read_liberty $views/dfe_tile_$corner.lib
+read_db $build_dir/fill/dfe_top.odb
+
+# the top's functional constraints without set_driving_cell, whose cell the timing model would count
+# into every arc, and without derates, which the user applies to the model
+read_sdc $handoff/dfe_top_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/fill/dfe_top.spef
+
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/dfe_top.lef
+    write_verilog $handoff/dfe_top_only.v
+}
+write_timing_model -library_name dfe_top_$corner $handoff/dfe_top_$corner.lib
+set die [[ord::get_db_block] getDieArea]
+puts [format "handoff_%s: from the filled top, %.3f x %.3f um" $corner [expr {[$die dx] / 1e3}] [expr {[$die dy] / 1e3}]]

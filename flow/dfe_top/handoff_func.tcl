@@ -1,0 +1,2 @@
+set mode func
+source flow/dfe_top/handoff_sdc.tcl
