@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 BUILD := build
+CHECKS := $(BUILD)/checks
 THREADS := 8
 LEVELS :=
 
@@ -107,7 +108,8 @@ $(BUILD)/%/picture/outputs.sha256: $(BUILD)/%/picture/inputs.sha256
 	sha256sum $(BUILD)/$*/picture/*.png > $@
 doc/images/%.png: $(BUILD)/%/picture/outputs.sha256
 	mkdir -p $(@D)
-	magick $(BUILD)/$*/picture/$($*_TOP).png -colors 16 -set comment "made by flow/picture.tcl, make picture-$*" PNG8:$@
+	magick $(BUILD)/$*/picture/$($*_TOP).png -colors 16 -set comment "made by flow/picture.tcl, make picture-$*" \
+	  -define png:exclude-chunks=date,time PNG8:$@
 
 # sign-off's early run on the placed layout
 early-%: $(BUILD)/%/place/outputs.sha256
@@ -143,6 +145,30 @@ sram-model-test:
 # the test command of continuous integration
 check:
 	scripts/check.sh
+
+# The whole sign-off from the committed files: every level built to GDS, the sign-off command on the
+# tile and then on the top, whose check of the levels reads the tile's report, the project's own
+# checks and the hand-off views. Each step runs whatever the one before it gave. signoff-verdict
+# then gathers the verdicts in BUILD/signoff.txt and fails unless both are SIGNOFF PASS and every own
+# check and the hand-off passed. Seen to fail: a log whose last line is not SIGNOFF PASS.
+SIGNOFF_SUMMARY := $(BUILD)/signoff.txt
+.PHONY: signoff signoff-verdict
+signoff: all
+	rm -f $(SIGNOFF_SUMMARY) $(BUILD)/checks.verdict
+	signoff run $(dfe_tile_SIGNOFF) -j $(THREADS) > $(BUILD)/dfe_tile/signoff.log 2>&1 || true
+	signoff run $(dfe_top_SIGNOFF) -j $(THREADS) > $(BUILD)/dfe_top/signoff.log 2>&1 || true
+	$(MAKE) -k checks handoff > $(BUILD)/checks.log 2>&1 && echo "PASS own checks and hand-off" > $(BUILD)/checks.verdict \
+	  || echo "FAIL own checks or hand-off, see $(BUILD)/checks.log" > $(BUILD)/checks.verdict
+	$(MAKE) signoff-verdict
+signoff-verdict:
+	for level in dfe_tile dfe_top; do \
+	  echo "$$level: $$(tail -n 1 $(BUILD)/$$level/signoff.log)"; \
+	done > $(SIGNOFF_SUMMARY)
+	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/checks.log >> $(SIGNOFF_SUMMARY) || true
+	cat $(BUILD)/checks.verdict >> $(SIGNOFF_SUMMARY)
+	cat $(SIGNOFF_SUMMARY)
+	test "$$(grep -c ': SIGNOFF PASS$$' $(SIGNOFF_SUMMARY))" = 2
+	grep -q '^PASS own checks and hand-off$$' $(SIGNOFF_SUMMARY)
 
 # trial synthesis of the tile at NTAPS 5 to 9
 .PHONY: ntaps-sweep

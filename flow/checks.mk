@@ -1,6 +1,5 @@
 # the project's own checks beyond sign-off, with their results in BUILD/checks; the top's are taken
 # from its last layout stage
-CHECKS := $(BUILD)/checks
 TOP_CHECK_STAGE ?= $(if $(wildcard flow/dfe_top/fill.tcl),fill,global_route)
 CHECK_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(TOP_BUILD)/views/dfe_tile.lef
 
@@ -124,6 +123,34 @@ check-flat-timing: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_tim
 	test ! -s $(CHECKS)/flat/failed.txt || { echo "FAIL check-flat-timing"; exit 1; }
 	echo "PASS check-flat-timing: setup and hold met in $(FLAT_RUNS)"
 
+# skew and insertion delay of clk_dsp flat across the routed top and every instance of the routed
+# tile, with each one's parasitics, at SS and FF, each in a session of its own: the spread of the
+# clock's arrivals over every register and SRAM is held to SKEW_LIMIT. Seen to fail: SKEW_LIMIT=10.
+SKEW_CORNERS := SS FF
+SKEW_LIMIT := 100
+.PHONY: check-flat-skew
+check-flat-skew: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_skew.tcl constraints/dfe_top_func.sdc \
+  flow/common.tcl flow/dfe_top/libraries.tcl
+	test -e $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
+	  || { echo "FAIL check-flat-skew: the top's stage $(TOP_CHECK_STAGE) is not routed and has no parasitics"; exit 1; }
+	rm -rf $(CHECKS)/skew
+	mkdir -p $(CHECKS)/skew
+	for corner in $(SKEW_CORNERS); do \
+	  { CORNER=$$corner LIMIT=$(SKEW_LIMIT) SRAM_LIB=$(SRAM_LIB) \
+	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
+	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/route/dfe_tile.spef \
+	      REPORT=$(CHECKS)/skew/$$corner.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_skew.tcl \
+	      > $(CHECKS)/skew/$$corner.log 2>&1 && echo 0 > $(CHECKS)/skew/$$corner.status || echo $$? > $(CHECKS)/skew/$$corner.status; } & \
+	done; wait
+	for corner in $(SKEW_CORNERS); do \
+	  grep -h -e '^skew' -e '^insertion' -e '^  ' $(CHECKS)/skew/$$corner.rpt 2>/dev/null || true; \
+	done | tee $(CHECKS)/skew/summary.txt
+	for corner in $(SKEW_CORNERS); do \
+	  test "$$(cat $(CHECKS)/skew/$$corner.status)" = 0 || { grep -h '^Error' $(CHECKS)/skew/$$corner.log; echo "FAIL $$corner"; }; \
+	done | tee $(CHECKS)/skew/failed.txt
+	test ! -s $(CHECKS)/skew/failed.txt || { echo "FAIL check-flat-skew"; exit 1; }
+	echo "PASS check-flat-skew: clk_dsp skew within $(SKEW_LIMIT) ps at $(SKEW_CORNERS)"
+
 .PHONY: checks
 checks: check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
-  check-flat-timing
+  check-flat-timing check-flat-skew

@@ -1,0 +1,79 @@
+# Skew and insertion delay of clk_dsp flat across the routed top and every routed tile, at one corner
+# in a session of its own. The sinks are the clock pins of every register of the top and of the eight
+# tiles and the SRAMs' clock pins; clock gates are no sinks. For each sink the rising clock's late
+# arrival is taken from the clock port. REPORT gets lines "insertion CORNER min|mean|max PS" and
+# "skew CORNER PS" (the spread of the late arrivals over all sinks), then the timer's own skew
+# report. A spread over LIMIT (100 ps unless set), a corner without sinks in every tile, the top and
+# the SRAMs, or a sink without an arrival ends the run with an error.
+source flow/common.tcl
+source flow/dfe_top/libraries.tcl
+set corner $::env(CORNER)
+set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 100}]
+
+foreach lib [corner_libraries $corner] { read_liberty $lib }
+read_liberty $::env(SRAM_LIB)
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design dfe_top
+
+read_spef $::env(TOP_SPEF)
+set tiles [get_cells -filter "ref_name == dfe_tile" *]
+if {[llength $tiles] != 8} { error "[llength $tiles] tile instances in the top, not 8" }
+foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(TILE_SPEF) }
+
+set ::clock_tree_built 1
+read_sdc constraints/dfe_top_func.sdc
+set_propagated_clock [all_clocks]
+sta::find_timing
+
+# sinks: register clock pins of clk_dsp, less the clock gates, and the SRAMs' clock pins
+set sinks {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_dsp] -filter "is_clock == 1"] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend sinks $pin
+}
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]
+if {[llength $srams] != 9} { error "[llength $srams] SRAMs in the top, not 9" }
+foreach sram $srams { lappend sinks [get_pins [get_full_name $sram]/clk] }
+
+# late rising arrival at each sink, grouped by where it lies
+set arrivals {}
+set groups {}
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} { error "no clock arrival at $name" }
+    set time [expr {[$path arrival] * 1e12}]
+    lappend arrivals $time
+    if {[regexp {^(u_tile\d)/} $name -> tile]} {
+        dict lappend groups $tile $time
+    } elseif {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        dict lappend groups srams $time
+    } else {
+        dict lappend groups top $time
+    }
+}
+foreach group {top srams u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7} {
+    if {![dict exists $groups $group]} { error "no clk_dsp sink in $group at $corner" }
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+set low [tcl::mathfunc::min {*}$arrivals]
+set high [tcl::mathfunc::max {*}$arrivals]
+set skew [expr {$high - $low}]
+
+set report [open $::env(REPORT) w]
+puts $report [format "sinks %s %d" $corner [llength $arrivals]]
+puts $report [format "insertion %s min %.1f" $corner $low]
+puts $report [format "insertion %s mean %.1f" $corner [mean $arrivals]]
+puts $report [format "insertion %s max %.1f" $corner $high]
+puts $report [format "skew %s %.1f" $corner $skew]
+dict for {group times} $groups {
+    puts $report [format "  %-8s %5d sinks, insertion %.1f to %.1f ps, mean %.1f ps" $group [llength $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+}
+puts $report "\nthe timer's own skew report, which also counts each clock gate's enable check against its clock"
+puts $report "pin, early by design"
+close $report
+report_clock_skew -digits 1 >> $::env(REPORT)
+if {$skew > $limit} { error [format "clk_dsp skew %.1f ps at %s is over %s ps" $skew $corner $limit] }
