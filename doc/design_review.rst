@@ -181,7 +181,11 @@ not checked.
      - A maximum delay of about 160 ps from the carry flops to carry_out in
        the tile's constraints, with its reason, and that path in the top's
        ring report.
-     - open
+     - fixed: the tile's functional constraints bound the path to 160 ps
+       from the carry flops' clock pin (a maximum delay of 160 + 219 ps,
+       since the timer takes carry_out's output delay off it), and the top's
+       ring report times the ring from tile 0's carry flops at each stage.
+       The tile's sign-off and the top's ring report are in runs R06
    * - AB2
      - The budget of neighbour sample 0 adds up only with a 30 ps channel.
        At the east turn it runs 529 ps in tile 2, 26 ps across the channel,
@@ -193,7 +197,9 @@ not checked.
      - low
      - An input delay of 745 ps on nbr_in sample 0 (a 40 ps crossing), the
        same for every tile, and the same figure in the specification.
-     - open
+     - fixed: 745 ps in the tile's constraints, its sign-off configuration
+       and the specification's table of tile port budgets; the tile's
+       sign-off is in runs R06
    * - AB3
      - ldpc_valid is a register that clears at the third edge of a clk_dsp
        reset, so a word on the port in the first cycle of the reset moves at
