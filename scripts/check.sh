@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# the project's test command (make check): the testbench, its coverage and its mutants on the RTL, the SRAM
-# model's own test, the tile's flow through global placement with its equivalence and floorplan
+# the project's test command (make check): the RTL freeze, the testbench, its coverage and its mutants on
+# the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan
 # checks, and sign-off's early run on both levels
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -29,6 +29,7 @@ step() {
   grep -h '^SIGNOFF \|^PASS \|^FAIL \|^figures:' "$out/$name.log" || true
 }
 
+step rtl_freeze scripts/check_freeze.sh
 step function signoff run signoff/dfe_top.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 step tile_design signoff run signoff/dfe_tile.toml --only lock,design --out "$out/tile_design"
 step sram_model make sram-model-test
