@@ -129,7 +129,10 @@ if problems:
         print(f"gds: {problem}")
     sys.exit(1)
 
-layout.write(args.out)
+# no timestamps, so that the same layout always streams to the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 instances = sum(1 for _ in top.each_inst())
 print(f"gds: {args.top}, {instances} instances of {len(used) - len(via_cells)} cells, {len(via_cells)} via cells, "
       f"{merged} block copies of kit cells merged, {copied} pin shapes copied to datatypes "
