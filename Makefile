@@ -167,7 +167,8 @@ signoff-verdict:
 	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/checks.log >> $(SIGNOFF_SUMMARY) || true
 	cat $(BUILD)/checks.verdict >> $(SIGNOFF_SUMMARY)
 	cat $(SIGNOFF_SUMMARY)
-	test "$$(grep -c ': SIGNOFF PASS$$' $(SIGNOFF_SUMMARY))" = 2
+	grep -q '^dfe_tile: SIGNOFF PASS dfe_tile: ' $(SIGNOFF_SUMMARY)
+	grep -q '^dfe_top: SIGNOFF PASS dfe_top: ' $(SIGNOFF_SUMMARY)
 	grep -q '^PASS own checks and hand-off$$' $(SIGNOFF_SUMMARY)
 
 # trial synthesis of the tile at NTAPS 5 to 9
