@@ -70,7 +70,7 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
   fill) is over its 150 ps budget, which names no cells; the tiles read 76.7 to 83.5 ps in the top's view against their
   85 ps (R06). This split stays open.
 - The tile's ring path, carry_in to carry_out, passes with 1.1 ps at SS, and the layout tool's own
-  timer reads it 23.3 ps late (tools/README.rst). A layout change that costs that path a few
+  timer reads it at -23.3 ps after routing, 24.4 ps worse (tools/README.rst). A layout change that costs that path a few
   picoseconds fails the tile's sign-off.
 - No ECO stage was written: both levels meet sign-off from the flow's own stages.
 - The hand-off views (`make handoff`) are written from the flow's own extraction of the filled top
