@@ -1,5 +1,5 @@
 # the top's constraints of one mode as the timer holds them on the filled top, with the port budgets'
-# reference pins resolved, so that the hand-off SDC reads without this project's helpers
+# reference pins resolved, so that the hand-off SDC reads without the project's own procedures
 source flow/common.tcl
 source flow/dfe_top/libraries.tcl
 
