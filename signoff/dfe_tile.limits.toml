@@ -2,7 +2,7 @@
 # Port budgets of the tile are derived from the top's and kept in signoff/dfe_tile.toml.
 kind = "block"
 kit = "asap7"
-cells = 56000                  # ceiling: twice the planned 28,000
+cells = 20000                  # ceiling: twice the planned 10,000 (trial synthesis, NTAPS 9)
 
 [limits]
 ir_drop_pct = 0.5              # the tile's share of the 2% per rail; the top's grid takes 1.5
@@ -24,3 +24,9 @@ name = ["clk_dsp"]
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# outline at the tile's 58% utilization, within one point either way
+[[goal]]
+figure = "die_area_um2"
+min = 2945
+max = 3045

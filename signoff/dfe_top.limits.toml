@@ -78,3 +78,8 @@ max = 17
 [[goal]]
 figure = "bench_adapt_latency_cycles"
 max = 10
+
+# outline from the tiles at 58%, the channels of at most 10 um, the SRAM columns and the pin strips
+[[goal]]
+figure = "die_area_um2"
+max = 54250
