@@ -1,0 +1,418 @@
+=========================
+Allemande-DFE integration
+=========================
+
+The macro
+=========
+
+dfe_top is the Allemande-DFE receive equalizer as a hard macro on ASAP7, with
+one instance on the chip. It takes the ADC samples of the abutting AFE and
+hands its decisions to the LDPC decoder beside it. It contains eight
+instances of the hardened tile dfe_tile, nine fakeram_256x64 SRAMs and the
+top's own logic. Its signals route on M2 to M7, and its supply grid on M8 and
+M9. The function, the registers and the behaviour at the ports are given in
+the specification and the interface description.
+
+Both levels gave SIGNOFF PASS in one rebuild from a clean checkout (R06 run
+6), with setup and hold at SS (0.63 V, 100 C) under 5% OCV and hold at FF.
+
+Views
+=====
+
+``make handoff`` writes the views into build/dfe_top/handoff from the filled
+top and the routed tile. They are written from the flow's own extraction,
+not from sign-off's. A check compares the ports of the layout, the LEF, both
+Liberty views and the netlist, and in runs R06 every view named the same 678
+signal pins. manifest.sha256 holds the hash of each file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - file
+     - contents
+   * - dfe_top.gds
+     - the layout, with the tile's GDS and the kit's cells merged in. The
+       SRAMs are empty cells, because the kit has no layout of
+       fakeram_256x64. Pins are drawn on the kit's pin datatype 251 and
+       again on datatype 20.
+   * - dfe_top.lef
+     - the abstract: outline, signal pins, supply pins and obstructions
+   * - dfe_top_slow.lib
+     - timing model at SS (0.63 V, 100 C)
+   * - dfe_top_fast.lib
+     - timing model at FF (0.77 V, 0 C)
+   * - dfe_top.v
+     - the netlist of dfe_top followed by that of dfe_tile, with the tap,
+       fill and decap cells
+   * - dfe_top.spef
+     - parasitics of the top, with the tiles and SRAMs as blocks
+   * - dfe_tile.spef
+     - parasitics of the tile, read once for each of the eight instances
+   * - dfe_top_func.sdc, dfe_top_shift.sdc
+     - the constraints of each mode as the timer holds them on the filled
+       top. The port budgets name a register clock pin inside the macro as
+       their reference, so these files are read with dfe_top.v.
+   * - dfe_top.pins
+     - the pin order of every edge, taken from the routed layout
+   * - dfe_top_pins.csv
+     - the direction, edge, layer and position of every pin
+
+Outline and pins
+================
+
+The outline is 336.528 x 159.57 um (runs R06), with the origin at the
+south-west corner. The macro is placed unrotated (orientation N), with its
+south edge towards the AFE and the decoder. A mirrored or rotated placement
+would reverse or move the south pin order to which they are built.
+
+=====  ========================================  ======  ==================
+edge   ports                                     layer   pins (runs R06)
+=====  ========================================  ======  ==================
+south  ADC and LDPC buses                        M5      563
+north  clocks, resets, APB, irq and scan         M5      115
+east   none
+west   none
+die    VDD and VSS                               M9      2 supply pins
+=====  ========================================  ======  ==================
+
+Every signal pin is an M5 rectangle 0.024 um wide that reaches 0.084 um into
+the outline from its edge (runs R06).
+
+South edge
+----------
+
+The south pin order is committed as flow/dfe_top/south_pins.txt, made by
+flow/dfe_top/south_pins.tcl, and stays fixed. Each line gives a port, the
+corner from which its position is measured, the distance in um and the
+layer. The pitch is 0.432 um, nine M5 tracks of 0.048 um, and every pin lies
+on a track 0.012 um plus a whole number of tracks from the west corner. The
+macro is placed so that these tracks coincide with the chip's M5 tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 60
+
+   * - group
+     - corner
+     - distance (um)
+     - order from west to east
+   * - ADC
+     - west
+     - 5.004 to 150.156
+     - adc_data[0] to adc_data[335] in bit order, with adc_valid between
+       adc_data[167] and adc_data[168]
+   * - LDPC
+     - east
+     - 102.180 to 4.980
+     - ldpc_data[0] to ldpc_data[223] in bit order, with ldpc_valid and
+       ldpc_ready between ldpc_data[111] and ldpc_data[112]
+
+The AFE abuts the west half of the south edge with its sample outputs facing
+the ADC pins, and the decoder abuts the east half facing the LDPC pins. The
+ADC input budget of 445 ps is set for that abutment. The LDPC group is
+measured from the east corner, so it keeps its place if the outline grows.
+Between the two groups, from 150.156 um off the west corner to 102.180 um off
+the east corner, the south edge has no pins.
+
+North edge
+----------
+
+clk_dsp enters at the middle of the north edge, 168.060 um from the west
+corner (runs R06), above the centre of the tile array. pclk, presetn, the
+APB ports and irq stand west of it, and rst_dsp_n and the scan ports east of
+it, all above the array. Their places within these stretches are chosen by
+the pin placement and can move with the layout, so the chip takes them from
+dfe_top.lef or dfe_top_pins.csv.
+
+Supply and routing
+==================
+
+The top's grid covers the whole die. M9 straps of 1.6 um run from south to
+north with VDD and VSS alternating 2.7 um apart, so each net repeats every
+5.4 um. M8 straps of the same width and pitch cross them. M7 straps, which
+repeat every 10.8 um over the logic and the tiles and every 2.7 um over the
+SRAMs, take the supply down to the rails, to the tiles' M6 supply pins and
+to the SRAMs. The LEF's VDD and VSS pins are the M9 straps.
+
+The LEF obstructs M1 to M9 over the whole outline. The chip puts no wire or
+via of its own over the macro on these layers, and it joins the macro's
+supply only at the M9 straps, through the bumps above them.
+
+Bumps
+-----
+
+The chip's bump plan is not given, so the IR drop is computed for bumps
+directly above the macro. They form an array of 8 by 4 at a pitch of
+43.2 um, centred on the die, with pads of 16 um. The bump centres lie at
+17.064 + 43.2i um from the west edge (i = 0 to 7) and 14.985 + 43.2j um from
+the south edge (j = 0 to 3). VDD and VSS alternate along rows and columns,
+with VDD at the south-west bump, and each pad feeds the three M9 straps of
+its own net beneath it. For a chip whose bumps lie elsewhere, the macro's IR
+drop must be computed again with the chip's bump positions.
+
+IR drop
+-------
+
+The specification's limit of 2% per rail is divided between the levels,
+because the tile's drop adds to the top's.
+
+=====  ===============  ========  ========  ==========
+level  share            VDD       VSS       run
+=====  ===============  ========  ========  ==========
+tile   0.5% (3.15 mV)   0.242%    0.229%    R06 run 2
+top    1.5% (9.45 mV)   0.815%    0.932%    R06 run 3
+sum    2% (12.6 mV)     1.057%    1.162%    R06 run 4
+=====  ===============  ========  ========  ==========
+
+The drops are static, with ideal supplies at the bumps' feed points, and
+they do not include any drop ahead of the bumps. The tile's drop counts
+from its own M6 supply pins. Every SRAM is assumed to draw 2.0 mW, so these
+figures are estimates. At the testbench's workload the macro draws 95.4 mW
+at TT (R06 run 3), an estimate on the same assumption.
+
+Clocks
+======
+
+=======  ==========  ==========  ======  ======================================
+clock    entry       func        shift   domain
+=======  ==========  ==========  ======  ======================================
+clk_dsp  north, M5   1.111 ns    10 ns   datapath, FIFO, capture buffer and the
+                                         clk_dsp side of the crossing
+pclk     north, M5   5 ns        10 ns   APB registers
+=======  ==========  ==========  ======  ======================================
+
+Each clock has 27 ps of setup and 8 ps of hold uncertainty.
+
+Insertion delay
+---------------
+
+clk_dsp is balanced inside the macro over the tiles, the top's registers and
+the SRAMs. The flat skew check (``make check-flat-skew``) of the routed top,
+with the routed tile in all eight places, takes the late arrival of the
+rising edge at every register and SRAM clock pin. It counts from the clk_dsp
+pin driven by a BUFx4_ASAP7_75t_L and includes the 5% late derate.
+
+======  ===========  ===========  ===========  =========  ==========
+corner  least (ps)   mean (ps)    most (ps)    skew (ps)  run
+======  ===========  ===========  ===========  =========  ==========
+SS      298.0        312.1        324.6        26.6       R06 run 4
+FF      180.0        193.4        205.4        25.4       R06 run 4
+======  ===========  ===========  ===========  =========  ==========
+
+The port budgets count from the mean clock arrival at the registers behind
+the ports. Sign-off measured that mean at 296.3 ps at SS and 183.1 ps at FF
+for clk_dsp, and at 134.0 ps at SS and 78.3 ps at FF for pclk (R06 run 3).
+The chip balances its clock tree so that the registers of the AFE and the
+decoder see clk_dsp, and the APB master's registers see pclk, when the
+macro's port registers do. The Liberty views give each clock pin's insertion
+as its minimum and maximum clock tree path.
+
+pclk and the crossing
+---------------------
+
+pclk is asynchronous to clk_dsp, and the two trees need not be balanced with
+each other. Settings, commands and reads cross by a four-phase request and
+acknowledge, each through a two-flop synchronizer in the receiving domain. The
+address and data are held stable while the request is high and are taken on
+the synchronized request, and read data likewise on the synchronized
+acknowledge. The raw rst_dsp_n, the clk_dsp domain's reset state, the FIFO
+overflow flag and capture DONE cross as levels. Inside the macro each crossing
+is bounded to one clk_dsp period (1111 ps) without clock latency, with no hold
+check. The scheme is given in the specification, section Synchronizers and
+resets, and its wait states in the interface description, section Access
+classes.
+
+A clk_dsp access (interface description, section Access classes) waits for the
+acknowledge of the clk_dsp side. It therefore does not end while clk_dsp is
+stopped, unless rst_dsp_n is asserted, which ends it with pslverr.
+
+Resets
+======
+
+rst_dsp_n and presetn are asynchronous and active low. Each passes a
+two-flop synchronizer in its own domain, and every register behind it
+resets synchronously. Both clocks must run for a reset to act, and each
+reset must be low for at least 20 ns. The full behaviour is given in the
+interface description, sections Resets and Resend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - reset
+     - alone
+     - afterwards
+   * - rst_dsp_n
+     - Clears the valid bits, the FIFO and capture state, the integrators,
+       the clk_dsp copies of the settings and the clk_dsp side of the
+       crossing. Words in flight are lost, no input is taken, and ldpc_valid
+       is 0 from the second clk_dsp edge after rst_dsp_n falls. clk_dsp
+       accesses end with pslverr, and the APB shadows keep their values.
+     - The resend sends the programmed settings again.
+   * - presetn
+     - Clears the APB shadows, IRQ_STATUS, IRQ_ENABLE, irq and the pclk side
+       of the crossing. No APB transfer completes, and traffic continues.
+     - The resend sends the default settings, which the datapath uses until
+       software writes the settings again.
+
+A resend follows the end of each reset, and of the later one when the two
+overlap. It discards input, sends every setting from its shadow and then
+takes input again. Words offered on adc_data in that time are dropped at the
+input register and are not counted as FIFO drops. STATUS.RESEND is 1 during
+the resend, and a clk_dsp access waits until it falls. STATUS.DSP_RESET is
+the clk_dsp domain's reset as seen in pclk.
+
+Software brings the macro up in this order:
+
+#. Start both clocks, hold rst_dsp_n and presetn low for at least 20 ns and
+   release them in either order.
+#. Read STATUS until DSP_RESET and RESEND are both 0. ID, STATUS and the
+   interrupt registers can be read at once after presetn ends.
+#. With the input idle, write FREEZE, STEP, REL_SHIFT and the integrator
+   loads (interface description, section Settings during traffic).
+#. Write IRQ_ENABLE, and start traffic on adc_valid.
+
+After rst_dsp_n alone the resend restores the settings without software.
+After presetn alone software repeats steps 2 to 4. A clk_dsp access that
+ended with pslverr changed nothing and is repeated once DSP_RESET is 0.
+
+Scan
+====
+
+The macro has full scan with muxed-D scan flops and 12 chains, one set for
+each clock domain. scan_en is 0 in the functional mode and 1 in the shift
+mode, in which both clocks run at 100 MHz. In shift every clock gate is open
+through its test enable, and the SRAMs are not accessed because their chip
+enables are held low.
+
+=========  =======  ======================================  ===================
+chain      clock    contents                                flops (R06 run 4)
+=========  =======  ======================================  ===================
+0 to 7     clk_dsp  chain k of u_tile0, then of u_tile1     1,568, and 1,576
+                    and so on to u_tile7                    for chains 3 and 7
+8 to 10    clk_dsp  the top's clk_dsp flops                 1,658 each
+11         pclk     the top's pclk flops                    341
+=========  =======  ======================================  ===================
+
+Every scan flop has only an inverted output, so each one inverts the
+pattern. A chain of even length returns its pattern as shifted in, and a
+chain of odd length (chain 11) returns it inverted. The project's shift
+simulation passed a pattern through every chain of the routed netlist (R06
+run 4).
+
+In the functional mode the tester holds scan_en at 0 and every scan_in
+steady. The scan_out ports are not timed in that mode, and the chip reads
+nothing from them.
+
+Timing models
+=============
+
+dfe_top_slow.lib and dfe_top_fast.lib model the functional mode. Each is
+written in a session of its own from the filled top, under the functional
+constraints without the driving cells, which the model would count into every
+arc, and without the derates, which the chip applies. They contain the setup
+and hold arcs of the inputs against their clocks, the clock-to-output arcs,
+the minimum pulse width and period of each clock pin, and each clock pin's
+insertion.
+
+The models leave out the top's path exceptions, so their arcs are at least
+as tight as the macro's own timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - exception left out
+     - as the models show it
+   * - the bounds of the crossings between pclk and clk_dsp
+     - inside the macro, with no arc at a port
+   * - the bounds of rst_dsp_n and presetn
+     - setup arcs, rst_dsp_n against clk_dsp and pclk and presetn against
+       pclk
+   * - the false paths of scan_in and scan_out in the functional mode
+     - clock-to-output arcs at scan_out, and no arc at scan_in or scan_en,
+       which is held at 0
+
+The shift mode is not modelled. The chip times scan shift with dfe_top.v,
+both SPEF files and dfe_top_shift.sdc, or holds the ports to the shift
+budgets below.
+
+Chip constraints
+----------------
+
+The chip's constraints carry the macro's clocks, port budgets and
+exceptions, as they stand in constraints/dfe_top_func.sdc and
+constraints/dfe_top_shift.sdc. Every budget counts from the mean clock
+arrival at the port registers (section Insertion delay), and every minimum
+delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - item
+     - constraint
+     - mode
+   * - clk_dsp, pclk
+     - periods of 1111 ps and 5 ns, 27 ps of setup and 8 ps of hold
+       uncertainty
+     - func
+   * - clk_dsp, pclk
+     - periods of 10 ns, same uncertainty
+     - shift
+   * - derates
+     - 5% early and late on cells and nets
+     - both
+   * - adc_data, adc_valid
+     - input delay 445 ps on clk_dsp
+     - func
+   * - ldpc_data, ldpc_valid, ldpc_ready
+     - output and input delay 500 ps on clk_dsp
+     - func
+   * - paddr, psel, penable, pwrite, pwdata, prdata, pready, pslverr, irq
+     - input and output delay 2.5 ns on pclk
+     - func
+   * - data, APB and scan ports
+     - input and output delay 5 ns, on pclk for APB and chain 11 and on
+       clk_dsp for the rest
+     - shift
+   * - neighbouring blocks
+     - each input driven by BUFx4_ASAP7_75t_L, each output loaded with 10 fF
+     - both
+   * - rst_dsp_n, presetn
+     - maximum delay 1111 ps without clock latency, no hold check
+     - both
+   * - paths between clk_dsp and pclk
+     - maximum delay 1111 ps each way without clock latency, no hold check
+     - both
+   * - scan_in, scan_out
+     - false paths
+     - func
+   * - scan_en
+     - held at 0 in func and at 1 in shift
+     - both
+
+The budgets inside the macro, of the speculation ring and the tile ports,
+reach no port of dfe_top and are closed in the macro. They are given in the
+specification, sections Ring budget and Tile port budgets.
+
+Estimates and the production memory
+===================================
+
+The kit's fakeram_256x64 has a typical timing view only. The macro is timed
+with that view at every corner under a 10% derate in place of 5%, and the
+SRAM's SS and FF views in the flow are the typical view under other names.
+Every slack of a path into or out of an SRAM is therefore an estimate. The
+IR drop and the power rest on the assumed 2.0 mW for each SRAM, and they
+are estimates as well.
+
+The production memory that replaces fakeram_256x64 must return, in a write
+cycle, the old word of the addressed row on rd_out (read-before-write). The
+output FIFO reads a slot's old word and writes a new word into it in the same
+cycle (specification, section Output FIFO), and the project's model of the
+macro, which is the fix of the design review's row DR1, behaves so. The macro
+holds each memory's chip enable low in shift mode and in every cycle without
+an access. The GDS keeps the SRAMs as empty cells for the production memory's
+layout. With the production memory's timing and power views, the SRAM paths
+and the IR drop must be checked again.

@@ -82,6 +82,7 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
 - `doc/specification.rst`: the block's specification, with its arithmetic, pipeline, floorplan
   and clocking.
 - `doc/interface.rst`: ports, registers, resets and the outcome wherever requests meet.
+- `doc/integration.rst`: the hard macro's views, pins, supply, clocks, resets, scan and timing models.
 - `doc/design_review.rst`: the review of the plan and of the design as built.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tb/README.rst`: what each testbench run checks.
