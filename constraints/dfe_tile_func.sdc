@@ -21,19 +21,37 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_dsp]
 
 # speculation ring
-# carry_in arrives latest at tile 7: the ring register's 73 ps clock-to-output, seven tiles of 85 ps,
-# six channel crossings of 10 ps and the east turn of 40 ps, with the 5% derate on the top's share.
-# carry_out then leaves 85 ps for the tile, pin to pin, in the 1111 ps period less 27 ps of uncertainty.
-set_input_delay {*}$outside -max 780 [get_ports carry_in]
-set_input_delay {*}$outside -min 0 [get_ports carry_in]
-set_output_delay {*}$outside -max 219 [get_ports carry_out]
+# Late delays at SS with the 5% derate, from the ring budget of the specification: the ring
+# register's clock-to-output of 77 ps, its output inverter and the wire to tile 0 of 33 ps, seven
+# tiles of 88 ps, six channel crossings of 2 ps and the east turn of 53 ps bring carry_in to tile 7
+# at 791 ps. carry_out then leaves the tile its 88 ps of the 1111 ps period less 27 ps of
+# uncertainty. The return of 102 ps and the ring register's setup of 24 ps leave 79 ps in the
+# output delay for the skew between a tile and the ring register.
+set ring_input 791
+set ring_output 205
+set_input_delay {*}$outside -max $ring_input [get_ports carry_in]
+set_output_delay {*}$outside -max $ring_output [get_ports carry_out]
+
+# carry_in is held from 20 ps before the mean clock arrival, earlier than any tile sees it: tile 0
+# gets it from the ring register 8 ps after the clock at FF, skew included, and the others later.
+# The margin keeps the hold cells of the registers behind carry_in inside the tile, on their own
+# branch, so that the top, whose tree puts up to 22 ps between neighbouring tiles, needs none on the
+# ring between them.
+set_input_delay {*}$outside -min -20 [get_ports carry_in]
 set_output_delay {*}$outside -min 0 [get_ports carry_out]
-# In tile 0 the ring starts at the carry flops in place of the ring register, so the ring budget
-# gives them its 73 ps of clock-to-output and the tile's 85 ps pin to pin: about 160 ps from their
-# clock pin to carry_out, which the output delay alone allows 865 ps (design review, AB1). The timer
-# takes the output delay of 219 ps off a maximum delay to an output, so the bound is written as
-# 160 + 219 ps, counted from the flops' own clock pin.
-set_max_delay [expr {160 + 219}] -ignore_clock_latency -from [get_cells {carry_candidate*}] -to [get_ports carry_out]
+
+# The path from carry_in to carry_out ends at no register in the tile. Its hold is checked where it
+# ends, at the next tile's registers and at the ring register, by the top's sign-off and the flat
+# timing check, so the tile asks no hold of it and puts no hold cell on the ring.
+set_false_path -hold -from [get_ports carry_in] -to [get_ports carry_out]
+
+# In tile 0 the ring starts at the carry flops in place of the ring register. They are held to
+# 160 ps from their clock pin to carry_out, within the 165 ps of the register's clock-to-output and
+# a tile's share, where the output delay alone would leave 879 ps (design review, AB1).
+# The timer takes the output delay off a maximum delay to an output, so the bound is written as
+# 160 ps plus the output delay, counted from the flops' own clock pin.
+set carry_flops_to_output 160
+set_max_delay [expr {$carry_flops_to_output + $ring_output}] -ignore_clock_latency -from [get_cells {carry_candidate*}] -to [get_ports carry_out]
 
 # neighbour samples, registered on both sides: half the period each way
 # At nine taps sample 0 of nbr_out is the newest sample of nbr_in passed straight through, so the

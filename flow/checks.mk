@@ -151,6 +151,15 @@ check-flat-skew: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_skew.
 	test ! -s $(CHECKS)/skew/failed.txt || { echo "FAIL check-flat-skew"; exit 1; }
 	echo "PASS check-flat-skew: clk_dsp skew within $(SKEW_LIMIT) ps at $(SKEW_CORNERS)"
 
+# the ring's shares in the top's last stage against the ring budget of the specification: each
+# tile's carry arc in the top's view and the top's share by segment. Seen to fail: RING_ARGS=
+# --tighten 10, which takes 10 ps off every budget.
+RING_ARGS :=
+.PHONY: check-ring-budget
+check-ring-budget: $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/ring_budget.py
+	mkdir -p $(CHECKS)
+	python3 scripts/ring_budget.py $(TOP_BUILD)/$(TOP_CHECK_STAGE)/ring.rpt $(RING_ARGS) | tee $(CHECKS)/ring.log
+
 .PHONY: checks
 checks: check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
-  check-flat-timing check-flat-skew
+  check-flat-timing check-flat-skew check-ring-budget

@@ -235,3 +235,20 @@ proc check_macros {} {
     }
     puts "[llength $macros] macros placed legally"
 }
+
+# Behind the tree the layout tool times a path from port to port with the reference register's late
+# clock arrival at launch and its early one at capture, 24 ps apart in the tile, where sign-off takes
+# one arrival for both. The tile's ring path from carry_in to carry_out then read 24 ps short of
+# sign-off's figure. The late delays of the ring ports, and the carry flops' bound, are stated again
+# against the clock edge with the first corner's mean arrival added in. From port to port the mean
+# cancels, so that path is timed as sign-off times it at every corner; the ports' paths to and from
+# registers are exact at the first corner, which setup goes by. The early delays keep the reference.
+proc restate_ring_port_delays {} {
+    set corner [[lindex [sta::scenes] 0] name]
+    set mean [mean_clock_arrival clk_dsp $corner]
+    set_input_delay -clock clk_dsp -max [expr {$::ring_input + $mean}] [get_ports carry_in]
+    set_output_delay -clock clk_dsp -max [expr {$::ring_output - $mean}] [get_ports carry_out]
+    set_max_delay [expr {$::carry_flops_to_output + $::ring_output - $mean}] -ignore_clock_latency \
+        -from [get_cells {carry_candidate*}] -to [get_ports carry_out]
+    puts [format "ring ports timed from the mean clock arrival at %s, %.1f ps" $corner $mean]
+}

@@ -16,13 +16,13 @@ top_outputs = sha256sum $(TOP_BUILD)/$(1)/dfe_top.odb $(TOP_BUILD)/$(1)/dfe_top.
 # tile views
 # from the routed tile, so that the top's results follow only the committed files. Their SDC leaves
 # out the driving cells, which would count into every arc, the derates, and the carry flops' maximum
-# delay, which bounds the tile's own layout only.
+# delay and the ring's hold exception, which serve the tile's own layout only.
 $(TOP_BUILD)/views/inputs.sha256: $(TILE_BUILD)/route/outputs.sha256 constraints/dfe_tile_func.sdc flow/common.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/tile_views.tcl flow/dfe_top/views_slow.tcl flow/dfe_top/views_fast.tcl \
   flow/dfe_top/views_typical.tcl $(LAYOUT_TOOL_FILES) FORCE
 	$(call stamp,$(foreach corner,slow fast typical,$(call layout_settings,dfe_top,views_$(corner))))
 $(TOP_BUILD)/views/outputs.sha256: $(TOP_BUILD)/views/inputs.sha256
-	grep -v -e set_driving_cell -e set_timing_derate -e set_max_delay constraints/dfe_tile_func.sdc > $(TOP_BUILD)/views/dfe_tile_views.sdc
+	grep -v -e set_driving_cell -e set_timing_derate -e set_max_delay -e set_false_path constraints/dfe_tile_func.sdc > $(TOP_BUILD)/views/dfe_tile_views.sdc
 	mkdir -p $(TOP_BUILD)/views_slow $(TOP_BUILD)/views_fast $(TOP_BUILD)/views_typical
 	$(call run_layout,dfe_top,views_slow)
 	$(call run_layout,dfe_top,views_fast)

@@ -14,19 +14,20 @@ synth = "build/dfe_tile/synth/dfe_tile.v"
 def = "build/dfe_tile/route/dfe_tile.def"
 gds = "build/dfe_tile/gds/dfe_tile.gds"
 
-# Port budgets derived from the top. The ring allows 85 ps a tile pin to pin and 150 ps for the
-# top's wiring (six channel crossings of 10 ps, the east turn 40 ps, the west turn and return
-# 50 ps), so carry_in is latest at tile 7: 73 ps of ring-register clock-to-output, seven tiles,
-# six crossings and the east turn, with the 5% derate on the top's share.
+# Port budgets derived from the top. The ring allows 88 ps a tile pin to pin and 200 ps for the
+# top's share (the ring register's output inverter and the wire to tile 0 33 ps, six channel
+# crossings of 2 ps, the east turn 53 ps, the return with the register's reset gate 102 ps), so
+# carry_in is latest at tile 7 at 791 ps: 77 ps of ring-register clock-to-output, the wire to tile
+# 0, seven tiles, six crossings and the east turn, all late delays at SS with the 5% derate.
 [[timing.port]]
 name = ["carry_in"]
 modes = ["func"]
-input_ns = [0.0, 0.78]
+input_ns = [0.0, 0.791]
 
 [[timing.port]]
 name = ["carry_out"]
 modes = ["func"]
-output_ns = [0.0, 0.219]
+output_ns = [0.0, 0.205]
 
 # at nine taps neighbour sample 0 passes straight through a tile: 150 ps inside, and 40 ps for the
 # longest crossing, the east turn

@@ -15,6 +15,7 @@ set_propagated_clock [all_clocks]
 # port budgets now count from the tree's mean arrival
 set clock_tree_built 1
 read_sdc $sdc
+restate_ring_port_delays
 unset_case_analysis [get_ports scan_en]
 
 # setup and hold repair behind the tree, hold at both corners and in shift paths too

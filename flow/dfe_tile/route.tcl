@@ -6,6 +6,7 @@ source flow/dfe_tile/setup.tcl
 set clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $sdc
+restate_ring_port_delays
 unset_case_analysis [get_ports scan_en]
 
 # routing

@@ -153,6 +153,9 @@ set_io_pin_constraint -pin_names [get_ports {rst_dsp_n scan_en scan_in[*] scan_o
 place_pins -hor_layers M4 -ver_layers M5
 
 # scan flops in place of the plain ones
+# The swap replaces each flop by a new instance of the same name, so the ring's bounds, which name
+# the ring register, are taken off first. Every later stage reads the constraints again.
+unset_path_exceptions -from [get_cells {u_ring.ring$*}]
 set scan_flops [swap_scan_flops $scan_twins scan_en]
 puts "floorplan: $scan_flops flops swapped for scan flops"
 

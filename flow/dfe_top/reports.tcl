@@ -7,35 +7,48 @@ proc ring_report {file} {
     set channel [open $file w]
     puts $channel $text
 
+    # the top's share by segment: the ring register's output to tile 0, the six channel crossings,
+    # the east turn from tile 3 to tile 4, and the return from tile 7 to the register's input
+    set budgets {entry 33 crossings 12 east_turn 53 return 102}
+    set tile_budget 88
+    set top_budget 200
+    set shares {entry 0.0 crossings 0.0 east_turn 0.0 return 0.0}
     set tiles {}
-    set top 0.0
     set launch ""
-    set data 0
+    set segment ""
     foreach line [split $text \n] {
         if {![regexp {^\s*(?:\d+\s+[\d.]+\s+)?(?:[\d.]+\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+[v^]\s+(\S+)} $line -> delay time pin]} continue
-        if {!$data} {
+        if {$segment eq ""} {
             if {[string match u_ring.*/Q* $pin]} {
-                set data 1
+                set segment entry
                 set launch $delay
             }
             continue
         }
         if {[regexp {^u_tile(\d)/carry_out$} $pin -> index]} {
             dict set tiles $index $delay
-        } else {
-            set top [expr {$top + $delay}]
+            set segment [expr {$index == 3 ? "east_turn" : $index == 7 ? "return" : "crossings"}]
+            continue
         }
+        dict set shares $segment [expr {[dict get $shares $segment] + $delay}]
         if {[string match u_ring.*/D $pin]} break
     }
-    regexp {(-?[\d.]+)\s+slack} $text -> slack
-
-    puts $channel "ring budget"
-    puts $channel [format "  clock to output       %6.1f ps" $launch]
-    dict for {index delay} $tiles {
-        puts $channel [format "  tile %d carry arc      %6.1f ps (budget 85)" $index $delay]
+    if {$launch eq "" || [dict size $tiles] != 8 || ![regexp {(-?[\d.]+)\s+slack} $text -> slack]} {
+        error "the ring path through the eight tiles was not found"
     }
-    puts $channel [format "  top wires and cells   %6.1f ps (budget 150)" $top]
-    puts $channel [format "  slack                 %6.1f ps" $slack]
+    set top [tcl::mathop::+ {*}[dict values $shares]]
+
+    # one line an item, "budget NAME MEASURED BUDGET", that the ring budget check reads
+    puts $channel "ring budget, late delays at SS with the 5% derate (ps)"
+    puts $channel [format "  clock to output       %6.1f" $launch]
+    dict for {index delay} $tiles {
+        puts $channel [format "budget tile%d %.1f %d" $index $delay $tile_budget]
+    }
+    dict for {name delay} $shares {
+        puts $channel [format "budget %s %.1f %d" $name $delay [dict get $budgets $name]]
+    }
+    puts $channel [format "budget top %.1f %d" $top $top_budget]
+    puts $channel [format "  slack                 %6.1f" $slack]
 
     # the ring from tile 0's carry flops, which start it in place of the ring register: the tile's
     # view gives their clock-to-carry_out arc from its clock pin
@@ -52,8 +65,8 @@ proc ring_report {file} {
     puts $channel [format "  tile 0 clock pin to carry_out  %6.1f ps" $start_arc]
     puts $channel [format "  slack                          %6.1f ps" $start_slack]
     close $channel
-    puts [format "$::stage: ring tiles %s ps, top %.1f ps, slack %.1f ps; from tile 0's carry flops %.1f ps, slack %.1f ps" \
-        [join [dict values $tiles] /] $top $slack $start_arc $start_slack]
+    puts [format "$::stage: ring tiles %s ps of %d, top %.1f ps of %d, slack %.1f ps; from tile 0's carry flops %.1f ps, slack %.1f ps" \
+        [join [dict values $tiles] /] $tile_budget $top $top_budget $slack $start_arc $start_slack]
 }
 
 # the stage's paths, ring, skew and limits, and one summary line for the make log
