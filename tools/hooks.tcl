@@ -21,3 +21,11 @@ proc report_placement_problems {folder} {
     report_failing_paths -format tsv -max_count 200 -file $folder/failing.tsv
     check_routability -report_file $folder/congestion.rpt
 }
+
+# setup, hold and limits repaired on the extracted routes by sizing and buffering: new cells are
+# placed legally, only the nets that change are routed again, and a round that loses is undone.
+# Only the ends that fail hold are mended, to hold_margin (ps). The kit's LEF has no antenna rules.
+proc repair_routed_layout {hold_margin} {
+    repair_routed_timing -skip_antennas -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
+        -repair_args {-sequence {size buffer vt_swap}} -hold_args [list -hold_missed_only -hold_beyond $hold_margin]
+}

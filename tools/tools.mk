@@ -35,10 +35,12 @@ dfe_tile_global_CHECKS := timed
 dfe_tile_place_CHECKS := placement power_grid timed
 dfe_tile_clock_CHECKS := placement power_grid clocked timed
 dfe_tile_route_CHECKS := placement power_grid routed route_violations clocked timed
+dfe_tile_eco_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
 dfe_top_place_CHECKS := placement power_grid timed
 dfe_top_clock_CHECKS := placement power_grid clocked timed setup hold limits
 dfe_top_global_route_CHECKS := placement power_grid clocked timed setup hold limits
 dfe_top_route_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
+dfe_top_eco_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
 dfe_top_fill_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
 
 # messages that the layout stages may pass
@@ -47,6 +49,10 @@ dfe_top_fill_CHECKS := placement power_grid routed route_violations clocked time
 # density rules (DRT-9890).
 dfe_tile_clock_ALLOW := STA-1556
 dfe_tile_route_ALLOW := DRT-9890
+# The ECO stage times both modes at two corners, and a mode's commands that name no scene take its
+# first (STA-1556). Its repair routes again, with metal density left to the deck (DRT-9890), and
+# counts antenna violations before and after, for which the kit's LEF has no rules (ANT-9700).
+dfe_tile_eco_ALLOW := STA-1556 DRT-9890 ANT-9700
 
 # At the top, the tile's model has pins without arcs, because bit 0 of each correlator sum is
 # constant and scan_en reaches only scan muxes (STA-9716), and pins that switch together
@@ -58,8 +64,10 @@ dfe_top_ALLOW := STA-9716 STA-3792 STA-1122 STA-1556
 # mode), so their arcs can only be the tighter (LPN-0006).
 dfe_top_handoff_slow_ALLOW := LPN-0006
 dfe_top_handoff_fast_ALLOW := LPN-0006
-# The top's routing and its check after fill leave metal density to the deck too.
+# The top's routing, its ECO stage and its check after fill leave metal density to the deck too,
+# and the ECO stage's repair finds no antenna rules in the kit's LEF (ANT-9700).
 dfe_top_route_ALLOW := DRT-9890
+dfe_top_eco_ALLOW := DRT-9890 ANT-9700
 dfe_top_fill_ALLOW := DRT-9890
 
 # equivalence of the netlist of stage $(2) of level $(1) with the RTL, in BUILD/$(1)/equiv_$(2).
