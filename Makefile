@@ -1,5 +1,6 @@
 # every result is rebuilt from the committed files: make all builds the tile and the top through
-# routing, fill and GDS, each with its checks and picture; make STAGE-LEVEL builds one stage
+# routing, the ECO stage, fill and GDS, each with its checks and picture; make STAGE-LEVEL builds
+# one stage
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -72,6 +73,14 @@ $(BUILD)/%/route/outputs.sha256: $(BUILD)/%/route/inputs.sha256
 	$(call run_layout,$*,route)
 	$(call layout_outputs,route)
 
+# ECO: the routed layout timed in both modes on its extraction, repaired by sizing and buffering
+$(BUILD)/%/eco/inputs.sha256: $(BUILD)/%/route/outputs.sha256 $$($$*_SDC) flow/common.tcl flow/eco.tcl flow/%/setup.tcl \
+  flow/%/eco.tcl $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,$*,eco))
+$(BUILD)/%/eco/outputs.sha256: $(BUILD)/%/eco/inputs.sha256
+	$(call run_layout,$*,eco)
+	$(call layout_outputs,eco)
+
 # equivalence with the RTL, of the synthesized, the globally placed and the placed netlist
 $(BUILD)/%/equiv_synth/inputs.sha256: $(BUILD)/%/synth/outputs.sha256 $$($$*_RTL) tools/tools.mk FORCE
 	$(call stamp)
@@ -123,6 +132,7 @@ $(call level_target,global,$(BUILD)/$$(level)/global/outputs.sha256)
 $(call level_target,place,$(BUILD)/$$(level)/place/outputs.sha256)
 $(call level_target,clock,$(BUILD)/$$(level)/clock/outputs.sha256)
 $(call level_target,route,$(BUILD)/$$(level)/route/outputs.sha256)
+$(call level_target,eco,$(BUILD)/$$(level)/eco/outputs.sha256)
 $(call level_target,equiv,$(foreach stage,synth global place,$(BUILD)/$$(level)/equiv_$(stage)/outputs.sha256))
 $(call level_target,picture,doc/images/$$(level).png)
 
@@ -131,9 +141,9 @@ $(call level_target,picture,doc/images/$$(level).png)
 $(call level_target,ci,global-$$(level) $(BUILD)/$$(level)/equiv_global/outputs.sha256 check-$$(level)-global)
 
 # the checks and sign-off's early run stay out of .PHONY, which would bar their pattern rules
-LEVEL_TARGETS := synth floorplan global place clock route equiv picture ci
+LEVEL_TARGETS := synth floorplan global place clock route eco equiv picture ci
 .PHONY: all ci $(foreach level,$(LEVELS),$(addsuffix -$(level),$(LEVEL_TARGETS)))
-all: $(foreach level,$(LEVELS),route-$(level) equiv-$(level) check-$(level)-place picture-$(level)) $(TOP_TARGETS)
+all: $(foreach level,$(LEVELS),eco-$(level) equiv-$(level) check-$(level)-place picture-$(level)) $(TOP_TARGETS)
 ci: $(foreach level,$(LEVELS),ci-$(level))
 
 # the SRAM model's own test

@@ -20,9 +20,9 @@ $(CELL_MODELS): $(addprefix $(KIT_MODELS)/,$(KIT_MODEL_FILES))
 
 # netlists of the routed tile and of the top's last stage
 TOP_NETLIST := $(CHECKS)/netlists/dfe_top_$(TOP_CHECK_STAGE).v
-$(CHECKS)/netlists/dfe_tile.v: $(TILE_BUILD)/route/outputs.sha256 scripts/def_netlist.tcl
+$(CHECKS)/netlists/dfe_tile.v: $(TILE_BUILD)/eco/outputs.sha256 scripts/def_netlist.tcl
 	mkdir -p $(@D)
-	DEF=$(TILE_BUILD)/route/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
+	DEF=$(TILE_BUILD)/eco/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 $(TOP_NETLIST): $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
   scripts/def_netlist.tcl
@@ -80,9 +80,9 @@ check-four-state-dfe_tile: $(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.s
 # top's last stage. Seen to fail: SLVT_ARGS=--slvt-limit 0.01.
 SLVT_ARGS :=
 .PHONY: check-slvt
-check-slvt: $(TILE_BUILD)/route/outputs.sha256 $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/slvt_share.py
+check-slvt: $(TILE_BUILD)/eco/outputs.sha256 $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/slvt_share.py
 	mkdir -p $(CHECKS)
-	python3 scripts/slvt_share.py --tile-def $(TILE_BUILD)/route/dfe_tile.def \
+	python3 scripts/slvt_share.py --tile-def $(TILE_BUILD)/eco/dfe_tile.def \
 	  --tile-record $(TILE_BUILD)/floorplan/figures.json --top-def $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.def \
 	  --lef $(CHECK_LEFS) $(SLVT_ARGS) | tee $(CHECKS)/slvt.log
 
@@ -112,7 +112,7 @@ check-flat-timing: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_tim
 	for run in $(FLAT_RUNS); do \
 	  { MODE=$${run%_*} CORNER=$${run#*_} MARGIN=$(FLAT_MARGIN) SRAM_LIB=$(SRAM_LIB) \
 	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
-	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/route/dfe_tile.spef \
+	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/eco/dfe_tile.spef \
 	      REPORT=$(CHECKS)/flat/$$run.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl \
 	      > $(CHECKS)/flat/$$run.log 2>&1 && echo 0 > $(CHECKS)/flat/$$run.status || echo $$? > $(CHECKS)/flat/$$run.status; } & \
 	done; wait
@@ -138,7 +138,7 @@ check-flat-skew: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_skew.
 	for corner in $(SKEW_CORNERS); do \
 	  { CORNER=$$corner LIMIT=$(SKEW_LIMIT) SRAM_LIB=$(SRAM_LIB) \
 	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
-	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/route/dfe_tile.spef \
+	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/eco/dfe_tile.spef \
 	      REPORT=$(CHECKS)/skew/$$corner.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_skew.tcl \
 	      > $(CHECKS)/skew/$$corner.log 2>&1 && echo 0 > $(CHECKS)/skew/$$corner.status || echo $$? > $(CHECKS)/skew/$$corner.status; } & \
 	done; wait

@@ -5,10 +5,10 @@ KIT_TECHNOLOGY = $(shell echo 'source flow/common.tcl; puts $$platform/KLayout/a
 
 # The kit's pin datatype is 251, which the decks read. The pins are also drawn on 16 and 20, where
 # the top's merge and its tools may look for a block's pins.
-$(BUILD)/dfe_tile/gds/inputs.sha256: $(BUILD)/dfe_tile/route/outputs.sha256 flow/dfe_tile/gds.py flow/common.tcl FORCE
+$(BUILD)/dfe_tile/gds/inputs.sha256: $(BUILD)/dfe_tile/eco/outputs.sha256 flow/dfe_tile/gds.py flow/common.tcl FORCE
 	$(call stamp,$(shell $(KLAYOUT_PYTHON) -c 'import klayout; print("klayout", klayout.__version__)'))
 $(BUILD)/dfe_tile/gds/outputs.sha256: $(BUILD)/dfe_tile/gds/inputs.sha256
-	$(KLAYOUT_PYTHON) flow/dfe_tile/gds.py --def $(BUILD)/dfe_tile/route/dfe_tile.def --top dfe_tile \
+	$(KLAYOUT_PYTHON) flow/dfe_tile/gds.py --def $(BUILD)/dfe_tile/eco/dfe_tile.def --top dfe_tile \
 	  --technology $(KIT_TECHNOLOGY) --lef $(CELL_LEFS) --cells $(KIT_CELL_GDS) \
 	  --pin-datatype 251 --pin-copies 16 20 --out $(BUILD)/dfe_tile/gds/dfe_tile.gds \
 	  > $(BUILD)/dfe_tile/gds/log 2>&1 || { tail -30 $(BUILD)/dfe_tile/gds/log; exit 1; }

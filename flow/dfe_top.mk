@@ -17,7 +17,7 @@ top_outputs = sha256sum $(TOP_BUILD)/$(1)/dfe_top.odb $(TOP_BUILD)/$(1)/dfe_top.
 # from the routed tile, so that the top's results follow only the committed files. Their SDC leaves
 # out the driving cells, which would count into every arc, the derates, and the carry flops' maximum
 # delay and the ring's hold exception, which serve the tile's own layout only.
-$(TOP_BUILD)/views/inputs.sha256: $(TILE_BUILD)/route/outputs.sha256 constraints/dfe_tile_func.sdc flow/common.tcl \
+$(TOP_BUILD)/views/inputs.sha256: $(TILE_BUILD)/eco/outputs.sha256 constraints/dfe_tile_func.sdc flow/common.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/tile_views.tcl flow/dfe_top/views_slow.tcl flow/dfe_top/views_fast.tcl \
   flow/dfe_top/views_typical.tcl $(LAYOUT_TOOL_FILES) FORCE
 	$(call stamp,$(foreach corner,slow fast typical,$(call layout_settings,dfe_top,views_$(corner))))
@@ -87,8 +87,17 @@ $(TOP_BUILD)/route/outputs.sha256: $(TOP_BUILD)/route/inputs.sha256
 	$(call run_layout,dfe_top,route)
 	$(call top_outputs,route)
 
+# ECO: the routed top timed in both modes on its extraction, repaired by sizing and buffering
+$(TOP_BUILD)/eco/inputs.sha256: $(TOP_BUILD)/route/outputs.sha256 $(dfe_top_SDC) flow/common.tcl flow/eco.tcl \
+  flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/eco.tcl flow/dfe_top/reports.tcl \
+  $(LAYOUT_TOOL_FILES) FORCE
+	$(call stamp,$(call layout_settings,dfe_top,eco))
+$(TOP_BUILD)/eco/outputs.sha256: $(TOP_BUILD)/eco/inputs.sha256
+	$(call run_layout,dfe_top,eco)
+	$(call top_outputs,eco)
+
 # fill
-$(TOP_BUILD)/fill/inputs.sha256: $(TOP_BUILD)/route/outputs.sha256 $(dfe_top_SDC) flow/common.tcl \
+$(TOP_BUILD)/fill/inputs.sha256: $(TOP_BUILD)/eco/outputs.sha256 $(dfe_top_SDC) flow/common.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/setup.tcl flow/dfe_top/fill.tcl flow/dfe_top/reports.tcl \
   $(LAYOUT_TOOL_FILES) FORCE
 	$(call stamp,$(call layout_settings,dfe_top,fill))
@@ -137,7 +146,7 @@ early-dfe_top: $(TOP_BUILD)/place/outputs.sha256
 	signoff run $(dfe_top_SIGNOFF) --early $(TOP_BUILD)/place/dfe_top.def
 
 .PHONY: views-dfe_top synth-dfe_top floorplan-dfe_top place-dfe_top clock-dfe_top global_route-dfe_top route-dfe_top \
-  fill-dfe_top gds-dfe_top picture-dfe_top early-dfe_top
+  eco-dfe_top fill-dfe_top gds-dfe_top picture-dfe_top early-dfe_top
 views-dfe_top: $(TOP_BUILD)/views/outputs.sha256
 synth-dfe_top: $(TOP_BUILD)/synth/outputs.sha256
 floorplan-dfe_top: $(TOP_BUILD)/floorplan/outputs.sha256
@@ -145,6 +154,7 @@ place-dfe_top: $(TOP_BUILD)/place/outputs.sha256
 clock-dfe_top: $(TOP_BUILD)/clock/outputs.sha256
 global_route-dfe_top: $(TOP_BUILD)/global_route/outputs.sha256
 route-dfe_top: $(TOP_BUILD)/route/outputs.sha256
+eco-dfe_top: $(TOP_BUILD)/eco/outputs.sha256
 fill-dfe_top: $(TOP_BUILD)/fill/outputs.sha256
 gds-dfe_top: $(TOP_BUILD)/gds/outputs.sha256
 
@@ -164,7 +174,7 @@ HANDOFF_SCRIPTS := flow/dfe_top/handoff.tcl flow/dfe_top/handoff_slow.tcl flow/d
 HANDOFF_FILES := dfe_top.gds dfe_top.lef dfe_top_slow.lib dfe_top_fast.lib dfe_top.v dfe_top.spef dfe_tile.spef \
   dfe_top_func.sdc dfe_top_shift.sdc dfe_top.pins dfe_top_pins.csv
 $(HANDOFF)/inputs.sha256: $(TOP_BUILD)/fill/outputs.sha256 $(TOP_BUILD)/gds/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
-  $(TILE_BUILD)/route/outputs.sha256 $(CHECKS)/netlists/dfe_tile.v $(dfe_top_SDC) flow/common.tcl flow/dfe_top/libraries.tcl \
+  $(TILE_BUILD)/eco/outputs.sha256 $(CHECKS)/netlists/dfe_tile.v $(dfe_top_SDC) flow/common.tcl flow/dfe_top/libraries.tcl \
   $(HANDOFF_SCRIPTS) scripts/handoff_pins.py $(LAYOUT_TOOL_FILES) FORCE
 	$(call stamp,$(HANDOFF_FAULT) $(foreach stage,slow fast func shift,$(call layout_settings,dfe_top,handoff_$(stage))))
 $(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
@@ -178,7 +188,7 @@ $(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
 	cat $(HANDOFF)/dfe_top_only.v $(CHECKS)/netlists/dfe_tile.v > $(HANDOFF)/dfe_top.v
 	rm $(HANDOFF)/dfe_top_only.v $(HANDOFF)/dfe_top_views.sdc
 	cp $(TOP_BUILD)/gds/dfe_top.gds $(TOP_BUILD)/fill/dfe_top.spef $(HANDOFF)/
-	cp $(TILE_BUILD)/route/dfe_tile.spef $(HANDOFF)/
+	cp $(TILE_BUILD)/eco/dfe_tile.spef $(HANDOFF)/
 	$(if $(filter lef,$(HANDOFF_FAULT)),perl -0pi -e 's/^  PIN (?!VDD|VSS)\S+\n.*?^  END \S+\n//ms' $(HANDOFF)/dfe_top.lef)
 	python3 scripts/handoff_pins.py --block dfe_top --def $(TOP_BUILD)/fill/dfe_top.def --lef $(HANDOFF)/dfe_top.lef \
 	  --liberty $(HANDOFF)/dfe_top_slow.lib $(HANDOFF)/dfe_top_fast.lib --netlist $(HANDOFF)/dfe_top.v --out $(HANDOFF)

@@ -11,7 +11,7 @@ sdc = ["constraints/dfe_tile_shift.sdc"]
 
 [files]
 synth = "build/dfe_tile/synth/dfe_tile.v"
-def = "build/dfe_tile/route/dfe_tile.def"
+def = "build/dfe_tile/eco/dfe_tile.def"
 gds = "build/dfe_tile/gds/dfe_tile.gds"
 
 # Port budgets derived from the top. The ring allows 88 ps a tile pin to pin and 200 ps for the

@@ -1,5 +1,5 @@
 set stage fill
-set previous_stage route
+set previous_stage eco
 source flow/dfe_top/setup.tcl
 source flow/dfe_top/reports.tcl
 

@@ -12,7 +12,7 @@ foreach lib [corner_libraries [dict get {slow SS typical TT fast FF} $corner]] {
 # the routed tile with its extracted wires
 # the constraints are the tile's own, without set_driving_cell, whose cell the timing model would
 # count into every arc, and without derates, which the top applies to the model
-read_db $tile_build/route/dfe_tile.odb
+read_db $tile_build/eco/dfe_tile.odb
 read_sdc $views/dfe_tile_views.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
