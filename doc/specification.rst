@@ -734,3 +734,22 @@ an array of 8 by 4 bumps at a pitch of 43.2 um, VDD and VSS alternating, each
 a 16 um pad over the M9 straps of its net, since the chip's bump plan is not
 given. The grid runs M8 and M9 straps of 1.6 um at 2.7 um, and M7 straps at
 10.8 um over the core and 2.7 um over the SRAMs, down to the tiles' M6 pins.
+
+ECO stage
+=========
+
+Each level's layout ends with an ECO stage on the routed database, before the
+tile's GDS and before the top's fill. The stage extracts the layout and times
+it in the functional and the shift mode at SS and FF. Setup, hold, slew,
+capacitance and fanout violations that remain are repaired by sizing and
+buffering only. New cells are placed legally while the others keep their
+places, and only the nets that change are routed again. In the tile the
+fillers are taken out for the repair and put back after it. Hold is repaired
+only at ends that fail it, aiming at 5 ps in the tile and 10 ps in the top,
+the margins of the clock stages. The stage then extracts the layout again and
+writes the database, DEF and SPEF that the later stages, the tile's views,
+sign-off and the hand-off read. Its log lists every cell that it added,
+resized or removed, with the old and new master. With nothing to repair it
+writes the routed database unchanged. Later functional and metal-only changes
+are made in the same scripts (flow/dfe_tile/eco.tcl and flow/dfe_top/eco.tcl),
+which find their objects by query.
