@@ -84,7 +84,8 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks pclk]
 # the return of 102 ps, with 88 ps for each tile. These bounds hold the top's share to it, counted
 # from the register's clock pin: tile 0's carry_in by 110 ps, tile 4's by 521 ps, and the register's
 # input by 1005 ps with its 24 ps of setup, which leaves 79 ps of the 1084 ps. Each is tighter than
-# the period, and the tiles' arcs come from their timing views.
+# the period, and the tiles' arcs come from their timing views. A bound to a tile's carry_in also
+# counts the tile's setup time at that pin (22 ps at SS), so it is that much tighter than the budget.
 set ring_register [get_cells {u_ring.ring$*}]
 set_max_delay 110 -ignore_clock_latency -from $ring_register -to [get_pins u_tile0/carry_in]
 set_max_delay 521 -ignore_clock_latency -from $ring_register -to [get_pins u_tile4/carry_in]

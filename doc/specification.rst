@@ -20,17 +20,19 @@ every function that spans tiles.
 =====  ========  ======================  ==========================  ======================
 level  module    instances               planned cells               synthesized cells
 =====  ========  ======================  ==========================  ======================
-tile   dfe_tile  8 (u_tile0 to u_tile7)  28,000 each                 10,041 each (run R01)
-top    dfe_top   1                       14,000 own, 238,000 in all  recorded in runs/
+tile   dfe_tile  8 (u_tile0 to u_tile7)  10,000 each                 10,041 each (run R01)
+top    dfe_top   1                       14,000 own, 94,000 in all   recorded in runs/
 =====  ========  ======================  ==========================  ======================
 
 The tile has one parameter, NTAPS, which the design allows from 5 to 9 and
 which is 9. It is set by the tile's default alone and never overridden at an
 instance, and dfe_top holds the same value in a local parameter that it passes
 to its own units. Trial synthesis of the tile (run R01) gave 6,538, 7,405, 8,350, 9,258
-and 10,041 cells for NTAPS 5 to 9. Every value falls far short of the planned
-28,000 and 9 comes nearest, so 9 was chosen. No logic was added to approach
-the planned size. Every width that depends on NTAPS follows it.
+and 10,041 cells for NTAPS 5 to 9. The first estimate was 28,000 cells a tile
+(238,000 in all). Every value falls far short of it and 9 comes nearest, so 9 was chosen and the
+planned size became 10,000 cells a tile, 94,000 in all with the top. The
+sign-off limits hold the tile to twice that. No logic was added to approach
+the first estimate. Every width that depends on NTAPS follows it.
 
 =================================  ===========================  ==========
 quantity                           rule                         NTAPS 9
@@ -670,16 +672,68 @@ Ring budget
 
 The ring path leaves the ring register, or a tile's stage-8 register, passes
 one 2:1 select in each tile and returns to the ring register within one cycle.
+Its budget is split between the levels, and each level's constraints hold it
+to its share. Figures are late delays at SS with the 5% derate, as the timer
+reports them.
 
-==================================================  ==========================
-item                                                budget
-==================================================  ==========================
-eight tiles, pin to pin                             8 x 85 ps = 680 ps
-six channel crossings, two turns and the return     150 ps
-ring wire and logic                                 830 ps
-period less setup uncertainty                       1111 - 27 = 1084 ps
-clock-to-output, setup, the 5% derate and skew      254 ps left
-==================================================  ==========================
+==============================================  ========  =========================
+item                                            budget    held by
+==============================================  ========  =========================
+ring register, clock to output                  77 ps     the register's cell
+the register's output inverter and the wire     33 ps     the top's bound to tile
+to tile 0                                                 0's carry_in
+each tile, carry_in to carry_out                88 ps     the tile's port delays
+six channel crossings                           12 ps     the top's bound to tile
+                                                          4's carry_in
+the east turn from tile 3 to tile 4             53 ps     the same bound
+the return from tile 7, with the register's     102 ps    the top's bound around
+reset gate                                                the ring
+ring register setup                             24 ps     the register's cell
+the whole ring                                  1005 ps   of 1111 - 27 = 1084 ps
+==============================================  ========  =========================
+
+The ring register launches and captures the ring path, so no skew enters it,
+and 79 ps of the period are left. The path from tile 0's carry flops takes
+160 ps from their clock pin to carry_out (a bound of the tile's constraints),
+seven tiles, the top's share less its entry and the register's setup, 967 ps
+in all. That leaves 117 ps for the skew between tile 0 and the ring register,
+more than the 100 ps that the clock may spread.
+
+The top's three bounds count from the ring register's clock pin: tile 0's
+carry_in by 110 ps, tile 4's by 521 ps and the register's input by 1005 ps.
+The tiles' arcs in them come from the tile's timing views, so a tile under
+its 88 ps leaves the top that much more. A bound to a tile's carry_in also
+counts the tile's setup time at that pin, about 22 ps at SS, so it is tighter
+than the budget by that much. The top's ring report splits each
+layout's ring into the eight tile arcs and the top's four segments, and
+``make check-ring-budget`` holds every one to its budget.
+
+The split was derived from the shares measured in runs R06 and R07.
+
+========================================  ==============  ==============  =========
+share                                     R06             R07             budget
+========================================  ==============  ==============  =========
+a tile in its own sign-off                83.9 ps         78.8 ps         88 ps
+tiles in the top's view                   76.7 to 83.5    64.3 to 78.6    88 ps
+the register's inverter and wire          30.1            14.2            33
+six channel crossings                     1.8             1.8             12
+the east turn                             48.6            40.0            53
+the return                                95.3            86.6            102
+the top's share                           175.8           142.6           200
+========================================  ==============  ==============  =========
+
+The first split gave 85 ps a tile and 150 ps to the top's wiring, with 10 ps
+for each crossing and 40 ps for the east turn. It named none of the ring
+register's cells, which put the top 25.8 ps over, and left the tile 1.1 ps.
+Most of the tile's share was a hold cell on carry_in, which its constraints
+asked for by holding carry_in from 0 ps. With the hold cells moved to the
+register branch behind carry_in, the tile's pin-to-pin path is the port
+buffers and the select. The tile keeps 9.2 ps (10%) in its own sign-off,
+which covers the 3 to 8 ps by which its arcs in the top's view differ with
+the slew that drives carry_in. The top keeps 57.4 ps (29%). Without its
+bounds, the top's share ranged from 136 ps to 247 ps over the layouts of runs
+R06 and R07, because the rest of the ring's slack let the placer lengthen it,
+so the bounds and not the layout hold the share.
 
 Tile port budgets
 -----------------
@@ -693,15 +747,17 @@ their own.
 port                      input delay  output       reason
                                        delay
 ========================  ===========  ===========  ==========================
-carry_in, carry_out       780 ps       219 ps       carry_in reaches tile 7
+carry_in, carry_out       791 ps       205 ps       carry_in reaches tile 7
                                                     last, after the ring
-                                                    register's 73 ps
-                                                    clock-to-output, seven
-                                                    tiles, six crossings of
-                                                    10 ps and the east turn
-                                                    of 40 ps, with the 5%
-                                                    derate on the top's share.
-                                                    The tile keeps 85 ps.
+                                                    register's 77 ps, the
+                                                    33 ps to tile 0, seven
+                                                    tiles, six crossings and
+                                                    the east turn. The tile
+                                                    keeps 88 ps.
+carry_in, earliest        -20 ps                    earlier than any tile sees
+                                                    it, so the tile keeps the
+                                                    hold cells of its
+                                                    registers behind carry_in
 nbr_in sample 7 to        555 ps       379 ps       the feed-through keeps
 nbr_out sample 0                                    150 ps in the tile
 nbr_in sample 0           745 ps                    it arrives 150 ps in the
@@ -713,6 +769,12 @@ every other port          555 ps       555 ps       half the period
 every port in shift       4 ns         4 ns         leaves 2 ns for carry_in
                                                     to carry_out
 ========================  ===========  ===========  ==========================
+
+The carry flops of tile 0 start the ring in place of the ring register, so
+they are held to 160 ps from their clock pin to carry_out. The path from
+carry_in to carry_out ends at no register in the tile, so the tile asks no
+hold of it. Its hold is checked where it ends, at the next tile's registers
+and at the ring register, in the top's sign-off and in the flat timing check.
 
 Power and Vt
 ------------
