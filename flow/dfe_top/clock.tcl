@@ -18,7 +18,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 repair_design
-repair_timing -hold -hold_margin 10
+repair_hold_beside_ring 10
 detailed_placement
 check_placement
 

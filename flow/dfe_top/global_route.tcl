@@ -17,7 +17,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold_beside_ring 10
 repair_design
 detailed_placement
 check_placement

@@ -1,3 +1,29 @@
+# nets of the ring path, from the ring register's output through the eight tiles to its input
+proc ring_nets {} {
+    set nets {}
+    foreach path [find_timing_paths -path_delay max -through [get_pins u_tile0/carry_in] \
+        -through [get_pins u_tile7/carry_out]] {
+        foreach point [get_property $path points] {
+            set net [get_nets -of_objects [get_property $point pin]]
+            if {$net ne "" && $net ni $nets} { lappend nets $net }
+        }
+    }
+    if {![llength $nets]} { error "the ring path through the eight tiles was not found" }
+    return $nets
+}
+
+# hold repair that leaves the ring's nets alone
+# The ring's own length meets its hold by far (35 ps at FF into the ring register without any hold
+# cell), but the repair's margin and the estimates before routing had it put hold cells after the
+# register's reset gate, 55 ps at SS on the ring's return. A real miss on these nets fails the
+# stage's closing hold check.
+proc repair_hold_beside_ring {margin} {
+    set ring [ring_nets]
+    set_dont_touch $ring
+    repair_timing -hold -hold_margin $margin
+    unset_dont_touch $ring
+}
+
 # ring path, register to register, split into the tiles' carry arcs and the top's share
 proc ring_report {file} {
     sta::with_output_to_variable text {
