@@ -24,5 +24,16 @@ if {$corner eq "slow"} {
     write_verilog $handoff/dfe_top_only.v
 }
 write_timing_model -library_name dfe_top_$corner $handoff/dfe_top_$corner.lib
+
+# the model's area is its cells' sum; the chip's floorplan needs the macro's outline
 set die [[ord::get_db_block] getDieArea]
+set channel [open $handoff/dfe_top_$corner.lib]
+set text [read $channel]
+close $channel
+if {[regsub -all {(\n\s*area\s*:\s*)[0-9.]+;} $text [format {\1%.3f;} [expr {[$die dx] * [$die dy] / 1e6}]] text] != 1} {
+    error "the timing model names no single area to set"
+}
+set channel [open $handoff/dfe_top_$corner.lib w]
+puts -nonewline $channel $text
+close $channel
 puts [format "handoff_%s: from the filled top, %.3f x %.3f um" $corner [expr {[$die dx] / 1e3}] [expr {[$die dy] / 1e3}]]
