@@ -163,3 +163,41 @@ check-ring-budget: $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/ring_b
 .PHONY: checks
 checks: check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
   check-flat-timing check-flat-skew check-ring-budget
+
+# the hand-off's timing models against the block's own timing: every arc of the slow view at SS and
+# of the fast view at FF against the routed top with every tile's netlist and the hand-off's
+# parasitics, each corner in a session of its own, with a table by port group in
+# BUILD/checks/handoff_timing/table.rst. An arc may be up to 1 ps optimistic, for the rounding of its
+# tables. The flat side reads the constraints the views were written from, less the clock
+# uncertainty, the maximum delays and the exceptions with -to or -through, which the models hold
+# none of, so every port is timed against its own clock over a whole period. Seen to fail:
+# HANDOFF_TIMING_FAULT=ldpc_valid halves that pin's arcs in a copy of the slow view.
+HANDOFF_TIMING := $(CHECKS)/handoff_timing
+HANDOFF_TIMING_FAULT :=
+HANDOFF_TIMING_TOLERANCE := 1
+handoff_timing_slow := $(if $(HANDOFF_TIMING_FAULT),$(HANDOFF_TIMING),$(HANDOFF))/dfe_top_slow.lib
+handoff_timing_halve = perl -pi -e '$$on = /^\s*pin\("\Q$$ENV{PIN}\E"\)/ if /^\s*pin\(/; s/-?\d+(\.\d+)?/$$&\/2/ge if $$on && /^\s*(values\(|")/'
+.PHONY: check-handoff-timing
+check-handoff-timing: $(HANDOFF)/outputs.sha256 $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/handoff_timing.tcl \
+  scripts/handoff_timing.py flow/common.tcl flow/dfe_top/libraries.tcl
+	rm -rf $(HANDOFF_TIMING)
+	mkdir -p $(HANDOFF_TIMING)
+	$(handoff_views_sdc) | grep -v -E -e '^set_clock_uncertainty' -e '^set_(max|min)_delay' \
+	  -e '^set_(false|multicycle)_path.* -(to|through) ' > $(HANDOFF_TIMING)/flat.sdc
+	$(if $(HANDOFF_TIMING_FAULT),cp $(HANDOFF)/dfe_top_slow.lib $(handoff_timing_slow) \
+	  && PIN='$(HANDOFF_TIMING_FAULT)' $(handoff_timing_halve) $(handoff_timing_slow))
+	for corner in SS FF; do \
+	  { CORNER=$$corner SDC=$(HANDOFF_TIMING)/flat.sdc SRAM_LIB=$(SRAM_LIB) \
+	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(HANDOFF)/dfe_top.spef \
+	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(HANDOFF)/dfe_tile.spef \
+	      REPORT=$(HANDOFF_TIMING)/$$corner.txt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/handoff_timing.tcl \
+	      > $(HANDOFF_TIMING)/$$corner.log 2>&1 && echo 0 > $(HANDOFF_TIMING)/$$corner.status \
+	      || echo $$? > $(HANDOFF_TIMING)/$$corner.status; } & \
+	done; wait
+	for corner in SS FF; do \
+	  test "$$(cat $(HANDOFF_TIMING)/$$corner.status)" = 0 || { grep -h '^Error' $(HANDOFF_TIMING)/$$corner.log; echo "FAIL $$corner"; }; \
+	done | tee $(HANDOFF_TIMING)/failed.txt
+	test ! -s $(HANDOFF_TIMING)/failed.txt || { echo "FAIL check-handoff-timing: the flat timing did not run through"; exit 1; }
+	python3 scripts/handoff_timing.py --corner SS $(handoff_timing_slow) $(HANDOFF_TIMING)/SS.txt \
+	  --corner FF $(HANDOFF)/dfe_top_fast.lib $(HANDOFF_TIMING)/FF.txt --tolerance $(HANDOFF_TIMING_TOLERANCE) \
+	  --table $(HANDOFF_TIMING)/table.rst --listing $(HANDOFF_TIMING)/arcs.txt

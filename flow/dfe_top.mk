@@ -169,6 +169,7 @@ picture-dfe_top: doc/images/dfe_top.png
 # names the same ports. Seen to fail: HANDOFF_FAULT=lef drops the first signal pin from the LEF.
 HANDOFF := $(TOP_BUILD)/handoff
 HANDOFF_FAULT :=
+handoff_views_sdc := grep -v -e set_driving_cell -e set_timing_derate constraints/dfe_top_func.sdc
 HANDOFF_SCRIPTS := flow/dfe_top/handoff.tcl flow/dfe_top/handoff_slow.tcl flow/dfe_top/handoff_fast.tcl \
   flow/dfe_top/handoff_sdc.tcl flow/dfe_top/handoff_func.tcl flow/dfe_top/handoff_shift.tcl
 HANDOFF_FILES := dfe_top.gds dfe_top.lef dfe_top_slow.lib dfe_top_fast.lib dfe_top.v dfe_top.spef dfe_tile.spef \
@@ -179,7 +180,7 @@ $(HANDOFF)/inputs.sha256: $(TOP_BUILD)/fill/outputs.sha256 $(TOP_BUILD)/gds/outp
 	$(call stamp,$(HANDOFF_FAULT) $(foreach stage,slow fast func shift,$(call layout_settings,dfe_top,handoff_$(stage))))
 $(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
 	find $(HANDOFF) -mindepth 1 ! -name inputs.sha256 -delete
-	grep -v -e set_driving_cell -e set_timing_derate constraints/dfe_top_func.sdc > $(HANDOFF)/dfe_top_views.sdc
+	$(handoff_views_sdc) > $(HANDOFF)/dfe_top_views.sdc
 	mkdir -p $(foreach stage,slow fast func shift,$(TOP_BUILD)/handoff_$(stage))
 	$(call run_layout,dfe_top,handoff_slow)
 	$(call run_layout,dfe_top,handoff_fast)
@@ -195,4 +196,4 @@ $(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > $(abspath $(HANDOFF))/manifest.sha256
 	sha256sum $(HANDOFF)/manifest.sha256 > $@
 .PHONY: handoff
-handoff: $(HANDOFF)/outputs.sha256
+handoff: $(HANDOFF)/outputs.sha256 check-handoff-timing
