@@ -242,12 +242,19 @@ proc check_macros {} {
 # sign-off's figure. The late delays of the ring ports, and the carry flops' bound, are stated again
 # against the clock edge with the first corner's mean arrival added in. From port to port the mean
 # cancels, so that path is timed as sign-off times it at every corner; the ports' paths to and from
-# registers are exact at the first corner, which setup goes by. The early delays keep the reference.
+# registers are exact at the first corner, which setup goes by. The mean is taken on the stage's
+# parasitics, so a stage calls this after it reads or estimates them. OpenSTA drops a port's early
+# delay with its late one, so the early delays are stated again against the reference register.
 proc restate_ring_port_delays {} {
-    set corner [[lindex [sta::scenes] 0] name]
+    # a scene is an object in one timer and a name in another
+    set scene [lindex [get_scenes] 0]
+    set corner [expr {[catch {get_name $scene} name] ? $scene : $name}]
     set mean [mean_clock_arrival clk_dsp $corner]
     set_input_delay -clock clk_dsp -max [expr {$::ring_input + $mean}] [get_ports carry_in]
     set_output_delay -clock clk_dsp -max [expr {$::ring_output - $mean}] [get_ports carry_out]
+    set outside [at_mean_arrival clk_dsp]
+    set_input_delay {*}$outside -min $::ring_input_early -add_delay [get_ports carry_in]
+    set_output_delay {*}$outside -min $::ring_output_early -add_delay [get_ports carry_out]
     set_max_delay [expr {$::carry_flops_to_output + $::ring_output - $mean}] -ignore_clock_latency \
         -from [get_cells {carry_candidate*}] -to [get_ports carry_out]
     puts [format "ring ports timed from the mean clock arrival at %s, %.1f ps" $corner $mean]

@@ -15,11 +15,11 @@ set_propagated_clock [all_clocks]
 # port budgets now count from the tree's mean arrival
 set clock_tree_built 1
 read_sdc $sdc
-restate_ring_port_delays
 unset_case_analysis [get_ports scan_en]
 
 # setup and hold repair behind the tree, hold at both corners and in shift paths too
 estimate_parasitics -placement
+restate_ring_port_delays
 repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement

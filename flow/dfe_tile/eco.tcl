@@ -10,7 +10,6 @@ source flow/eco.tcl
 set clock_tree_built 1
 set_propagated_clock [all_clocks]
 read_sdc $sdc
-restate_ring_port_delays
 unset_case_analysis [get_ports scan_en]
 read_shift_mode constraints/dfe_tile_shift.sdc [dict create SS [liberty_files SS] FF [liberty_files FF]]
 
@@ -18,6 +17,7 @@ read_shift_mode constraints/dfe_tile_shift.sdc [dict create SS [liberty_files SS
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage/$top.spef
 read_spef $build_dir/$stage/$top.spef
+restate_ring_port_delays
 set routed [eco_figures]
 report_eco_figures before $routed
 
@@ -48,6 +48,7 @@ save_stage $stage
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage/$top.spef
 read_spef $build_dir/$stage/$top.spef
+restate_ring_port_delays
 report_eco_figures after [eco_figures]
 check_constraints $stage
 foreach net {VDD VSS} { check_power_grid -net $net }

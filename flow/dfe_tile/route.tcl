@@ -30,4 +30,5 @@ save_stage $stage
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage/$top.spef
 read_spef $build_dir/$stage/$top.spef
+restate_ring_port_delays
 timing_reports $stage $ring_path
