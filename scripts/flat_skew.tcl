@@ -26,10 +26,12 @@ read_sdc constraints/dfe_top_func.sdc
 set_propagated_clock [all_clocks]
 sta::find_timing
 
-# sinks: register clock pins of clk_dsp, less the clock gates, and the SRAMs' clock pins
+# sinks: register clock pins of clk_dsp, less the clock gates, and the SRAMs' clock pins, which the
+# timer counts among the registers too and which are added once below
 set sinks {}
 foreach pin [get_pins -of_objects [all_registers -clock clk_dsp] -filter "is_clock == 1"] {
-    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || $master eq "fakeram_256x64"} continue
     lappend sinks $pin
 }
 set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x64"]

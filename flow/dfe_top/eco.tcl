@@ -33,6 +33,7 @@ if {[eco_violations $routed]} {
 }
 check_placement
 check_supplies
+check_flavours
 
 # the database and DEF are written before extraction, which drops the router's patches
 write_db $build_dir/$stage/$top.odb
