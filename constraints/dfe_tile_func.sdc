@@ -22,13 +22,13 @@ set outside [at_mean_arrival clk_dsp]
 
 # speculation ring
 # Late delays at SS with the 5% derate, from the ring budget of the specification: the ring
-# register's clock-to-output of 77 ps, its output inverter and the wire to tile 0 of 33 ps, seven
-# tiles of 88 ps, six channel crossings of 2 ps and the east turn of 53 ps bring carry_in to tile 7
-# at 791 ps. carry_out then leaves the tile its 88 ps of the 1111 ps period less 27 ps of
-# uncertainty. The return of 102 ps and the ring register's setup of 24 ps leave 79 ps in the
+# register's clock-to-output of 77 ps, its output inverter and the wire to tile 0 of 25 ps, seven
+# tiles of 88 ps, six channel crossings of 2 ps and the east turn of 50 ps bring carry_in to tile 7
+# at 780 ps. carry_out then leaves the tile its 88 ps of the 1111 ps period less 27 ps of
+# uncertainty. The return of 113 ps and the ring register's setup of 24 ps leave 79 ps in the
 # output delay for the skew between a tile and the ring register.
-set ring_input 791
-set ring_output 205
+set ring_input 780
+set ring_output 216
 set_input_delay {*}$outside -max $ring_input [get_ports carry_in]
 set_output_delay {*}$outside -max $ring_output [get_ports carry_out]
 
@@ -37,8 +37,10 @@ set_output_delay {*}$outside -max $ring_output [get_ports carry_out]
 # The margin keeps the hold cells of the registers behind carry_in inside the tile, on their own
 # branch, so that the top, whose tree puts up to 22 ps between neighbouring tiles, needs none on the
 # ring between them.
-set_input_delay {*}$outside -min -20 [get_ports carry_in]
-set_output_delay {*}$outside -min 0 [get_ports carry_out]
+set ring_input_early -20
+set ring_output_early 0
+set_input_delay {*}$outside -min $ring_input_early [get_ports carry_in]
+set_output_delay {*}$outside -min $ring_output_early [get_ports carry_out]
 
 # The path from carry_in to carry_out ends at no register in the tile. Its hold is checked where it
 # ends, at the next tile's registers and at the ring register, by the top's sign-off and the flat
@@ -46,18 +48,19 @@ set_output_delay {*}$outside -min 0 [get_ports carry_out]
 set_false_path -hold -from [get_ports carry_in] -to [get_ports carry_out]
 
 # In tile 0 the ring starts at the carry flops in place of the ring register. They are held to
-# 160 ps from their clock pin to carry_out, within the 165 ps of the register's clock-to-output and
-# a tile's share, where the output delay alone would leave 879 ps (design review, AB1).
+# 165 ps from their clock pin to carry_out, the register's clock-to-output and a tile's share,
+# where the output delay alone would leave 868 ps (design review, AB1).
 # The timer takes the output delay off a maximum delay to an output, so the bound is written as
-# 160 ps plus the output delay, counted from the flops' own clock pin.
-set carry_flops_to_output 160
+# 165 ps plus the output delay, counted from the flops' own clock pin.
+set carry_flops_to_output 165
 set_max_delay [expr {$carry_flops_to_output + $ring_output}] -ignore_clock_latency -from [get_cells {carry_candidate*}] -to [get_ports carry_out]
 
 # neighbour samples, registered on both sides: half the period each way
 # At nine taps sample 0 of nbr_out is the newest sample of nbr_in passed straight through, so the
 # path from the register two tiles back crosses the tile between. That tile takes 150 ps of it, and
-# the sample reaches the next window 150 ps and a 40 ps crossing after the registered ones: the
-# east turn between the rows is the longest crossing (design review, AB2).
+# the sample reaches the next window 150 ps and an 80 ps crossing after the registered ones: the
+# east turn between the rows is the longest crossing, 72.7 ps at SS in the routed top (runs R07;
+# design review, AB2 and RB6).
 set neighbour_bits [llength [get_ports nbr_in*]]
 set passed_bits [expr {$neighbour_bits == 48 ? 6 : 0}]
 set registered_in {}
@@ -78,7 +81,7 @@ set_input_delay {*}$outside -min 0 [get_ports $registered_in]
 set_output_delay {*}$outside -max 555 [get_ports $registered_out]
 set_output_delay {*}$outside -min 0 [get_ports $registered_out]
 if {$passed_bits} {
-    set_input_delay {*}$outside -max 745 [get_ports $passed_in]
+    set_input_delay {*}$outside -max 785 [get_ports $passed_in]
     set_input_delay {*}$outside -min 0 [get_ports $passed_in]
     set_output_delay {*}$outside -max 379 [get_ports $passed_out]
     set_output_delay {*}$outside -min 0 [get_ports $passed_out]

@@ -79,14 +79,16 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks pclk]
 
 # speculation ring
-# The ring budget of the specification gives the top 33 ps from the ring register's 77 ps of
-# clock-to-output to tile 0's carry_in, six channel crossings of 2 ps, the east turn of 53 ps and
-# the return of 102 ps, with 88 ps for each tile. These bounds hold the top's share to it, counted
-# from the register's clock pin: tile 0's carry_in by 110 ps, tile 4's by 521 ps, and the register's
+# The ring budget of the specification gives the top 25 ps from the ring register's 77 ps of
+# clock-to-output to tile 0's carry_in, six channel crossings of 2 ps, the east turn of 50 ps and
+# the return of 113 ps, with 88 ps for each tile. These bounds hold the top's share to it, counted
+# from the register's clock pin: tile 0's carry_in by 102 ps, tile 4's by 510 ps, and the register's
 # input by 1005 ps with its 24 ps of setup, which leaves 79 ps of the 1084 ps. Each is tighter than
 # the period, and the tiles' arcs come from their timing views. A bound to a tile's carry_in also
-# counts the tile's setup time at that pin (22 ps at SS), so it is that much tighter than the budget.
+# counts the tile's setup time at that pin (18 to 22 ps at SS), which the register branch behind
+# carry_in sets, so it is that much tighter than the budget. A bound to the net's driver instead
+# would end every path there and cut the ring.
 set ring_register [get_cells {u_ring.ring$*}]
-set_max_delay 110 -ignore_clock_latency -from $ring_register -to [get_pins u_tile0/carry_in]
-set_max_delay 521 -ignore_clock_latency -from $ring_register -to [get_pins u_tile4/carry_in]
+set_max_delay 102 -ignore_clock_latency -from $ring_register -to [get_pins u_tile0/carry_in]
+set_max_delay 510 -ignore_clock_latency -from $ring_register -to [get_pins u_tile4/carry_in]
 set_max_delay 1005 -ignore_clock_latency -from $ring_register -through [get_pins u_tile7/carry_out] -to $ring_register

@@ -15,26 +15,26 @@ def = "build/dfe_tile/eco/dfe_tile.def"
 gds = "build/dfe_tile/gds/dfe_tile.gds"
 
 # Port budgets derived from the top. The ring allows 88 ps a tile pin to pin and 200 ps for the
-# top's share (the ring register's output inverter and the wire to tile 0 33 ps, six channel
-# crossings of 2 ps, the east turn 53 ps, the return with the register's reset gate 102 ps), so
-# carry_in is latest at tile 7 at 791 ps: 77 ps of ring-register clock-to-output, the wire to tile
+# top's share (the ring register's output inverter and the wire to tile 0 25 ps, six channel
+# crossings of 2 ps, the east turn 50 ps, the return with the register's reset gate 113 ps), so
+# carry_in is latest at tile 7 at 780 ps: 77 ps of ring-register clock-to-output, the wire to tile
 # 0, seven tiles, six crossings and the east turn, all late delays at SS with the 5% derate.
 [[timing.port]]
 name = ["carry_in"]
 modes = ["func"]
-input_ns = [0.0, 0.791]
+input_ns = [0.0, 0.78]
 
 [[timing.port]]
 name = ["carry_out"]
 modes = ["func"]
-output_ns = [0.0, 0.205]
+output_ns = [0.0, 0.216]
 
-# at nine taps neighbour sample 0 passes straight through a tile: 150 ps inside, and 40 ps for the
+# at nine taps neighbour sample 0 passes straight through a tile: 150 ps inside, and 80 ps for the
 # longest crossing, the east turn
 [[timing.port]]
 name = ["nbr_in[0]", "nbr_in[1]", "nbr_in[2]", "nbr_in[3]", "nbr_in[4]", "nbr_in[5]"]
 modes = ["func"]
-input_ns = [0.0, 0.745]
+input_ns = [0.0, 0.785]
 
 [[timing.port]]
 name = ["nbr_out[0]", "nbr_out[1]", "nbr_out[2]", "nbr_out[3]", "nbr_out[4]", "nbr_out[5]"]

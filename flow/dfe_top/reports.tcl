@@ -35,7 +35,7 @@ proc ring_report {file} {
 
     # the top's share by segment: the ring register's output to tile 0, the six channel crossings,
     # the east turn from tile 3 to tile 4, and the return from tile 7 to the register's input
-    set budgets {entry 33 crossings 12 east_turn 53 return 102}
+    set budgets {entry 25 crossings 12 east_turn 50 return 113}
     set tile_budget 88
     set top_budget 200
     set shares {entry 0.0 crossings 0.0 east_turn 0.0 return 0.0}
