@@ -6,7 +6,8 @@ The plan was checked by working concrete cases through it in three passes:
 ordinary operation, then limits, errors and mode changes, then budgets.
 Rows DR1 to DR10 are the faults found there, and rows R1 to R3 come from a
 second reading. Rows AB1 to AB3 come from a review of the changes made after
-it (section Later changes). The last column names what covers each row: a run of the
+it (section Later changes), and rows RB0a to RB7 from the ring's new budget
+split and the ECO stage (section Ring budget and ECO stage). The last column names what covers each row: a run of the
 top-level testbench (test=NAME), a script, or a run record. An entry still
 marked planned has no test yet.
 
@@ -236,3 +237,118 @@ columns and the facing of their pins; the south pins on M5 tracks at
 site; the tiles' pins on the top's M4 and M5 tracks as placed, the mirrored
 row included; and the ring budget (8 x 85 + 150 = 830 ps against 1,084 ps),
 with 149.9 ps of ring slack at the top's clock-tree stage.
+
+Ring budget and ECO stage
+=========================
+
+The ring's budget was split anew and an ECO stage was added at each level.
+Both changes were then read by a reviewer who had no part in them, who
+recomputed the ring's arithmetic, worked hold at every register that the
+ring reaches, and timed the constraints and the flow's restated port delays
+in the layout tool and in OpenROAD on the routed layouts. The rows below are
+the faults that reading found, with the two that the derivation itself found
+first (RB0a and RB0b, runs R07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RB0a
+     - The first split (85 ps a tile, 150 ps for the top's wiring) named none
+       of the ring register's cells, and the top read 175.8 ps. The tile met
+       its 85 ps by 1.1 ps, because carry_in was held from 0 ps and the
+       pin-to-pin path carried a 19 ps hold cell.
+     - medium
+     - 88 ps a tile and 200 ps for the top, split into four segments, each
+       held by a bound; carry_in held from -20 ps, and no hold asked of the
+       path from carry_in to carry_out inside the tile.
+     - make check-ring-budget; runs R07 and R08
+   * - RB0b
+     - The layout tool reads a port-to-port path behind the tree with the
+       reference register's late arrival at launch and its early one at
+       capture, so the routed tile's ring path read -23.3 ps where sign-off
+       read +1.1 ps, and no repair could close it.
+     - low
+     - The tile's stages state the ring ports' late delays again against
+       the clock edge with the mean arrival added in.
+     - runs R07; the tile's route and ECO stages end with positive slack
+   * - RB1
+     - A bound to a tile's carry_in took off the setup time of the tile's
+       register branch behind the pin, 17.9 ps at SS, which the tile's hold
+       cells there set. One more hold cell in the tile would fail the top's
+       bound with the ring unchanged.
+     - medium
+     - None in the constraints: a bound that ends at the driver of the
+       carry_in net ends every path there and cuts the ring, which the
+       layout tool refuses. The bounds stay at the tiles' pins, tighter than
+       the budget by the setup time, and the constraints and the
+       specification say so. A tile change that grows that setup time shows
+       at once in the top's sign-off.
+     - sign-off of the top (+26.0 ps on the bound to tile 0, runs R08)
+   * - RB2
+     - The route and ECO stages took the mean clock arrival before any
+       parasitics were read (117.5 ps against 148.4 ps), so carry_in's setup
+       to its registers read 30.9 ps better than it was in the ECO repair.
+     - medium
+     - The ports are stated again after each stage reads or estimates its
+       parasitics.
+     - the tile's stage logs, runs R08
+   * - RB3
+     - In OpenROAD the restated late delay of carry_in also dropped its
+       early delay with the reference, so hold at the stage-9 register read
+       -56.3 ps at FF and the hold check at carry_out 78 ps optimistic.
+     - medium
+     - The early delays are stated again against the reference register in
+       the same step.
+     - a session in each timer on the signed-off tile: hold at the stage-9
+       register and at carry_out unchanged by the step
+   * - RB4
+     - The README still said that no ECO stage was written and gave the old
+       split; the ring record pointed to a record not yet written.
+     - low
+     - README and runs brought up to the present layouts.
+     - runs R08, README
+   * - RB5
+     - The ring's slack of runs R07 was taken against the 1005 ps bound and
+       compared with R06's slack against the period.
+     - low
+     - The ring record says against which each slack is taken.
+     - runs R07
+   * - RB6
+     - Neighbour sample 0's budget took the east turn at 40 ps, where the
+       ring's budget gives it 53 ps and the neighbour crossing takes 72.7 ps
+       at SS.
+     - low
+     - The crossing is budgeted at 80 ps, so nbr_in sample 0 arrives at
+       785 ps, in the constraints, the sign-off configuration and the
+       specification.
+     - sign-off of the tile, runs R08
+   * - RB7
+     - The tile's ECO repair stopped at +0.5 ps of hold against its 5 ps aim,
+       and the top's ECO stage did not check the SLVT share after threshold
+       swaps.
+     - low
+     - The specification states that the aim is not always reached; the
+       top's ECO stage checks the SLVT share.
+     - sign-off's hold check; the top's ECO stage log
+
+The reading found these sound: the ring's arithmetic as it then stood
+(791 = 77 + 33 + 7 x 88 + 12 + 53 ps, 205 = 102 + 24 + 79 ps, 1005 ps in all,
+and 967 ps from tile 0's carry flops, which leaves 117 ps for 100 ps of skew;
+after the reading the top's segments were split again from measurements and
+the carry flops' bound set at its 165 ps budget, which gives 780 ps, 216 ps,
+1005 ps and 980 ps, leaving 104 ps, runs R08); the tile's constraints
+against its sign-off configuration; hold wherever the ring arrives at FF
+(every tile's carry_in, the ring register and the stage-9 register); the
+hold exception from carry_in to carry_out, whose hold the top still times
+through the tiles' views; hold repair kept off the ring's nets, whose ends
+the stage's hold check, the top's sign-off and the flat timing check still
+time; the ECO stage writing the routed top unchanged when it has nothing to
+repair, and leaving no net unrouted and the logic unchanged in the tile; a
+written reason for every exception; and the ring budget check failing on a
+missing or unread line.

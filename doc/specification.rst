@@ -680,13 +680,13 @@ reports them.
 item                                            budget    held by
 ==============================================  ========  =========================
 ring register, clock to output                  77 ps     the register's cell
-the register's output inverter and the wire     33 ps     the top's bound to tile
+the register's output inverter and the wire     25 ps     the top's bound to tile
 to tile 0                                                 0's carry_in
 each tile, carry_in to carry_out                88 ps     the tile's port delays
 six channel crossings                           12 ps     the top's bound to tile
                                                           4's carry_in
-the east turn from tile 3 to tile 4             53 ps     the same bound
-the return from tile 7, with the register's     102 ps    the top's bound around
+the east turn from tile 3 to tile 4             50 ps     the same bound
+the return from tile 7, with the register's     113 ps    the top's bound around
 reset gate                                                the ring
 ring register setup                             24 ps     the register's cell
 the whole ring                                  1005 ps   of 1111 - 27 = 1084 ps
@@ -694,33 +694,35 @@ the whole ring                                  1005 ps   of 1111 - 27 = 1084 ps
 
 The ring register launches and captures the ring path, so no skew enters it,
 and 79 ps of the period are left. The path from tile 0's carry flops takes
-160 ps from their clock pin to carry_out (a bound of the tile's constraints),
-seven tiles, the top's share less its entry and the register's setup, 967 ps
-in all. That leaves 117 ps for the skew between tile 0 and the ring register,
-more than the 100 ps that the clock may spread.
+165 ps from their clock pin to carry_out (a bound of the tile's constraints,
+the register's clock-to-output and a tile's share), seven tiles, the top's
+share less its entry and the register's setup, 980 ps in all. That leaves
+104 ps for the skew between tile 0 and the ring register, more than the
+100 ps that the clock may spread.
 
 The top's three bounds count from the ring register's clock pin: tile 0's
-carry_in by 110 ps, tile 4's by 521 ps and the register's input by 1005 ps.
+carry_in by 102 ps, tile 4's by 510 ps and the register's input by 1005 ps.
 The tiles' arcs in them come from the tile's timing views, so a tile under
 its 88 ps leaves the top that much more. A bound to a tile's carry_in also
-counts the tile's setup time at that pin, about 22 ps at SS, so it is tighter
-than the budget by that much. The top's ring report splits each
-layout's ring into the eight tile arcs and the top's four segments, and
-``make check-ring-budget`` holds every one to its budget.
+counts the tile's setup time at that pin, 18 to 22 ps at SS, which the
+register branch behind carry_in sets, so it is tighter than the budget by
+that much. The top's ring report splits each layout's ring into the eight
+tile arcs and the top's four segments, and ``make check-ring-budget`` holds
+every one to its budget.
 
-The split was derived from the shares measured in runs R06 and R07.
+The split was derived from the shares measured in runs R06 to R08.
 
-========================================  ==============  ==============  =========
-share                                     R06             R07             budget
-========================================  ==============  ==============  =========
-a tile in its own sign-off                83.9 ps         78.8 ps         88 ps
-tiles in the top's view                   76.7 to 83.5    64.3 to 78.6    88 ps
-the register's inverter and wire          30.1            14.2            33
-six channel crossings                     1.8             1.8             12
-the east turn                             48.6            40.0            53
-the return                                95.3            86.6            102
-the top's share                           175.8           142.6           200
-========================================  ==============  ==============  =========
+========================================  ============  ============  ============  =========
+share                                     R06           R07 run 4     R08           budget
+========================================  ============  ============  ============  =========
+a tile in its own sign-off                83.9 ps       78.8 ps       79.6 ps       88 ps
+tiles in the top's view                   76.7 to 83.5  64.3 to 78.6  77.4 to 83.6  88
+the register's inverter and wire          30.1          14.2          13.0          25
+six channel crossings                     1.8           1.8           1.8           12
+the east turn                             48.6          40.0          40.5          50
+the return                                95.3          86.6          72.9          113
+the top's share                           175.8         142.6         128.2         200
+========================================  ============  ============  ============  =========
 
 The first split gave 85 ps a tile and 150 ps to the top's wiring, with 10 ps
 for each crossing and 40 ps for the east turn. It named none of the ring
@@ -728,12 +730,13 @@ register's cells, which put the top 25.8 ps over, and left the tile 1.1 ps.
 Most of the tile's share was a hold cell on carry_in, which its constraints
 asked for by holding carry_in from 0 ps. With the hold cells moved to the
 register branch behind carry_in, the tile's pin-to-pin path is the port
-buffers and the select. The tile keeps 9.2 ps (10%) in its own sign-off,
+buffers and the select. The tile keeps 8.4 ps (10%) in its own sign-off,
 which covers the 3 to 8 ps by which its arcs in the top's view differ with
-the slew that drives carry_in. The top keeps 57.4 ps (29%). Without its
-bounds, the top's share ranged from 136 ps to 247 ps over the layouts of runs
-R06 and R07, because the rest of the ring's slack let the placer lengthen it,
-so the bounds and not the layout hold the share.
+the slew that drives carry_in. The top keeps 71.8 ps (36%). Without its
+bounds the top's share ranged from 136 ps to 247 ps over the layouts of runs
+R06 and R07, because the rest of the ring's slack let the placer lengthen
+it, and with them the return alone still ranged from 72.9 ps to 109.3 ps
+(runs R08), so the top's four segments are split by those measurements.
 
 Tile port budgets
 -----------------
@@ -747,10 +750,10 @@ their own.
 port                      input delay  output       reason
                                        delay
 ========================  ===========  ===========  ==========================
-carry_in, carry_out       791 ps       205 ps       carry_in reaches tile 7
+carry_in, carry_out       780 ps       216 ps       carry_in reaches tile 7
                                                     last, after the ring
                                                     register's 77 ps, the
-                                                    33 ps to tile 0, seven
+                                                    25 ps to tile 0, seven
                                                     tiles, six crossings and
                                                     the east turn. The tile
                                                     keeps 88 ps.
@@ -760,8 +763,8 @@ carry_in, earliest        -20 ps                    earlier than any tile sees
                                                     registers behind carry_in
 nbr_in sample 7 to        555 ps       379 ps       the feed-through keeps
 nbr_out sample 0                                    150 ps in the tile
-nbr_in sample 0           745 ps                    it arrives 150 ps in the
-                                                    tile before and 40 ps of
+nbr_in sample 0           785 ps                    it arrives 150 ps in the
+                                                    tile before and 80 ps of
                                                     crossing (the east turn)
                                                     after the registered
                                                     samples
@@ -771,7 +774,7 @@ every port in shift       4 ns         4 ns         leaves 2 ns for carry_in
 ========================  ===========  ===========  ==========================
 
 The carry flops of tile 0 start the ring in place of the ring register, so
-they are held to 160 ps from their clock pin to carry_out. The path from
+they are held to 165 ps from their clock pin to carry_out. The path from
 carry_in to carry_out ends at no register in the tile, so the tile asks no
 hold of it. Its hold is checked where it ends, at the next tile's registers
 and at the ring register, in the top's sign-off and in the flat timing check.
@@ -808,7 +811,10 @@ buffering only. New cells are placed legally while the others keep their
 places, and only the nets that change are routed again. In the tile the
 fillers are taken out for the repair and put back after it. Hold is repaired
 only at ends that fail it, aiming at 5 ps in the tile and 10 ps in the top,
-the margins of the clock stages. The stage then extracts the layout again and
+the margins of the clock stages. The aim is not always reached: on one layout
+the tile's repair stopped at +0.5 ps on a feed-through from nbr_in to
+nbr_out, which sign-off read with 19.7 ps of hold, since the layout tool
+reads port-to-port paths pessimistically for hold (runs R08). The stage then extracts the layout again and
 writes the database, DEF and SPEF that the later stages, the tile's views,
 sign-off and the hand-off read. Its log lists every cell that it added,
 resized or removed, with the old and new master. With nothing to repair it

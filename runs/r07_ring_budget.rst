@@ -126,7 +126,8 @@ six channel crossings                     1.8             1.8             12
 the east turn                             48.6            40.0            53
 the return                                95.3            86.6            102
 the top's share                           175.8           142.6           200
-the ring's slack                          191.1           189.2           -
+the ring's slack, to the period           191.1           about 279       -
+the ring's slack, to the 1005 ps bound    -               189.2           -
 ========================================  ==============  ==============  =========
 
 Sign-off on run 4, with ``--only`` and folders of their own:
@@ -147,4 +148,5 @@ Sign-off on run 4, with ``--only`` and folders of their own:
 
 The bound to a tile's carry_in also counts the tile's setup time at the pin,
 22.3 ps at SS, so the top's worst slack is now that bound's and no longer the
-FIFO's paths. Neither run was a whole sign-off; the whole runs are in R08.
+FIFO's paths. Neither run was a whole sign-off; the whole runs are in R08,
+which also splits the top's 200 ps among its segments again.

@@ -3,33 +3,33 @@ dfe_tile,bench_adapt_latency_cycles,6
 dfe_tile,bench_cycles,19229
 dfe_tile,bench_latency_cycles,13
 dfe_tile,bench_symbols_per_valid_cycle,56
-dfe_tile,cell_area_um2,1734.83
+dfe_tile,cell_area_um2,1736.17
 dfe_tile,core_area_um2,2766.34
 dfe_tile,die_area_um2,2998.22
 dfe_tile,excepted_endpoints,2
 dfe_tile,exceptions,4
-dfe_tile,hold_slack_ns,0.006375
-dfe_tile,max_delays_ns,0.365
+dfe_tile,hold_slack_ns,0.006153
+dfe_tile,max_delays_ns,0.381
 dfe_tile,period_ns,1.111
-dfe_tile,power_mw,5.65671
-dfe_tile,setup_slack_ns,0.009241
-dfe_tile,synth_cells,10050
+dfe_tile,power_mw,5.64641
+dfe_tile,setup_slack_ns,0.0084
+dfe_tile,synth_cells,10045
 dfe_tile,timed_endpoints,6610
-dfe_tile,wire_length_um,61764.2
+dfe_tile,wire_length_um,65526.5
 dfe_top,bench_adapt_latency_cycles,6
 dfe_top,bench_cycles,19229
 dfe_top,bench_latency_cycles,13
 dfe_top,bench_symbols_per_valid_cycle,56
-dfe_top,cell_area_um2,4278.46
+dfe_top,cell_area_um2,4249.06
 dfe_top,core_area_um2,52632.9
 dfe_top,die_area_um2,53699.8
 dfe_top,excepted_endpoints,327
 dfe_top,exceptions,19
-dfe_top,hold_slack_ns,0.008483
-dfe_top,max_delays_ns,2.747
+dfe_top,hold_slack_ns,0.009196
+dfe_top,max_delays_ns,2.728
 dfe_top,period_ns,1.111
-dfe_top,power_mw,95.5766
-dfe_top,setup_slack_ns,0.025978
-dfe_top,synth_cells,13985
+dfe_top,power_mw,95.4621
+dfe_top,setup_slack_ns,0.011711
+dfe_top,synth_cells,13927
 dfe_top,timed_endpoints,26671
-dfe_top,wire_length_um,406086
+dfe_top,wire_length_um,400815
