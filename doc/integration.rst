@@ -13,17 +13,21 @@ top's own logic. Its signals route on M2 to M7, and its supply grid on M8 and
 M9. The function, the registers and the behaviour at the ports are given in
 the specification and the interface description.
 
-Both levels gave SIGNOFF PASS in one rebuild from a clean checkout (R06 run
-6), with setup and hold at SS (0.63 V, 100 C) under 5% OCV and hold at FF.
+This describes release 1.0. Both levels gave SIGNOFF PASS in one rebuild
+from a clean checkout and in the sign-off command's release run (R08 run 6),
+with setup and hold at SS (0.63 V, 100 C) under 5% OCV and hold at FF.
 
 Views
 =====
 
 ``make handoff`` writes the views into build/dfe_top/handoff from the filled
-top and the routed tile. They are written from the flow's own extraction,
-not from sign-off's. A check compares the ports of the layout, the LEF, both
-Liberty views and the netlist, and in runs R06 every view named the same 678
-signal pins. manifest.sha256 holds the hash of each file.
+top and the tile after its ECO stage. They are written from the flow's own
+extraction, not from sign-off's. A check compares the ports of the layout,
+the LEF, both Liberty views and the netlist, and in runs R08 every view named
+the same 678 signal pins. A second check holds every setup, hold and
+clock-to-output arc of the Liberty views to the block's own flat timing at
+the same corner, and in runs R08 no arc was more than 0.3 ps optimistic.
+manifest.sha256 holds the hash of each file.
 
 .. list-table::
    :header-rows: 1
@@ -61,13 +65,13 @@ signal pins. manifest.sha256 holds the hash of each file.
 Outline and pins
 ================
 
-The outline is 336.528 x 159.57 um (runs R06), with the origin at the
+The outline is 336.528 x 159.57 um (runs R08), with the origin at the
 south-west corner. The macro is placed unrotated (orientation N), with its
 south edge towards the AFE and the decoder. A mirrored or rotated placement
 would reverse or move the south pin order to which they are built.
 
 =====  ========================================  ======  ==================
-edge   ports                                     layer   pins (runs R06)
+edge   ports                                     layer   pins (runs R08)
 =====  ========================================  ======  ==================
 south  ADC and LDPC buses                        M5      563
 north  clocks, resets, APB, irq and scan         M5      115
@@ -77,7 +81,7 @@ die    VDD and VSS                               M9      2 supply pins
 =====  ========================================  ======  ==================
 
 Every signal pin is an M5 rectangle 0.024 um wide that reaches 0.084 um into
-the outline from its edge (runs R06).
+the outline from its edge (runs R08).
 
 South edge
 ----------
@@ -119,7 +123,7 @@ North edge
 ----------
 
 clk_dsp enters at the middle of the north edge, 168.060 um from the west
-corner (runs R06), above the centre of the tile array. pclk, presetn, the
+corner (runs R08), above the centre of the tile array. pclk, presetn, the
 APB ports and irq stand west of it, and rst_dsp_n and the scan ports east of
 it, all above the array. Their places within these stretches are chosen by
 the pin placement and can move with the layout, so the chip takes them from
@@ -160,16 +164,16 @@ because the tile's drop adds to the top's.
 =====  ===============  ========  ========  ==========
 level  share            VDD       VSS       run
 =====  ===============  ========  ========  ==========
-tile   0.5% (3.15 mV)   0.242%    0.229%    R06 run 2
-top    1.5% (9.45 mV)   0.815%    0.932%    R06 run 3
-sum    2% (12.6 mV)     1.057%    1.162%    R06 run 4
+tile   0.5% (3.15 mV)   0.201%    0.190%    R08 run 6
+top    1.5% (9.45 mV)   0.954%    0.991%    R08 run 6
+sum    2% (12.6 mV)     1.155%    1.181%    R08 run 6
 =====  ===============  ========  ========  ==========
 
 The drops are static, with ideal supplies at the bumps' feed points, and
 they do not include any drop ahead of the bumps. The tile's drop counts
 from its own M6 supply pins. Every SRAM is assumed to draw 2.0 mW, so these
-figures are estimates. At the testbench's workload the macro draws 95.4 mW
-at TT (R06 run 3), an estimate on the same assumption.
+figures are estimates. At the testbench's workload the macro draws 95.5 mW
+at TT (R08 run 6), an estimate on the same assumption.
 
 Clocks
 ======
@@ -196,13 +200,13 @@ pin driven by a BUFx4_ASAP7_75t_L and includes the 5% late derate.
 ======  ===========  ===========  ===========  =========  ==========
 corner  least (ps)   mean (ps)    most (ps)    skew (ps)  run
 ======  ===========  ===========  ===========  =========  ==========
-SS      298.0        312.1        324.6        26.6       R06 run 4
-FF      180.0        193.4        205.4        25.4       R06 run 4
+SS      302.3        318.1        334.3        32.1       R08 run 6
+FF      179.0        190.5        203.3        24.3       R08 run 6
 ======  ===========  ===========  ===========  =========  ==========
 
 The port budgets count from the mean clock arrival at the registers behind
-the ports. Sign-off measured that mean at 296.3 ps at SS and 183.1 ps at FF
-for clk_dsp, and at 134.0 ps at SS and 78.3 ps at FF for pclk (R06 run 3).
+the ports. Sign-off measured that mean at 311.0 ps at SS and 185.7 ps at FF
+for clk_dsp, and at 152.9 ps at SS and 88.1 ps at FF for pclk (R08 run 6).
 The chip balances its clock tree so that the registers of the AFE and the
 decoder see clk_dsp, and the APB master's registers see pclk, when the
 macro's port registers do. The Liberty views give each clock pin's insertion
@@ -287,7 +291,7 @@ through its test enable, and the SRAMs are not accessed because their chip
 enables are held low.
 
 =========  =======  ======================================  ===================
-chain      clock    contents                                flops (R06 run 4)
+chain      clock    contents                                flops (R08 run 6)
 =========  =======  ======================================  ===================
 0 to 7     clk_dsp  chain k of u_tile0, then of u_tile1     1,568, and 1,576
                     and so on to u_tile7                    for chains 3 and 7
@@ -298,8 +302,8 @@ chain      clock    contents                                flops (R06 run 4)
 Every scan flop has only an inverted output, so each one inverts the
 pattern. A chain of even length returns its pattern as shifted in, and a
 chain of odd length (chain 11) returns it inverted. The project's shift
-simulation passed a pattern through every chain of the routed netlist (R06
-run 4).
+simulation passed a pattern through every chain of the routed netlist (R08
+run 6).
 
 In the functional mode the tester holds scan_en at 0 and every scan_in
 steady. The scan_out ports are not timed in that mode, and the chip reads
@@ -333,6 +337,9 @@ as tight as the macro's own timing.
    * - the false paths of scan_in and scan_out in the functional mode
      - clock-to-output arcs at scan_out, and no arc at scan_in or scan_en,
        which is held at 0
+   * - the bounds of the speculation ring, from the ring register to
+       tile 0's and tile 4's carry_in and around the ring
+     - inside the macro, with no arc at a port
 
 The shift mode is not modelled. The chip times scan shift with dfe_top.v,
 both SPEF files and dfe_top_shift.sdc, or holds the ports to the shift
