@@ -31,6 +31,15 @@ R06   f03ef67  dfe_tile   make signoff, PASS    +1.1        0         +6.7      
 R06   f03ef67  dfe_top    make signoff, PASS    +151.5      0         +9.7        -         0      53,700 die
 R07   3d79314  dfe_tile   detailed route        +10.0       0         +5.1 (c)    -         0      2,998 die
 R07   3d79314  dfe_top    fill                  +17.9 (d)   0         +9.3        -         0      53,700 die
+R08   558c580  dfe_top    fill                  +25.4       0         +8.6        -         0      53,700 die
+R08   e04a281  dfe_tile   sign-off, PASS        +9.2        0         +6.4        -         0      2,998 die
+R08   e04a281  dfe_top    sign-off, PASS        +26.0 (d)   0         +8.5        -         0      53,700 die
+R08   f5e7e80  dfe_tile   ECO                   +8.7        0         +2.5        -         0      2,998 die
+R08   f5e7e80  dfe_top    fill                  +29.7 (e)   0         +8.0        -         0      53,700 die
+R08   f5e7e80  dfe_tile   sign-off, PASS        +8.4        0         +6.2        -         0      2,998 die
+R08   f5e7e80  dfe_top    sign-off, PASS        +11.7 (d)   0         +9.2        -         0      53,700 die
+R08   09103e6  dfe_tile   make signoff, PASS    +8.4        0         +6.2        -         0      2,998 die
+R08   09103e6  dfe_top    make signoff, PASS    +11.7 (d)   0         +9.2        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the
@@ -39,6 +48,8 @@ clock tree (runs R04); sign-off's timing of the routed tile is in R02.
 (c) at the clock stage, the last to repair hold.
 (d) the ring's bound to tile 0's carry_in, which counts the tile's setup time
 at the pin.
+(e) the layout tool's timer, in which the ring's bound to tile 0 counts the
+tile's setup time at the pin as well.
 
 ``make signoff`` rows: one rebuild of both levels from a clean checkout,
 with the sign-off command and the project's own checks.
@@ -46,4 +57,4 @@ with the sign-off command and the project's own checks.
 Records: r01_ntaps_trial.rst (R01), r02_tile_signoff.rst (R02),
 r03_top_layout.rst (R03), r04_tile_placement.rst (R04),
 r05_top_placement.rst (R05), r06_budgets_and_signoff.rst (R06),
-r07_ring_budget.rst (R07). Failed runs are described in their records.
+r07_ring_budget.rst (R07), r08_eco_and_release.rst (R08). Failed runs are described in their records.

@@ -1,0 +1,91 @@
+==============================
+Allemande-DFE release notes
+==============================
+
+Release 1.0
+===========
+
+Release 1.0 is the Allemande-DFE receive equalizer as a signed-off hard macro
+on ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C). It is commit
+09103e6. From a clean checkout of that commit, ``make signoff`` rebuilt
+both levels to GDS and gave SIGNOFF PASS on dfe_tile and on dfe_top, and every
+project check and the hand-off views passed. The sign-off command's release
+run (``signoff run --release``) then passed at both levels (runs R08).
+
+Contents
+--------
+
+- The RTL of dfe_top and dfe_tile (NTAPS 9), frozen since commit 511a3c2,
+  with the reference model, the testbench and the project's SRAM model.
+- The constraints of the functional and the shift mode at both levels.
+- The flow, from synthesis through floorplan, scan, power grid, placement,
+  clock tree, routing, the ECO stage, fill and GDS, driven by ``make``.
+- The hand-off views that ``make handoff`` writes into
+  build/dfe_top/handoff: GDS, LEF, Liberty at SS and FF, the netlist of the
+  top and the tile, the SPEF of each, the SDC of both modes, the pin order
+  file and a table of the pins. The integration notes describe them.
+
+Figures
+-------
+
+From the clean checkout's run (runs R08, run 6), and from run 5 in the tree
+where the figure is sign-off's own (equal in both, since the record check
+compared them).
+
+====================================  ==========================================
+figure                                release 1.0
+====================================  ==========================================
+throughput, bit-exact                 56 symbols per valid cycle
+latency, sample to decision           13 cycles, worst lane (limit 17)
+error sign to coefficient in use      6 cycles (limit 10)
+setup at SS                           tile +8.4 ps, top +11.7 ps
+hold at FF                            tile +6.2 ps, top +9.2 ps
+speculation ring                      tile 79.6 ps of 88 ps; top's share
+                                      128.2 ps of 200 ps
+flat timing across the levels         setup +69.7 ps at SS, hold +6.0 ps at FF
+clk_dsp skew, flat                    32.1 ps at SS, 24.3 ps at FF
+static IR drop, both levels summed    VDD 1.155%, VSS 1.181% (estimates)
+SLVT share                            tile 3.8%, top 8.1%
+outline                               336.528 x 159.57 um; tile 54.70 x 54.81 um
+cells                                 tile 10,045, top 13,927, 94,066 in all
+power at TT, workload                 95.5 mW (estimate)
+====================================  ==========================================
+
+
+Known limitations
+-----------------
+
+- The SRAM has a typical timing view only. Paths through it carry a 10%
+  derate and are estimates, and the IR figures assume 2.0 mW for each SRAM.
+  The GDS leaves the SRAMs as empty cells, since the kit has no layout of
+  them.
+- ASAP7 has no LVS deck and no antenna rules. Sign-off traced the GDS's metal
+  and vias to the cells' pins and extracted no device, and no antenna check
+  was made.
+- DRC markers in rules that stock blocks also break are not judged, and the
+  deck ran on a sample of the top's windows.
+- The tile's equivalence check rests 721 of its 4,869 compare points on
+  20,000 random cycles instead of a proof.
+- Two mutants survive within the limits: the tile's valid reset
+  (rtl/dfe_tile.sv, line 101), which any reset of the minimum length flushes
+  through the top, and a FREEZE write term (rtl/dfe_cfg_dsp.sv, line 154)
+  that no port can show.
+- The Liberty views model the functional mode only. They leave out the top's
+  path exceptions, so the bounds of the crossings between pclk and clk_dsp,
+  of the resets and of the ring must be carried by the chip's constraints.
+  The check of the views against the block's own timing compares the table
+  points at 0 ps transitions and 10 fF only.
+- The hand-off views are written from the flow's own extraction, not from
+  sign-off's.
+- The layout tool reads other port-to-port paths of the tile, such as the
+  feed-through from nbr_in to nbr_out, pessimistically for hold, and the ECO
+  stage can slow them by a repair that sign-off does not need.
+- The tile's clock stage reads the ring path from carry_in to carry_out
+  0.6 ps short on its placement estimates. Routed, the path has 8.7 ps in the
+  layout tool's timer and 8.4 ps in sign-off.
+- Items of the specification that no check covers: the production memory's
+  read-old-on-write behaviour, which the FIFO relies on and the integration
+  notes ask for, and the chip's bump plan, for which the IR figures assume
+  an array of 8 by 4 bumps at 43.2 um.
+- The top's bounds on the ring count the tile's setup time at carry_in, so
+  they are tighter than the ring budget by 18 to 22 ps.

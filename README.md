@@ -19,18 +19,23 @@ RTL freeze: the RTL and the reference model are frozen as they stand at commit 5
 added. A later RTL change updates that list in the same commit, and its message names the report,
 review finding or failing test that calls for it.
 
-**Signed off**: `make signoff` from a clean checkout at commit f03ef67 rebuilt both levels to GDS,
-gave SIGNOFF PASS on dfe_tile and on dfe_top, and passed every own check and the hand-off
-views (runs R06, run 6, 30 minutes on 8 threads). Open items outside the sign-off command are
-listed under Status. From that run's build/signoff.txt:
+**Release 1.0 is commit 09103e6.** From a clean checkout of it, `make signoff` rebuilt both
+levels to GDS through the ECO stage, gave SIGNOFF PASS on dfe_tile and on dfe_top, and passed
+every own check and the hand-off views; the sign-off command's release run (`signoff run
+--release`) then passed at both levels (runs R08, run 6). The release notes are in
+`doc/release_notes.rst`. From that run's build/signoff.txt:
 
 ```
-dfe_tile: SIGNOFF PASS dfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+dfe_tile: SIGNOFF PASS dfe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 dfe_top: SIGNOFF PASS dfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+PASS VDD: 1.155% in all (at most 2.0%)
+PASS VSS: 1.181% in all (at most 2.0%)
 PASS check-flat-timing: setup and hold met in func_SS func_FF shift_SS shift_FF
 PASS check-flat-skew: clk_dsp skew within 100 ps at SS FF
-PASS handoff-pins: 678 signal pins on every view (S 563, E 0, N 115, W 0)
+PASS check-ring-budget: every tile and the top's share within budget, top 128.2 of 200 ps
+PASS check-handoff-timing: 5188 arc edges at SS FF, none more than 1 ps optimistic
 PASS own checks and hand-off
+release run: SIGNOFF PASS dfe_tile: 28 passed; SIGNOFF PASS dfe_top: 30 passed
 ```
 
 ## Targets and results
@@ -40,42 +45,43 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 56 symbols per valid cycle, bit-exact | 56, bit-exact against the model | bench test=workload, 54fa703 |
-| latency, sample to decision, FIFO empty | at most 17 cycles | 13 (worst lane) | bench test=workload, 54fa703 |
-| error sign to coefficient in use | at most 10 cycles | 6 | bench test=workload, 54fa703 |
-| clock, setup at SS | 1.111 ns | tile +1.1 ps (the ring's pin-to-pin path); top +151.5 ps | R06 runs 2 and 3, 45ed087 |
-| hold at SS and FF | met | tile +21.8 / +6.7 ps; top +29.0 / +9.7 ps | R06 runs 2 and 3 |
-| skew within clk_dsp, flat | at most 100 ps | 26.6 ps at SS, 25.4 ps at FF over all 17,552 registers and SRAM clock pins; insertion 298.0 to 324.6 ps at SS | `make check-flat-skew`, R06 |
-| flat timing across the hierarchy | met | met in func and shift at SS and FF; setup +75.6 ps at SS, hold +6.4 ps at FF | `make checks`, R06 |
-| tile utilization, outline | 58%, near square | 57.9% at sizing (63.4% routed), 54.70 x 54.81 um | R06, R04 |
-| top outline, channels | about 2:1, at most 10 um | 336.5 x 159.6 um (2.11), 6.0 and 10.0 um | R05 |
-| layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R02, R03 |
-| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.242%; top 0.815% (VDD), 0.932% (VSS); sum 1.057%, 1.162% (estimates: SRAM at 2.0 mW) | R06; `make checks` |
-| SLVT share | at most 32% a level | tile 3.3%, top 6.1% | `make checks`, R06 |
-| cells | tile about 28,000, top about 14,000 | tile 10,050 (NTAPS 9), top 14,302 | R01, R06 |
-| sign-off | SIGNOFF PASS at every level | tile PASS; top PASS, in one `make signoff` from a clean checkout | R06 run 6, f03ef67 |
+| throughput | 56 symbols per valid cycle, bit-exact | 56, bit-exact against the model | bench test=workload, R08 run 6, 09103e6 |
+| latency, sample to decision, FIFO empty | at most 17 cycles | 13 (worst lane) | bench test=workload, R08 run 6 |
+| error sign to coefficient in use | at most 10 cycles | 6 | bench test=workload, R08 run 6 |
+| clock, setup at SS | 1.111 ns | tile +8.4 ps (the ring's pin-to-pin path, 79.6 of its 88 ps); top +11.7 ps (the ring's bound to tile 0) | R08 runs 5 and 6, 09103e6 |
+| hold at SS and FF | met | tile +25.7 / +6.2 ps; top +28.0 / +9.2 ps | R08 runs 5 and 6 |
+| speculation ring | one cycle: 8 tiles of 88 ps, top's share 200 ps | tiles 77.4 to 83.6 ps in the top's view, 79.6 ps in the tile's sign-off; top's share 128.2 ps | `make check-ring-budget`, R08 |
+| skew within clk_dsp, flat | at most 100 ps | 32.1 ps at SS, 24.3 ps at FF over every register and SRAM clock pin; insertion 302.3 to 334.3 ps at SS | `make check-flat-skew`, R08 |
+| flat timing across the hierarchy | met | met in func and shift at SS and FF; setup +69.7 ps at SS, hold +6.0 ps at FF | `make checks`, R08 |
+| hand-off timing models | no arc more optimistic than the block | 5,188 arc edges at SS and FF, none more than 1 ps optimistic | `make handoff`, R08 |
+| tile utilization, outline | 58%, near square; die 2,945 to 3,045 um2 | 57.9% at sizing, 54.70 x 54.81 um, 2,998 um2 | R08, sign-off goals |
+| top outline, channels | about 2:1, at most 10 um; die at most 54,250 um2 | 336.5 x 159.6 um (2.11), 53,700 um2, channels 6.0 and 10.0 um | R05, R08, sign-off goals |
+| layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R08 |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.201%; top 0.954% (VDD), 0.991% (VSS); sum 1.155%, 1.181% (estimates: SRAM at 2.0 mW) | R08; `make checks` |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.1% | `make checks`, R08 |
+| cells | tile about 10,000 (planned after the trial synthesis), top about 14,000 | tile 10,045 (NTAPS 9), top 13,927; 94,066 over both levels | R01, R08 |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels in one `make signoff` from a clean checkout, and in `--release` | R08 run 6, 09103e6 |
 
 ## Status
 
-- **Both levels give SIGNOFF PASS** on the layouts built from commit a00214f on: the tile with
-  setup +1.1 ps at SS and hold +6.7 ps at FF, the top with setup +151.5 ps and hold +9.7 ps
-  (runs R06). The tile's setup margin is that of the ring's pin-to-pin path against its 85 ps
-  budget.
-- The trial synthesis set NTAPS to 9 (R01). Every allowed value gives far fewer cells than the plan's
-  28,000 a tile, so the whole block is about 94,500 synthesized cells instead of 238,000. No logic
-  was added to reach the planned size.
-- The ring path meets the clock with 191.1 ps to spare in the filled top, and from tile 0's carry
-  flops with 205.7 ps. The top's share of the ring (the channel crossings, turns and return with their buffers, and
-  the ring register's output inverter, reset gate and a hold buffer at its input, 175.8 ps after
-  fill) is over its 150 ps budget, which names no cells; the tiles read 76.7 to 83.5 ps in the top's view against their
-  85 ps (R06). This split stays open.
-- The tile's ring path, carry_in to carry_out, passes with 1.1 ps at SS, and the layout tool's own
-  timer reads it at -23.3 ps after routing, 24.4 ps worse (tools/README.rst). A layout change that costs that path a few
-  picoseconds fails the tile's sign-off.
-- No ECO stage was written: both levels meet sign-off from the flow's own stages.
-- The hand-off views (`make handoff`) are written from the flow's own extraction of the filled top
-  and the routed tile, not from sign-off's. The timing models leave out the top's path exceptions,
-  so their arcs can only be tighter than the block's own timing.
+- **Closed.** Both levels give SIGNOFF PASS with margin on the ring at each level: the tile's
+  ring path takes 79.6 ps of its 88 ps and the top's share 128.2 ps of its 200 ps, both held by
+  the levels' own constraints and by `make check-ring-budget` (the specification, section Ring
+  budget; runs R07 and R08). The flow's own timer reads the tile's ring path as sign-off does.
+- **ECO stage.** Each level ends its layout with an ECO stage on the routed database
+  (`flow/dfe_tile/eco.tcl`, `flow/dfe_top/eco.tcl`), which found nothing to repair on the
+  release's layouts (runs R08).
+- The trial synthesis set NTAPS to 9 (R01). The planned size is 10,000 cells a tile, corrected from
+  the first estimate of 28,000; no logic was added to reach either.
+- Open, outside the sign-off command: the SRAM has a typical timing view only, so its paths and
+  the IR figures are estimates; ASAP7 has no LVS deck and no antenna rules; DRC markers in rules
+  that stock blocks break are not judged; the tile's equivalence check rests 721 of 4,869 points
+  on random cycles; two mutants survive within the limits; the hand-off views come from the
+  flow's own extraction. The release notes list these with their reasons.
+- The top's bounds to the tiles' carry_in count the tile's setup time at the pin, so they are
+  tighter than the budget by 18 to 22 ps (design review, RB1).
+- The tile's clock stage reads the ring path 0.6 ps short on its placement estimates; routed, it
+  has 8.7 ps in the flow's timer and 8.4 ps in sign-off.
 
 ## Documents
 
@@ -84,6 +90,7 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
 - `doc/interface.rst`: ports, registers, resets and the outcome wherever requests meet.
 - `doc/integration.rst`: the hard macro's views, pins, supply, clocks, resets, scan and timing models.
 - `doc/design_review.rst`: the review of the plan and of the design as built.
+- `doc/release_notes.rst`: what release 1.0 contains, its figures and its known limitations.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tb/README.rst`: what each testbench run checks.
 - `tools/README.rst`: the tools, their versions and which tool runs each step.
@@ -101,12 +108,13 @@ from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is k
 | command | what it does |
 |---|---|
 | `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, and the early sign-off run of both levels |
-| `make all` | every result from the committed files: the tile through routing and GDS, its views, the top through its last stage, and the pictures |
+| `make all` | every result from the committed files: the tile through routing, its ECO stage and GDS, its views, the top through its ECO stage, fill and GDS, and the pictures |
 | `make ntaps-sweep` | the tile's trial synthesis at NTAPS 5 to 9 |
 | `make signoff` | the whole sign-off: every level rebuilt to GDS, the sign-off command on the tile and then the top, the project's own checks and the hand-off views; it fails unless both verdicts are SIGNOFF PASS and every check passed |
 | `make signoff-dfe_tile` | the whole sign-off run of the tile |
-| `make checks` | the project's own checks: scan shift through every chain, the four-state reset simulation, SLVT share and outlines, the IR budget of both levels, flat timing and flat clock skew |
-| `make handoff` | the macro's hand-off views in `build/dfe_top/handoff`: GDS, LEF, Liberty at SS and FF, the netlist of the top and the tile, the SPEF of each, the SDC of both modes, the pin order file and a pin table, with a check that every view names the same ports |
+| `make eco-dfe_tile`, `make eco-dfe_top` | a level's layout through its ECO stage |
+| `make checks` | the project's own checks: scan shift through every chain, the four-state reset simulation, SLVT share and outlines, the IR budget of both levels, flat timing, flat clock skew and the ring budget |
+| `make handoff` | the macro's hand-off views in `build/dfe_top/handoff`: GDS, LEF, Liberty at SS and FF, the netlist of the top and the tile, the SPEF of each, the SDC of both modes, the pin order file and a pin table, with a check that every view names the same ports and one that holds the Liberty views' arcs to the block's own flat timing |
 | `make fifo-trial` | the FIFO bookkeeping's trial synthesis |
 
 A stage is redone when the content of its inputs changes, never for their dates. Results go to
