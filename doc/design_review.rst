@@ -242,9 +242,9 @@ Ring budget and ECO stage
 =========================
 
 The ring's budget was split anew and an ECO stage was added at each level.
-Both changes were then read by a reviewer who had no part in them, who
-recomputed the ring's arithmetic, worked hold at every register that the
-ring reaches, and timed the constraints and the flow's restated port delays
+Both changes were then read apart from their derivation: the ring's
+arithmetic was recomputed, hold was worked at every register that the ring
+reaches, and the constraints and the flow's restated port delays were timed
 in the layout tool and in OpenROAD on the routed layouts. The rows below are
 the faults that reading found, with the two that the derivation itself found
 first (RB0a and RB0b, runs R07).
