@@ -136,15 +136,15 @@ local and ends with pslverr 1 and prdata 0.
 A clk_dsp access makes one request and acknowledge transfer across the
 clocks. The class covers writes of the settings (FREEZE, STEP, REL_SHIFT,
 COEF_LOAD, C_LOAD, AMP_LOAD) and of COMMAND, and reads of the snapshots
-(CAPTURE_STATUS, FIFO_STATUS, FIFO_DROPS, COEF, C, AMP) and of CAPTURE. The
-pclk side raises the request with its address and data, which stay stable
-while the request is high. The clk_dsp side sees it through two flops, acts and
-raises the acknowledge when the action is complete. The pclk side sees the
-acknowledge through two flops, lowers the request at the next edge and ends
-the access with pready 1 in the cycle after that edge. The clk_dsp side lowers
-the acknowledge when it sees the request low, and the pclk side raises a new
-request only after it sees the acknowledge low. The number of wait states
-depends on the phase of the clocks.
+(CAPTURE_STATUS, FIFO_STATUS, FIFO_DROPS, FIFO_PEAK, COEF, C, AMP) and of
+CAPTURE. The pclk side raises the request with its address and data, which
+stay stable while the request is high. The clk_dsp side sees it through two
+flops, acts and raises the acknowledge when the action is complete. The pclk
+side sees the acknowledge through two flops, lowers the request at the next
+edge and ends the access with pready 1 in the cycle after that edge. The
+clk_dsp side lowers the acknowledge when it sees the request low, and the pclk
+side raises a new request only after it sees the acknowledge low. The number
+of wait states depends on the phase of the clocks.
 
 The clk_dsp side takes the request at the first edge at which it is idle and
 its synchronized request is 1. At the next edge it writes a setting's clk_dsp
@@ -182,6 +182,7 @@ offset         name            access      reset         class
 0x0024         CAPTURE_STATUS  RO          0             snapshot
 0x0030         FIFO_STATUS     RO          0             snapshot
 0x0034         FIFO_DROPS      RO          0             snapshot
+0x0038         FIFO_PEAK       RO          0             snapshot
 0x0100 + 4j    COEF_LOAD[j]    RW setting  see below     write clk_dsp, read local
 0x0140         C_LOAD          RW setting  0             write clk_dsp, read local
 0x0144         AMP_LOAD        RW setting  0x0001_0000   write clk_dsp, read local
@@ -194,6 +195,10 @@ offset         name            access      reset         class
 j runs from 0 to 8, which at NTAPS 9 covers every tap. Every other address is
 unmapped. The reset values of the snapshots are those of the clk_dsp state
 after rst_dsp_n.
+
+FIFO_PEAK is new in release 1.1, and every other address is mapped as in
+release 1.0. ID is the same in both releases, so software tells them apart
+only by a read of 0x0038, which ends with pslverr in release 1.0.
 
 Fields
 ------
@@ -221,13 +226,18 @@ STEP            [10:8]   STEP_C          step of the c integrator
 STEP            [18:16]  STEP_AMP        step of the A integrator
 REL_SHIFT       [2:0]    SHIFT           right shift of the reliability magnitude
 COMMAND         [0]      ARM             start a capture
-COMMAND         [1]      CLEAR           clear the overflow flag and FIFO_DROPS
+COMMAND         [1]      CLEAR           clear the overflow flag and FIFO_DROPS,
+                                         and restart FIFO_PEAK from the level
+                                         after the clear
 CAPTURE_STATUS  [0]      RUNNING         a capture is being taken
 CAPTURE_STATUS  [1]      DONE            the last capture has ended, sticky until
                                          the next arm
 FIFO_STATUS     [8:0]    LEVEL           words stored in the FIFO, 0 to 256
 FIFO_STATUS     [16]     OVERFLOW        sticky overflow flag
 FIFO_DROPS      [15:0]   DROPS           dropped words, saturating
+FIFO_PEAK       [8:0]    PEAK            the largest LEVEL held after any
+                                         clk_dsp edge since the last clk_dsp
+                                         reset or CLEAR, 0 to 256
 COEF_LOAD[j]    [19:0]   VALUE           loads integrator j (0x0004_0000 for j = 1,
                                          0 otherwise)
 C_LOAD          [19:0]   VALUE           loads the c integrator
@@ -401,7 +411,9 @@ follows.
    * - ARM and CLEAR in one write
      - both act in the same cycle
    * - CLEAR in the cycle of a drop
-     - the drop is counted after the clear, so FIFO_DROPS reads 1 and OVERFLOW is 1
+     - the drop is counted after the clear, so FIFO_DROPS reads 1, OVERFLOW is 1 and FIFO_PEAK reads 256
+   * - CLEAR in a cycle in which a word is stored in the FIFO or read out of it
+     - FIFO_PEAK takes the level after that edge, so a stored word counts in it and a read word does not. A word that bypasses the FIFO, or is read while another is written into its slot, does not change the level, so FIFO_PEAK takes the level held before that edge.
    * - drop with FIFO_DROPS at 0xFFFF
      - the counter stays at 0xFFFF
    * - load in the cycle of an integrator update
@@ -454,6 +466,8 @@ integrators    in    20*(NTAPS+2)   integrator k at [20k+19:20k]
 fifo_level     in    9
 fifo_overflow  in    1              sticky flag
 fifo_drops     in    16
+fifo_peak      in    9              largest level since the last reset or
+                                    clear
 cap_running    in    1
 cap_done       in    1
 cap_rd_req     out   1              one-cycle pulse, read macro cap_rd_macro at

@@ -374,8 +374,8 @@ OQ          3 word registers whose head is the output register (ldpc_data,
 ==========  ===================================================================
 
 Reset clears count, head, tail, the free map, inflight, oq_count,
-ldpc_valid, the overflow flag and the drop counter. It does not clear the
-SRAM.
+ldpc_valid, the overflow flag, the drop counter and the peak level. It does
+not clear the SRAM.
 
 Cycle rules
 -----------
@@ -412,6 +412,22 @@ Words land in OQ in order. Read data arriving at an edge goes behind the
 words that stay in OQ after the pop. A landing read and a bypassed word never
 meet because bypass needs inflight 0. The FIFO level is count. The FIFO
 drains in input gaps and holds its level while words flow in and out.
+
+Clear and peak level
+--------------------
+
+A clear (COMMAND.CLEAR) acts at the edge that ends the cycle of its strobe.
+It clears the overflow flag and the drop counter, and a drop at the same edge
+is counted after the clear.
+
+The peak level (FIFO_PEAK) after an edge is the largest count held after any
+edge since the last edge at which the clk_dsp domain was reset or a clear
+acted, that edge included. It is 0 after a reset. At the edge of a clear it
+takes the count after that edge, not 0, and at every later edge the larger of
+its old value and the new count. A word stored at the edge of a clear (case
+4) is therefore counted in the peak, a slot read and freed at that edge (case
+3) is not, and a drop (case 5) leaves the peak at 256. Cases 1 and 2 and a pop
+from OQ leave count as it was.
 
 Capture buffer
 ==============
