@@ -83,6 +83,7 @@ module dfe_model #(
   int queue_count;
   bit overflow_flag;
   int drop_count;
+  int peak_level;
   bit out_valid;
   bit [223:0] out_data;
 
@@ -139,6 +140,7 @@ module dfe_model #(
     queue_count = 0;
     overflow_flag = 1'b0;
     drop_count = 0;
+    peak_level = 0;
   endtask
 
   // settings and status for the testbench
@@ -170,9 +172,11 @@ module dfe_model #(
     end
   endtask
 
+  // the peak restarts from the present level, so call this while the level is still that of the clear's edge
   task automatic clear_overflow();
     overflow_flag = 1'b0;
     drop_count = 0;
+    peak_level = fifo_count;
   endtask
 
   function automatic logic [19:0] integrator(input int k);
@@ -190,6 +194,10 @@ module dfe_model #(
 
   function automatic int drops();
     return drop_count;
+  endfunction
+
+  function automatic int fifo_peak();
+    return peak_level;
   endfunction
 
   // a row is known once the edge that ends its cycle has passed
@@ -362,6 +370,8 @@ module dfe_model #(
       overflow_flag = 1'b1;
       if (drop_count < 65535) drop_count++;
     end
+
+    if (fifo_count > peak_level) peak_level = fifo_count;
   endtask
 
   initial begin

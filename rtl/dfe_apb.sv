@@ -39,6 +39,7 @@ module dfe_apb #(
   localparam logic [11:0] ACCEPT_WORD = 12'h00A;
   localparam logic [11:0] FIFO_STATUS_WORD = 12'h00C;
   localparam logic [11:0] FIFO_DROPS_WORD = 12'h00D;
+  localparam logic [11:0] FIFO_PEAK_WORD = 12'h00E;
 
   localparam logic [31:0] ID_VALUE = {16'hDFE0, 8'd56, 8'(NTAPS)};
   localparam logic [NTAPS+1:0] FREEZE_RESET = {1'b1, {(NTAPS + 1){1'b0}}};
@@ -86,6 +87,7 @@ module dfe_apb #(
   logic             hit_capture_status;
   logic             hit_fifo_status;
   logic             hit_fifo_drops;
+  logic             hit_fifo_peak;
   logic [LOADS-1:0] hit_load;
   logic [LOADS-1:0] hit_integrator;
   logic             hit_unused_load;
@@ -163,6 +165,7 @@ module dfe_apb #(
   assign hit_capture_status = register_space & (word == CAPTURE_STATUS_WORD);
   assign hit_fifo_status = register_space & (word == FIFO_STATUS_WORD);
   assign hit_fifo_drops = register_space & (word == FIFO_DROPS_WORD);
+  assign hit_fifo_peak = register_space & (word == FIFO_PEAK_WORD);
 
   for (genvar k = 0; k < LOADS; k++) begin : g_hit
     assign hit_load[k] = register_space & (word == load_word(k));
@@ -174,7 +177,7 @@ module dfe_apb #(
   assign hit_unused_integrator = register_space & (word[11:4] == 8'h08) & (word[3:0] >= 4'(NTAPS)) & (word[3:0] <= 4'd8);
 
   assign dsp_write = pwrite & (hit_freeze | hit_step | hit_rel_shift | hit_command | (|hit_load) | hit_unused_load);
-  assign dsp_read = !pwrite & (hit_capture_status | hit_fifo_status | hit_fifo_drops | (|hit_integrator) | hit_unused_integrator | capture_space);
+  assign dsp_read = !pwrite & (hit_capture_status | hit_fifo_status | hit_fifo_drops | hit_fifo_peak | (|hit_integrator) | hit_unused_integrator | capture_space);
   assign dsp_access = dsp_write | dsp_read;
 
   assign mapped = hit_id
@@ -188,6 +191,7 @@ module dfe_apb #(
                 | hit_capture_status
                 | hit_fifo_status
                 | hit_fifo_drops
+                | hit_fifo_peak
                 | (|hit_load)
                 | (|hit_integrator)
                 | hit_unused_load

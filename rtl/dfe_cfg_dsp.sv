@@ -24,6 +24,7 @@ module dfe_cfg_dsp #(
   input  logic [8:0]              fifo_level,
   input  logic                    fifo_overflow,
   input  logic [15:0]             fifo_drops,
+  input  logic [8:0]              fifo_peak,
   input  logic                    cap_running,
   input  logic                    cap_done,
   output logic                    cap_rd_req,
@@ -44,6 +45,7 @@ module dfe_cfg_dsp #(
   localparam logic [11:0] ACCEPT_WORD = 12'h00A;
   localparam logic [11:0] FIFO_STATUS_WORD = 12'h00C;
   localparam logic [11:0] FIFO_DROPS_WORD = 12'h00D;
+  localparam logic [11:0] FIFO_PEAK_WORD = 12'h00E;
 
   localparam logic [NTAPS+1:0] FREEZE_RESET = {1'b1, {(NTAPS + 1){1'b0}}};
   localparam logic [2:0] REL_SHIFT_RESET = 3'd3;
@@ -89,6 +91,7 @@ module dfe_cfg_dsp #(
   logic        hit_capture_status;
   logic        hit_fifo_status;
   logic        hit_fifo_drops;
+  logic        hit_fifo_peak;
   logic [LOADS-1:0] hit_load;
   logic [LOADS-1:0] hit_integrator;
   logic        in_macro;
@@ -140,6 +143,7 @@ module dfe_cfg_dsp #(
   assign hit_capture_status = !capture_space & (word == CAPTURE_STATUS_WORD);
   assign hit_fifo_status = !capture_space & (word == FIFO_STATUS_WORD);
   assign hit_fifo_drops = !capture_space & (word == FIFO_DROPS_WORD);
+  assign hit_fifo_peak = !capture_space & (word == FIFO_PEAK_WORD);
 
   for (genvar k = 0; k < LOADS; k++) begin : g_hit
     assign hit_load[k] = !capture_space & (word == load_word(k));
@@ -245,6 +249,9 @@ module dfe_cfg_dsp #(
     end
     if (hit_fifo_drops) begin
       snapshot[15:0] = fifo_drops;
+    end
+    if (hit_fifo_peak) begin
+      snapshot[8:0] = fifo_peak;
     end
     for (int k = 0; k < LOADS; k++) begin
       if (hit_integrator[k]) begin

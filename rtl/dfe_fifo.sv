@@ -10,7 +10,8 @@ module dfe_fifo (
   output logic         ldpc_valid,
   output logic [8:0]   level,
   output logic         overflow,
-  output logic [15:0]  drops
+  output logic [15:0]  drops,
+  output logic [8:0]   peak
 );
 
   logic [8:0]   count;
@@ -35,6 +36,8 @@ module dfe_fifo (
   logic [15:0]  drops_next;
   logic         state_clk;
   logic         error_clk;
+  logic         peak_raise;
+  logic         peak_clk;
   logic         push;
   logic [223:0] push_data;
   logic [255:0] read_word;
@@ -118,6 +121,25 @@ module dfe_fifo (
     end else begin
       overflow <= drop | (overflow & ~clear);
       drops    <= drops_next;
+    end
+  end
+
+  // peak level since the last reset or clear
+  // the level moves by at most one word an edge and never passes the peak, so only a store at the peak raises it
+  assign peak_raise = store & (count == peak);
+
+  dfe_clock_gate u_peak_gate (
+    .clk        (clk),
+    .enable     (peak_raise | clear | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    if (!rst_n) begin
+      peak <= '0;
+    end else begin
+      peak <= count_next;
     end
   end
 

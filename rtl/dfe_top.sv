@@ -43,6 +43,7 @@ module dfe_top (
   logic [8:0]            fifo_level;
   logic                  fifo_overflow;
   logic [15:0]           fifo_drops;
+  logic [8:0]            fifo_peak;
   logic                  cap_running;
   logic                  cap_done;
   logic                  cap_rd_req;
@@ -118,6 +119,7 @@ module dfe_top (
     .fifo_level   (fifo_level),
     .fifo_overflow(fifo_overflow),
     .fifo_drops   (fifo_drops),
+    .fifo_peak    (fifo_peak),
     .cap_running  (cap_running),
     .cap_done     (cap_done),
     .cap_rd_req   (cap_rd_req),
@@ -424,7 +426,8 @@ module dfe_top (
     .ldpc_valid(fifo_valid),
     .level     (fifo_level),
     .overflow  (fifo_overflow),
-    .drops     (fifo_drops)
+    .drops     (fifo_drops),
+    .peak      (fifo_peak)
   );
 
   // The output register clears only at the first edge inside a clk_dsp reset, so its valid is
