@@ -29,3 +29,9 @@ proc repair_routed_layout {hold_margin} {
     repair_routed_timing -skip_antennas -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
         -repair_args {-sequence {size buffer vt_swap}} -hold_args [list -hold_missed_only -hold_beyond $hold_margin]
 }
+
+# the netlist in memory changed until its registers, blocks and ports get the signals of the
+# netlist in the file, keeping the cells that still serve
+proc follow_netlist {file} {
+    update_netlist $file
+}

@@ -4,12 +4,12 @@ TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; eqcheck --version)
 # slow-corner libraries in the order of flow/common.tcl
 TOOL_LIBRARIES := $(shell echo 'source flow/common.tcl; puts [liberty_files SS]' | tclsh)
 
-# synthesis of level $(1) into BUILD/$(1)/synth
+# synthesis of level $(1) into BUILD/$(1)/synth, or into BUILD/$(1)/$(2) from the RTL files $(3)
 define run_synthesis
-	TOP=$($(1)_TOP) RTL="$($(1)_RTL)" SDC=$(firstword $($(1)_SDC)) OUT=$(BUILD)/$(1)/synth THREADS=$(THREADS) \
-	  gatesyn --run-record $(BUILD)/$(1)/synth/run.json tools/synth.tcl \
-	  > $(BUILD)/$(1)/synth/log 2>&1 || { tail -30 $(BUILD)/$(1)/synth/log; exit 1; }
-	grep -h 'FLOW-040\|PROOF-001' $(BUILD)/$(1)/synth/log
+	TOP=$($(1)_TOP) RTL="$(or $(3),$($(1)_RTL))" SDC=$(firstword $($(1)_SDC)) OUT=$(BUILD)/$(1)/$(or $(2),synth) THREADS=$(THREADS) \
+	  gatesyn --run-record $(BUILD)/$(1)/$(or $(2),synth)/run.json tools/synth.tcl \
+	  > $(BUILD)/$(1)/$(or $(2),synth)/log 2>&1 || { tail -30 $(BUILD)/$(1)/$(or $(2),synth)/log; exit 1; }
+	grep -h 'FLOW-040\|PROOF-001' $(BUILD)/$(1)/$(or $(2),synth)/log
 endef
 
 # layout stage $(2) of level $(1), flow/$(1)/$(2).tcl, into BUILD/$(1)/$(2). Under --no-guess a
@@ -53,6 +53,10 @@ dfe_tile_route_ALLOW := DRT-9890
 # first (STA-1556). Its repair routes again, with metal density left to the deck (DRT-9890), and
 # counts antenna violations before and after, for which the kit's LEF has no rules (ANT-9700).
 dfe_tile_eco_ALLOW := STA-1556 DRT-9890 ANT-9700
+# The spare stage times as the ECO stage does. Its spare flops join leaves of the clock tree whose
+# extracted parasitics lack them until the routed tile is extracted again (STA-3192).
+dfe_tile_spares_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
+dfe_tile_spares_ALLOW := STA-1556 DRT-9890 ANT-9700 STA-3192
 
 # At the top, the tile's model has pins without arcs, because bit 0 of each correlator sum is
 # constant and scan_en reaches only scan muxes (STA-9716), and pins that switch together
@@ -69,6 +73,10 @@ dfe_top_handoff_fast_ALLOW := LPN-0006
 dfe_top_route_ALLOW := DRT-9890
 dfe_top_eco_ALLOW := DRT-9890 ANT-9700
 dfe_top_fill_ALLOW := DRT-9890
+# The patch stage times as the ECO stage does, and its new loads join nets whose extracted
+# parasitics lack them until the patched top is extracted again (STA-3192).
+dfe_top_patch_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
+dfe_top_patch_ALLOW := DRT-9890 ANT-9700 STA-3192
 
 # equivalence of the netlist of stage $(2) of level $(1) with the RTL, in BUILD/$(1)/equiv_$(2).
 # The job's inputs lie one folder below it and outside the build link, as the checker asks. Behind
