@@ -67,7 +67,7 @@
    "+test=resets",
    "+test=reset_min",
    "+test=idle_load",
-   "+test=registers",
+   "+test=registers+fifo_peak",
    "+test=capture",
    "+test=settings",
    "+test=extremes",

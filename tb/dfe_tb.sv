@@ -20,6 +20,7 @@ module dfe_tb;
   localparam logic [15:0] ADDR_CAPTURE_STATUS = 16'h0024;
   localparam logic [15:0] ADDR_FIFO_STATUS = 16'h0030;
   localparam logic [15:0] ADDR_FIFO_DROPS = 16'h0034;
+  localparam logic [15:0] ADDR_FIFO_PEAK = 16'h0038;
   localparam logic [15:0] ADDR_COEF_LOAD = 16'h0100;
   localparam logic [15:0] ADDR_C_LOAD = 16'h0140;
   localparam logic [15:0] ADDR_AMP_LOAD = 16'h0144;
@@ -604,6 +605,26 @@ module dfe_tb;
     fifo_history[int'(tb_cycle % HISTORY)] = {15'd0, model.overflow(), 7'd0, 9'(model.fifo_level())};
   end
 
+  // the bench's own FIFO peak: the highest level the model held after any edge since the last
+  // reset edge or CLEAR; apply_clear restarts it
+  int peak_level = 0;
+  bit peak_watch = 1'b0;
+  int model_peak_history [HISTORY];
+
+  function automatic int model_peak();
+    return model.fifo_peak();
+  endfunction
+
+  always @(negedge clk_dsp) begin
+    if (model.in_reset)
+      peak_level = 0;
+    else if (model.fifo_level() > peak_level)
+      peak_level = model.fifo_level();
+    model_peak_history[int'(tb_cycle % HISTORY)] = model_peak();
+    if (peak_watch && model_peak() != peak_level)
+      fail($sformatf("the model's FIFO peak is %0d, the bench's %0d", model_peak(), peak_level));
+  end
+
   // APB master; outputs are sampled half a nanosecond before the rising edge
   bit apb_abort_on_reset = 1'b1;
   int apb_wait_limit = 4000;
@@ -905,6 +926,48 @@ module dfe_tb;
     read_reg(ADDR_FIFO_DROPS, data);
     if (data !== 32'(model.drops()))
       fail($sformatf("%s: FIFO_DROPS reads %h, the model counts %0d", where, data, model.drops()));
+  endtask
+
+  // CLEAR with the level steady or rising, so that the highest level since its edge is the level now
+  task automatic apply_clear();
+    write_reg(ADDR_COMMAND, 32'h2);
+    model.clear_overflow();
+    peak_level = model.fifo_level();
+  endtask
+
+  // FIFO_STATUS and FIFO_PEAK with the level steady, against the model and against the level and
+  // peak that the stimulus gives (-1 where it gives none)
+  task automatic check_peak(input string where, input int level, input int peak);
+    logic [31:0] data;
+    read_reg(ADDR_FIFO_STATUS, data);
+    if (data !== {15'd0, model.overflow(), 7'd0, 9'(model.fifo_level())})
+      fail($sformatf("%s: FIFO_STATUS reads %h, the model has level %0d overflow %0d", where, data,
+                     model.fifo_level(), model.overflow()));
+    if (level >= 0 && data[8:0] !== 9'(level))
+      fail($sformatf("%s: FIFO_STATUS reads level %0d, the stimulus gives %0d", where, data[8:0], level));
+    read_reg(ADDR_FIFO_PEAK, data);
+    if (data !== 32'(model_peak()))
+      fail($sformatf("%s: FIFO_PEAK reads %h, the model holds %0d", where, data, model_peak()));
+    if (peak >= 0 && data !== 32'(peak))
+      fail($sformatf("%s: FIFO_PEAK reads %h, the stimulus gives %0d", where, data, peak));
+  endtask
+
+  // a FIFO_PEAK snapshot taken in traffic holds the model's peak of one cycle of the access
+  task automatic check_peak_snapshot(input string where);
+    logic [31:0] data;
+    bit found;
+    found = 1'b0;
+    read_reg(ADDR_FIFO_PEAK, data);
+    if (apb_end_cycle - apb_start_cycle >= HISTORY - 4) begin
+      fail($sformatf("%s: the snapshot read took %0d cycles", where, apb_end_cycle - apb_start_cycle));
+      return;
+    end
+    for (longint c = apb_start_cycle; c <= apb_end_cycle; c++)
+      if (data === 32'(model_peak_history[int'(c % HISTORY)]))
+        found = 1'b1;
+    if (!found)
+      fail($sformatf("%s: FIFO_PEAK read %h in traffic, a peak the model did not hold in cycles %0d to %0d",
+                     where, data, apb_start_cycle, apb_end_cycle));
   endtask
 
   task automatic wait_pclk_running();
@@ -2007,13 +2070,12 @@ module dfe_tb;
     int waits;
     logic [31:0] rdata;
     logic [31:0] value;
-    logic [15:0] unmapped [22] = '{16'h001C, 16'h0028, 16'h002C, 16'h0038, 16'h003C, 16'h0040, 16'h0080,
-                                 16'h00FC, 16'h0124, 16'h0128, 16'h013C, 16'h0148, 16'h01FC, 16'h0224,
-                                 16'h023C, 16'h0248, 16'h0300, 16'h1000, 16'h3FFC, 16'h8000, 16'hC000,
-                                 16'hFFFC};
-    logic [15:0] read_only [13] = '{ADDR_ID, ADDR_STATUS, ADDR_CAPTURE_STATUS, ADDR_FIFO_STATUS, ADDR_FIFO_DROPS,
-                                  ADDR_COEF, ADDR_COEF + 16'h4, ADDR_COEF + 16'h20, ADDR_C, ADDR_AMP,
-                                  ADDR_CAPTURE, ADDR_CAPTURE + 16'h1FE4, ADDR_CAPTURE + 16'h3FFC};
+    logic [15:0] unmapped [21] = '{16'h001C, 16'h0028, 16'h002C, 16'h003C, 16'h0040, 16'h0080, 16'h00FC,
+                                 16'h0124, 16'h0128, 16'h013C, 16'h0148, 16'h01FC, 16'h0224, 16'h023C,
+                                 16'h0248, 16'h0300, 16'h1000, 16'h3FFC, 16'h8000, 16'hC000, 16'hFFFC};
+    logic [15:0] read_only [14] = '{ADDR_ID, ADDR_STATUS, ADDR_CAPTURE_STATUS, ADDR_FIFO_STATUS, ADDR_FIFO_DROPS,
+                                  ADDR_FIFO_PEAK, ADDR_COEF, ADDR_COEF + 16'h4, ADDR_COEF + 16'h20, ADDR_C,
+                                  ADDR_AMP, ADDR_CAPTURE, ADDR_CAPTURE + 16'h1FE4, ADDR_CAPTURE + 16'h3FFC};
 
     // reset values
     expect_local(ADDR_ID, ID_VALUE, "ID");
@@ -2032,6 +2094,7 @@ module dfe_tb;
     expect_reg(ADDR_CAPTURE_STATUS, 32'h0, "CAPTURE_STATUS");
     expect_reg(ADDR_FIFO_STATUS, 32'h0, "FIFO_STATUS");
     expect_reg(ADDR_FIFO_DROPS, 32'h0, "FIFO_DROPS");
+    expect_reg(ADDR_FIFO_PEAK, 32'h0, "FIFO_PEAK");
     for (int j = 0; j < 9; j++)
       expect_reg(ADDR_COEF + 16'(4 * j), j < NTAPS ? {12'h0, reset_integrator(j)} : 32'h0,
                  $sformatf("COEF[%0d]", j));
@@ -2067,6 +2130,7 @@ module dfe_tb;
     expect_reg(ADDR_CAPTURE_STATUS, 32'h0, "CAPTURE_STATUS after a write");
     expect_reg(ADDR_FIFO_STATUS, 32'h0, "FIFO_STATUS after a write");
     expect_reg(ADDR_FIFO_DROPS, 32'h0, "FIFO_DROPS after a write");
+    expect_reg(ADDR_FIFO_PEAK, 32'h0, "FIFO_PEAK after a write");
     check_integrators("after writes to read-only registers");
 
     // read-write fields and unused bits
@@ -2146,6 +2210,173 @@ module dfe_tb;
       fail("irq is still set after IRQ_STATUS was cleared");
     expect_reg(ADDR_CAPTURE_STATUS, 32'h2, "CAPTURE_STATUS stays DONE");
     check_shadows("end of registers");
+  endtask
+
+  // FIFO_PEAK: peaks set by ldpc_ready stalls, CLEAR with and without words stored, rst_dsp_n
+  task automatic test_fifo_peak();
+    logic [31:0] data;
+    logic [31:0] held;
+    longint start;
+    longint finish;
+    bit found;
+    int level;
+    int cleared;
+    int high;
+    source = SRC_RANDOM;
+    peak_watch = 1'b1;
+    check_peak("after power-up", 0, 0);
+
+    // the output queue takes the first three words of a stall and the FIFO the rest
+    traffic(0, 0);
+    push(1'b1, 1'b0, 8);
+    push(1'b0, 1'b0, 40);
+    play();
+    check_peak("8 words in a stall", 5, 5);
+    push(1'b1, 1'b0, 35);
+    push(1'b0, 1'b0, 40);
+    play();
+    check_peak("35 more words", 40, 40);
+
+    // the level falls and the peak holds
+    push(1'b0, 1'b1, 12);
+    push(1'b0, 1'b0, 20);
+    play();
+    level = model.fifo_level();
+    if (level == 0 || level >= 40)
+      fail($sformatf("12 cycles of ready left the level at %0d", level));
+    check_peak("level fallen from 40", level, 40);
+
+    // full, with four words dropped
+    push(1'b1, 1'b0, 256 - level + 4);
+    push(1'b0, 1'b0, 40);
+    play();
+    check_peak("FIFO full", 256, 256);
+    expect_reg(ADDR_FIFO_DROPS, 32'd4, "FIFO_DROPS with the FIFO full");
+
+    // CLEAR while every word is dropped: the drops go on after it, the peak stays 256
+    traffic(1000, 0);
+    run(20);
+    apply_clear();
+    traffic(0, 0);
+    run(30);
+    check_peak("CLEAR while words are dropped", 256, 256);
+    read_reg(ADDR_FIFO_DROPS, data);
+    if (data == 0 || data < 32'(model.drops()))
+      fail($sformatf("FIFO_DROPS reads %h after a CLEAR among drops, the model counts %0d since its own clear",
+                     data, model.drops()));
+    push(1'b0, 1'b1, 90);
+    push(1'b0, 1'b0, 20);
+    play();
+    level = model.fifo_level();
+    if (level < 150 || level > 200)
+      fail($sformatf("90 cycles of ready left the level at %0d", level));
+    check_peak("level fallen from 256", level, 256);
+
+    // writes to the read-only register are ignored
+    write_local(ADDR_FIFO_PEAK, 32'h0);
+    write_local(ADDR_FIFO_PEAK, 32'hFFFF_FFFF);
+    check_peak("writes to FIFO_PEAK", level, 256);
+
+    // CLEAR with words stored sets the peak to the level, not to 0
+    cleared = level;
+    apply_clear();
+    check_peak("CLEAR with words stored", cleared, cleared);
+    expect_reg(ADDR_FIFO_DROPS, 32'h0, "FIFO_DROPS after CLEAR");
+    push(1'b1, 1'b0, 30);
+    push(1'b0, 1'b0, 40);
+    play();
+    check_peak("30 words after CLEAR", cleared + 30, cleared + 30);
+    push(1'b0, 1'b1, 40);
+    push(1'b0, 1'b0, 20);
+    play();
+    check_peak("level fallen after CLEAR", -1, cleared + 30);
+
+    // CLEAR while the level falls: the peak is the level after the edge at which it acted, which
+    // the bench finds among the model's levels during the write; the model takes the level at
+    // the write's end, so the two agree again only after the next CLEAR
+    traffic(0, 1000);
+    run(10);
+    write_reg(ADDR_COMMAND, 32'h2);
+    start = apb_start_cycle;
+    finish = apb_end_cycle;
+    model.clear_overflow();
+    peak_level = model.fifo_level();
+    read_reg(ADDR_FIFO_PEAK, data);
+    found = 1'b0;
+    for (longint c = start; c <= finish; c++)
+      if (data === {23'd0, fifo_history[int'(c % HISTORY)][8:0]})
+        found = 1'b1;
+    if (!found || data <= 32'(model.fifo_level()))
+      fail($sformatf("FIFO_PEAK reads %h after a CLEAR while the level fell, not a level of cycles %0d to %0d",
+                     data, start, finish));
+    drain();
+    traffic(0, 0);
+    read_reg(ADDR_FIFO_PEAK, held);
+    if (held !== data)
+      fail($sformatf("FIFO_PEAK moved from %h to %h while the FIFO drained", data, held));
+
+    // CLEAR with the FIFO empty
+    apply_clear();
+    check_peak("CLEAR with the FIFO empty", 0, 0);
+
+    // reads while words flow: the peak grows, then holds while the FIFO drains
+    traffic(950, 700);
+    repeat (10) begin
+      check_peak_snapshot("rising traffic");
+      check_snapshot(-1, "rising traffic");
+    end
+    traffic(700, 1000);
+    repeat (6) begin
+      check_peak_snapshot("draining traffic");
+      check_snapshot(-1, "draining traffic");
+    end
+    quiesce();
+    traffic(0, 0);
+    run(20);
+    if (model_peak() == 0)
+      fail("the traffic stored no word");
+    check_peak("after the traffic", -1, peak_level);
+
+    // CLEAR while the level rises from a few words, below an older and higher peak
+    drain();
+    traffic(0, 0);
+    push(1'b1, 1'b0, 253);
+    push(1'b0, 1'b0, 40);
+    play();
+    high = peak_level > 250 ? peak_level : 250;
+    check_peak("250 words", 250, high);
+    traffic(0, 1000);
+    while (model.fifo_level() > 10)
+      run(1);
+    traffic(0, 0);
+    run(20);
+    level = model.fifo_level();
+    check_peak("drained to a few words", level, high);
+    traffic(1000, 0);
+    apply_clear();
+    check_peak_snapshot("rising level after CLEAR");
+    traffic(0, 0);
+    run(30);
+    level = model.fifo_level();
+    if (level >= high || level <= 10)
+      fail($sformatf("the level after CLEAR rose to %0d, the old peak is %0d", level, high));
+    check_peak("CLEAR while the level rises", level, level);
+
+    // rst_dsp_n while words flow and are stored; input stops during the resend, before COMMIT
+    traffic(900, 300);
+    run(100);
+    pulse_resets(1'b1, 1'b0, reset_min_ns);
+    run(100);
+    quiesce();
+    after_reset("rst_dsp_n with words stored", 1'b1, 1'b0);
+    traffic(0, 0);
+    check_peak("after rst_dsp_n", 0, 0);
+    push(1'b1, 1'b0, 10);
+    push(1'b0, 1'b0, 40);
+    play();
+    check_peak("7 words after rst_dsp_n", 7, 7);
+    drain();
+    check_peak("drained after rst_dsp_n", 0, 7);
   endtask
 
   // capture: arm, 256 cycles, flags, readback of every row against the model
@@ -2467,15 +2698,8 @@ module dfe_tb;
       fail($sformatf("c adapted to %0d against a post-cursor of 6", c));
   endtask
 
-  initial begin : main
-    wait (setup_done);
-    case (test_name)
-      "workload":    watchdog_ns = 400000.0;
-      "adaptation":  watchdog_ns = 400000.0;
-      default:       watchdog_ns = 1500000.0;
-    endcase
-    power_up();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload":    test_workload();
       "gaps":        test_gaps();
       "stalls":      test_stalls();
@@ -2483,14 +2707,38 @@ module dfe_tb;
       "reset_min":   test_reset_min();
       "idle_load":   test_idle_load();
       "registers":   test_registers();
+      "fifo_peak":   test_fifo_peak();
       "capture":     test_capture();
       "settings":    test_settings();
       "extremes":    test_extremes();
       "reliability": test_reliability();
       "adaptation":  test_adaptation();
-      default:       fail($sformatf("unknown test %s", test_name));
+      default:       fail($sformatf("unknown test %s", name));
     endcase
-    drain();
+  endtask
+
+  // +test takes several tests joined by +, each from its own power-up, because sign-off allows a
+  // bench twelve runs
+  initial begin : main
+    string tests [$];
+    int start;
+    wait (setup_done);
+    case (test_name)
+      "workload":    watchdog_ns = 400000.0;
+      "adaptation":  watchdog_ns = 400000.0;
+      default:       watchdog_ns = 1500000.0;
+    endcase
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (tests[i]) begin
+      power_up();
+      run_test(tests[i]);
+      drain();
+    end
     if (words_out > words_in)
       fail($sformatf("%0d words out for %0d accepted", words_out, words_in));
     finish_run();
