@@ -1,6 +1,6 @@
 # the project's own checks beyond sign-off, with their results in BUILD/checks; the top's are taken
 # from its last layout stage
-TOP_CHECK_STAGE ?= $(if $(wildcard flow/dfe_top/fill.tcl),fill,global_route)
+TOP_CHECK_STAGE ?= patch
 CHECK_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(TOP_BUILD)/views/dfe_tile.lef
 
 # the kit's cell models, which name only RVT cells, renamed once for each flavour the flow uses
@@ -18,11 +18,11 @@ $(CELL_MODELS): $(addprefix $(KIT_MODELS)/,$(KIT_MODEL_FILES))
 	done
 	ls $(@D)/*.v > $@
 
-# netlists of the routed tile and of the top's last stage
+# netlists of the tile with its spares and of the top's last stage
 TOP_NETLIST := $(CHECKS)/netlists/dfe_top_$(TOP_CHECK_STAGE).v
-$(CHECKS)/netlists/dfe_tile.v: $(TILE_BUILD)/eco/outputs.sha256 scripts/def_netlist.tcl
+$(CHECKS)/netlists/dfe_tile.v: $(TILE_BUILD)/spares/outputs.sha256 scripts/def_netlist.tcl
 	mkdir -p $(@D)
-	DEF=$(TILE_BUILD)/eco/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
+	DEF=$(TILE_BUILD)/spares/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 $(TOP_NETLIST): $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
   scripts/def_netlist.tcl
@@ -31,11 +31,13 @@ $(TOP_NETLIST): $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 $(TOP_BUILD)/view
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 
 # scan shift through every chain of a level's netlist, with scan_en high. The chains are traced
-# first, and their lengths are what the simulation expects. Seen to fail: SCAN_FAULT=cut ties the
-# first SI pin of the netlist to 0 (the trace and the simulation fail that chain), SCAN_FAULT=length
-# makes the simulation expect chain 0 one flop longer than traced.
+# first, and their lengths are what the simulation expects; spare flops stay out of them, tied low.
+# Seen to fail: SCAN_FAULT=cut ties the first SI pin of the netlist to 0 (the trace and the
+# simulation fail that chain), SCAN_FAULT=length makes the simulation expect chain 0 one flop longer
+# than traced, SCAN_FAULT=spare puts the first spare flop's SE on scan_en.
 SCAN_FAULT :=
 scan_cut = sed -i '0,/\.SI([^)]*)/s//.SI(1\x27b0)/'
+scan_spare = perl -0pi -e 's/(spare_\d+_flop_1 \(.*?\.SE\()[^)]*\)/$${1}scan_en)/s'
 scan_longer = perl -pi -e 's/(chain_length_0=)(\d+)/$$1.($$2+1)/e'
 scan_chains_dfe_tile := 8
 scan_chains_dfe_top := 12
@@ -48,6 +50,7 @@ define run_scan_check
 	mkdir -p $(CHECKS)/scan_$(1)
 	cp $(scan_netlist_$(1)) $(CHECKS)/scan_$(1)/netlist.v
 	$(if $(filter cut,$(SCAN_FAULT)),$(scan_cut) $(CHECKS)/scan_$(1)/netlist.v)
+	$(if $(filter spare,$(SCAN_FAULT)),$(scan_spare) $(CHECKS)/scan_$(1)/netlist.v)
 	python3 scripts/scan_chains.py --top $(1) --chains $(scan_chains_$(1)) --plusargs $(CHECKS)/scan_$(1)/plusargs \
 	  --netlist $(CHECKS)/scan_$(1)/netlist.v $(filter %.v,$(scan_files_$(1))) | tee $(CHECKS)/scan_$(1)/trace.log \
 	  || touch $(CHECKS)/scan_$(1)/broken
@@ -80,9 +83,9 @@ check-four-state-dfe_tile: $(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.s
 # top's last stage. Seen to fail: SLVT_ARGS=--slvt-limit 0.01.
 SLVT_ARGS :=
 .PHONY: check-slvt
-check-slvt: $(TILE_BUILD)/eco/outputs.sha256 $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/slvt_share.py
+check-slvt: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/slvt_share.py
 	mkdir -p $(CHECKS)
-	python3 scripts/slvt_share.py --tile-def $(TILE_BUILD)/eco/dfe_tile.def \
+	python3 scripts/slvt_share.py --tile-def $(TILE_BUILD)/spares/dfe_tile.def \
 	  --tile-record $(TILE_BUILD)/floorplan/figures.json --top-def $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.def \
 	  --lef $(CHECK_LEFS) $(SLVT_ARGS) | tee $(CHECKS)/slvt.log
 
@@ -112,7 +115,7 @@ check-flat-timing: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_tim
 	for run in $(FLAT_RUNS); do \
 	  { MODE=$${run%_*} CORNER=$${run#*_} MARGIN=$(FLAT_MARGIN) SRAM_LIB=$(SRAM_LIB) \
 	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
-	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/eco/dfe_tile.spef \
+	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/spares/dfe_tile.spef \
 	      REPORT=$(CHECKS)/flat/$$run.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl \
 	      > $(CHECKS)/flat/$$run.log 2>&1 && echo 0 > $(CHECKS)/flat/$$run.status || echo $$? > $(CHECKS)/flat/$$run.status; } & \
 	done; wait
@@ -138,7 +141,7 @@ check-flat-skew: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_skew.
 	for corner in $(SKEW_CORNERS); do \
 	  { CORNER=$$corner LIMIT=$(SKEW_LIMIT) SRAM_LIB=$(SRAM_LIB) \
 	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
-	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/eco/dfe_tile.spef \
+	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/spares/dfe_tile.spef \
 	      REPORT=$(CHECKS)/skew/$$corner.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_skew.tcl \
 	      > $(CHECKS)/skew/$$corner.log 2>&1 && echo 0 > $(CHECKS)/skew/$$corner.status || echo $$? > $(CHECKS)/skew/$$corner.status; } & \
 	done; wait
@@ -160,9 +163,24 @@ check-ring-budget: $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/ring_b
 	mkdir -p $(CHECKS)
 	python3 scripts/ring_budget.py $(TOP_BUILD)/$(TOP_CHECK_STAGE)/ring.rpt $(RING_ARGS) | tee $(CHECKS)/ring.log
 
+# the spare cells of each level with their sites, listed from its final layout in doc/spares, and
+# the committed lists held to the layout. Seen to fail: a committed list with one site changed.
+SPARE_DEFS := dfe_tile:$(TILE_BUILD)/spares/dfe_tile.def dfe_top:$(TOP_BUILD)/patch/dfe_top.def
+.PHONY: spare-lists check-spare-lists
+spare-lists: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/patch/outputs.sha256 scripts/spare_list.py
+	mkdir -p doc/spares
+	for entry in $(SPARE_DEFS); do \
+	  python3 scripts/spare_list.py --level $${entry%%:*} --def $${entry#*:} --source $${entry#*:} --out doc/spares/$${entry%%:*}.txt; \
+	done
+check-spare-lists: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/patch/outputs.sha256 scripts/spare_list.py
+	for entry in $(SPARE_DEFS); do \
+	  python3 scripts/spare_list.py --level $${entry%%:*} --def $${entry#*:} --source $${entry#*:} --check doc/spares/$${entry%%:*}.txt \
+	    || exit 1; \
+	done
+
 .PHONY: checks
 checks: check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
-  check-flat-timing check-flat-skew check-ring-budget
+  check-flat-timing check-flat-skew check-ring-budget check-spare-lists
 
 # the hand-off's timing models against the block's own timing: every arc of the slow view at SS and
 # of the fast view at FF against the routed top with every tile's netlist and the hand-off's

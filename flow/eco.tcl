@@ -47,7 +47,7 @@ proc cell_masters {} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] ne "CORE" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        if {![string match CORE* [$master getType]] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
         dict set cells [$inst getName] [list [$master getName] {*}[$inst getLocation]]
     }
     return $cells

@@ -35,8 +35,8 @@ step tile_design signoff run signoff/dfe_tile.toml --only lock,design --out "$ou
 step sram_model make sram-model-test
 step tile_flow make ci-dfe_tile
 step tile_early signoff run signoff/dfe_tile.toml --early build/dfe_tile/global/dfe_tile.def --out "$out/tile_early"
-step top_synth make synth-dfe_top
-step top_early signoff run signoff/dfe_top.toml --early build/dfe_top/synth/dfe_top.v --out "$out/top_early"
+step top_synth make eco_synth-dfe_top
+step top_early signoff run signoff/dfe_top.toml --early build/dfe_top/eco_synth/dfe_top.v --out "$out/top_early"
 
 echo "check: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

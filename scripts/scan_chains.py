@@ -10,7 +10,8 @@ left out, and 2 when the netlist cannot be read.
 
 Seen to fail: a copy of the tile's netlist with its first SI pin tied to 1'b0 (make
 check-scan-dfe_tile SCAN_FAULT=cut) gives "chain 2 ends after 106 flops" and "90 scan flops in no
-chain", with exit status 1.
+chain", with exit status 1. With the first spare flop's SE on scan_en (SCAN_FAULT=spare) it gives
+"spare flop dfe_tile/spare_00_flop_1 has SE not tied low".
 """
 
 import argparse
@@ -19,6 +20,8 @@ import sys
 
 PASSING = ("BUF", "INV", "HB")
 SCAN_FLOP = "SDFH"
+SPARE = "spare_"
+TIED_PINS = ("D", "SI", "SE")
 DEPTH = 64
 
 
@@ -135,7 +138,20 @@ class Module:
         self.pin_net = {(instance, pin): net for net, members in self.loads.items() for instance, pin in members}
 
     def flops(self):
-        return [instance for instance, master in self.cells.items() if master.startswith(SCAN_FLOP)]
+        return [instance for instance, master in self.cells.items()
+                if master.startswith(SCAN_FLOP) and not instance.lstrip("\\").startswith(SPARE)]
+
+    def spares(self):
+        return [instance for instance, master in self.cells.items()
+                if master.startswith(SCAN_FLOP) and instance.lstrip("\\").startswith(SPARE)]
+
+    def tied_low(self, instance, pin):
+        net = self.pin_net.get((instance, pin))
+        if net is None:
+            return False
+        if net.startswith("constant ") and set(net.split("'")[1][1:]) <= {"0", "_"}:
+            return True
+        return any(self.cells.get(cell, "").startswith("TIELO") for cell, _ in self.loads.get(net, []))
 
 
 class Tracer:
@@ -222,6 +238,24 @@ class Tracer:
                 missing += self.unchained(self.module(master), f"{path}/{instance}")
         return missing
 
+    def spare_faults(self, module, path):
+        """The spare flops of the module and of its blocks, and those in a chain or not tied low."""
+        spares, faults = 0, []
+        chained = self.chained.get(path, set())
+        for instance in module.spares():
+            spares += 1
+            if instance in chained:
+                faults.append(f"spare flop {path}/{instance} is in a chain")
+            for pin in TIED_PINS:
+                if not module.tied_low(instance, pin):
+                    faults.append(f"spare flop {path}/{instance} has {pin} not tied low")
+        for instance, master in module.cells.items():
+            if master in self.modules:
+                count, inner = self.spare_faults(self.module(master), f"{path}/{instance}")
+                spares += count
+                faults += inner
+        return spares, faults
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -245,12 +279,14 @@ def main():
             lengths.append(length)
             print(f"chain {chain}: {length} flops" + (f", BROKEN: {fault}" if fault else ""))
         missing = tracer.unchained(top, arguments.top)
+        spares, spare_faults = tracer.spare_faults(top, arguments.top)
     except InputError as error:
         print(f"FAIL scan chains: {error}")
         return 2
 
     if missing:
         faults.append(f"{missing} scan flops in no chain")
+    faults += spare_faults
     with open(arguments.plusargs, "w") as handle:
         handle.write(" ".join(f"+chain_length_{chain}={length}" for chain, length in enumerate(lengths)) + "\n")
     total = sum(lengths)
@@ -258,7 +294,7 @@ def main():
         print(f"FAIL scan chains of {arguments.top}: {'; '.join(faults[:4])}")
         return 1
     print(f"PASS scan chains of {arguments.top}: {arguments.chains} chains, {total} flops, "
-          f"{min(lengths)} to {max(lengths)} a chain")
+          f"{min(lengths)} to {max(lengths)} a chain; {spares} spare flops outside them, tied low")
     return 0
 
 

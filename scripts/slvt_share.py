@@ -66,13 +66,14 @@ def read_def(path):
     masters = re.findall(r"^\s*- (\S+) (\S+)", components.group(2), re.M)
     if len(masters) != int(components.group(1)):
         raise InputError(f"{path}: {len(masters)} components read of {components.group(1)}")
+    spares = [master for name, master in masters if name.startswith("spare_")]
     xl, yl, xh, yh = (int(value) / scale for value in die.groups())
     boxes = []
     for x, y, count_x, count_y, step_x, step_y in rows:
         if int(count_y) != 1:
             raise InputError(f"{path}: a row of {count_y} sites upright")
         boxes.append((int(x) / scale, int(y) / scale, (int(x) + int(count_x) * int(step_x)) / scale))
-    return {"die": (xh - xl, yh - yl), "rows": boxes, "masters": [master for _, master in masters]}
+    return {"die": (xh - xl, yh - yl), "rows": boxes, "masters": [master for _, master in masters], "spares": spares}
 
 
 class Checks:
@@ -115,6 +116,16 @@ def flavours(checks, level, design, lef, limit):
                   f"{100 * (fast + fast_taps) / (cells + taps):.1f}% with the {taps} taps counted")
 
 
+def utilization(level, design, lef):
+    # the level's own cells and taps over the core that the macros leave free, with and without
+    # the spare groups
+    core = core_area(design) - sum(lef[m][1] for m in design["masters"] if lef[m][0][0] == "BLOCK")
+    cells = sum(lef[m][1] for m in design["masters"] if lef[m][0] in (["CORE"], ["CORE", "WELLTAP"], ["CORE", "TIELOW"]))
+    spares = sum(lef[m][1] for m in design["spares"])
+    print(f"note {level} utilization placed: cells and taps {100 * cells / core:.2f}% of the {core:.1f} um2 free core, "
+          f"{100 * (cells - spares) / core:.2f}% without the {len(design['spares'])} spare cells ({spares:.1f} um2)")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--tile-def", required=True)
@@ -138,11 +149,10 @@ def main():
         flavours(checks, "dfe_tile", tile, lef, arguments.slvt_limit)
         flavours(checks, "dfe_top", top, lef, arguments.slvt_limit)
 
-        core = core_area(tile)
-        placed = sum(lef[m][1] for m in tile["masters"] if lef[m][0] in (["CORE"], ["CORE", "WELLTAP"])) / core
         checks.expect(abs(sized - UTILIZATION) <= UTILIZATION_TOLERANCE, "dfe_tile utilization at sizing",
                       f"netlist with scan flops {100 * sized:.2f}% of the core (58% within 0.5)")
-        print(f"note dfe_tile utilization placed: cells and taps {100 * placed:.2f}% of the {core:.1f} um2 core")
+        utilization("dfe_tile", tile, lef)
+        utilization("dfe_top", top, lef)
 
         width, height = tile["die"]
         checks.expect(abs(height / width - 1) <= TILE_ASPECT_TOLERANCE, "dfe_tile outline",

@@ -11,8 +11,15 @@ sdc = ["constraints/dfe_tile_shift.sdc"]
 
 [files]
 synth = "build/dfe_tile/synth/dfe_tile.v"
-def = "build/dfe_tile/eco/dfe_tile.def"
+def = "build/dfe_tile/spares/dfe_tile.def"
 gds = "build/dfe_tile/gds/dfe_tile.gds"
+
+# release 1.1 is release 1.0's routed tile with spare groups added
+[frozen]
+start = "build/dfe_tile/eco/dfe_tile.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+except = ["spare_*"]
+reason = "the spare groups of release 1.1 are new cells, their flops clocked by the nearest leaf of the tree; no other cell or pin changes"
 
 # Port budgets derived from the top. The ring allows 88 ps a tile pin to pin and 200 ps for the
 # top's share (the ring register's output inverter and the wire to tile 0 25 ps, six channel

@@ -11,9 +11,22 @@ name = "shift"
 sdc = ["constraints/dfe_top_shift.sdc"]
 
 [files]
-synth = "build/dfe_top/synth/dfe_top.v"
-def = "build/dfe_top/fill/dfe_top.def"
+synth = "build/dfe_top/eco_synth/dfe_top.v"
+def = "build/dfe_top/patch/dfe_top.def"
 gds = "build/dfe_top/gds/dfe_top.gds"
+
+# Release 1.1 is release 1.0's routed top changed by ECO. The netlist is not held, since the patch
+# and the repair after it rewire kept cells; the registers whose logic the patch changes are listed.
+[frozen]
+start = "build/dfe_top/fill/dfe_top.def"
+keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+except = [
+  "spare_*", "u_fifo.peak*", "u_fifo.u_peak_gate.*", "_19124_", "_19125_", "_19129_",
+  "u_control.u_apb.prdata*", "u_control.u_apb.apb_state*", "u_control.u_apb.error", "u_control.u_apb.ready",
+  "u_control.u_apb.u_link.state*", "u_control.u_apb.u_link.request_*", "u_control.u_cfg.response_data*",
+  "u_capture.row*127*",
+]
+reason = "FIFO_PEAK of release 1.1: its flops and clock gate are new sinks of the tree, the patch replaces three gates of the APB decode, and the APB state, read data and response registers read the new decode and the new register, as do the request registers behind the request's clock gate; the new flops enter the scan chain ahead of u_capture.row[127]; the spare groups' flops are new sinks"
 
 [[macro]]
 name = "fakeram_256x64"

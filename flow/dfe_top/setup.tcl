@@ -3,7 +3,10 @@ source flow/dfe_top/libraries.tcl
 
 set top dfe_top
 set build_dir $::env(BUILD_DIR)
-set views $build_dir/views
+# the release 1.0 layout stands on the views of the 1.0 tile, the patch on those of the tile with
+# its spares
+set views $build_dir/base_views
+if {$stage eq "patch"} { set views $build_dir/views }
 set sdc constraints/dfe_top_func.sdc
 set sram_lef $platform/lef/fakeram_256x64.lef
 

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/dfe_top/libraries.tcl
 
 set build_dir $::env(BUILD_DIR)
-set views $build_dir/views
+set views $build_dir/$view_folder
 set tile_build [file dirname $build_dir]/dfe_tile
 file mkdir $views
 
@@ -12,13 +12,13 @@ foreach lib [corner_libraries [dict get {slow SS typical TT fast FF} $corner]] {
 # the routed tile with its extracted wires
 # the constraints are the tile's own, without set_driving_cell, whose cell the timing model would
 # count into every arc, and without derates, which the top applies to the model
-read_db $tile_build/eco/dfe_tile.odb
+read_db $tile_build/$tile_stage/dfe_tile.odb
 read_sdc $views/dfe_tile_views.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/views_$corner/dfe_tile.spef
-read_spef $build_dir/views_$corner/dfe_tile.spef
+write_spef $build_dir/${view_folder}_$corner/dfe_tile.spef
+read_spef $build_dir/${view_folder}_$corner/dfe_tile.spef
 
 # views
 if {$corner eq "slow"} {
@@ -26,4 +26,4 @@ if {$corner eq "slow"} {
 }
 write_timing_model -library_name dfe_tile_$corner $views/dfe_tile_$corner.lib
 set die [[ord::get_db_block] getDieArea]
-puts [format "views_%s: from the routed tile, %.3f x %.3f um" $corner [expr {[$die dx] / 1e3}] [expr {[$die dy] / 1e3}]]
+puts [format "${view_folder}_%s: from the routed tile, %.3f x %.3f um" $corner [expr {[$die dx] / 1e3}] [expr {[$die dy] / 1e3}]]
