@@ -80,12 +80,13 @@ check-base-rtl:
 	  || { echo "FAIL check-base-rtl: the base's RTL differs from $(BASE_FREEZE)"; exit 1; }
 	echo "PASS check-base-rtl: $(words $(BASE_RTL)) files equal release 1.0"
 
-# synthesis of the present RTL, for the functional ECO on the release 1.0 layout
-$(TOP_BUILD)/eco_synth/inputs.sha256: $(dfe_top_RTL) $(dfe_top_SDC) $(TOP_BUILD)/views/outputs.sha256 flow/common.tcl \
+# synthesis of the present RTL for the functional ECO on the release 1.0 layout, with the release 1.0
+# tile's view as in the base's synthesis, so that the two netlists differ by the RTL change alone
+$(TOP_BUILD)/eco_synth/inputs.sha256: $(dfe_top_RTL) $(dfe_top_SDC) $(TOP_BUILD)/base_views/outputs.sha256 flow/common.tcl \
   tools/synth.tcl FORCE
 	$(call stamp)
 $(TOP_BUILD)/eco_synth/outputs.sha256: private export BLACKBOXES := dfe_tile
-$(TOP_BUILD)/eco_synth/outputs.sha256: private export MACRO_LIBS := $(SRAM_LIB) $(TOP_BUILD)/views/dfe_tile_slow.lib
+$(TOP_BUILD)/eco_synth/outputs.sha256: private export MACRO_LIBS := $(SRAM_LIB) $(TOP_BUILD)/base_views/dfe_tile_slow.lib
 $(TOP_BUILD)/eco_synth/outputs.sha256: private export MACRO_LEFS := $(SRAM_LEF)
 $(TOP_BUILD)/eco_synth/outputs.sha256: $(TOP_BUILD)/eco_synth/inputs.sha256
 	$(call run_synthesis,dfe_top,eco_synth)
