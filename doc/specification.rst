@@ -837,3 +837,77 @@ resized or removed, with the old and new master. With nothing to repair it
 writes the routed database unchanged. Later functional and metal-only changes
 are made in the same scripts (flow/dfe_tile/eco.tcl and flow/dfe_top/eco.tcl),
 which find their objects by query.
+
+Functional ECO
+--------------
+
+From release 1.1 on, a change is made by ECO on the routed layouts of
+release 1.0, which keeps every placed cell, the clock trees and the wiring
+that the change does not touch. The flow first rebuilds release 1.0 from its
+own RTL: the files of rtl/ that later releases changed stand in
+release/1.0/rtl as their 1.0 copies, and check-base-rtl holds the set to the
+1.0 freeze list before the top is synthesized. The base's databases are the
+tile's ECO stage and the top's fill stage.
+
+The logic patch is found between netlists, not in the layout. The 1.0 netlist
+of the top and the netlist synthesized from the present RTL are compared at
+every register, block and output port, and the 1.0 netlist is changed until
+it computes what the new one computes, keeping every cell that still serves.
+What that removed, added and rewired is written as a list of commands
+(patch_logic stage). The patch stage then reads the filled 1.0 top and takes
+out the fillers, removes the replaced gates, adds the new cells and nets and
+moves the pins of kept cells, with nets found by name. A cell left without a
+load in the fan-in of the changed nets is swept. New cells are placed at the
+mean position of the cells on their nets and legalized into the nearest free
+sites while every 1.0 cell is locked. A new load of an input port is joined
+behind the port's buffer, a clock pin to the nearest leaf of its clock's tree
+that no clock gate stands before, and a scan enable to the net of the nearest
+scan flop. New flops are placed as scan flops and enter the chain of the
+nearest kept scan flop of their clock, ahead of it. Only the nets whose pins
+changed are routed again. The patched top is extracted and repaired by sizing
+and buffering only, with every 1.0 cell locked, and the repair's new cells
+are named eco_*. Sign-off's frozen check then compares the result with the
+1.0 database, with the changed registers and the new cells listed.
+
+Spare cells
+-----------
+
+Spare groups stand in both levels from release 1.1 on, so that a later fix
+can be made in the metal layers alone. A group has 13 cells: two INVx2, a
+BUFx2 and a BUFx4 for polarity and drive, two NAND2x1 and two NOR2x1 for
+gating, an AOI22x1 and an OAI22x1 for a sum of two products or its dual, an
+AO22x1 that serves with one inverter as a 2:1 mux (the kit has no mux cell),
+an SDFHx1 for a state bit, and the group's TIELOx1. All are LVT, like the
+logic around them. Every input is on the group's tie-low net, so a fix lifts
+only the pins it uses, and every output is open. Each spare flop is clocked
+by the nearest leaf of a clock tree, gated or not, so it is already a
+balanced sink and shares the clock of the logic around it. A fix that needs
+the free-running clock moves its CLK pin to an ungated leaf. Spare flops
+stay out of the scan chains with D, SI and SE tied low, and the scan check
+requires exactly that of every cell named spare_*. Clocking them from
+ungated leaves only was tried, and the tile's hold at FF fell from +2.6 to
++0.8 ps in the layout tool's reading (runs R09). The spare cells are
+dont_touch, so no later repair removes them.
+
+=========  ======  ==========  ==============================  ============================
+level      groups  cells       share of the level's cells      placement
+=========  ======  ==========  ==============================  ============================
+dfe_tile   15      195         1.9% of 10,045                  five columns by three rows
+                                                               over the core
+dfe_top    21      273         2.0% of 13,927                  4 under the feeder columns,
+                                                               6 along the FIFO and
+                                                               collection, 5 along the
+                                                               reduction and integrators,
+                                                               4 in the APB and
+                                                               configuration logic, 2 in
+                                                               the capture
+=========  ======  ==========  ==============================  ============================
+
+About 2% of the cells is the usual reserve for metal-only fixes. The count
+of groups follows from it, and within a level the groups are spread where
+the logic is, roughly in proportion to its cells, so that a fix finds a group near the
+logic it changes. The groups are placed after the rest,
+into free sites, so they change no other cell's place. The lists of spare
+cells with their sites, doc/spares/dfe_tile.txt and doc/spares/dfe_top.txt,
+are generated from the layouts by scripts/spare_list.py (make spare-lists),
+and check-spare-lists holds them to the layouts.
