@@ -184,17 +184,35 @@ checks: check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state
 
 # the hand-off's timing models against the block's own timing: every arc of the slow view at SS and
 # of the fast view at FF against the routed top with every tile's netlist and the hand-off's
-# parasitics, each corner in a session of its own, with a table by port group in
-# BUILD/checks/handoff_timing/table.rst. An arc may be up to 1 ps optimistic, for the rounding of its
-# tables. The flat side reads the constraints the views were written from, less the clock
-# uncertainty, the maximum delays and the exceptions with -to or -through, which the models hold
-# none of, so every port is timed against its own clock over a whole period. Seen to fail:
-# HANDOFF_TIMING_FAULT=ldpc_valid halves that pin's arcs in a copy of the slow view.
+# parasitics, with a table by port group in BUILD/checks/handoff_timing/table.rst and every figure in
+# arcs.txt. Each arc is compared at 0 ps on the inputs with the constraints' loads, and at the table
+# points on either side of what the constraints give its port and clock pin: the slew of the driving
+# cell at an input, measured in a session of its own, and the load at an output. An arc may be up to
+# 1 ps optimistic, for the rounding of its tables. The flat side reads the constraints the views were
+# written from, less the clock uncertainty, the maximum delays and the exceptions with -to or
+# -through, which the models hold none of, so every port is timed against its own clock over a whole
+# period. Each corner is timed in two sessions side by side. Seen to fail: HANDOFF_TIMING_FAULT=
+# ldpc_valid halves that pin's arcs in a copy of the slow view, and HANDOFF_TIMING_POINT_FAULT=
+# ldpc_ready takes 20 ps off that pin's table values outside the first row and column, where its
+# arcs at 0 ps lie.
 HANDOFF_TIMING := $(CHECKS)/handoff_timing
 HANDOFF_TIMING_FAULT :=
+HANDOFF_TIMING_POINT_FAULT :=
 HANDOFF_TIMING_TOLERANCE := 1
-handoff_timing_slow := $(if $(HANDOFF_TIMING_FAULT),$(HANDOFF_TIMING),$(HANDOFF))/dfe_top_slow.lib
+handoff_timing_slow := $(if $(HANDOFF_TIMING_FAULT)$(HANDOFF_TIMING_POINT_FAULT),$(HANDOFF_TIMING),$(HANDOFF))/dfe_top_slow.lib
 handoff_timing_halve = perl -pi -e '$$on = /^\s*pin\("\Q$$ENV{PIN}\E"\)/ if /^\s*pin\(/; s/-?\d+(\.\d+)?/$$&\/2/ge if $$on && /^\s*(values\(|")/'
+handoff_timing_lower = perl -pi -e '$$on = /^\s*pin\("\Q$$ENV{PIN}\E"\)/ if /^\s*pin\(/; s/(?<=,)-?\d+(\.\d+)?/$$&-20/ge if $$on && /^\s*"/'
+handoff_timing_session = CORNER=$${run%_*} SDC=$(HANDOFF_TIMING)/flat.sdc SRAM_LIB=$(SRAM_LIB) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(HANDOFF)/dfe_top.spef \
+  TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(HANDOFF)/dfe_tile.spef \
+  REPORT=$(HANDOFF_TIMING)/$$run.txt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/handoff_timing.tcl \
+  > $(HANDOFF_TIMING)/$$run.log 2>&1 && echo 0 > $(HANDOFF_TIMING)/$$run.status || echo $$? > $(HANDOFF_TIMING)/$$run.status
+define handoff_timing_failed
+	for run in $(1); do \
+	  test "$$(cat $(HANDOFF_TIMING)/$$run.status)" = 0 || { grep -h '^Error' $(HANDOFF_TIMING)/$$run.log; echo "FAIL $$run"; }; \
+	done | tee $(HANDOFF_TIMING)/failed.txt
+	test ! -s $(HANDOFF_TIMING)/failed.txt || { echo "FAIL check-handoff-timing: the flat timing did not run through"; exit 1; }
+endef
 .PHONY: check-handoff-timing
 check-handoff-timing: $(HANDOFF)/outputs.sha256 $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/handoff_timing.tcl \
   scripts/handoff_timing.py flow/common.tcl flow/dfe_top/libraries.tcl
@@ -202,20 +220,21 @@ check-handoff-timing: $(HANDOFF)/outputs.sha256 $(TOP_NETLIST) $(CHECKS)/netlist
 	mkdir -p $(HANDOFF_TIMING)
 	$(handoff_views_sdc) | grep -v -E -e '^set_clock_uncertainty' -e '^set_(max|min)_delay' \
 	  -e '^set_(false|multicycle)_path.* -(to|through) ' > $(HANDOFF_TIMING)/flat.sdc
-	$(if $(HANDOFF_TIMING_FAULT),cp $(HANDOFF)/dfe_top_slow.lib $(handoff_timing_slow) \
-	  && PIN='$(HANDOFF_TIMING_FAULT)' $(handoff_timing_halve) $(handoff_timing_slow))
-	for corner in SS FF; do \
-	  { CORNER=$$corner SDC=$(HANDOFF_TIMING)/flat.sdc SRAM_LIB=$(SRAM_LIB) \
-	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(HANDOFF)/dfe_top.spef \
-	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(HANDOFF)/dfe_tile.spef \
-	      REPORT=$(HANDOFF_TIMING)/$$corner.txt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/handoff_timing.tcl \
-	      > $(HANDOFF_TIMING)/$$corner.log 2>&1 && echo 0 > $(HANDOFF_TIMING)/$$corner.status \
-	      || echo $$? > $(HANDOFF_TIMING)/$$corner.status; } & \
+	grep -E '^set_(driving_cell|input_transition|drive) ' constraints/dfe_top_func.sdc > $(HANDOFF_TIMING)/drive.sdc \
+	  || { echo "FAIL check-handoff-timing: the functional constraints drive no input"; exit 1; }
+	$(if $(HANDOFF_TIMING_FAULT)$(HANDOFF_TIMING_POINT_FAULT),cp $(HANDOFF)/dfe_top_slow.lib $(handoff_timing_slow))
+	$(if $(HANDOFF_TIMING_FAULT),PIN='$(HANDOFF_TIMING_FAULT)' $(handoff_timing_halve) $(handoff_timing_slow))
+	$(if $(HANDOFF_TIMING_POINT_FAULT),PIN='$(HANDOFF_TIMING_POINT_FAULT)' $(handoff_timing_lower) $(handoff_timing_slow))
+	for run in SS_slews FF_slews; do { DRIVE=$(HANDOFF_TIMING)/drive.sdc $(handoff_timing_session); } & done; wait
+	$(call handoff_timing_failed,SS_slews FF_slews)
+	python3 scripts/handoff_timing.py plan $(handoff_timing_slow) $(HANDOFF_TIMING)/SS_slews.txt $(HANDOFF_TIMING)/SS.plan
+	python3 scripts/handoff_timing.py plan $(HANDOFF)/dfe_top_fast.lib $(HANDOFF_TIMING)/FF_slews.txt $(HANDOFF_TIMING)/FF.plan
+	python3 scripts/handoff_timing.py parasitics $(HANDOFF)/dfe_top.spef $(HANDOFF_TIMING)/outputs.spef
+	for run in SS_0 SS_1 FF_0 FF_1; do \
+	  { PART=$${run#*_} PLAN=$(HANDOFF_TIMING)/$${run%_*}.plan PORT_SPEF=$(HANDOFF_TIMING)/outputs.spef $(handoff_timing_session); } & \
 	done; wait
-	for corner in SS FF; do \
-	  test "$$(cat $(HANDOFF_TIMING)/$$corner.status)" = 0 || { grep -h '^Error' $(HANDOFF_TIMING)/$$corner.log; echo "FAIL $$corner"; }; \
-	done | tee $(HANDOFF_TIMING)/failed.txt
-	test ! -s $(HANDOFF_TIMING)/failed.txt || { echo "FAIL check-handoff-timing: the flat timing did not run through"; exit 1; }
-	python3 scripts/handoff_timing.py --corner SS $(handoff_timing_slow) $(HANDOFF_TIMING)/SS.txt \
-	  --corner FF $(HANDOFF)/dfe_top_fast.lib $(HANDOFF_TIMING)/FF.txt --tolerance $(HANDOFF_TIMING_TOLERANCE) \
-	  --table $(HANDOFF_TIMING)/table.rst --listing $(HANDOFF_TIMING)/arcs.txt
+	$(call handoff_timing_failed,SS_0 SS_1 FF_0 FF_1)
+	python3 scripts/handoff_timing.py compare \
+	  --corner SS $(handoff_timing_slow) $(HANDOFF_TIMING)/SS_slews.txt $(HANDOFF_TIMING)/SS_0.txt $(HANDOFF_TIMING)/SS_1.txt \
+	  --corner FF $(HANDOFF)/dfe_top_fast.lib $(HANDOFF_TIMING)/FF_slews.txt $(HANDOFF_TIMING)/FF_0.txt $(HANDOFF_TIMING)/FF_1.txt \
+	  --tolerance $(HANDOFF_TIMING_TOLERANCE) --table $(HANDOFF_TIMING)/table.rst --listing $(HANDOFF_TIMING)/arcs.txt

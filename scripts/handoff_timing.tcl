@@ -1,8 +1,11 @@
 # The block's own timing at its ports in the terms of the hand-off model's arcs, from the routed top
-# timed flat with every tile's netlist and parasitics at one corner. REPORT gets lines "period CLOCK
-# PS", "load PORT FF", "arc CLOCK PORT KIND RISE FALL" in ps (KIND setup or hold at an input, late or
-# early clock-to-output at an output, none where no path is timed), "through FROM TO" for a path
-# from port to port, and "end".
+# timed flat with every tile's netlist and parasitics at one corner. REPORT gets lines in ps and fF:
+# "load PORT FF" for each output, then, with DRIVE naming the constraints that drive the inputs,
+# "slew PORT MAX_RISE MAX_FALL MIN_RISE MIN_FALL" for each input and nothing more. Without DRIVE, PART
+# 0 adds "period CLOCK PS", "arc CLOCK PORT KIND RISE FALL" at 0 ps on every input (KIND setup or hold
+# at an input, late or early clock-to-output at an output, none where no path is timed) and
+# "through FROM TO" for a path from port to port. Each part then adds "run ID CLOCK SLEW" and "point
+# ID PORT KIND RISE FALL" for its runs of PLAN, and both end with "end".
 source flow/common.tcl
 source flow/dfe_top/libraries.tcl
 set corner $::env(CORNER)
@@ -44,9 +47,28 @@ foreach port $outputs {
     puts $report [format "load %s %.3f" [get_full_name $port] $load]
 }
 
+# slews under the block's own drive
+# The drive can't be taken back once it is set, and the models' arcs start at a bare slew, so the
+# slews are measured in a session of their own.
+if {[info exists ::env(DRIVE)]} {
+    read_sdc $::env(DRIVE)
+    foreach port [all_inputs] {
+        set slews {}
+        foreach side {max min} {
+            foreach edge {rise fall} {
+                lappend slews [format %.3f [get_property $port slew_${side}_$edge]]
+            }
+        }
+        puts $report "slew [get_full_name $port] [join $slews]"
+    }
+    puts $report end
+    close $report
+    exit
+}
+
 # figures from the port's slack: the period less it for setup and the late clock-to-output, its
 # negative for hold and itself for the early clock-to-output
-proc arc_line {clock period port kind side sign} {
+proc arc_line {tag clock period port kind side sign} {
     set values {}
     foreach edge {rise fall} {
         set slack [get_property $port slack_${side}_$edge]
@@ -58,7 +80,18 @@ proc arc_line {clock period port kind side sign} {
             lappend values [format %.3f [expr {$sign * $slack}]]
         }
     }
-    return "arc $clock [get_full_name $port] $kind [join $values]"
+    return "$tag [get_full_name $port] $kind [join $values]"
+}
+
+proc input_lines {tag clock period port timed} {
+    if {[dict exists $timed [get_full_name $port]]} {
+        return [list [arc_line $tag $clock $period $port setup max -1] [arc_line $tag $clock $period $port hold min -1]]
+    }
+    return [list "$tag [get_full_name $port] setup none none" "$tag [get_full_name $port] hold none none"]
+}
+
+proc output_lines {tag clock period port} {
+    return [list [arc_line $tag $clock $period $port late max 1] [arc_line $tag $clock $period $port early min 1]]
 }
 
 # The timer leaves a slack of 0 rather than none at an input whose paths reach no check, so an
@@ -78,31 +111,113 @@ proc timed_inputs {inputs} {
     return $timed
 }
 
-# one clock at a time
-foreach clock [all_clocks] {
-    set name [get_name $clock]
-    set period [get_property $clock period]
-    puts $report [format "period %s %.3f" $name $period]
-    foreach port $inputs { set_input_delay 0 -clock $clock $port }
-    foreach port $outputs { set_output_delay 0 -clock $clock $port }
+proc clock_delays {clock} {
+    foreach port $::inputs { set_input_delay 0 -clock $clock $port }
+    foreach port $::outputs { set_output_delay 0 -clock $clock $port }
+}
 
-    set timed [timed_inputs $inputs]
-    foreach port $inputs {
-        if {[dict exists $timed [get_full_name $port]]} {
-            puts $report [arc_line $name $period $port setup max -1]
-            puts $report [arc_line $name $period $port hold min -1]
-        } else {
-            puts $report "arc $name [get_full_name $port] setup none none"
-            puts $report "arc $name [get_full_name $port] hold none none"
+# table points
+# PLAN lists load configurations, each with a load on both edges of every output and with runs that
+# time one clock at one slew at its pin and one slew on both edges of every input of that clock.
+# PART 0 of a corner times the arcs at 0 ps and the first half of the configurations, PART 1 the
+# rest, so that the two run side by side.
+set configs {}
+set runs {}
+set plan [open $::env(PLAN)]
+while {[gets $plan line] >= 0} {
+    set fields [split [string trim $line]]
+    switch -- [lindex $fields 0] {
+        config {
+            dict set configs [lindex $fields 1] {}
+        }
+        load {
+            lassign $fields - config port rise fall
+            if {![dict exists $configs $config]} { error "plan line before its configuration: $line" }
+            dict lappend configs $config [get_ports $port] $rise $fall
+        }
+        run {
+            lassign $fields - id config clock slew
+            if {![dict exists $configs $config]} { error "plan line before its configuration: $line" }
+            dict set runs $id [dict create config $config clock $clock slew $slew transitions {}]
+        }
+        transition {
+            lassign $fields - id port rise fall
+            if {![dict exists $runs $id]} { error "plan line before its run: $line" }
+            dict with runs $id { lappend transitions [get_ports $port] $rise $fall }
+        }
+        default { error "unread plan line: $line" }
+    }
+}
+close $plan
+if {![dict size $runs]} { error "the plan has no runs" }
+set half [expr {[dict size $configs] / 2}]
+set part $::env(PART)
+if {$part == 0} {
+    set mine [lrange [dict keys $configs] 0 [expr {$half - 1}]]
+} else {
+    set mine [lrange [dict keys $configs] $half end]
+}
+
+# one clock at a time, with the constraints' loads and no slew at any input
+if {$part == 0} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set period [get_property $clock period]
+        puts $report [format "period %s %.3f" $name $period]
+        clock_delays $clock
+
+        set timed [timed_inputs $inputs]
+        foreach port $inputs {
+            puts $report [join [input_lines "arc $name" $clock $period $port $timed] \n]
+        }
+        foreach port $outputs {
+            puts $report [join [output_lines "arc $name" $clock $period $port] \n]
+        }
+
+        set paths [find_timing_paths -from $inputs -to $outputs -path_delay max -group_path_count 1000 \
+            -endpoint_path_count 1]
+        foreach path $paths {
+            set ends [lmap end {startpoint endpoint} { get_full_name [get_property $path $end] }]
+            puts $report "through [join $ends]"
         }
     }
-    foreach port $outputs {
-        puts $report [arc_line $name $period $port late max 1]
-        puts $report [arc_line $name $period $port early min 1]
+}
+
+# the configurations of this part
+foreach config $mine {
+    foreach {port rise fall} [dict get $configs $config] {
+        set_load -rise $rise $port
+        set_load -fall $fall $port
     }
 
-    foreach path [find_timing_paths -from $inputs -to $outputs -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-        puts $report "through [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]"
+    # The timer keeps a net's reduced parasitics with the load it first saw, and a later set_load
+    # changes nothing on a net with parasitics, so the output nets' parasitics are read again.
+    read_spef $::env(PORT_SPEF)
+
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set period [get_property $clock period]
+        set delays_set 0
+        dict for {id run} $runs {
+            if {[dict get $run config] ne $config || [dict get $run clock] ne $name} continue
+            if {!$delays_set} {
+                clock_delays $clock
+                set delays_set 1
+            }
+            puts $report "run $id $name [dict get $run slew]"
+            set_input_transition [dict get $run slew] [get_ports [get_full_name [get_property $clock sources]]]
+            foreach {port rise fall} [dict get $run transitions] {
+                set_input_transition -rise $rise $port
+                set_input_transition -fall $fall $port
+            }
+            foreach {port rise fall} [dict get $run transitions] {
+                puts $report [arc_line "point $id" $clock $period $port setup max -1]
+                puts $report [arc_line "point $id" $clock $period $port hold min -1]
+            }
+            foreach {port rise fall} [dict get $configs $config] {
+                puts $report [join [output_lines "point $id" $clock $period $port] \n]
+            }
+        }
     }
 }
 puts $report end
