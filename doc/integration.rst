@@ -24,10 +24,23 @@ Views
 top and the tile after its ECO stage. They are written from the flow's own
 extraction, not from sign-off's. A check compares the ports of the layout,
 the LEF, both Liberty views and the netlist, and in runs R08 every view named
-the same 678 signal pins. A second check holds every setup, hold and
-clock-to-output arc of the Liberty views to the block's own flat timing at
-the same corner, and in runs R08 no arc was more than 0.3 ps optimistic.
-manifest.sha256 holds the hash of each file.
+the same 678 signal pins. manifest.sha256 holds the hash of each file.
+
+A second check holds every setup, hold and clock-to-output arc of the Liberty
+views to the block's own flat timing at the same corner, and allows 1 ps of
+optimism for the rounding of the tables. Each arc is compared at 0 ps of slew
+on the inputs with 10 fF on the outputs, and again at the table points on
+either side of what the functional constraints give the pins. These are the
+slew that a BUFx4_ASAP7_75t_L gives the arc's pin and its clock pin (9.6 to
+41.3 ps on the inputs at SS and 5.2 to 20.9 ps at FF, and 48.1 and 24.2 ps
+at clk_dsp), and on an output the 10 fF with the pin's own capacitance. That
+comes to 1,297 arcs at each corner, 2,594 edges at 0 ps and about 10,400 at
+the table points. In runs R08, when the check compared at 0 ps only, no arc
+was more than 0.3 ps optimistic. On the views that the flow built from the
+release 1.0 design, every figure was within 0.2 ps except the late
+clock-to-output of 28 ldpc_data bits at 46.08 fF, the table point above
+10 fF for those pins. There the views are 1.4 to 1.9 ps shorter than the
+block's own timing at both corners, so the check fails on them.
 
 .. list-table::
    :header-rows: 1
