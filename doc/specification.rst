@@ -860,9 +860,13 @@ moves the pins of kept cells, with nets found by name. A cell left without a
 load in the fan-in of the changed nets is swept. New cells are placed at the
 mean position of the cells on their nets and legalized into the nearest free
 sites while every 1.0 cell is locked. A new load of an input port is joined
-behind the port's buffer, a clock pin to the nearest leaf of its clock's tree
-that no clock gate stands before, and a scan enable to the net of the nearest
-scan flop. New flops are placed as scan flops and enter the chain of the
+behind the port's buffer, and a scan enable to the net of the nearest scan
+flop. A new clock gate takes its clock from the net that clocks the nearest
+kept gate with no gate before it, where the tree holds its gates, and comes
+as ICGx3, since it drives its flops with no tree behind it (ICGx1 left them
+at a 72 ps clock slew against the limit of 60 ps, runs R09). Any other new
+clock pin joins the nearest leaf of its clock's tree that no clock gate
+stands before. New flops are placed as scan flops and enter the chain of the
 nearest kept scan flop of their clock, ahead of it. Only the nets whose pins
 changed are routed again. The patched top is extracted and repaired by sizing
 and buffering only, with every 1.0 cell locked, and the repair's new cells
@@ -880,8 +884,9 @@ AO22x1 that serves with one inverter as a 2:1 mux (the kit has no mux cell),
 an SDFHx1 for a state bit, and the group's TIELOx1. All are LVT, like the
 logic around them. Every input is on the group's tie-low net, so a fix lifts
 only the pins it uses, and every output is open. Each spare flop is clocked
-by the nearest leaf of a clock tree, gated or not, so it is already a
-balanced sink and shares the clock of the logic around it. A fix that needs
+by the nearest leaf of a clock tree, gated or not, that clocks flops itself
+(a leaf that feeds only clock gates arrives a subtree earlier), so it is
+already a balanced sink and shares the clock of the logic around it. A fix that needs
 the free-running clock moves its CLK pin to an ungated leaf. Spare flops
 stay out of the scan chains with D, SI and SE tied low, and the scan check
 requires exactly that of every cell named spare_*. Clocking them from

@@ -70,12 +70,14 @@ proc patch_connect {iterm name} {
     patch_touch $net
 }
 
-# new cells; a plain flop comes as its scan twin, whose chain and enable join after placement
+# New cells; a plain flop comes as its scan twin, whose chain and enable join after placement. A new
+# clock gate drives its flops with no tree behind it, so it comes at the drive of a tree buffer.
 proc patch_cell {name master pins} {
     set block [ord::get_db_block]
     if {[regexp {^(DFFHQNx\d)(_.*)$} $master -> base suffix]} {
         set master [dict get $::scan_twins $base]$suffix
     }
+    regsub {^ICGx1_} $master ICGx3_ master
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} { error "patch: no cell $master" }
     set inst [odb::dbInst_create $block $cell $name]
@@ -216,16 +218,22 @@ proc ungated_clock_root {iterm} {
     return ""
 }
 
-# ports' loads joined by place: a clock at the nearest leaf of its tree that no clock gate stands
-# before, the scan enable at the net
+# ports' loads joined by place: a new clock gate's clock at the clock net of the nearest kept gate
+# that no other gate stands before, where the tree has its gates, any other clock pin at the nearest
+# leaf of its tree that no clock gate stands before, the scan enable at the net
 # of the nearest scan flop's SE, any other input behind its buffer
 proc patch_join_ports {clock_ports enable_port} {
     set block [ord::get_db_block]
     set leaves {}
+    set gate_clocks {}
     set enables {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
-        if {[string match clkbuf_leaf_* [$inst getName]]} {
+        if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $::patch_new_cells} {
+            set root [ungated_clock_root [$inst findITerm CLK]]
+            if {$root eq ""} continue
+            dict lappend gate_clocks $root [list [[$inst findITerm CLK] getNet] [$box xCenter] [$box yCenter]]
+        } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
             set root [ungated_clock_root [$inst findITerm A]]
             if {$root eq ""} continue
             dict lappend leaves $root [list [[$inst findITerm Y] getNet] [$box xCenter] [$box yCenter]]
@@ -236,7 +244,9 @@ proc patch_join_ports {clock_ports enable_port} {
     foreach join $::patch_ports {
         lassign $join iterm port
         set box [[$iterm getInst] getBBox]
-        if {$port in $clock_ports} {
+        if {$port in $clock_ports && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set net [patch_nearest [dict get $gate_clocks $port] [$box xCenter] [$box yCenter]]
+        } elseif {$port in $clock_ports} {
             set net [patch_nearest [dict get $leaves $port] [$box xCenter] [$box yCenter]]
         } elseif {$port eq $enable_port} {
             set net [patch_nearest $enables [$box xCenter] [$box yCenter]]

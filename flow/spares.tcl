@@ -76,13 +76,14 @@ proc place_spare_groups {anchors flavour fillers} {
     return $spares
 }
 
-# Each spare flop is clocked by the nearest leaf of the clock tree, so that it is a timed sink of its
-# clock like every other flop, and a fix has only to lift its D off the tie. Returns the leaf nets,
-# whose wires are to be routed again.
+# Each spare flop is clocked by the nearest leaf of the clock tree that clocks flops itself, so that
+# it is a timed sink of its clock at the arrival of the flops around it, and a fix has only to lift
+# its D off the tie. (A leaf that feeds only clock gates arrives a subtree earlier.) Returns the leaf
+# nets, whose wires are to be routed again.
 proc clock_spare_flops {spares} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        if {![string match clkbuf_leaf_* [$inst getName]] || ![clocks_flops [[$inst findITerm Y] getNet]]} continue
         set box [$inst getBBox]
         lappend leaves [list [[$inst findITerm Y] getNet] [$box xCenter] [$box yCenter]]
     }
@@ -104,6 +105,17 @@ proc clock_spare_flops {spares} {
         lappend nets $net
     }
     return [lsort -unique $nets]
+}
+
+# whether a net reaches the clock pin of a flop
+proc clocks_flops {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]
+            && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # anchors spread evenly over a box (um): columns by rows, each at the centre of its cell
