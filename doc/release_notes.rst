@@ -2,6 +2,71 @@
 Allemande-DFE release notes
 ==============================
 
+Release 1.1
+===========
+
+Release 1.1 adds one register, FIFO_PEAK, and spare cells at both levels.
+It is made by ECO on the routed layouts of release 1.0, which keeps every
+placed cell, the clock trees and the wiring that the change does not touch.
+The commit that was signed off is named in the README.
+
+The change
+----------
+
+FIFO_PEAK (0x0038, read-only, snapshot, reset 0) gives in bits [8:0] the
+largest FIFO level held after any clk_dsp edge since the last clk_dsp reset
+or COMMAND.CLEAR, that edge included. COMMAND.CLEAR therefore sets it to the
+level after its edge. Firmware reads it to judge how close the output FIFO
+came to overflowing. Every other address, ID, the latency, the adaptation
+loop and the throughput are as in release 1.0. Since ID is unchanged,
+software tells the releases apart by reading 0x0038, which ends with
+pslverr in release 1.0. The interface document gives the register, its
+field and its outcome where CLEAR meets a stored, read or dropped word. The
+bench run fifo_peak checks it against the model; it fails on the release
+1.0 RTL.
+
+The ECO
+-------
+
+- The flow rebuilds release 1.0 from its RTL first, then changes the layouts
+  (the specification, section Functional ECO). The rebuilt base equals
+  release 1.0 byte for byte (runs R09, run 1).
+- The tile changes only by its 15 spare groups (195 cells). No other cell,
+  pin or net of it moved, and its sign-off slacks are those of release 1.0:
+  setup +8.4 ps at SS on the ring, hold +6.2 ps at FF.
+- The top gains the patch's 74 cells (9 flops, an ICGx3 clock gate and 64
+  gates), loses 3 gates of the APB decode, and gains 21 spare groups (273
+  cells). No cell of release 1.0 moved or changed size. Sign-off's setup
+  (+11.7 ps) and hold (+9.2 ps) are those of release 1.0, and the ring's
+  share is unchanged at 128.2 ps of 200 ps.
+- The new flops are scan flops in the clk_dsp chain that runs through
+  u_capture.row[127], nine flops longer than before.
+- The flat clk_dsp skew rose from 32.1 to 69.9 ps at SS, within its 100 ps,
+  because the new clock gate loads the leaf of the FIFO's error gate.
+
+Spare cells
+-----------
+
+Each level holds about 2% of its cells as spare groups of inverters,
+buffers, NAND2, NOR2, AOI22, OAI22, an AO22 for a mux and a scan flop, with
+every input on a tie-low cell and every output open, for metal-only fixes.
+doc/spares/dfe_tile.txt and doc/spares/dfe_top.txt list them with their
+sites; the specification, section Spare cells, gives the mix and the
+reasons. Spare flops are clocked from the nearest leaf of the tree and stay
+out of the scan chains.
+
+For the chip team
+-----------------
+
+- The macro's outline, pins, pin order, LEF, power grid and bump plan are
+  those of release 1.0.
+- The hand-off views are written anew from the release 1.1 layout; use
+  them in place of release 1.0's.
+- Software that must also run on release 1.0 must accept pslverr on a read
+  of 0x0038.
+- The netlist has 347 more cells in the top and 195 more in each tile
+  instance.
+
 Release 1.0
 ===========
 
