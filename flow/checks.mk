@@ -178,8 +178,18 @@ check-spare-lists: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/patch/output
 	    || exit 1; \
 	done
 
+# the rebuilt release 1.0 base against the release's own layout: the tile's routed DEF, the top's
+# synthesized netlist and its filled DEF, byte for byte. Seen to fail: a copy of the list with one
+# hash changed as BASE_LAYOUT.
+BASE_LAYOUT := release/1.0/layout.sha256
+.PHONY: check-base-layout
+check-base-layout: $(TILE_BUILD)/eco/outputs.sha256 $(TOP_BUILD)/synth/outputs.sha256 $(TOP_BUILD)/fill/outputs.sha256
+	sed 's|  |  $(BUILD)/|' $(BASE_LAYOUT) | sha256sum --check --strict \
+	  || { echo "FAIL check-base-layout: the rebuilt base differs from release 1.0"; exit 1; }
+	echo "PASS check-base-layout: the rebuilt base equals release 1.0 in $$(wc -l < $(BASE_LAYOUT)) files"
+
 .PHONY: checks
-checks: check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
+checks: check-base-layout check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
   check-flat-timing check-flat-skew check-ring-budget check-spare-lists
 
 # the hand-off's timing models against the block's own timing: every arc of the slow view at SS and

@@ -237,7 +237,8 @@ proc patch_join_ports {clock_ports enable_port} {
             set root [ungated_clock_root [$inst findITerm A]]
             if {$root eq ""} continue
             dict lappend leaves $root [list [[$inst findITerm Y] getNet] [$box xCenter] [$box yCenter]]
-        } elseif {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $::patch_new_cells} {
+        } elseif {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $::patch_new_cells
+                  && ![string match spare_* [$inst getName]]} {
             lappend enables [list [[$inst findITerm SE] getNet] [$box xCenter] [$box yCenter]]
         }
     }
