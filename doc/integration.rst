@@ -304,19 +304,22 @@ through its test enable, and the SRAMs are not accessed because their chip
 enables are held low.
 
 =========  =======  ======================================  ===================
-chain      clock    contents                                flops (R08 run 6)
+chain      clock    contents                                flops (release 1.1)
 =========  =======  ======================================  ===================
 0 to 7     clk_dsp  chain k of u_tile0, then of u_tile1     1,568, and 1,576
                     and so on to u_tile7                    for chains 3 and 7
-8 to 10    clk_dsp  the top's clk_dsp flops                 1,658 each
+8          clk_dsp  the top's clk_dsp flops, with the 9     1,667
+                    FIFO_PEAK flops of release 1.1
+9, 10      clk_dsp  the top's clk_dsp flops                 1,658 each
 11         pclk     the top's pclk flops                    341
 =========  =======  ======================================  ===================
 
 Every scan flop has only an inverted output, so each one inverts the
 pattern. A chain of even length returns its pattern as shifted in, and a
-chain of odd length (chain 11) returns it inverted. The project's shift
-simulation passed a pattern through every chain of the routed netlist (R08
-run 6).
+chain of odd length (chains 8 and 11 since release 1.1) returns it
+inverted. The spare flops of both levels are in no chain. The project's
+shift simulation passed a pattern through every chain of the routed
+netlist (runs R09).
 
 In the functional mode the tester holds scan_en at 0 and every scan_in
 steady. The scan_out ports are not timed in that mode, and the chip reads
