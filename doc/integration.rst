@@ -13,9 +13,12 @@ top's own logic. Its signals route on M2 to M7, and its supply grid on M8 and
 M9. The function, the registers and the behaviour at the ports are given in
 the specification and the interface description.
 
-This describes release 1.0. Both levels gave SIGNOFF PASS in one rebuild
-from a clean checkout and in the sign-off command's release run (R08 run 6),
-with setup and hold at SS (0.63 V, 100 C) under 5% OCV and hold at FF.
+This describes release 1.1, whose hand-off views replace those of release
+1.0. Release 1.1 adds the read-only register FIFO_PEAK at 0x0038, which
+reads pslverr in release 1.0; every other register, port, pin and the
+outline are as in release 1.0. Its layouts are those of release 1.0 changed
+by ECO, with spare cells in both levels (the release notes and runs R09).
+Setup is judged at SS (0.63 V, 100 C) under 5% OCV and hold at FF.
 
 Views
 =====
