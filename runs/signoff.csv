@@ -20,7 +20,7 @@ dfe_top,bench_adapt_latency_cycles,6
 dfe_top,bench_cycles,19229
 dfe_top,bench_latency_cycles,13
 dfe_top,bench_symbols_per_valid_cycle,56
-dfe_top,cell_area_um2,4249.06
+dfe_top,cell_area_um2,4288.68
 dfe_top,core_area_um2,52632.9
 dfe_top,die_area_um2,53699.8
 dfe_top,excepted_endpoints,327
@@ -28,8 +28,8 @@ dfe_top,exceptions,19
 dfe_top,hold_slack_ns,0.009196
 dfe_top,max_delays_ns,2.728
 dfe_top,period_ns,1.111
-dfe_top,power_mw,95.4621
-dfe_top,setup_slack_ns,0.011711
-dfe_top,synth_cells,13927
-dfe_top,timed_endpoints,26671
-dfe_top,wire_length_um,400815
+dfe_top,power_mw,95.6251
+dfe_top,setup_slack_ns,0.011722
+dfe_top,synth_cells,14034
+dfe_top,timed_endpoints,26709
+dfe_top,wire_length_um,403509
