@@ -232,6 +232,11 @@ picture-dfe_top: doc/images/dfe_top.png
 # derates; the netlist of the top and the tile; the SPEF of each; the SDC of both modes as the timer
 # holds them; the pin order file and a table of the pins. handoff_pins.py checks that every view
 # names the same ports. Seen to fail: HANDOFF_FAULT=lef drops the first signal pin from the LEF.
+# The timing model's output tables come from the layout tool's own delay calculation, which gives
+# some port drivers behind 99 to 167 ohm of wire up to 6.4 ps less delay at 92 fF than the flat
+# timing. handoff_wires.py adds each output net's resistance times the load outside the pin to the
+# late clock-to-output and transition tables, and leaves the early copies, which carry an sdf_cond,
+# as written.
 HANDOFF := $(TOP_BUILD)/handoff
 HANDOFF_FAULT :=
 handoff_views_sdc := grep -v -e set_driving_cell -e set_timing_derate constraints/dfe_top_func.sdc
@@ -241,7 +246,7 @@ HANDOFF_FILES := dfe_top.gds dfe_top.lef dfe_top_slow.lib dfe_top_fast.lib dfe_t
   dfe_top_func.sdc dfe_top_shift.sdc dfe_top.pins dfe_top_pins.csv
 $(HANDOFF)/inputs.sha256: $(TOP_BUILD)/patch/outputs.sha256 $(TOP_BUILD)/gds/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
   $(TILE_BUILD)/spares/outputs.sha256 $(CHECKS)/netlists/dfe_tile.v $(dfe_top_SDC) flow/common.tcl flow/dfe_top/libraries.tcl \
-  $(HANDOFF_SCRIPTS) scripts/handoff_pins.py $(LAYOUT_TOOL_FILES) FORCE
+  $(HANDOFF_SCRIPTS) scripts/handoff_wires.py scripts/handoff_pins.py $(LAYOUT_TOOL_FILES) FORCE
 	$(call stamp,$(HANDOFF_FAULT) $(foreach stage,slow fast func shift,$(call layout_settings,dfe_top,handoff_$(stage))))
 $(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
 	find $(HANDOFF) -mindepth 1 ! -name inputs.sha256 -delete
@@ -255,6 +260,7 @@ $(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
 	rm $(HANDOFF)/dfe_top_only.v $(HANDOFF)/dfe_top_views.sdc
 	cp $(TOP_BUILD)/gds/dfe_top.gds $(TOP_BUILD)/patch/dfe_top.spef $(HANDOFF)/
 	cp $(TILE_BUILD)/spares/dfe_tile.spef $(HANDOFF)/
+	python3 scripts/handoff_wires.py --spef $(HANDOFF)/dfe_top.spef $(HANDOFF)/dfe_top_slow.lib $(HANDOFF)/dfe_top_fast.lib
 	$(if $(filter lef,$(HANDOFF_FAULT)),perl -0pi -e 's/^  PIN (?!VDD|VSS)\S+\n.*?^  END \S+\n//ms' $(HANDOFF)/dfe_top.lef)
 	python3 scripts/handoff_pins.py --block dfe_top --def $(TOP_BUILD)/patch/dfe_top.def --lef $(HANDOFF)/dfe_top.lef \
 	  --liberty $(HANDOFF)/dfe_top_slow.lib $(HANDOFF)/dfe_top_fast.lib --netlist $(HANDOFF)/dfe_top.v --out $(HANDOFF)
