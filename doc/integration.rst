@@ -39,11 +39,15 @@ slew that a BUFx4_ASAP7_75t_L gives the arc's pin and its clock pin (9.6 to
 at clk_dsp), and on an output the 10 fF with the pin's own capacitance. That
 comes to 1,297 arcs at each corner, 2,594 edges at 0 ps and about 10,400 at
 the table points. In runs R08, when the check compared at 0 ps only, no arc
-was more than 0.3 ps optimistic. On the views that the flow built from the
-release 1.0 design, every figure was within 0.2 ps except the late
+was more than 0.3 ps optimistic. On the views of the patched top as the
+timing model writes them, every figure was within 0.2 ps except the late
 clock-to-output of 28 ldpc_data bits at 46.08 fF, the table point above
-10 fF for those pins. There the views are 1.4 to 1.9 ps shorter than the
-block's own timing at both corners, so the check fails on them.
+10 fF for those pins, where the views were 1.4 to 1.9 ps shorter than the
+block's own timing at both corners. With the correction of the output
+tables (section Timing models), the check passed on the same design with
+5,188 edges at 0 ps and 20,750 at the table points. The least margin of a
+late clock-to-output figure is then 0.48 ps, and at 10 fF the ldpc_data
+arcs are up to 5.5 ps pessimistic (ldpc_data[17]).
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +342,27 @@ arc, and without the derates, which the chip applies. They contain the setup
 and hold arcs of the inputs against their clocks, the clock-to-output arcs,
 the minimum pulse width and period of each clock pin, and each clock pin's
 insertion.
+
+The clock-to-output tables come from the layout tool's own delay
+calculation, which gives some output drivers less delay behind the port wire
+than the flat timing does. At SS, 114 of the 272 outputs, with 99 to 167 ohm
+and at most 0.44 fF of wire, were written more than 1 ps short at 92.16 fF,
+by up to 6.4 ps at either corner, and by up to 2.1 ps at 46.08 fF. Their
+transitions fell short by up to 11.3 ps at 92.16 fF. ``make handoff``
+therefore adds to the delay and transition tables of the late copy of every
+clock-to-output arc the output net's total resistance R in dfe_top.spef
+times the load outside the pin, R (C - C\ :sub:`pin`), where C is the
+table's total output capacitance and C\ :sub:`pin` the pin's capacitance.
+The early copy, which carries an sdf_cond, is left as written, because a
+later early arc would be optimistic for hold.
+
+The term bounds the shortfall. The flat timing's driver delay never exceeds
+its delay into the whole load as one capacitance, and the load outside the
+pin, which sits at the port, adds at most R times itself through the wire.
+The written tables were seen at or above the delay into the whole load as
+one capacitance at every load point from 1.44 to 92.16 fF. The late arcs
+carry R times 10 fF of pessimism at the constraints' load, at most 5.6 ps
+(scan_out[11]) and 5.1 ps on ldpc_data.
 
 The models leave out the top's path exceptions, so their arcs are at least
 as tight as the macro's own timing.
