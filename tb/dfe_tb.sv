@@ -2070,9 +2070,10 @@ module dfe_tb;
     int waits;
     logic [31:0] rdata;
     logic [31:0] value;
-    logic [15:0] unmapped [21] = '{16'h001C, 16'h0028, 16'h002C, 16'h003C, 16'h0040, 16'h0080, 16'h00FC,
+    logic [15:0] unmapped [24] = '{16'h001C, 16'h0028, 16'h002C, 16'h003C, 16'h0040, 16'h0080, 16'h00FC,
                                  16'h0124, 16'h0128, 16'h013C, 16'h0148, 16'h01FC, 16'h0224, 16'h023C,
-                                 16'h0248, 16'h0300, 16'h1000, 16'h3FFC, 16'h8000, 16'hC000, 16'hFFFC};
+                                 16'h0248, 16'h0300, 16'h1000, 16'h1038, 16'h3FFC, 16'h8000, 16'h8038,
+                                 16'hC000, 16'hC038, 16'hFFFC};
     logic [15:0] read_only [14] = '{ADDR_ID, ADDR_STATUS, ADDR_CAPTURE_STATUS, ADDR_FIFO_STATUS, ADDR_FIFO_DROPS,
                                   ADDR_FIFO_PEAK, ADDR_COEF, ADDR_COEF + 16'h4, ADDR_COEF + 16'h20, ADDR_C,
                                   ADDR_AMP, ADDR_CAPTURE, ADDR_CAPTURE + 16'h1FE4, ADDR_CAPTURE + 16'h3FFC};
@@ -2242,9 +2243,16 @@ module dfe_tb;
     push(1'b0, 1'b0, 20);
     play();
     level = model.fifo_level();
-    if (level == 0 || level >= 40)
+    if (level == 0 || level + 6 >= 40)
       fail($sformatf("12 cycles of ready left the level at %0d", level));
     check_peak("level fallen from 40", level, 40);
+
+    // words stored below the peak leave it
+    push(1'b1, 1'b0, 6);
+    push(1'b0, 1'b0, 40);
+    play();
+    level += 6;
+    check_peak("6 words stored below the peak", level, 40);
 
     // full, with four words dropped
     push(1'b1, 1'b0, 256 - level + 4);
@@ -2252,6 +2260,10 @@ module dfe_tb;
     play();
     check_peak("FIFO full", 256, 256);
     expect_reg(ADDR_FIFO_DROPS, 32'd4, "FIFO_DROPS with the FIFO full");
+
+    // capture words 12 to 14 of row 0 share their low address bits with the FIFO registers
+    for (int k = 0; k < 3; k++)
+      expect_reg(ADDR_CAPTURE + ADDR_FIFO_STATUS + 16'(4 * k), 32'h0, $sformatf("capture row 0 word %0d", 12 + k));
 
     // CLEAR while every word is dropped: the drops go on after it, the peak stays 256
     traffic(1000, 0);
@@ -2276,6 +2288,15 @@ module dfe_tb;
     write_local(ADDR_FIFO_PEAK, 32'h0);
     write_local(ADDR_FIFO_PEAK, 32'hFFFF_FFFF);
     check_peak("writes to FIFO_PEAK", level, 256);
+
+    // empty, then stored again from the first slot, below the peak of 256
+    drain();
+    traffic(0, 0);
+    check_peak("drained below 256", 0, 256);
+    push(1'b1, 1'b0, level + 3);
+    push(1'b0, 1'b0, 40);
+    play();
+    check_peak("refilled below 256", level, 256);
 
     // CLEAR with words stored sets the peak to the level, not to 0
     cleared = level;
@@ -2362,9 +2383,14 @@ module dfe_tb;
       fail($sformatf("the level after CLEAR rose to %0d, the old peak is %0d", level, high));
     check_peak("CLEAR while the level rises", level, level);
 
-    // rst_dsp_n while words flow and are stored; input stops during the resend, before COMMIT
+    // rst_dsp_n while words flow with the level below the peak, so that the reset alone must clear
+    // it; input stops during the resend, before COMMIT
     traffic(900, 300);
     run(100);
+    traffic(600, 1000);
+    run(40);
+    if (model.fifo_level() == 0 || model.fifo_level() >= model_peak())
+      fail($sformatf("the level is %0d and the peak %0d before rst_dsp_n", model.fifo_level(), model_peak()));
     pulse_resets(1'b1, 1'b0, reset_min_ns);
     run(100);
     quiesce();
