@@ -3,7 +3,7 @@ dfe_tile,bench_adapt_latency_cycles,6
 dfe_tile,bench_cycles,19229
 dfe_tile,bench_latency_cycles,13
 dfe_tile,bench_symbols_per_valid_cycle,56
-dfe_tile,cell_area_um2,1736.17
+dfe_tile,cell_area_um2,1758.26
 dfe_tile,core_area_um2,2766.34
 dfe_tile,die_area_um2,2998.22
 dfe_tile,excepted_endpoints,2
@@ -11,11 +11,11 @@ dfe_tile,exceptions,4
 dfe_tile,hold_slack_ns,0.006153
 dfe_tile,max_delays_ns,0.381
 dfe_tile,period_ns,1.111
-dfe_tile,power_mw,5.64641
+dfe_tile,power_mw,5.66291
 dfe_tile,setup_slack_ns,0.0084
 dfe_tile,synth_cells,10045
 dfe_tile,timed_endpoints,6610
-dfe_tile,wire_length_um,65526.5
+dfe_tile,wire_length_um,65659
 dfe_top,bench_adapt_latency_cycles,6
 dfe_top,bench_cycles,19229
 dfe_top,bench_latency_cycles,13
