@@ -296,6 +296,84 @@ proc patch_chain {} {
     puts [format "$::stage: %d new scan flops ahead of %s on %s" [llength $flops] [$next getName] $clock]
 }
 
+# a new clock gate moved beside the buffer that drives its clock, so that the kept leaf gains a pin
+# and not a wire to the gate's flops; returns the gates for legalization
+proc patch_gates_to_clock {} {
+    set gates {}
+    foreach inst $::patch_new_cells {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set driver ""
+        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { error "patch: the clock of [$inst getName] has no driving cell" }
+        set box [$driver getBBox]
+        $inst setLocation [$box xMin] [$box yMin]
+        $inst setPlacementStatus PLACED
+        lappend gates $inst
+    }
+    return $gates
+}
+
+# New loads that lie far from a kept driver get a buffer beside that driver. The release 1.0 net
+# then keeps its 1.0 load but for one buffer pin, since a long new wire there slowed the 1.0 paths
+# through it (fifo_clear to the FIFO's drop count lost 96 ps at SS).
+proc patch_isolate_loads {distance buffer_cell} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set limit [expr {round($distance * $units)}]
+    set buffers {}
+    foreach name [lsort [dict keys $::patch_touched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm getInst] in $::patch_new_cells && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [$driver getInst] in $::patch_new_cells || ![llength $loads]} continue
+        set box [[$driver getInst] getBBox]
+        set far 0
+        foreach iterm $loads {
+            set load [[$iterm getInst] getBBox]
+            if {abs([$load xCenter] - [$box xCenter]) + abs([$load yCenter] - [$box yCenter]) > $limit} { set far 1 }
+        }
+        if {!$far} continue
+
+        set pins [lmap iterm $loads {
+            get_pins [string map {\[ \\[ \] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pins -buffer_name eco_isolate \
+            -net_name eco_isolate \
+            -location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]]]
+        set inst [$block findInst [get_full_name $buffer]]
+        if {$inst eq "NULL"} { error "patch: no buffer inserted on $name" }
+        lappend ::patch_new_cells $inst
+        lappend buffers $inst
+        patch_touch [[$inst findITerm Y] getNet]
+        patch_touch $net
+    }
+    puts [format "$::stage: %d buffers beside kept drivers for new loads beyond %.0f um" [llength $buffers] $distance]
+    return $buffers
+}
+
+# the given cells legalized with every other cell locked
+proc patch_legalize {insts} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $insts} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 # the touched nets' wires taken off, for the incremental route to lay them again
 proc patch_unroute {} {
     set block [ord::get_db_block]
