@@ -28,14 +28,11 @@ run   commit                    scope                                  result
 8     5acafac                   whole sign-off                         OPEN levels, record
 ====  ========================  =====================================  ==============================
 
-Run 1 ended after five rounds with five violations that no new start removed::
-
-    [WARNING DRT-9934] 5 pins can be entered only through a routing blockage or too near one
-    (first: u_capture.g_sram\[1\].u_sram.u_ram/rd_out[0]).
-    [WARNING DRT-9910] 5 violations are left after 5 rounds; this layout does not close.
-    violation type: Metal Spacing
-        srcs: net:_05444_ inst:u_capture.g_sram\[1\].u_sram.u_ram
-        bbox = (38.8160, 104.0160) - (38.8400, 104.0640) on Layer M4
+Run 1 ended after five rounds with five Metal Spacing violations on M4 that
+no new start removed, beside five pins that the router could enter only
+through or near a blockage, the first of them rd_out[0] of
+u_capture.g_sram[1] (the router's lines are in the tools' README, section
+Log excerpts).
 
 All five lay where two SRAMs of a column abut (three in the capture columns, two in
 the FIFO columns). The upper macro's rd_out[0] pin is 48 nm above its edge, so the

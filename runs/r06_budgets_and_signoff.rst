@@ -43,11 +43,9 @@ Run 1
 
 The scan step swaps each plain flop for its scan twin by deleting it and
 creating a new instance of the same name. The timer then dropped the carry
-flops' new maximum delay, and the layout tool stopped on it::
-
-    [ERROR STA-3294] set_max_delay -from {instance carry_candidate[0]$_DFF_P_ instance
-    carry_candidate[1]$_DFF_P_} -to {carry_out} is dropped: instance carry_candidate[1]$_DFF_P_ is gone,
-    and -from names nothing else.
+flops' new maximum delay from carry_candidate[0] and carry_candidate[1] to
+carry_out, since the instances it named were gone, and the layout tool
+stopped on it (its line is in the tools' README, section Log excerpts).
 
 The floorplan now takes that exception off before the swap; every later stage
 reads the constraints again and holds it.

@@ -81,10 +81,9 @@ sample 0's budget took the 72.7 ps that the east turn costs it at 80 ps.
 
 A bound that ends at the driver of tile 0's carry_in net, in place of the
 tile's pin, was tried in run 3, so that the bound would not count the tile's
-setup time at the pin. The layout tool stopped on it::
-
-    [ERROR STA-3441] constraints/dfe_top_func.sdc line 93, set_max_delay: paths end at '_16645_/Y',
-    and all others are cut there.
+setup time at the pin. The layout tool stopped on it, since every other path
+through that net would be cut there (its line is in the tools' README,
+section Log excerpts).
 
 The bounds stay at the tiles' pins and count that setup time (design review,
 RB1).

@@ -53,16 +53,12 @@ The logic patch
 
 The layout tool's netlist follower, run on the routed 1.0 top with the new
 synthesized netlist (run 2), matched every register and block to that
-netlist, which has neither scan nor hold cells::
-
-    [INFO ECO-0023] Of 38906 cells 6098 go and 5402 come; 11 pins of cells that stay change nets
-
-Run between the 1.0 and the new synthesized netlists, where neither has scan
-or hold cells, the same command finds the change alone::
-
-    [INFO ECO-0020] Of 14071 inputs of registers, blocks and output ports 30 get another signal.
-    15 gates of the new netlist come, 10 signals are mended by a few gates, 3 inputs of gates move.
-    [INFO ECO-0022] Registers, blocks and cells that pair by name: 10 come, 0 go, ...
+netlist, which has neither scan nor hold cells: of 38,906 cells, 6,098
+would go and 5,402 come. Run between the 1.0 and the new synthesized
+netlists, where neither has scan or hold cells, the same command finds the
+change alone: 30 of 14,071 register, block and output inputs get another
+signal, 15 gates come, and 10 registers pair by name as new. The tool's
+lines are in the tools' README, section Log excerpts.
 
 So the patch is found there (patch_logic stage) and laid into the routed
 top by the project's own commands (patch stage). The final patch, with the
