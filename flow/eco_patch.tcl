@@ -296,23 +296,35 @@ proc patch_chain {} {
     puts [format "$::stage: %d new scan flops ahead of %s on %s" [llength $flops] [$next getName] $clock]
 }
 
-# a new clock gate moved beside the buffer that drives its clock, so that the kept leaf gains a pin
-# and not a wire to the gate's flops; returns the gates for legalization
-proc patch_gates_to_clock {} {
-    set gates {}
+# a new clock gate's clock through a buffer beside the driver of its leaf, so that the kept leaf
+# gains one pin and not the wire to the gate. The gate stays beside its flops: moved beside the
+# leaf instead, it drove that wire itself and left its flops at 134 ps of clock slew at TT.
+proc patch_buffer_gate_clocks {buffer_cell} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set buffers {}
     foreach inst $::patch_new_cells {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
         set driver ""
-        foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq ""} { error "patch: the clock of [$inst getName] has no driving cell" }
         set box [$driver getBBox]
-        $inst setLocation [$box xMin] [$box yMin]
-        $inst setPlacementStatus PLACED
-        lappend gates $inst
+        set pin [get_pins [string map {\[ \\[ \] \\]} "[$inst getName]/CLK"]]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -buffer_name eco_clkbuf \
+            -net_name eco_clknet \
+            -location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]]]
+        set buffer [$block findInst [get_full_name $buffer]]
+        if {$buffer eq "NULL"} { error "patch: no clock buffer inserted for [$inst getName]" }
+        [[$buffer findITerm Y] getNet] setSigType CLOCK
+        lappend ::patch_new_cells $buffer
+        lappend buffers $buffer
+        patch_touch $net
+        patch_touch [[$buffer findITerm Y] getNet]
     }
-    return $gates
+    return $buffers
 }
 
 # New loads that lie far from a kept driver get a buffer beside that driver. The release 1.0 net

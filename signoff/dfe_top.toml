@@ -21,14 +21,14 @@ gds = "build/dfe_top/gds/dfe_top.gds"
 start = "build/dfe_top/fill/dfe_top.def"
 keep = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 except = [
-  "spare_*", "u_fifo.peak[*", "u_fifo.u_peak_gate.u_icg", "_19124_", "_19125_", "_19129_",
+  "spare_*", "u_fifo.peak[*", "u_fifo.u_peak_gate.u_icg", "eco_clkbuf*", "_19124_", "_19125_", "_19129_",
   "u_control.u_apb.prdata[3]", "u_control.u_apb.prdata[4]", "u_control.u_apb.prdata[5]", "u_control.u_apb.prdata[6]", "u_control.u_apb.prdata[7]", "u_control.u_apb.prdata[8]", "u_control.u_apb.prdata[9]", "u_control.u_apb.prdata[10]", "u_control.u_apb.prdata[11]", "u_control.u_apb.prdata[12]", "u_control.u_apb.prdata[13]", "u_control.u_apb.prdata[14]", "u_control.u_apb.prdata[15]", "u_control.u_apb.prdata[16]", "u_control.u_apb.prdata[17]", "u_control.u_apb.prdata[18]", "u_control.u_apb.prdata[19]",
   "u_control.u_apb.apb_state[0]", "u_control.u_apb.apb_state[1]", "u_control.u_apb.error", "u_control.u_apb.ready",
   "u_control.u_apb.u_link.state[0]", "u_control.u_apb.u_link.state[1]", "u_control.u_apb.u_link.request_*",
   "u_control.u_cfg.response_data[0]", "u_control.u_cfg.response_data[1]", "u_control.u_cfg.response_data[2]", "u_control.u_cfg.response_data[3]", "u_control.u_cfg.response_data[4]", "u_control.u_cfg.response_data[5]", "u_control.u_cfg.response_data[6]", "u_control.u_cfg.response_data[7]", "u_control.u_cfg.response_data[8]",
   "u_capture.row[127]",
 ]
-reason = "FIFO_PEAK of release 1.1: its flops and clock gate are new sinks of the tree, the patch replaces three gates of the APB decode, and the APB state, read data and response registers read the new decode and the new register, as do the request registers behind the request's clock gate; the new flops enter the scan chain ahead of u_capture.row[127]; the spare groups' flops are new sinks"
+reason = "FIFO_PEAK of release 1.1: its flops and clock gate are new sinks of the tree, and the gate's clock comes through a new buffer beside its leaf's driver, which keeps that leaf's load, the patch replaces three gates of the APB decode, and the APB state, read data and response registers read the new decode and the new register, as do the request registers behind the request's clock gate; the new flops enter the scan chain ahead of u_capture.row[127]; the spare groups' flops are new sinks"
 
 [[macro]]
 name = "fakeram_256x64"

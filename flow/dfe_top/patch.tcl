@@ -39,8 +39,8 @@ set swept [patch_sweep]
 patch_place
 patch_join_ports {clk_dsp pclk} scan_en
 patch_chain
-set gates [patch_gates_to_clock]
-patch_legalize [concat $gates [patch_isolate_loads 20 BUFx4_ASAP7_75t_L]]
+set clock_buffers [patch_buffer_gate_clocks BUFx4f_ASAP7_75t_L]
+patch_legalize [concat $clock_buffers [patch_isolate_loads 20 BUFx4_ASAP7_75t_L]]
 set unrouted [patch_unroute]
 global_route -end_incremental
 detailed_route
