@@ -6,8 +6,9 @@ The plan was checked by working concrete cases through it in three passes:
 ordinary operation, then limits, errors and mode changes, then budgets.
 Rows DR1 to DR10 are the faults found there, and rows R1 to R3 come from a
 second reading. Rows AB1 to AB3 come from a review of the changes made after
-it (section Later changes), and rows RB0a to RB7 from the ring's new budget
-split and the ECO stage (section Ring budget and ECO stage). The last column names what covers each row: a run of the
+it (section Later changes), rows RB0a to RB7 from the ring's new budget
+split and the ECO stage (section Ring budget and ECO stage), and rows P1 to
+P13 from release 1.1 (section Release 1.1). The last column names what covers each row: a run of the
 top-level testbench (test=NAME), a script, or a run record. An entry still
 marked planned has no test yet.
 
@@ -352,3 +353,150 @@ time; the ECO stage writing the routed top unchanged when it has nothing to
 repair, and leaving no net unrouted and the logic unchanged in the tile; a
 written reason for every exception; and the ring budget check failing on a
 missing or unread line.
+
+Release 1.1
+===========
+
+Release 1.1 adds FIFO_PEAK and is built by ECO on the release 1.0 layouts,
+with spare groups at both levels. Rows P1 and P2 come from hand-made faults
+of the new RTL run against the bench, rows P3 to P8 and P13 from the runs
+of the ECO (runs R09), and rows P9 to P12 from a reading of the change, the bench
+run, the patch and spare stages and the documents apart from their
+writing. That reading also compared the names by which the patch joins its
+cells to the routed top with the synthesized netlists' cones, and found all
+8,272 of them consistent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The first fifo_peak run passed four faults of the new logic: a peak
+       raised by every store, a compare on eight bits, a peak reset that
+       acts only with a store at the peak, and FIFO_PEAK decoded also at
+       0x4038 or 0x8038.
+     - medium
+     - The run stores words below the peak, refills an empty FIFO below a
+       peak of 256 and resets with the level below the peak; the registers
+       run reads 0x1038, 0x8038 and 0xC038 as unmapped.
+     - test=fifo_peak and test=registers; each of 14 hand-made faults fails
+       a run, and the run fails on the release 1.0 RTL
+   * - P2
+     - A CLEAR whose edge also stores or reads a word sets PEAK to the level
+       after that edge. Where the level falls after the CLEAR, a later read
+       shows that value exactly; where it rises, the read shows only the
+       later, higher level, so an off-by-one there would pass.
+     - low
+     - None yet. A capture armed in the CLEAR's write would show the level
+       at the edge.
+     - planned; test=fifo_peak covers the falling case
+   * - P3
+     - The layout tool's netlist follower, run on the routed top with the new
+       synthesized netlist, matched it as a whole: 6,098 cells would go,
+       every scan flop becoming a plain one and 783 hold buffers removed.
+     - high
+     - The patch is found between the 1.0 and the new synthesized netlists
+       (patch_logic stage) and laid into the routed top by the patch stage.
+     - the patch stage log (90 added, 3 removed); sign-off's frozen, equiv
+       and scan checks of the top
+   * - P4
+     - Repair after the patch moved 19 cells of release 1.0 by one site to
+       legalize its buffers.
+     - medium
+     - Every 1.0 cell is locked during the patch's placement and repair.
+     - sign-off's frozen check of the top (0 moved, 0 resized)
+   * - P5
+     - The new clock gate took the nearest leaf of clk_dsp, which stood
+       behind the FIFO's own clock gate, so the new flops were clocked only
+       when that gate was open.
+     - high
+     - A new clock pin joins a net traced back to the clock port through
+       buffers only.
+     - sign-off's equivalence check of the top, which failed on exactly the
+       9 new flops
+   * - P6
+     - Spare flops on ungated leaves lowered the tile's hold at FF from +2.6
+       to +0.8 ps in the layout tool, and synthesizing the new RTL against
+       the spared tile's view changed the patch and left the top's hold at
+       +2.3 ps.
+     - medium
+     - Spare flops take the nearest leaf that clocks flops; the patch's
+       synthesis reads the 1.0 tile's view, as the base's did.
+     - sign-off's hold check at both levels (+6.2 and +9.2 ps, as in 1.0)
+   * - P7
+     - The new gate as ICGx1 drove its 9 flops at 72.2 ps of clock slew
+       against 60 ps, and with six spare flops on leaves that feed only
+       clock gates the flat clk_dsp skew was 140 ps against 100 ps.
+     - high
+     - ICGx3 on the net that clocks the FIFO's error gate; spare flops on
+       leaves that clock flops.
+     - sign-off's clock check; make check-flat-skew (69.9 ps at SS, then
+       32.5 ps with the gate's own clock buffer, P13)
+   * - P8
+     - The hand-off views were checked at 0 ps and 10 fF only. At the ports'
+       own loads the late clock-to-output of 28 ldpc_data bits was 1.4 to
+       1.9 ps optimistic at 46.08 fF.
+     - medium
+     - The check adds the table points nearest each port's slew and load;
+       the views add each output net's resistance times the load beyond its
+       pin.
+     - make check-handoff-timing, seen to fail on a view with a late arc
+       reduced
+   * - P9
+     - A change of the flow or of the five RTL copies would rebuild another
+       1.0 base, against which the frozen check would then judge the ECO.
+     - medium
+     - check-base-rtl holds the copies to the 1.0 freeze list and
+       check-base-layout the rebuilt tile DEF, top netlist and top DEF to
+       release 1.0's hashes.
+     - make check-base-rtl and check-base-layout, each seen to fail on a
+       changed input
+   * - P10
+     - The patch joins its cells to nets of the routed top by name. A name
+       that denoted another signal there would be found only by sign-off's
+       equivalence check.
+     - low
+     - None in the patch stage.
+     - sign-off's equivalence check of the top; the reading's cone
+       comparison of all 8,272 names
+   * - P11
+     - The patch's chain insertion takes the clock of its first new flop for
+       all of them, so new flops of two clocks would share one chain. A new
+       cell that drives an output port would be joined to the net behind the
+       port's buffer as if it were a load, giving that net two drivers.
+       Neither occurs in this patch.
+     - low
+     - None yet; the stage has no guard against either.
+     - open; the scan shift check and sign-off's checks cover this patch's
+       chain and ports
+   * - P12
+     - The requirements place an ECO's RTL change as a patch in eco/ applied
+       to a copy, with its own sign-off configuration. Release 1.1 changes
+       rtl/ in place with a new freeze list, keeps the five 1.0 files under
+       release/1.0/rtl, and is judged by the levels' own configurations with
+       a [frozen] table.
+     - low
+     - None: the levels keep their names and limits, and release 1.0 is
+       rebuilt from the copies.
+     - make check-base-rtl; the README's rebuild of release 1.0
+   * - P13
+     - The patch joined new loads to 1.0 nets up to 100 um from their
+       drivers, adding up to 19 fF of wire. fifo_clear's net reached 294 ps
+       of slew at SS, and the flat setup slack from fifo_clear to the FIFO's
+       drop count fell from +113.4 to +17.5 ps, while sign-off's worst slack,
+       on the ring, did not move. The new gate's wire on the leaf of the
+       FIFO's error gate made those 17 flops the latest sinks (flat skew
+       69.9 ps). Moving the gate beside the leaf's driver put that wire on
+       the gate and its flops at 134 ps of clock slew at TT.
+     - medium
+     - A BUFx4 beside the 1.0 driver takes every new load beyond 20 um (16
+       buffers), and the new gate, beside its flops, takes its clock
+       through a BUFx4f beside the leaf's driver.
+     - make check-flat-timing and check-flat-skew (32.5 ps at SS against
+       32.1 ps in 1.0, 24.3 ps at FF), sign-off's clock check (29.2 ps),
+       runs R09

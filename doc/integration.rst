@@ -336,7 +336,7 @@ Timing models
 =============
 
 dfe_top_slow.lib and dfe_top_fast.lib model the functional mode. Each is
-written in a session of its own from the filled top, under the functional
+written in a session of its own from the patched top of release 1.1, under the functional
 constraints without the driving cells, which the model would count into every
 arc, and without the derates, which the chip applies. They contain the setup
 and hold arcs of the inputs against their clocks, the clock-to-output arcs,

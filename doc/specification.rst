@@ -864,14 +864,26 @@ behind the port's buffer, and a scan enable to the net of the nearest scan
 flop. A new clock gate takes its clock from the net that clocks the nearest
 kept gate with no gate before it, where the tree holds its gates, and comes
 as ICGx3, since it drives its flops with no tree behind it (ICGx1 left them
-at a 72 ps clock slew against the limit of 60 ps, runs R09). Any other new
+at a 72 ps clock slew against the limit of 60 ps, runs R09). It stands
+beside its flops, and its clock comes through a BUFx4f placed beside the
+driver of that clock net, so that the kept leaf gains one buffer pin and
+no wire. Placed beside the leaf's driver instead, the gate drove the wire
+itself and its flops saw 134 ps of clock slew at TT (runs R09). Any other new
 clock pin joins the nearest leaf of its clock's tree that no clock gate
 stands before. New flops are placed as scan flops and enter the chain of the
-nearest kept scan flop of their clock, ahead of it. Only the nets whose pins
-changed are routed again. The patched top is extracted and repaired by sizing
+nearest kept scan flop of their clock, ahead of it. Where a new cell reads a
+net of release 1.0 more than 20 um from its driver, a BUFx4 beside that
+driver takes the new loads, so that the 1.0 net keeps its load but for one
+buffer pin. Without it, the patch added up to 19 fF of wire to 1.0 nets,
+and the flat setup slack at SS from fifo_clear to the FIFO's drop count
+fell from +113.4 to +17.5 ps (runs R09). Only the nets whose pins changed
+are routed again. The patched top is extracted and repaired by sizing
 and buffering only, with every 1.0 cell locked, and the repair's new cells
 are named eco_*. Sign-off's frozen check then compares the result with the
-1.0 database, with the changed registers and the new cells listed.
+1.0 database. Listed under its exceptions are the new flops, the new clock
+gate, the removed gates, the spare cells and the kept registers whose logic
+cone the patch reaches. The patch's new gates and buffers are not listed:
+the check counts them among the cells added and passed with them (runs R09).
 
 Spare cells
 -----------
@@ -910,8 +922,15 @@ dfe_top    21      273         2.0% of 13,927                  4 under the feede
 
 About 2% of the cells is the usual reserve for metal-only fixes. The count
 of groups follows from it, and within a level the groups are spread where
-the logic is, roughly in proportion to its cells, so that a fix finds a group near the
-logic it changes. The groups are placed after the rest,
+the logic is, so that a fix finds a group near the logic it changes. In the
+tile the 15 groups stand on a grid of five columns by three rows over the
+core. In the top the count of each region is set in the patch stage and the
+groups are spread over the region's cells: one group under each of the four
+feeder columns, six along the FIFO and collection, five along the reduction,
+integrators and broadcast, four in the APB and configuration logic and two in
+the capture. These counts are chosen, not derived from each region's cell
+count, and the input stage and the ring's top-level logic, which are small
+and sit beside the feeders, have no group of their own. The groups are placed after the rest,
 into free sites, so they change no other cell's place. The lists of spare
 cells with their sites, doc/spares/dfe_tile.txt and doc/spares/dfe_top.txt,
 are generated from the layouts by scripts/spare_list.py (make spare-lists),
