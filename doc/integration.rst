@@ -184,16 +184,16 @@ because the tile's drop adds to the top's.
 =====  ===============  ========  ========  ==========
 level  share            VDD       VSS       run
 =====  ===============  ========  ========  ==========
-tile   0.5% (3.15 mV)   0.201%    0.190%    R08 run 6
-top    1.5% (9.45 mV)   0.954%    0.991%    R08 run 6
-sum    2% (12.6 mV)     1.155%    1.181%    R08 run 6
+tile   0.5% (3.15 mV)   0.201%    0.190%    R09 run 12
+top    1.5% (9.45 mV)   0.954%    1.018%    R09 run 12
+sum    2% (12.6 mV)     1.155%    1.208%    R09 run 12
 =====  ===============  ========  ========  ==========
 
 The drops are static, with ideal supplies at the bumps' feed points, and
 they do not include any drop ahead of the bumps. The tile's drop counts
 from its own M6 supply pins. Every SRAM is assumed to draw 2.0 mW, so these
-figures are estimates. At the testbench's workload the macro draws 95.5 mW
-at TT (R08 run 6), an estimate on the same assumption.
+figures are estimates. At the testbench's workload the macro draws 95.6 mW
+at TT (R09 run 12), an estimate on the same assumption.
 
 Clocks
 ======
@@ -220,8 +220,8 @@ pin driven by a BUFx4_ASAP7_75t_L and includes the 5% late derate.
 ======  ===========  ===========  ===========  =========  ==========
 corner  least (ps)   mean (ps)    most (ps)    skew (ps)  run
 ======  ===========  ===========  ===========  =========  ==========
-SS      302.3        318.1        334.3        32.1       R08 run 6
-FF      179.0        190.5        203.3        24.3       R08 run 6
+SS      302.3        318.2        334.8        32.5       R09 run 12
+FF      179.0        190.6        203.3        24.3       R09 run 12
 ======  ===========  ===========  ===========  =========  ==========
 
 The port budgets count from the mean clock arrival at the registers behind

@@ -31,18 +31,26 @@ The ECO
 - The flow rebuilds release 1.0 from its RTL first, then changes the layouts
   (the specification, section Functional ECO). The rebuilt base equals
   release 1.0 byte for byte (runs R09, run 1).
-- The tile changes only by its 15 spare groups (195 cells). No other cell,
-  pin or net of it moved, and its sign-off slacks are those of release 1.0:
-  setup +8.4 ps at SS on the ring, hold +6.2 ps at FF.
-- The top gains the patch's 74 cells (9 flops, an ICGx3 clock gate and 64
-  gates), loses 3 gates of the APB decode, and gains 21 spare groups (273
-  cells). No cell of release 1.0 moved or changed size. Sign-off's setup
-  (+11.7 ps) and hold (+9.2 ps) are those of release 1.0, and the ring's
-  share is unchanged at 128.2 ps of 200 ps.
+- The tile changes only by its 15 spare groups (195 cells). No other cell
+  of it moved or changed size, and 58 nets were routed again around the
+  spares. Its sign-off setup (+8.4 ps at SS, on the ring) and hold at FF
+  (+6.2 ps) are those of release 1.0; hold at SS fell from +25.7 to
+  +24.9 ps.
+- The top gains the patch's 91 cells (9 flops, an ICGx3 clock gate, 64
+  gates, 16 buffers that keep the new wires off the 1.0 nets and a clock
+  buffer for the new gate), loses 3 gates of the APB decode, and gains 21
+  spare groups (273 cells). No cell of release 1.0 moved or changed size,
+  and 499 nets were routed again. Sign-off's setup (+11.7 ps) and hold
+  (+28.0 ps at SS, +9.2 ps at FF) are those of release 1.0. The top's share
+  of the ring is 128.8 ps of 200 ps (128.2 ps in release 1.0); it moved
+  with the isolating buffers of runs R09, run 10, and the cause was not
+  traced.
 - The new flops are scan flops in the clk_dsp chain that runs through
   u_capture.row[127], nine flops longer than before.
-- The flat clk_dsp skew rose from 32.1 to 69.9 ps at SS, within its 100 ps,
-  because the new clock gate loads the leaf of the FIFO's error gate.
+- The flat clk_dsp skew is 32.5 ps at SS (32.1 ps in release 1.0) and
+  24.3 ps at FF (unchanged). The flat setup slack at SS is +64.5 ps
+  (+69.7 ps), since a spare flop loads the leaf of the FIFO's head
+  register. The static IR drop of the top's VSS rail is 1.018% (0.991%).
 
 Spare cells
 -----------
@@ -64,8 +72,31 @@ For the chip team
   them in place of release 1.0's.
 - Software that must also run on release 1.0 must accept pslverr on a read
   of 0x0038.
-- The netlist has 347 more cells in the top and 195 more in each tile
+- The netlist has 364 more cells in the top and 195 more in each tile
   instance.
+
+Known limitations
+-----------------
+
+Those of release 1.0 stand, with these changes and additions:
+
+- The surviving FREEZE write term of release 1.0 now stands at line 158 of
+  rtl/dfe_cfg_dsp.sv, moved by the new register's lines.
+- The check of the hand-off views now also compares the table points nearest
+  each port's own transition and load, and the views' late clock-to-output
+  tables carry each output net's resistance times the load beyond its pin.
+- Spare flops load the leaves they are clocked from, and the clock trees
+  were not rebalanced for them.
+- The bench shows the level that a CLEAR sets when the level falls after
+  it, but not at the CLEAR's own edge when the level rises after it
+  (design review, P2).
+- The patch stage has no guard against new flops of two clocks or a new
+  cell that drives an output port; neither occurs in this patch (design
+  review, P11).
+- The requirements ask for an ECO's RTL change as a patch in eco/ applied to
+  a copy, with its own sign-off configuration. Release 1.1 changes rtl/ in
+  place, keeps the 1.0 files under release/1.0/rtl and is judged by the
+  levels' own configurations with a [frozen] table (design review, P12).
 
 Release 1.0
 ===========
