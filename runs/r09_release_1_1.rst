@@ -31,6 +31,19 @@ run   commit       scope                                               result
                                                                        findings of the hand-off timing check
 8     d0c11e2      the new gate as ICGx3 on the gates' clock net,      top's clocks, slack, frozen and equiv
                    spare flops on leaves that clock flops              PASS; flat skew 69.9 ps
+9     b6c8d64      ``make signoff`` from a clean checkout, then        SIGNOFF PASS at both levels (tile 29,
+                   ``signoff run --release`` at both levels            top 31 passed), own checks and hand-off
+                                                                       PASS, release PASS at both; flat setup
+                                                                       at SS +17.5 ps against +69.7 ps in 1.0
+10    64a27f2      far new loads of 1.0 nets behind a BUFx4 beside     flat setup +64.5 ps, flat skew 36.1 ps;
+                   the driver; the new gate moved beside its leaf's    sign-off FAIL on clock slew, 134.0 ps
+                   driver (tree)                                       at TT at the new flops
+11    a94a758      the gate back beside its flops, its clock through   clocks PASS (29.2 ps), frozen PASS with
+                   a BUFx4f beside the leaf's driver (tree)            the buffer listed; flat skew 32.5 ps
+12    f959eeb      ``make signoff`` from a clean checkout, then        SIGNOFF PASS at both levels (tile 29,
+                   ``signoff run --release`` at both levels            top 31 passed), own checks and hand-off
+                                                                       PASS, release PASS at both; flat setup
+                                                                       +64.5 ps, flat skew 32.5 ps at SS
 ====  ===========  ==================================================  ========================================
 
 The base
@@ -62,11 +75,22 @@ lines are in the tools' README, section Log excerpts.
 
 So the patch is found there (patch_logic stage) and laid into the routed
 top by the project's own commands (patch stage). The final patch, with the
-present RTL synthesized against the 1.0 tile's view::
+present RTL synthesized against the 1.0 tile's view (run 12)::
 
     patch_logic: 3 cells removed, 73 nets and 74 cells added, 11 pins of kept cells moved
     patch: 9 new scan flops ahead of u_capture.row\[127\]$_DFF_P_ on clk_dsp
-    patch: 74 cells added, 3 removed (0 swept), 58 routed nets taken up
+    patch: 16 buffers beside kept drivers for new loads beyond 20 um
+    patch: 91 cells added, 3 removed (0 swept), 47 routed nets taken up
+    patch: 364 cells added, 0 resized, 3 removed; 0 others moved
+    patch: ring tiles 80.2/77.6/77.5/79.8/83.6/77.4/77.5/80.4 ps of 88, top 128.8 ps of 200, slack 173.0 ps
+
+The stage's log lists every cell it adds or removes. Counted by cell, the
+patch's 91 additions are 9 SDFHx1, an ICGx3, 20 AND2x2, 3 AND3x1, 2
+AND4x1, 4 AO221x1, an AO32x1, 15 INVx1, 10 NOR2xp33, a NOR4xp25, an
+OAI21x1, an OR3x1, an OR5x1, 5 XOR2x2, 16 BUFx4 (eco_isolate*) and a BUFx4f
+(eco_clkbuf*); the three removed cells are _19124_ (INVx1), _19125_ (OR3x1)
+and _19129_ (OA211x2). The other 273 additions are the spare cells of
+doc/spares/dfe_top.txt.
 
 The patch's cells read the APB address bits behind their port buffers, the
 new flops' scan enable from the nearest scan flop's net, and the new clock
@@ -104,10 +128,48 @@ Faults met on the way
   flops take leaves that clock flops: the slew is 29.7 ps, and the flat
   skew 69.9 ps at SS and 32.0 ps at FF. The FIFO error gate's 17 flops now
   arrive at 367 to 372 ps at SS, the latest of the top, since the new gate
-  loads their leaf; no rebalancing of the tree was tried.
+  loads their leaf. Runs 10 and 11 took that load off the leaf (below).
 - Run 7: the hand-off timing check, extended to the table points beside each
   port's own slew and load, found the late clock-to-output of 28 ldpc_data
   bits 1.4 to 1.9 ps optimistic at 46.08 fF.
+- Run 9: sign-off passed, but the flat timing check's worst setup path at SS
+  was new: fifo_clear to the FIFO's drop count at +17.5 ps, where the 1.0
+  base, timed the same way, has +113.4 ps. The patch's cells had been joined
+  to fifo_clear's net about 100 um from its flop, so the net carried
+  22.7 fF in place of 3.3 fF and its slew at SS was 294 ps. Seven more 1.0
+  nets had gained 13 to 15 fF. Sign-off's own worst slack, on the ring, did
+  not move, so only the flat check showed it. In run 10 a BUFx4 beside the
+  1.0 driver takes every new load beyond 20 um (16 such buffers); the path
+  then has its 1.0 slack back. The worst flat path at SS is head[3] of the
+  FIFO to an SRAM address at +64.5 ps (+69.7 ps in 1.0), 5.2 ps later
+  since a spare flop loads the leaf that clocks head[3].
+- Run 10: the new gate moved beside its leaf's driver drove the 14 fF wire
+  to its flops itself, which sign-off's clock check failed at 134.0 ps of
+  slew at TT. In run 11 the gate stays beside its flops and takes its clock
+  through a BUFx4f beside the leaf's driver; the clock slew is 29.2 ps and
+  the flat skew 32.5 ps at SS. Sign-off's frozen check counted that buffer
+  as a change of the clock tree, and it is listed under the exceptions with
+  its reason.
+
+Clean-checkout runs
+-------------------
+
+Runs 9 and 12 cloned the commit into an empty folder, with build/ a link to
+an empty cache folder, and ran ``make signoff`` and then ``signoff run
+--release`` on the tile and on the top. Run 9 took 48 minutes to the
+verdicts and 38 more for the two release runs. Run 12 took 58 minutes to
+the verdicts, on a machine shared with other work, and 41 more for the two release runs, which passed at both levels. From run
+12's build/signoff.txt::
+
+    dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS check-base-layout: the rebuilt base equals release 1.0 in 3 files
+    PASS check-flat-timing: setup and hold met in func_SS func_FF shift_SS shift_FF
+    PASS check-flat-skew: clk_dsp skew within 100 ps at SS FF
+    PASS check-ring-budget: every tile and the top's share within budget, top 128.8 of 200 ps
+    PASS check-handoff-timing: 5188 arc edges at 0 ps and 20750 at the table points nearest
+    the block's slews and loads, at SS FF, none more than 1 ps optimistic
+    PASS own checks and hand-off
 
 Figures
 -------
@@ -116,29 +178,42 @@ Figures
 figure                                    tile 1.0         tile 1.1         top 1.0          top 1.1
 ========================================  ===============  ===============  ===============  ===============
 setup at SS, sign-off (ps)                +8.4             +8.4             +11.7            +11.7
-hold at FF, sign-off (ps)                 +6.2             +6.2             +9.2             +9.2
+hold at SS / FF, sign-off (ps)            +25.7 / +6.2     +24.9 / +6.2     +28.0 / +9.2     +28.0 / +9.2
 ring, tile's pin to pin, sign-off (ps)    79.6 of 88       79.6 of 88       -                -
-top's share of the ring (ps)              -                -                128.2 of 200     128.2 of 200
-cells added / removed / resized / moved   -                195/0/0/0        -                347/3/0/0
-nets rerouted                             -                58               -                470
+top's share of the ring (ps)              -                -                128.2 of 200     128.8 of 200
+cells added / removed / resized / moved   -                195/0/0/0        -                364/3/0/0
+nets rerouted                             -                58               -                499
 synthesized cells                         10,045           10,045           13,927           14,034
-clock slew at TT (ps)                     30.2             30.2             -                29.7
-flat clk_dsp skew at SS / FF (ps)         -                -                32.1 / 24.3      69.9 / 32.0
-utilization, cells and taps               63.38%           64.18%           20.01% (a)       20.15% (a)
+cell area (um2)                           1,736.2          1,758.3          -                4,290.4
+clock slew at TT (ps)                     30.2             30.2             -                29.2
+flat setup at SS / hold at FF (ps)        -                -                +69.7 / +6.0     +64.5 / +6.0
+flat clk_dsp skew at SS / FF (ps)         -                -                32.1 / 24.3      32.5 / 24.3
+static IR drop, top VDD / VSS             -                -                0.954% / 0.991%  0.954% / 1.018%
+utilization, cells and taps               63.38%           64.18%           20.02% (a)       20.16% (a)
 SLVT share                                3.8%             3.8%             8.1%             8.0%
 ========================================  ===============  ===============  ===============  ===============
 
 (a) Of the core less the tiles and SRAMs; the 1.0 figure is the 1.1 layout
 less its spare cells, as check-slvt prints it.
 
-The tile's figures are those of run 7; the spares stage changed none of its
-sign-off slacks. The top's cells added are the patch's 74 and the 273 spare
-cells; nets_rerouted counts every net whose wires differ from release 1.0's,
-among them those beside the new cells that the router moved.
+The 1.1 figures are those of run 12; the 1.0 figures are release 1.0's
+(runs R08), except the top's utilization. The spares stage changed the
+tile's hold at SS only. The top's cells added are the patch's 91 and the
+273 spare cells; nets_rerouted counts every net whose wires differ from
+release 1.0's, among them those beside the new cells that the router
+moved. The top's share of the ring moved by 0.6 ps with the isolating
+buffers of run 10 (128.2 ps in run 9); the path's change was not traced.
 
 Not done
 --------
 
-- The clock tree of the top was not rebalanced after the patch.
+- The clock trees were not rebalanced for the spare flops; the top's flat
+  skew is within 0.4 ps of release 1.0's.
+- The tile's views were not checked at the table points beside their
+  ports' loads, where the top's views fell short in run 7. The flat timing
+  check times the tiles from their own netlists and parasitics, and passed.
+- runs/signoff.csv holds the figures recorded in the tree before runs 10
+  and 11. Run 12's lie within 0.05% of them, and sign-off's record check
+  passed; they were not recorded again.
 - Utilization is counted from the DEFs by check-slvt; the top's 1.0 row is
   that count less the spares, not a run on the 1.0 layout.

@@ -19,48 +19,64 @@ RTL freeze: the RTL and the reference model are frozen as they stand at commit 5
 added. A later RTL change updates that list in the same commit, and its message names the report,
 review finding or failing test that calls for it.
 
-**Release 1.0 is commit 09103e6.** From a clean checkout of it, `make signoff` rebuilt both
-levels to GDS through the ECO stage, gave SIGNOFF PASS on dfe_tile and on dfe_top, and passed
-every own check and the hand-off views; the sign-off command's release run (`signoff run
---release`) then passed at both levels (runs R08, run 6). The release notes are in
-`doc/release_notes.rst`. From that run's build/signoff.txt:
+**Release 1.1 is commit f959eeb.** It adds the FIFO_PEAK register (0x0038) and spare cells at
+both levels, made by ECO on the routed layouts of release 1.0, which the flow first rebuilds from
+the 1.0 RTL kept in `release/1.0/rtl` (the specification, sections Functional ECO and Spare cells).
+From a clean checkout of it, `make signoff` rebuilt the 1.0 base and the 1.1 ECO of both levels,
+gave SIGNOFF PASS on dfe_tile and on dfe_top with sign-off's frozen check judging each against the
+1.0 layout, and passed every own check and the hand-off views; the sign-off command's release run
+(`signoff run --release`) then passed at both levels (runs R09, run 12). From that run's
+build/signoff.txt, in part:
 
 ```
-dfe_tile: SIGNOFF PASS dfe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-dfe_top: SIGNOFF PASS dfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+PASS check-base-layout: the rebuilt base equals release 1.0 in 3 files
+PASS scan chains of dfe_top: 12 chains, 17884 flops, 341 to 1667 a chain; 141 spare flops outside them, tied low
 PASS VDD: 1.155% in all (at most 2.0%)
-PASS VSS: 1.181% in all (at most 2.0%)
+PASS VSS: 1.208% in all (at most 2.0%)
 PASS check-flat-timing: setup and hold met in func_SS func_FF shift_SS shift_FF
 PASS check-flat-skew: clk_dsp skew within 100 ps at SS FF
-PASS check-ring-budget: every tile and the top's share within budget, top 128.2 of 200 ps
-PASS check-handoff-timing: 5188 arc edges at SS FF, none more than 1 ps optimistic
+PASS check-ring-budget: every tile and the top's share within budget, top 128.8 of 200 ps
+PASS spare list dfe_top: doc/spares/dfe_top.txt equals the layout's spare cells of dfe_top: 273 cells in 21 groups
+PASS check-handoff-timing: 5188 arc edges at 0 ps and 20750 at the table points nearest the block's slews and loads, at SS FF, none more than 1 ps optimistic
 PASS own checks and hand-off
-release run: SIGNOFF PASS dfe_tile: 28 passed; SIGNOFF PASS dfe_top: 30 passed
+release run: SIGNOFF PASS dfe_tile: 29 passed; SIGNOFF PASS dfe_top: 31 passed
 ```
+
+**Release 1.0 is commit 09103e6.** From a clean checkout of it, `make signoff` rebuilt both
+levels to GDS through the ECO stage and gave SIGNOFF PASS at both levels, as did `signoff run
+--release` (runs R08, run 6). The present tree still builds it: the 1.0 layouts are the base
+stages of the flow (`make fill-dfe_top` for the top, `make eco-dfe_tile` for the tile), which
+`make check-base-layout` holds to release 1.0's own DEFs and netlist. The release notes of both
+releases are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Measured on the committed flow; each row names its run (records in `runs/`) and the commit it
-was made at. Timing figures are sign-off's, at SS for setup and FF for hold, with 5% OCV.
+Measured on the committed flow at release 1.1; each row names its run (records in `runs/`) and
+the commit it was made at. Timing figures are sign-off's, at SS for setup and FF for hold, with
+5% OCV. Where release 1.1 differs from 1.0, the 1.0 figure follows in parentheses.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 56 symbols per valid cycle, bit-exact | 56, bit-exact against the model | bench test=workload, R08 run 6, 09103e6 |
-| latency, sample to decision, FIFO empty | at most 17 cycles | 13 (worst lane) | bench test=workload, R08 run 6 |
-| error sign to coefficient in use | at most 10 cycles | 6 | bench test=workload, R08 run 6 |
-| clock, setup at SS | 1.111 ns | tile +8.4 ps (the ring's pin-to-pin path, 79.6 of its 88 ps); top +11.7 ps (the ring's bound to tile 0) | R08 runs 5 and 6, 09103e6 |
-| hold at SS and FF | met | tile +25.7 / +6.2 ps; top +28.0 / +9.2 ps | R08 runs 5 and 6 |
-| speculation ring | one cycle: 8 tiles of 88 ps, top's share 200 ps | tiles 77.4 to 83.6 ps in the top's view, 79.6 ps in the tile's sign-off; top's share 128.2 ps | `make check-ring-budget`, R08 |
-| skew within clk_dsp, flat | at most 100 ps | 32.1 ps at SS, 24.3 ps at FF over every register and SRAM clock pin; insertion 302.3 to 334.3 ps at SS | `make check-flat-skew`, R08 |
-| flat timing across the hierarchy | met | met in func and shift at SS and FF; setup +69.7 ps at SS, hold +6.0 ps at FF | `make checks`, R08 |
-| hand-off timing models | no arc more optimistic than the block | 5,188 arc edges at SS and FF, none more than 1 ps optimistic | `make handoff`, R08 |
-| tile utilization, outline | 58%, near square; die 2,945 to 3,045 um2 | 57.9% at sizing, 54.70 x 54.81 um, 2,998 um2 | R08, sign-off goals |
-| top outline, channels | about 2:1, at most 10 um; die at most 54,250 um2 | 336.5 x 159.6 um (2.11), 53,700 um2, channels 6.0 and 10.0 um | R05, R08, sign-off goals |
-| layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R08 |
-| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.201%; top 0.954% (VDD), 0.991% (VSS); sum 1.155%, 1.181% (estimates: SRAM at 2.0 mW) | R08; `make checks` |
-| SLVT share | at most 32% a level | tile 3.8%, top 8.1% | `make checks`, R08 |
-| cells | tile about 10,000 (planned after the trial synthesis), top about 14,000 | tile 10,045 (NTAPS 9), top 13,927; 94,066 over both levels | R01, R08 |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels in one `make signoff` from a clean checkout, and in `--release` | R08 run 6, 09103e6 |
+| throughput | 56 symbols per valid cycle, bit-exact | 56, bit-exact against the model | bench test=workload, R09 run 12, f959eeb |
+| latency, sample to decision, FIFO empty | at most 17 cycles | 13 (worst lane) | bench test=workload, R09 run 12 |
+| error sign to coefficient in use | at most 10 cycles | 6 | bench test=workload, R09 run 12 |
+| clock, setup at SS | 1.111 ns | tile +8.4 ps (the ring's pin-to-pin path, 79.6 of its 88 ps); top +11.7 ps (the ring's bound to tile 0) | R09 run 12, f959eeb |
+| hold at SS and FF | met | tile +24.9 / +6.2 ps (+25.7 / +6.2); top +28.0 / +9.2 ps | R09 run 12 |
+| speculation ring | one cycle: 8 tiles of 88 ps, top's share 200 ps | tiles 77.4 to 83.6 ps in the top's view, 79.6 ps in the tile's sign-off; top's share 128.8 ps (128.2 ps) | `make check-ring-budget`, R09 run 12 |
+| skew within clk_dsp, flat | at most 100 ps | 32.5 ps at SS (32.1 ps), 24.3 ps at FF over every register and SRAM clock pin; insertion 302.3 to 334.8 ps at SS | `make check-flat-skew`, R09 run 12 |
+| flat timing across the hierarchy | met | met in func and shift at SS and FF; setup +64.5 ps at SS (+69.7 ps), hold +6.0 ps at FF | `make checks`, R09 run 12 |
+| hand-off timing models | no arc more optimistic than the block | 5,188 arc edges at 0 ps and 20,750 at the table points nearest the ports' slews and loads, at SS and FF, none more than 1 ps optimistic | `make handoff`, R09 run 12 |
+| ECO against release 1.0 | 1.0 cells, outline, ports and pins kept | tile 195 cells added, 0 removed, resized or moved, 58 nets rerouted; top 364 cells added (the patch's 91 and 273 spares), 3 removed, 0 resized or moved, 499 nets rerouted | sign-off's frozen check, R09 run 12 |
+| spare cells | about 2% of each level's cells | tile 15 groups, 195 cells (1.9%); top 21 groups, 273 cells (2.0%) | `doc/spares/`, R09 |
+| tile utilization, outline | 58%, near square; die 2,945 to 3,045 um2 | 63.38% without and 64.18% with spares (57.9% at sizing), 54.70 x 54.81 um, 2,998 um2 | R09, sign-off goals |
+| top outline, channels | about 2:1, at most 10 um; die at most 54,250 um2 | 336.5 x 159.6 um (2.11), 53,700 um2, channels 6.0 and 10.0 um; 20.02% without and 20.16% with spares of the free core | R05, R09, sign-off goals |
+| layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R09 |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.201%; top 0.954% (VDD), 1.018% (VSS); sum 1.155%, 1.208% (estimates: SRAM at 2.0 mW) | R09 run 12; `make checks` |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.0% (8.1%), spares included | `make checks`, R09 run 12 |
+| cells | tile about 10,000 (planned after the trial synthesis), top about 14,000 | tile 10,045 (NTAPS 9), top 14,034 (13,927) synthesized; spares and the ECO's cells on top | R01, R09 |
+| sign-off | SIGNOFF PASS at every level | PASS at both levels in one `make signoff` from a clean checkout, and in `--release` | R09 run 12, f959eeb |
 
 ## Status
 
@@ -68,9 +84,21 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
   ring path takes 79.6 ps of its 88 ps and the top's share 128.2 ps of its 200 ps, both held by
   the levels' own constraints and by `make check-ring-budget` (the specification, section Ring
   budget; runs R07 and R08). The flow's own timer reads the tile's ring path as sign-off does.
-- **ECO stage.** Each level ends its layout with an ECO stage on the routed database
+- **ECO stage.** Each level ends its 1.0 layout with an ECO stage on the routed database
   (`flow/dfe_tile/eco.tcl`, `flow/dfe_top/eco.tcl`), which found nothing to repair on the
   release's layouts (runs R08).
+- **Release 1.1.** The functional ECO lays the logic patch between the 1.0 and the present
+  synthesized netlists into the filled 1.0 top (`flow/dfe_top/patch_logic.tcl`,
+  `flow/dfe_top/patch.tcl`, `flow/eco_patch.tcl`): 91 cells added and 3 removed, the nine new
+  flops in the scan chain through u_capture.row[127], 16 buffers that keep the new wires off the
+  1.0 nets and a clock buffer for the new clock gate; no repair was needed. The spare stages
+  (`flow/dfe_tile/spares.tcl`, and the top's patch stage, with `flow/spares.tcl`) add 15 groups to
+  the tile and 21 to the top. Setup and hold at FF are those of release 1.0 at both levels.
+- Open in release 1.1: the bench does not show the level that a CLEAR sets at its own
+  edge when the level rises after it (design review, P2); the patch stage has no guard against new
+  flops of two clocks or a new driver of an output port (P11); the change was made in `rtl/` with
+  the 1.0 files kept under `release/1.0/rtl`, not as a patch in eco/ with a configuration of its own
+  as the requirements describe (P12).
 - The trial synthesis set NTAPS to 9 (R01). The planned size is 10,000 cells a tile, corrected from
   the first estimate of 28,000; no logic was added to reach either.
 - Open, outside the sign-off command: the SRAM has a typical timing view only, so its paths and
@@ -90,7 +118,8 @@ was made at. Timing figures are sign-off's, at SS for setup and FF for hold, wit
 - `doc/interface.rst`: ports, registers, resets and the outcome wherever requests meet.
 - `doc/integration.rst`: the hard macro's views, pins, supply, clocks, resets, scan and timing models.
 - `doc/design_review.rst`: the review of the plan and of the design as built.
-- `doc/release_notes.rst`: what release 1.0 contains, its figures and its known limitations.
+- `doc/release_notes.rst`: what releases 1.0 and 1.1 contain, their figures and known limitations.
+- `doc/spares/`: each level's spare cells with their sites (generated by `scripts/spare_list.py`).
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tb/README.rst`: what each testbench run checks.
 - `tools/README.rst`: the tools, their versions and which tool runs each step.
@@ -108,13 +137,16 @@ from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is k
 | command | what it does |
 |---|---|
 | `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, and the early sign-off run of both levels |
-| `make all` | every result from the committed files: the tile through routing, its ECO stage and GDS, its views, the top through its ECO stage, fill and GDS, and the pictures |
+| `make all` | every result from the committed files: the release 1.0 base of both levels (the tile through its ECO stage, the top from the 1.0 RTL through fill), the tile's spares, GDS and views, the top's patch with its spares and GDS, and the pictures |
+| `make patch-dfe_top`, `make spares-dfe_tile` | release 1.1's ECO of a level on its 1.0 base |
+| `make check-base-rtl`, `make check-base-layout` | the 1.0 RTL copies against the 1.0 freeze list, and the rebuilt 1.0 base against release 1.0's DEFs and netlist |
+| `make spare-lists`, `make check-spare-lists` | write the spare lists in `doc/spares/` from the layouts, or hold the committed lists to them |
 | `make ntaps-sweep` | the tile's trial synthesis at NTAPS 5 to 9 |
 | `make signoff` | the whole sign-off: every level rebuilt to GDS, the sign-off command on the tile and then the top, the project's own checks and the hand-off views; it fails unless both verdicts are SIGNOFF PASS and every check passed |
 | `make signoff-dfe_tile` | the whole sign-off run of the tile |
-| `make eco-dfe_tile`, `make eco-dfe_top` | a level's layout through its ECO stage |
-| `make checks` | the project's own checks: scan shift through every chain, the four-state reset simulation, SLVT share and outlines, the IR budget of both levels, flat timing, flat clock skew and the ring budget |
-| `make handoff` | the macro's hand-off views in `build/dfe_top/handoff`: GDS, LEF, Liberty at SS and FF, the netlist of the top and the tile, the SPEF of each, the SDC of both modes, the pin order file and a pin table, with a check that every view names the same ports and one that holds the Liberty views' arcs to the block's own flat timing |
+| `make eco-dfe_tile`, `make fill-dfe_top` | a level's release 1.0 layout |
+| `make checks` | the project's own checks: the rebuilt 1.0 base, scan shift through every chain, the four-state reset simulation, SLVT share and outlines, the IR budget of both levels, flat timing, flat clock skew, the ring budget and the spare lists |
+| `make handoff` | the macro's hand-off views in `build/dfe_top/handoff`: GDS, LEF, Liberty at SS and FF, the netlist of the top and the tile, the SPEF of each, the SDC of both modes, the pin order file and a pin table, with a check that every view names the same ports and one that holds the Liberty views' arcs to the block's own flat timing at 0 ps and 10 fF and at the table points nearest each port's own slew and load |
 | `make fifo-trial` | the FIFO bookkeeping's trial synthesis |
 
 A stage is redone when the content of its inputs changes, never for their dates. Results go to
