@@ -128,8 +128,8 @@ Access classes
 The class of an access depends only on its address and direction.
 
 A pclk-local access ends with pready 1 in its first access cycle. Reads of
-ID, STATUS, IRQ_STATUS, IRQ_ENABLE, COMMAND (0) and of every setting's shadow
-are local, as are writes to IRQ_STATUS and IRQ_ENABLE and every write to a
+ID, REVISION, STATUS, IRQ_STATUS, IRQ_ENABLE, COMMAND (0) and of every setting's
+shadow are local, as are writes to IRQ_STATUS and IRQ_ENABLE and every write to a
 read-only register (ignored, pslverr 0). An access to an unmapped address is
 local and ends with pslverr 1 and prdata 0.
 
@@ -183,6 +183,7 @@ offset         name            access      reset         class
 0x0030         FIFO_STATUS     RO          0             snapshot
 0x0034         FIFO_DROPS      RO          0             snapshot
 0x0038         FIFO_PEAK       RO          0             snapshot
+0x003C         REVISION        RO          0x0000_0102   local
 0x0100 + 4j    COEF_LOAD[j]    RW setting  see below     write clk_dsp, read local
 0x0140         C_LOAD          RW setting  0             write clk_dsp, read local
 0x0144         AMP_LOAD        RW setting  0x0001_0000   write clk_dsp, read local
@@ -196,9 +197,25 @@ j runs from 0 to 8, which at NTAPS 9 covers every tap. Every other address is
 unmapped. The reset values of the snapshots are those of the clk_dsp state
 after rst_dsp_n.
 
-FIFO_PEAK is new in release 1.1, and every other address is mapped as in
-release 1.0. ID is the same in both releases, so software tells them apart
-only by a read of 0x0038, which ends with pslverr in release 1.0.
+Releases
+--------
+
+ID is the same in every release. FIFO_PEAK is new in release 1.1 and
+REVISION in release 1.2, and every other address is mapped as in release 1.0.
+A read of an address that a release does not map ends with pslverr 1 and
+prdata 0, so software tells the releases apart by two reads:
+
+=======  ================================  ================================
+release  read of 0x0038 (FIFO_PEAK)        read of 0x003C (REVISION)
+=======  ================================  ================================
+1.0      pslverr 1                         pslverr 1
+1.1      pslverr 0                         pslverr 1
+1.2      pslverr 0                         pslverr 0, 0x0000_0102
+=======  ================================  ================================
+
+From release 1.2 on, REVISION gives the release number. A later release that
+changes only the metal layers changes MINOR (specification, section Revision
+register).
 
 Fields
 ------
@@ -210,6 +227,9 @@ ID              [31:16]  DEVICE          0xDFE0
 ID              [15:8]   LANES           56
 ID              [7:0]    NTAPS           the number of taps, so ID reads
                                          0xDFE0_3809
+REVISION        [7:0]    MINOR           2 in release 1.2
+REVISION        [15:8]   MAJOR           1 in release 1.2, so REVISION
+                                         reads 0x0000_0102
 STATUS          [0]      DSP_RESET       the clk_dsp domain is in reset, as seen in
                                          pclk
 STATUS          [1]      RESEND          settings are being sent again and input is
