@@ -178,15 +178,20 @@ check-spare-lists: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/patch/output
 	    || exit 1; \
 	done
 
-# the rebuilt release 1.0 base against the release's own layout: the tile's routed DEF, the top's
-# synthesized netlist and its filled DEF, byte for byte. Seen to fail: a copy of the list with one
-# hash changed as BASE_LAYOUT.
+# the rebuilt releases against their own layouts, byte for byte: release 1.0's routed tile DEF and
+# the top's synthesized netlist and filled DEF, and release 1.1's tile DEF with spares and the top's
+# synthesized netlist and patched DEF, hashed from each release's clean-checkout build. Seen to fail:
+# a copy of a list with one hash changed as BASE_LAYOUT or RELEASE_LAYOUT.
 BASE_LAYOUT := release/1.0/layout.sha256
+RELEASE_LAYOUT := release/1.1/layout.sha256
 .PHONY: check-base-layout
-check-base-layout: $(TILE_BUILD)/eco/outputs.sha256 $(TOP_BUILD)/synth/outputs.sha256 $(TOP_BUILD)/fill/outputs.sha256
+check-base-layout: $(TILE_BUILD)/eco/outputs.sha256 $(TOP_BUILD)/synth/outputs.sha256 $(TOP_BUILD)/fill/outputs.sha256 \
+  $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/eco_synth/outputs.sha256 $(TOP_BUILD)/patch/outputs.sha256
 	sed 's|  |  $(BUILD)/|' $(BASE_LAYOUT) | sha256sum --check --strict \
 	  || { echo "FAIL check-base-layout: the rebuilt base differs from release 1.0"; exit 1; }
-	echo "PASS check-base-layout: the rebuilt base equals release 1.0 in $$(wc -l < $(BASE_LAYOUT)) files"
+	sed 's|  |  $(BUILD)/|' $(RELEASE_LAYOUT) | sha256sum --check --strict \
+	  || { echo "FAIL check-base-layout: the rebuilt release 1.1 differs from its own layout"; exit 1; }
+	echo "PASS check-base-layout: the rebuilt base equals release 1.0 in $$(wc -l < $(BASE_LAYOUT)) files, and release 1.1 its own layout in $$(wc -l < $(RELEASE_LAYOUT)) files"
 
 .PHONY: checks
 checks: check-base-layout check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
