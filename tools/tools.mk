@@ -154,3 +154,11 @@ define run_check_simulation
 	tail -1 $(3)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(3)/sim.log; exit 1; }
 	grep -h '^ok \|^[0-9]' $(3)/sim.log || true
 endef
+
+# Release 1.2's stages read the top's views as the top's stages do.
+dfe_top_r1_2_ALLOW := $(dfe_top_ALLOW)
+# Its routing leaves metal density to the deck, as the top's routing does.
+dfe_top_r1_2_route_ALLOW := DRT-9890
+# Its last stage times the spliced layout as release 1.1's patch stage does.
+dfe_top_r1_2_final_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
+dfe_top_r1_2_final_ALLOW := DRT-9890
