@@ -935,3 +935,98 @@ into free sites, so they change no other cell's place. The lists of spare
 cells with their sites, doc/spares/dfe_tile.txt and doc/spares/dfe_top.txt,
 are generated from the layouts by scripts/spare_list.py (make spare-lists),
 and check-spare-lists holds them to the layouts.
+
+Metal-only ECO
+--------------
+
+From release 1.2 on, a change is made in the metal and via layers of the
+previous release's routed and filled top, with the spare cells that release
+1.1 placed. The previous release's RTL, testbench, freeze list and flow stay
+as they are, so that make rebuilds its database. The RTL, model and
+testbench changes stand as patches in eco/r1_2 (patch -p1), which make
+applies to copies of rtl/, model/ and tb/ in build/dfe_top_r1_2/source. The
+release has its own sign-off configuration (signoff/dfe_top_r1_2.toml) with
+the limits of dfe_top, a frozen table that starts from release 1.1's top and
+its own targets of no cell added, removed, moved or resized.
+
+The stages are in flow/dfe_top_r1_2:
+
+============  ==============================================================
+stage         what it does
+============  ==============================================================
+synth         synthesizes the patched RTL with the views of release 1.1's
+              own synthesis, so that the netlists differ by the change alone
+logic         rebuilds the netlist that the layout holds (release 1.0's
+              netlist with release 1.1's patch) and changes it until it
+              computes what the patched netlist computes, keeping every cell
+              that still serves, then writes the change as commands
+eco           reads release 1.1's top, lays each new gate onto spare cells and
+              moves the pins of kept cells, and takes up the wires of every
+              net whose pins change
+route         routes those nets in a scratch session that holds every other
+              net's wires as special wiring
+final         splices the new wiring into the patched DEF, checks the routing
+              and times the result in both modes at SS and FF
+============  ==============================================================
+
+Each new gate becomes a small network of spare cells, chosen by function:
+an inverter as INVx2, a buffer as BUFx2, NAND2 and NOR2 as themselves, AND
+and OR as NAND2 or NOR2 with an inverter, three and four inputs by De Morgan
+from two levels of NAND2 and NOR2, AOI21 and OAI21 as AOI22 and OAI22 with
+one pair of inputs joined, AO22 as itself, XOR and XNOR as AO22 with two
+inverters, a constant 0 as the group's TIELOx1 and a constant 1 as a tie-low
+and an inverter. Each spare is the nearest free one of its kind to the mean
+place of the cells on the gate's nets. A spare's inputs are lifted off its
+group's tie-low net, so that net is routed again too. A new load of an input
+port joins the output of the port's buffer. A gate that the table lacks, or
+a patch that removes a cell, stops the stage.
+
+The router rips up and moves wires near the nets that it routes, the clock
+trunks among them, whatever their wire type or dont_touch setting. In release
+1.1 this rerouted 309 nets whose pins had not changed (runs R10), so the
+route stage makes every other net special, with its wire shapes and vias as
+special wiring, routes only the listed nets and writes its DEF. The final
+stage puts those nets' wiring into the patched DEF, and every other net
+keeps the text of release 1.1's DEF.
+
+The stage holds itself to a metal-only change (scripts/eco_guards.py, after
+the final stage). It fails when a cell is added, removed, moved or resized,
+fill included, when a net other than those listed is rerouted, when a flop
+is new or a flop's or clock gate's clock pin changes net, when an output
+port or a clock net gets a new driver, and when a cell that had no load on
+its output in release 1.1 and is used now is not in doc/spares/dfe_top.txt.
+check-masks compares the release 1.1 and 1.2 GDS layer by layer and fails
+when any layer below M1 differs (wells, fins, active, gate, gate cut,
+implants, Vt layers, local interconnect and V0).
+
+Revision register
+-----------------
+
+REVISION (doc/interface.rst) is a constant of dfe_apb, REVISION_MAJOR and
+REVISION_MINOR. Its read data enters the next state of the prdata flops. In the layout
+every bit that reads 1 is the OR of that prdata flop's other read data with
+a select of REVISION reads. Release 1.2's patch sets prdata[1] (MINOR bit 1)
+and prdata[8] (MAJOR bit 0), and clears the error flag, which an unmapped
+address sets, for reads and writes of 0x003C.
+
+A later metal-only release changes REVISION_MINOR in its own RTL patch. In
+release 1.2 the select for prdata[1] is net eco_net83, the output of
+spare_17_nor_1, built from paddr[5:2] and the nets _10514_ and _10970_ of
+the APB decode. A MINOR bit k that changes from 0 to 1 needs eco_net83 ORed
+into the D net of u_control.u_apb.prdata[k], which is a NOR2x1 and an INVx2
+beside that flop. A bit that changes from 1 to 0 loses its OR: for bit 1,
+the output of _19591_ moves back onto _10983_, the D net of prdata[1], which
+frees spare_16_nor_2 and spare_19_inverter_2 and takes no spare. The logic
+stage finds its own patch from the synthesized netlists and can take more
+than this. For MINOR = 3 on release 1.1's netlist it found 13 gates
+(26 spare cells), against 11 gates (24 spare cells) for MINOR = 2 (runs R10).
+
+Release 1.2 uses 24 of the top's 273 spare cells: every NAND2x1 and INVx2
+of groups 15 to 18 in the APB and configuration logic, the NOR2x1 of groups
+16 to 18, and one NAND2x1 and one INVx2 of group 19, the nearer of the two
+capture groups. Groups 15 to 18 keep their AOI22x1, OAI22x1, AO22x1, both
+buffers, the flop and the tie cell, and group 15 its two NOR2x1. Group 19
+keeps one INVx2, one NAND2x1 and both NOR2x1, and every other group is
+unused. doc/spares/dfe_top_r1_2.txt lists every spare as used or free, with
+the net that a used one drives. It is generated by scripts/spare_use.py
+(make spare-lists), and check-spare-lists holds it to the layout.
