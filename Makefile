@@ -16,6 +16,7 @@ include tools/tools.mk
 include flow/dfe_tile.mk
 -include flow/dfe_top.mk
 -include flow/dfe_tile_finish.mk
+-include flow/dfe_top_r1_2.mk
 
 # content stamps
 # Each stage of a level has a folder BUILD/LEVEL/STAGE. inputs.sha256 hashes what the stage reads
@@ -143,7 +144,7 @@ $(call level_target,ci,global-$$(level) $(BUILD)/$$(level)/equiv_global/outputs.
 # the checks and sign-off's early run stay out of .PHONY, which would bar their pattern rules
 LEVEL_TARGETS := synth floorplan global place clock route eco equiv picture ci
 .PHONY: all ci $(foreach level,$(LEVELS),$(addsuffix -$(level),$(LEVEL_TARGETS)))
-all: $(foreach level,$(LEVELS),eco-$(level) equiv-$(level) check-$(level)-place picture-$(level)) $(TOP_TARGETS)
+all: $(foreach level,$(LEVELS),eco-$(level) equiv-$(level) check-$(level)-place picture-$(level)) $(TOP_TARGETS) $(R12_TARGETS)
 ci: $(foreach level,$(LEVELS),ci-$(level))
 
 # the SRAM model's own test
@@ -157,21 +158,23 @@ check:
 	scripts/check.sh
 
 # The whole sign-off from the committed files: every level built to GDS, the sign-off command on the
-# tile and then on the top, whose check of the levels reads the tile's report, the project's own
-# checks and the hand-off views. Each step runs whatever the one before it gave. signoff-verdict
-# then gathers the verdicts in BUILD/signoff.txt and fails unless both are SIGNOFF PASS and every own
-# check and the hand-off passed. Seen to fail: a log whose last line is not SIGNOFF PASS.
+# tile and then on release 1.1's top and release 1.2's, whose checks of the levels read the tile's
+# report, the project's own checks on both releases and the hand-off views. Each step runs whatever
+# the one before it gave. signoff-verdict then gathers the verdicts in BUILD/signoff.txt and fails
+# unless all three are SIGNOFF PASS and every own check and the hand-off passed. Seen to fail: a log
+# whose last line is not SIGNOFF PASS.
 SIGNOFF_SUMMARY := $(BUILD)/signoff.txt
 .PHONY: signoff signoff-verdict
 signoff: all
 	rm -f $(SIGNOFF_SUMMARY) $(BUILD)/checks.verdict
 	signoff run $(dfe_tile_SIGNOFF) -j $(THREADS) > $(BUILD)/dfe_tile/signoff.log 2>&1 || true
 	signoff run $(dfe_top_SIGNOFF) -j $(THREADS) > $(BUILD)/dfe_top/signoff.log 2>&1 || true
-	$(MAKE) -k checks handoff > $(BUILD)/checks.log 2>&1 && echo "PASS own checks and hand-off" > $(BUILD)/checks.verdict \
+	signoff run $(dfe_top_r1_2_SIGNOFF) -j $(THREADS) > $(BUILD)/dfe_top_r1_2/signoff.log 2>&1 || true
+	$(MAKE) -k checks checks-dfe_top_r1_2 handoff > $(BUILD)/checks.log 2>&1 && echo "PASS own checks and hand-off" > $(BUILD)/checks.verdict \
 	  || echo "FAIL own checks or hand-off, see $(BUILD)/checks.log" > $(BUILD)/checks.verdict
 	$(MAKE) signoff-verdict
 signoff-verdict:
-	for level in dfe_tile dfe_top; do \
+	for level in dfe_tile dfe_top dfe_top_r1_2; do \
 	  echo "$$level: $$(tail -n 1 $(BUILD)/$$level/signoff.log)"; \
 	done > $(SIGNOFF_SUMMARY)
 	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/checks.log >> $(SIGNOFF_SUMMARY) || true
@@ -179,6 +182,7 @@ signoff-verdict:
 	cat $(SIGNOFF_SUMMARY)
 	grep -q '^dfe_tile: SIGNOFF PASS dfe_tile: ' $(SIGNOFF_SUMMARY)
 	grep -q '^dfe_top: SIGNOFF PASS dfe_top: ' $(SIGNOFF_SUMMARY)
+	grep -q '^dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: ' $(SIGNOFF_SUMMARY)
 	grep -q '^PASS own checks and hand-off$$' $(SIGNOFF_SUMMARY)
 
 # trial synthesis of the tile at NTAPS 5 to 9
