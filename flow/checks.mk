@@ -1,6 +1,8 @@
 # the project's own checks beyond sign-off, with their results in BUILD/checks; the top's are taken
-# from its last layout stage
+# from release 1.1's last layout stage, and those of release 1.2 from its own (checks-dfe_top_r1_2)
 TOP_CHECK_STAGE ?= patch
+TOP_CHECK_DIR ?= $(TOP_BUILD)/$(TOP_CHECK_STAGE)
+FOUR_STATE_RTL ?= $(dfe_top_RTL)
 CHECK_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(TOP_BUILD)/views/dfe_tile.lef
 
 # the kit's cell models, which name only RVT cells, renamed once for each flavour the flow uses
@@ -24,10 +26,14 @@ $(CHECKS)/netlists/dfe_tile.v: $(TILE_BUILD)/spares/outputs.sha256 scripts/def_n
 	mkdir -p $(@D)
 	DEF=$(TILE_BUILD)/spares/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
-$(TOP_NETLIST): $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
+$(HANDOFF_NETLIST): $(HANDOFF_LAYOUT)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 scripts/def_netlist.tcl
+	mkdir -p $(@D)
+	DEF=$(HANDOFF_LAYOUT)/dfe_top.def LEFS="$(CHECK_LEFS)" NETLIST=$@ \
+	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
+$(TOP_NETLIST): $(TOP_CHECK_DIR)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
   scripts/def_netlist.tcl
 	mkdir -p $(@D)
-	DEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.def LEFS="$(CHECK_LEFS)" NETLIST=$@ \
+	DEF=$(TOP_CHECK_DIR)/dfe_top.def LEFS="$(CHECK_LEFS)" NETLIST=$@ \
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
 
 # scan shift through every chain of a level's netlist, with scan_en high. The chains are traced
@@ -70,9 +76,9 @@ check-scan-dfe_top: $(TOP_NETLIST) $(CELL_MODELS) scripts/scan_chains.py $(scan_
 # FOUR_STATE_ARGS=+inject_x on either.
 FOUR_STATE_ARGS :=
 .PHONY: check-four-state check-four-state-dfe_tile
-check-four-state: $(dfe_top_RTL) tb/fakeram_256x64.sv tb/four_state_tb.sv $(CELL_MODELS)
+check-four-state: $(FOUR_STATE_RTL) tb/fakeram_256x64.sv tb/four_state_tb.sv $(CELL_MODELS)
 	rm -rf $(CHECKS)/four_state
-	$(call run_check_simulation,four_state_tb,$(dfe_top_RTL) tb/fakeram_256x64.sv tb/four_state_tb.sv,$(CHECKS)/four_state,$(FOUR_STATE_ARGS),$(CELL_MODELS))
+	$(call run_check_simulation,four_state_tb,$(FOUR_STATE_RTL) tb/fakeram_256x64.sv tb/four_state_tb.sv,$(CHECKS)/four_state,$(FOUR_STATE_ARGS),$(CELL_MODELS))
 	echo "PASS check-four-state"
 check-four-state-dfe_tile: $(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.sv $(CELL_MODELS)
 	rm -rf $(CHECKS)/four_state_dfe_tile
@@ -83,10 +89,10 @@ check-four-state-dfe_tile: $(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.s
 # top's last stage. Seen to fail: SLVT_ARGS=--slvt-limit 0.01.
 SLVT_ARGS :=
 .PHONY: check-slvt
-check-slvt: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/slvt_share.py
+check-slvt: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_CHECK_DIR)/outputs.sha256 scripts/slvt_share.py
 	mkdir -p $(CHECKS)
 	python3 scripts/slvt_share.py --tile-def $(TILE_BUILD)/spares/dfe_tile.def \
-	  --tile-record $(TILE_BUILD)/floorplan/figures.json --top-def $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.def \
+	  --tile-record $(TILE_BUILD)/floorplan/figures.json --top-def $(TOP_CHECK_DIR)/dfe_top.def \
 	  --lef $(CHECK_LEFS) $(SLVT_ARGS) | tee $(CHECKS)/slvt.log
 
 # IR drops of both levels added, from their sign-off runs, whose reports lie in sign-off's default
@@ -108,13 +114,13 @@ FLAT_TIMEOUT := 1800
 .PHONY: check-flat-timing
 check-flat-timing: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_timing.tcl $(dfe_top_SDC) \
   flow/common.tcl flow/dfe_top/libraries.tcl
-	test -e $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
-	  || { echo "FAIL check-flat-timing: the top's stage $(TOP_CHECK_STAGE) is not routed and has no parasitics"; exit 1; }
+	test -e $(TOP_CHECK_DIR)/dfe_top.spef \
+	  || { echo "FAIL check-flat-timing: the top's layout $(TOP_CHECK_DIR) is not routed and has no parasitics"; exit 1; }
 	rm -rf $(CHECKS)/flat
 	mkdir -p $(CHECKS)/flat
 	for run in $(FLAT_RUNS); do \
 	  { MODE=$${run%_*} CORNER=$${run#*_} MARGIN=$(FLAT_MARGIN) SRAM_LIB=$(SRAM_LIB) \
-	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
+	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_CHECK_DIR)/dfe_top.spef \
 	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/spares/dfe_tile.spef \
 	      REPORT=$(CHECKS)/flat/$$run.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl \
 	      > $(CHECKS)/flat/$$run.log 2>&1 && echo 0 > $(CHECKS)/flat/$$run.status || echo $$? > $(CHECKS)/flat/$$run.status; } & \
@@ -134,13 +140,13 @@ SKEW_LIMIT := 100
 .PHONY: check-flat-skew
 check-flat-skew: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_skew.tcl constraints/dfe_top_func.sdc \
   flow/common.tcl flow/dfe_top/libraries.tcl
-	test -e $(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
-	  || { echo "FAIL check-flat-skew: the top's stage $(TOP_CHECK_STAGE) is not routed and has no parasitics"; exit 1; }
+	test -e $(TOP_CHECK_DIR)/dfe_top.spef \
+	  || { echo "FAIL check-flat-skew: the top's layout $(TOP_CHECK_DIR) is not routed and has no parasitics"; exit 1; }
 	rm -rf $(CHECKS)/skew
 	mkdir -p $(CHECKS)/skew
 	for corner in $(SKEW_CORNERS); do \
 	  { CORNER=$$corner LIMIT=$(SKEW_LIMIT) SRAM_LIB=$(SRAM_LIB) \
-	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_BUILD)/$(TOP_CHECK_STAGE)/dfe_top.spef \
+	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_CHECK_DIR)/dfe_top.spef \
 	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/spares/dfe_tile.spef \
 	      REPORT=$(CHECKS)/skew/$$corner.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_skew.tcl \
 	      > $(CHECKS)/skew/$$corner.log 2>&1 && echo 0 > $(CHECKS)/skew/$$corner.status || echo $$? > $(CHECKS)/skew/$$corner.status; } & \
@@ -159,9 +165,9 @@ check-flat-skew: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_skew.
 # --tighten 10, which takes 10 ps off every budget.
 RING_ARGS :=
 .PHONY: check-ring-budget
-check-ring-budget: $(TOP_BUILD)/$(TOP_CHECK_STAGE)/outputs.sha256 scripts/ring_budget.py
+check-ring-budget: $(TOP_CHECK_DIR)/outputs.sha256 scripts/ring_budget.py
 	mkdir -p $(CHECKS)
-	python3 scripts/ring_budget.py $(TOP_BUILD)/$(TOP_CHECK_STAGE)/ring.rpt $(RING_ARGS) | tee $(CHECKS)/ring.log
+	python3 scripts/ring_budget.py $(TOP_CHECK_DIR)/ring.rpt $(RING_ARGS) | tee $(CHECKS)/ring.log
 
 # the spare cells of each level with their sites, listed from its final layout in doc/spares, and
 # the committed lists held to the layout. Seen to fail: a committed list with one site changed.
@@ -218,7 +224,7 @@ handoff_timing_slow := $(if $(HANDOFF_TIMING_FAULT)$(HANDOFF_TIMING_POINT_FAULT)
 handoff_timing_halve = perl -pi -e '$$on = /^\s*pin\("\Q$$ENV{PIN}\E"\)/ if /^\s*pin\(/; s/-?\d+(\.\d+)?/$$&\/2/ge if $$on && /^\s*(values\(|")/'
 handoff_timing_lower = perl -pi -e '$$on = /^\s*pin\("\Q$$ENV{PIN}\E"\)/ if /^\s*pin\(/; s/(?<=,)-?\d+(\.\d+)?/$$&-20/ge if $$on && /^\s*"/'
 handoff_timing_session = CORNER=$${run%_*} SDC=$(HANDOFF_TIMING)/flat.sdc SRAM_LIB=$(SRAM_LIB) \
-  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(HANDOFF)/dfe_top.spef \
+  TOP_NETLIST=$(HANDOFF_NETLIST) TOP_SPEF=$(HANDOFF)/dfe_top.spef \
   TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(HANDOFF)/dfe_tile.spef \
   REPORT=$(HANDOFF_TIMING)/$$run.txt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/handoff_timing.tcl \
   > $(HANDOFF_TIMING)/$$run.log 2>&1 && echo 0 > $(HANDOFF_TIMING)/$$run.status || echo $$? > $(HANDOFF_TIMING)/$$run.status
@@ -229,7 +235,7 @@ define handoff_timing_failed
 	test ! -s $(HANDOFF_TIMING)/failed.txt || { echo "FAIL check-handoff-timing: the flat timing did not run through"; exit 1; }
 endef
 .PHONY: check-handoff-timing
-check-handoff-timing: $(HANDOFF)/outputs.sha256 $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/handoff_timing.tcl \
+check-handoff-timing: $(HANDOFF)/outputs.sha256 $(HANDOFF_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/handoff_timing.tcl \
   scripts/handoff_timing.py flow/common.tcl flow/dfe_top/libraries.tcl
 	rm -rf $(HANDOFF_TIMING)
 	mkdir -p $(HANDOFF_TIMING)

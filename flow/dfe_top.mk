@@ -227,7 +227,8 @@ gds-dfe_top: $(TOP_BUILD)/gds/outputs.sha256
 TOP_TARGETS := gds-dfe_top check-dfe_top-patch picture-dfe_top
 picture-dfe_top: doc/images/dfe_top.png
 
-# hand-off views of the macro, in build/dfe_top/handoff: the GDS; the LEF; Liberty at SS and FF, each
+# hand-off views of the macro, in build/dfe_top/handoff, from the layout of the latest release
+# (HANDOFF_LAYOUT, a stage's folder, and HANDOFF_GDS): the GDS; the LEF; Liberty at SS and FF, each
 # written in a session of its own from the functional constraints without set_driving_cell or
 # derates; the netlist of the top and the tile; the SPEF of each; the SDC of both modes as the timer
 # holds them; the pin order file and a table of the pins. handoff_pins.py checks that every view
@@ -238,16 +239,20 @@ picture-dfe_top: doc/images/dfe_top.png
 # late clock-to-output and transition tables, and leaves the early copies, which carry an sdf_cond,
 # as written.
 HANDOFF := $(TOP_BUILD)/handoff
+HANDOFF_LAYOUT := $(BUILD)/dfe_top_r1_2/final
+HANDOFF_GDS := $(BUILD)/dfe_top_r1_2/gds
+HANDOFF_NETLIST := $(CHECKS)/netlists/dfe_top_handoff.v
 HANDOFF_FAULT :=
 handoff_views_sdc := grep -v -e set_driving_cell -e set_timing_derate constraints/dfe_top_func.sdc
 HANDOFF_SCRIPTS := flow/dfe_top/handoff.tcl flow/dfe_top/handoff_slow.tcl flow/dfe_top/handoff_fast.tcl \
   flow/dfe_top/handoff_sdc.tcl flow/dfe_top/handoff_func.tcl flow/dfe_top/handoff_shift.tcl
 HANDOFF_FILES := dfe_top.gds dfe_top.lef dfe_top_slow.lib dfe_top_fast.lib dfe_top.v dfe_top.spef dfe_tile.spef \
   dfe_top_func.sdc dfe_top_shift.sdc dfe_top.pins dfe_top_pins.csv
-$(HANDOFF)/inputs.sha256: $(TOP_BUILD)/patch/outputs.sha256 $(TOP_BUILD)/gds/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
+$(HANDOFF)/inputs.sha256: $(HANDOFF_LAYOUT)/outputs.sha256 $(HANDOFF_GDS)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
   $(TILE_BUILD)/spares/outputs.sha256 $(CHECKS)/netlists/dfe_tile.v $(dfe_top_SDC) flow/common.tcl flow/dfe_top/libraries.tcl \
   $(HANDOFF_SCRIPTS) scripts/handoff_wires.py scripts/handoff_pins.py $(LAYOUT_TOOL_FILES) FORCE
-	$(call stamp,$(HANDOFF_FAULT) $(foreach stage,slow fast func shift,$(call layout_settings,dfe_top,handoff_$(stage))))
+	$(call stamp,$(HANDOFF_FAULT) $(HANDOFF_LAYOUT) $(foreach stage,slow fast func shift,$(call layout_settings,dfe_top,handoff_$(stage))))
+$(HANDOFF)/outputs.sha256: private export HANDOFF_LAYOUT := $(HANDOFF_LAYOUT)
 $(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
 	find $(HANDOFF) -mindepth 1 ! -name inputs.sha256 -delete
 	$(handoff_views_sdc) > $(HANDOFF)/dfe_top_views.sdc
@@ -258,11 +263,11 @@ $(HANDOFF)/outputs.sha256: $(HANDOFF)/inputs.sha256
 	$(call run_layout,dfe_top,handoff_shift)
 	cat $(HANDOFF)/dfe_top_only.v $(CHECKS)/netlists/dfe_tile.v > $(HANDOFF)/dfe_top.v
 	rm $(HANDOFF)/dfe_top_only.v $(HANDOFF)/dfe_top_views.sdc
-	cp $(TOP_BUILD)/gds/dfe_top.gds $(TOP_BUILD)/patch/dfe_top.spef $(HANDOFF)/
+	cp $(HANDOFF_GDS)/dfe_top.gds $(HANDOFF_LAYOUT)/dfe_top.spef $(HANDOFF)/
 	cp $(TILE_BUILD)/spares/dfe_tile.spef $(HANDOFF)/
 	python3 scripts/handoff_wires.py --spef $(HANDOFF)/dfe_top.spef $(HANDOFF)/dfe_top_slow.lib $(HANDOFF)/dfe_top_fast.lib
 	$(if $(filter lef,$(HANDOFF_FAULT)),perl -0pi -e 's/^  PIN (?!VDD|VSS)\S+\n.*?^  END \S+\n//ms' $(HANDOFF)/dfe_top.lef)
-	python3 scripts/handoff_pins.py --block dfe_top --def $(TOP_BUILD)/patch/dfe_top.def --lef $(HANDOFF)/dfe_top.lef \
+	python3 scripts/handoff_pins.py --block dfe_top --def $(HANDOFF_LAYOUT)/dfe_top.def --lef $(HANDOFF)/dfe_top.lef \
 	  --liberty $(HANDOFF)/dfe_top_slow.lib $(HANDOFF)/dfe_top_fast.lib --netlist $(HANDOFF)/dfe_top.v --out $(HANDOFF)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_FILES) > $(abspath $(HANDOFF))/manifest.sha256
 	sha256sum $(HANDOFF)/manifest.sha256 > $@

@@ -1,4 +1,4 @@
-# hand-off views of the patched top, one corner a session: with several loaded, the fast timing model
+# hand-off views of the layout in HANDOFF_LAYOUT, one corner a session: with several loaded, the fast timing model
 # would get the slow clock-to-output
 source flow/common.tcl
 source flow/dfe_top/libraries.tcl
@@ -11,13 +11,13 @@ file mkdir $handoff
 foreach lib [corner_libraries [dict get {slow SS fast FF} $corner]] { read_liberty $lib }
 read_liberty $views/fakeram_256x64_$corner.lib
 read_liberty $views/dfe_tile_$corner.lib
-read_db $build_dir/patch/dfe_top.odb
+read_db $::env(HANDOFF_LAYOUT)/dfe_top.odb
 
 # the top's functional constraints without set_driving_cell, whose cell the timing model would count
 # into every arc, and without derates, which the user applies to the model
 read_sdc $handoff/dfe_top_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/patch/dfe_top.spef
+read_spef $::env(HANDOFF_LAYOUT)/dfe_top.spef
 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $handoff/dfe_top.lef
@@ -36,4 +36,4 @@ if {[regsub -all {(\n\s*area\s*:\s*)[0-9.]+;} $text [format {\1%.3f;} [expr {[$d
 set channel [open $handoff/dfe_top_$corner.lib w]
 puts -nonewline $channel $text
 close $channel
-puts [format "handoff_%s: from the patched top, %.3f x %.3f um" $corner [expr {[$die dx] / 1e3}] [expr {[$die dy] / 1e3}]]
+puts [format "handoff_%s: from %s, %.3f x %.3f um" $corner $::env(HANDOFF_LAYOUT) [expr {[$die dx] / 1e3}] [expr {[$die dy] / 1e3}]]

@@ -1,4 +1,4 @@
-# the top's constraints of one mode as the timer holds them on the patched top, with the port budgets'
+# the top's constraints of one mode as the timer holds them on the hand-off layout, with the port budgets'
 # reference pins resolved, so that the hand-off SDC reads without the project's own procedures
 source flow/common.tcl
 source flow/dfe_top/libraries.tcl
@@ -10,8 +10,8 @@ set handoff $build_dir/handoff
 foreach lib [corner_libraries SS] { read_liberty $lib }
 read_liberty $views/fakeram_256x64_slow.lib
 read_liberty $views/dfe_tile_slow.lib
-read_db $build_dir/patch/dfe_top.odb
-read_spef $build_dir/patch/dfe_top.spef
+read_db $::env(HANDOFF_LAYOUT)/dfe_top.odb
+read_spef $::env(HANDOFF_LAYOUT)/dfe_top.spef
 set ::clock_tree_built 1
 read_sdc constraints/dfe_top_$mode.sdc
 set_propagated_clock [all_clocks]
