@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # the project's test command (make check): the RTL freeze, the testbench, its coverage and its mutants on
 # the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan
-# checks, and sign-off's early run on both levels
+# checks, and sign-off's early run on both levels; then release 1.2's testbench, coverage and mutants on its
+# patched copies, and its early run on the patched RTL's netlist
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -37,6 +38,10 @@ step tile_flow make ci-dfe_tile
 step tile_early signoff run signoff/dfe_tile.toml --early build/dfe_tile/global/dfe_tile.def --out "$out/tile_early"
 step top_synth make eco_synth-dfe_top
 step top_early signoff run signoff/dfe_top.toml --early build/dfe_top/eco_synth/dfe_top.v --out "$out/top_early"
+step r1_2_source make source-dfe_top_r1_2
+step r1_2_function signoff run signoff/dfe_top_r1_2.toml --only lock,design,bench,coverage,mutants --out "$out/r1_2_function"
+step r1_2_synth make synth-dfe_top_r1_2
+step r1_2_early signoff run signoff/dfe_top_r1_2.toml --early build/dfe_top_r1_2/synth/dfe_top.v --out "$out/r1_2_early"
 
 echo "check: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
