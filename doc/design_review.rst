@@ -8,7 +8,8 @@ Rows DR1 to DR10 are the faults found there, and rows R1 to R3 come from a
 second reading. Rows AB1 to AB3 come from a review of the changes made after
 it (section Later changes), rows RB0a to RB7 from the ring's new budget
 split and the ECO stage (section Ring budget and ECO stage), and rows P1 to
-P13 from release 1.1 (section Release 1.1). The last column names what covers each row: a run of the
+P13 from release 1.1 (section Release 1.1), and rows Q1 to Q5 from the runs of release 1.2
+(section Release 1.2). The last column names what covers each row: a run of the
 top-level testbench (test=NAME), a script, or a run record. An entry still
 marked planned has no test yet.
 
@@ -392,9 +393,10 @@ cells to the routed top with the synthesized netlists' cones, and found all
        shows that value exactly; where it rises, the read shows only the
        later, higher level, so an off-by-one there would pass.
      - low
-     - None yet. A capture armed in the CLEAR's write would show the level
-       at the edge.
-     - planned; test=fifo_peak covers the falling case
+     - Release 1.2's bench finds the CLEAR's edge from a capture and
+       compares the peak with the model's level after that edge.
+     - test=peak_clear of release 1.2's bench, which passes on both
+       releases' RTL and hit offsets -2 to +4 from the last stored word
    * - P3
      - The layout tool's netlist follower, run on the routed top with the new
        synthesized netlist, matched it as a whole: 6,098 cells would go,
@@ -471,9 +473,11 @@ cells to the routed top with the synthesized netlists' cones, and found all
        port's buffer as if it were a load, giving that net two drivers.
        Neither occurs in this patch.
      - low
-     - None yet; the stage has no guard against either.
-     - open; the scan shift check and sign-off's checks cover this patch's
-       chain and ports
+     - Release 1.1's patch stage keeps no guard. From release 1.2 on, the
+       ECO stage fails on a new flop, a moved clock pin or a new driver of
+       an output port or a clock net.
+     - scripts/eco_guards.py in release 1.2's final stage, each guard seen
+       to fail on a planted fault (runs R10)
    * - P12
      - The requirements place an ECO's RTL change as a patch in eco/ applied
        to a copy, with its own sign-off configuration. Release 1.1 changes
@@ -481,9 +485,9 @@ cells to the routed top with the synthesized netlists' cones, and found all
        release/1.0/rtl, and is judged by the levels' own configurations with
        a [frozen] table.
      - low
-     - None: the levels keep their names and limits, and release 1.0 is
-       rebuilt from the copies.
-     - make check-base-rtl; the README's rebuild of release 1.0
+     - Release 1.1 stays as built. Release 1.2 follows the form: patches in
+       eco/r1_2 on copies, and the configuration dfe_top_r1_2.
+     - make check-base-rtl and check-base-layout; sign-off of dfe_top_r1_2
    * - P13
      - The patch joined new loads to 1.0 nets up to 100 um from their
        drivers, adding up to 19 fF of wire. fifo_clear's net reached 294 ps
@@ -500,3 +504,60 @@ cells to the routed top with the synthesized netlists' cones, and found all
      - make check-flat-timing and check-flat-skew (32.5 ps at SS against
        32.1 ps in 1.0, 24.3 ps at FF), sign-off's clock check (29.2 ps),
        runs R09
+
+Release 1.2
+===========
+
+Release 1.2 adds REVISION by a metal-only ECO on release 1.1's top. Rows Q1
+to Q5 come from its runs (runs R10). No reading of the change apart from its
+writing has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The logic patch found between release 1.1's own synthesized netlist
+       and the patched one names cells as that netlist does, while the
+       layout holds release 1.0's names: _19555_ is an OA33x2 there and an
+       AND2x2 in the layout.
+     - high
+     - The logic stage rebuilds the layout's netlist (release 1.0's with
+       release 1.1's patch) first and follows the patched netlist from it.
+     - sign-off's equiv and frozen checks of dfe_top_r1_2
+   * - Q2
+     - Release 1.1's detailed routing moved 309 nets whose pins had not
+       changed, the ring's return net _06805_ among them, which cost the
+       top's ring share 0.6 ps. A metal-only change routed the same way
+       would move wires that it does not change.
+     - medium
+     - The route stage holds every other net as special wiring and routes
+       only the listed nets, whose wiring is spliced back.
+     - the routing guard and sign-off's nets_rerouted (41, equal to the
+       list); ring share 128.8 ps as in release 1.1
+   * - Q3
+     - A [frozen] exception that names the 24 used spare cells fails the
+       check, which reports no change of theirs.
+     - low
+     - Only the three registers that the patch reaches are excepted; the
+       spares are listed in doc/spares/dfe_top_r1_2.txt.
+     - sign-off's frozen check; check-spare-use
+   * - Q4
+     - The patch moves the outputs of three kept gates onto new nets, so the
+       kept nets get a spare as their new driver. A guard that allowed only
+       spare pins and input pins to move would fail the change.
+     - low
+     - The spares guard lists each kept driver that moved; the drivers guard
+       fails only for output ports and clock nets.
+     - sign-off's equiv check; the guards' listing (runs R10)
+   * - Q5
+     - The ECO maps each gate on its own, so an AND followed by an inverter
+       takes five spares where a NAND would take three.
+     - low
+     - None: 249 spares remain, and the mapping stays readable.
+     - doc/spares/dfe_top_r1_2.txt

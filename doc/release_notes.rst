@@ -2,6 +2,77 @@
 Allemande-DFE release notes
 ==============================
 
+Release 1.2
+===========
+
+Release 1.2 adds one read-only register, REVISION, by a change in the metal
+and via layers of release 1.1's routed and filled top, made with its spare
+cells. It is not yet signed off: the README says which runs it still needs.
+
+The change
+----------
+
+REVISION (0x003C, read-only, local) reads 0x0000_0102: MINOR 2 in bits
+[7:0] and MAJOR 1 in bits [15:8]. A write to it is ignored and ends without
+pslverr. Releases 1.0 and 1.1 end a read of 0x003C with pslverr, so software
+tells the three releases apart by reads of 0x0038 and 0x003C (the interface
+document, section Releases). Every other address, ID, the latency, the
+adaptation loop and the throughput are as in release 1.1. The bench's test
+revision fails on the release 1.1 RTL, and test peak_clear shows the level
+that a CLEAR sets at its own edge (design review, P2).
+
+The ECO
+-------
+
+- rtl/, model/, tb/ and the flow of release 1.1 are unchanged, and the
+  rebuilt release 1.1 equals its own clean-checkout build byte for byte.
+  The change is eco/r1_2/rtl.patch, model.patch and tb.patch, applied to
+  copies, with its own sign-off configuration (signoff/dfe_top_r1_2.toml).
+- The logic patch has 11 gates, laid onto 24 spare cells of groups 15 to
+  19, and moves the outputs of 3 kept gates. No cell was added, removed,
+  moved or resized, and fill stays in place.
+- 41 nets were routed again, each listed by the stage; every other net keeps
+  release 1.1's wires, the clock tree's and the ring's included.
+- The layout tool's timing in both modes at SS and FF equals release 1.1's.
+
+Masks
+-----
+
+A 1.2 build changes 12 masks: M2, M3, M4, M5, M6 and M7, and the vias V1 to
+V6. M1, M8, M9 and every layer below M1 are those of release 1.1
+(check-masks).
+
+Spare cells
+-----------
+
+Release 1.2 uses 24 of the top's 273 spare cells and leaves 249, and none
+of the tile's. doc/spares/dfe_top_r1_2.txt lists each as used or free. The
+specification, section Revision register, gives what a later change of
+MINOR costs.
+
+For the chip team
+-----------------
+
+- Outline, pins, pin order, LEF, power grid and bump plan are those of
+  release 1.1, and so are all base layers.
+- The hand-off views are written from the release 1.2 layout. Only the
+  arcs to prdata and pslverr can differ from release 1.1's.
+- Software that must also run on releases 1.0 and 1.1 must accept pslverr on
+  a read of 0x003C.
+
+Known limitations
+-----------------
+
+Those of release 1.1 stand, but for P2, P11 and P12 of the design review,
+which release 1.2 closes, with these additions:
+
+- The spare cells used are not listed among the frozen check's exceptions,
+  since the check finds no change of theirs to list, and a name that
+  matches no change fails it.
+- The ECO stage's mapping takes a spare of each kind nearest the gate's
+  nets and does not minimize the spare count: a gate and the inverter after
+  it take separate spares.
+
 Release 1.1
 ===========
 
