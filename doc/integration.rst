@@ -13,8 +13,12 @@ top's own logic. Its signals route on M2 to M7, and its supply grid on M8 and
 M9. The function, the registers and the behaviour at the ports are given in
 the specification and the interface description.
 
-This describes release 1.1, whose hand-off views replace those of release
-1.0. Release 1.1 adds the read-only register FIFO_PEAK at 0x0038, which
+The hand-off views are written from the layout of release 1.2, which adds
+the read-only register REVISION at 0x003C by a change in the metal and via
+layers of release 1.1 (the release notes and runs R10). Its base layers,
+cells, pins and outline are those of release 1.1, and a read of 0x003C ends
+with pslverr in releases 1.0 and 1.1. The rest of this section describes
+release 1.1, whose views replaced those of release 1.0. Release 1.1 adds the read-only register FIFO_PEAK at 0x0038, which
 reads pslverr in release 1.0; every other register, port, pin and the
 outline are as in release 1.0. Its layouts are those of release 1.0 changed
 by ECO, with spare cells in both levels (the release notes and runs R09).
@@ -336,7 +340,7 @@ Timing models
 =============
 
 dfe_top_slow.lib and dfe_top_fast.lib model the functional mode. Each is
-written in a session of its own from the patched top of release 1.1, under the functional
+written in a session of its own from the top of release 1.2, under the functional
 constraints without the driving cells, which the model would count into every
 arc, and without the derates, which the chip applies. They contain the setup
 and hold arcs of the inputs against their clocks, the clock-to-output arcs,
