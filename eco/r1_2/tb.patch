@@ -45,7 +45,7 @@
      expect_local(ADDR_STATUS, 32'h0, "STATUS after a write");
      expect_reg(ADDR_CAPTURE_STATUS, 32'h0, "CAPTURE_STATUS after a write");
      expect_reg(ADDR_FIFO_STATUS, 32'h0, "FIFO_STATUS after a write");
-@@ -2405,6 +2409,311 @@
+@@ -2405,6 +2409,310 @@
      check_peak("drained after rst_dsp_n", 0, 7);
    endtask
  
@@ -179,7 +179,6 @@
 +
 +      // the model takes the clear at that edge, and the bench's own peak follows its levels
 +      offset = int'(clear_edge - last_store);
-+      $display("DEBUG point %0d shift %0d periods %0d clear %0d last %0d starts %0d", point, shift, periods, clear_edge, last_store, starts);
 +      if (hits.exists(offset))
 +        hits[offset]++;
 +      else
@@ -357,7 +356,7 @@
    // capture: arm, 256 cycles, flags, readback of every row against the model
    logic [319:0] capture_ref [600];
    logic [319:0] capture_rows [256];
-@@ -2734,6 +3043,8 @@
+@@ -2734,6 +3042,8 @@
        "idle_load":   test_idle_load();
        "registers":   test_registers();
        "fifo_peak":   test_fifo_peak();
@@ -366,3 +365,134 @@
        "capture":     test_capture();
        "settings":    test_settings();
        "extremes":    test_extremes();
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -34,8 +34,9 @@
+ ====
+ 
+ Each run is selected by +test=NAME. The runs below are those that the sign-off
+-configuration lists. Sign-off allows a bench twelve runs, so registers and
+-fifo_peak share one (+test=registers+fifo_peak). +test takes several names
++configuration lists. Sign-off allows a bench twelve runs, so registers,
++fifo_peak, peak_clear and revision share one
++(+test=registers+fifo_peak+peak_clear+revision). +test takes several names
+ joined by +, and each test then starts from its own power-up.
+ 
+ ===========  ====================================================================
+@@ -79,12 +80,12 @@
+              reset, after a power-up, a rst_dsp_n and both resets, then traffic.
+              The frozen round is also checked against the bench's own arithmetic
+              from the reset values of the wrap and ring registers.
+-registers    Every register's reset value (FIFO_PEAK included), paddr[1:0]
+-             ignored, 24 unmapped addresses (pslverr, prdata 0, no wait state),
+-             writes to read-only registers, all-ones writes against the field
+-             masks, COEF_LOAD and COEF for j = 0 to 8 (0 at and above NTAPS),
+-             COMMAND, the CAPTURE_DONE event and irq against each IRQ_ENABLE
+-             bit.
++registers    Every register's reset value (FIFO_PEAK and REVISION included),
++             paddr[1:0] ignored, 24 unmapped addresses (pslverr, prdata 0, no
++             wait state), writes to read-only registers, all-ones writes against
++             the field masks, COEF_LOAD and COEF for j = 0 to 8 (0 at and above
++             NTAPS), COMMAND, the CAPTURE_DONE event and irq against each
++             IRQ_ENABLE bit.
+ fifo_peak    FIFO_PEAK against the model and against the levels that ldpc_ready
+              stalls from an idle input give: 0 after power-up, 5, 40, words
+              stored below the peak, 256 with four words dropped, CLEAR while
+@@ -99,6 +100,24 @@
+              beside it, capture words 12 to 14 of row 0 read 0, and the
+              model's peak is held to the bench's own maximum of the model's
+              level in every cycle.
++peak_clear   Design review P2: COMMAND.CLEAR, written with ARM, at edges around
++             the last of six words stored with ldpc_ready low over 20 queued
++             words. ldpc_ready rises in the cycle of the last store, so the
++             level falls at the next edge. Capture rows 0 to 3 (words 8 and 9)
++             give the edge at which the clear acted, the model takes the clear
++             at that edge, and FIFO_PEAK, FIFO_STATUS and FIFO_DROPS are read
++             against it and against the level that the stimulus gives. Each
++             point moves the words by one clk_dsp cycle against a fixed pclk
++             edge. The run prints the offsets hit and fails unless the clear
++             acted at the edge before, at and after the last store.
++revision     REVISION reads 0x0000_0102 with pslverr 0 and no wait state after
++             power-up, at offset 3, after writes of ones and 0 (no wait state,
++             pslverr 0, ignored), in traffic with a capture running and the pclk
++             edge in both halves of the clk_dsp period, in a clk_dsp reset (where
++             a FIFO_PEAK read ends with pslverr), in the first cycle after
++             rst_dsp_n and during its resend, in the first cycle after presetn,
++             and in a read held across presetn. FIFO_PEAK is read beside it
++             against the model, and 0x0040, 0x803C and 0xC03C are unmapped.
+ capture      An arm in traffic with a readback requested while the capture runs,
+              readback of all 256 rows compared with the model's rows for a start
+              cycle searched inside the arm's write, DONE, the event and W1C; a
+@@ -129,41 +148,42 @@
+ Run times
+ =========
+ 
+-Times are wall-clock seconds of one sign-off bench run at release 1.1 on a
+-shared machine (Verilator, full design with eight tiles, runs one after
+-another). The capture readback and the reset sweeps take most of the time,
+-because every clk_dsp access crosses the clocks twice.
+-
+-=====================  =======  ==============
+-test                   seconds  clk_dsp cycles
+-=====================  =======  ==============
+-workload               2.0      19,231
+-gaps                   0.5      7,525
+-stalls                 5.0      75,941
+-resets                 3.5      81,247
+-reset_min              6.2      168,389
+-idle_load              0.4      9,924
+-registers+fifo_peak    0.7      14,924
+-capture                5.6      175,086
+-settings               0.7      10,608
+-extremes               0.7      12,570
+-reliability            0.3      5,770
+-adaptation             0.8      6,589
+-total                  26.4
+-=====================  =======  ==============
+-
+-Alone, registers takes 7,575 cycles and fifo_peak 7,327.
+-
+-The same runs pass in the four-state simulator, also from a random start state
+-of the design.
++Times are wall-clock seconds of one sign-off bench run at release 1.2
++(Verilator, full design with eight tiles, runs one after another). The capture
++readback and the reset sweeps take most of the time, because every clk_dsp
++access crosses the clocks twice.
++
++============================================  =======  ==============
++test                                          seconds  clk_dsp cycles
++============================================  =======  ==============
++workload                                      0.7      19,231
++gaps                                          0.2      7,525
++stalls                                        2.5      75,941
++resets                                        2.1      81,247
++reset_min                                     4.2      168,389
++idle_load                                     0.3      9,924
++registers+fifo_peak+peak_clear+revision       1.2      28,011
++capture                                       4.7      175,086
++settings                                      0.3      10,608
++extremes                                      0.4      12,570
++reliability                                   0.2      5,770
++adaptation                                    0.5      6,589
++total                                         17.3
++============================================  =======  ==============
++
++Alone, registers takes 7,611 cycles, fifo_peak 7,327, peak_clear 7,905 and
++revision 5,131.
++
++The runs of release 1.1 pass in the four-state simulator, also from a random
++start state of the design. The tests added in release 1.2 have been run in
++Verilator only.
+ 
+ Not covered
+ ===========
+ 
+ - Collisions whose outcome depends on the phase of the clocks: CLEAR in the
+-  cycle of a drop or of a word stored in or read from the FIFO, a write of 1
+-  to IRQ_STATUS in the cycle of a new event, and FREEZE, STEP or a load
+-  written while updates run. Settings written in traffic are not compared bit
++  cycle of a drop, a write of 1 to IRQ_STATUS in the cycle of a new event, and
++  FREEZE, STEP or a load written while updates run. Settings written in traffic are not compared bit
+   for bit, as the specification allows.
+ - IRQ_STATUS after presetn while the overflow flag or DONE is still set in
+   clk_dsp, which the specification leaves open.
