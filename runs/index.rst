@@ -45,6 +45,8 @@ R09   b6c8d64  dfe_top    make signoff, PASS    +11.7 (d)   0         +9.2      
 R09   64a27f2  dfe_top    patch                 +11.3       0         +9.7        -         0      53,700 die
 R09   f959eeb  dfe_tile   make signoff, PASS    +8.4        0         +6.2        -         0      2,998 die
 R09   f959eeb  dfe_top    make signoff, PASS    +11.7 (d)   0         +9.2        -         0      53,700 die
+R10   0555133  r1_2 top   final (ECO)           +11.3       0         +9.7        -         0      53,700 die
+R10   0555133  r1_2 top   sign-off, PASS        +11.7 (d)   0         +9.2        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the
@@ -63,4 +65,5 @@ Records: r01_ntaps_trial.rst (R01), r02_tile_signoff.rst (R02),
 r03_top_layout.rst (R03), r04_tile_placement.rst (R04),
 r05_top_placement.rst (R05), r06_budgets_and_signoff.rst (R06),
 r07_ring_budget.rst (R07), r08_eco_and_release.rst (R08),
-r09_release_1_1.rst (R09). Failed runs are described in their records.
+r09_release_1_1.rst (R09), r10_release_1_2.rst (R10; level dfe_top_r1_2 as
+"r1_2 top"). Failed runs are described in their records.

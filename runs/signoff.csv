@@ -33,3 +33,20 @@ dfe_top,setup_slack_ns,0.011722
 dfe_top,synth_cells,14034
 dfe_top,timed_endpoints,26709
 dfe_top,wire_length_um,403509
+dfe_top_r1_2,bench_adapt_latency_cycles,6
+dfe_top_r1_2,bench_cycles,19229
+dfe_top_r1_2,bench_latency_cycles,13
+dfe_top_r1_2,bench_symbols_per_valid_cycle,56
+dfe_top_r1_2,cell_area_um2,4290.43
+dfe_top_r1_2,core_area_um2,52632.9
+dfe_top_r1_2,die_area_um2,53699.8
+dfe_top_r1_2,excepted_endpoints,327
+dfe_top_r1_2,exceptions,19
+dfe_top_r1_2,hold_slack_ns,0.009196
+dfe_top_r1_2,max_delays_ns,2.728
+dfe_top_r1_2,period_ns,1.111
+dfe_top_r1_2,power_mw,95.6289
+dfe_top_r1_2,setup_slack_ns,0.011722
+dfe_top_r1_2,synth_cells,14003
+dfe_top_r1_2,timed_endpoints,26709
+dfe_top_r1_2,wire_length_um,404090

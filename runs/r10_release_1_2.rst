@@ -1,0 +1,174 @@
+=====================================================
+R10 Release 1.2: REVISION by a metal-only ECO
+=====================================================
+
+Release 1.2 adds the REVISION register (0x003C) by a change in the metal and
+via layers of release 1.1's routed and filled top, made with 24 of its spare
+cells (the specification, sections Metal-only ECO and Revision register).
+rtl/, model/, tb/ and the flow of release 1.1 stay as they are; the change is
+eco/r1_2/rtl.patch, model.patch and tb.patch, applied to copies in
+build/dfe_top_r1_2/source, and the level dfe_top_r1_2 has its own sign-off
+configuration.
+
+Runs
+----
+
+====  ===========  ==================================================  ========================================
+run   commit       scope                                               result
+====  ===========  ==================================================  ========================================
+1     2acafca      release 1.1 rebuilt in the tree                     tile DEF with spares, top netlist and
+                                                                       patched top DEF equal release 1.1's
+                                                                       clean-checkout build byte for byte
+2     tree         the logic stage on release 1.1's synthesized        8 gates, but named as the 1.1 netlist
+                   netlist alone                                       names them, which the layout does not
+                                                                       (its names come from release 1.0's)
+3     tree         the logic stage on release 1.0's netlist with       11 gates (AND2, AND3, AND4, OR2, INV),
+                   release 1.1's patch rebuilt on it                   3 kept outputs moved, 0 removed
+4     tree         the eco, route and final stages                     24 spare cells, 41 nets rerouted, 0
+                                                                       router violations; the layout tool's
+                                                                       figures equal release 1.1's
+5     tree         sign-off of dfe_top_r1_2 without the bench, then    frozen 0/0/0/0 cells, 41 nets
+                   the own checks of release 1.2                       rerouted, base_layers kept; masks
+                                                                       M2 to M7 and V1 to V6 differ
+6     tree         the logic stage with MINOR = 3                      13 gates, 26 spare cells
+7     0555133      the test command on a clone (CI's .ci/run)          12 of 12 steps passed, the four of
+                                                                       release 1.2 among them
+8     0555133      whole sign-off of dfe_top_r1_2 in the tree, after   SIGNOFF PASS dfe_top_r1_2: 30 passed;
+                   the tile's whole run, with --record                 17 figures written to runs/signoff.csv
+====  ===========  ==================================================  ========================================
+
+The patch
+---------
+
+Release 1.1's layout names its cells as release 1.0's synthesized netlist
+did, with release 1.1's patch on it. Run 2 compared release 1.1's own
+synthesized netlist with the patched one, which gave a small patch (8 gates)
+but in names that the layout does not hold: cell _19555_ of that netlist is
+an OA33x2, while _19555_ in the layout is an AND2x2. The logic stage now
+rebuilds the layout's netlist first, by the same step as release 1.1's
+patch_logic stage, and follows the patched netlist from there (run 3):
+
+::
+
+   logic: 0 cells removed, 11 nets and 11 cells added, 3 pins of kept cells moved
+
+The eco stage laid the 11 gates onto 24 spare cells in groups 15 to 19, at
+0.7 to 35.8 um from the mean place of the cells on each gate's nets, and
+moved the outputs of _19591_, _19651_ and _24194_ onto new nets, so that the
+D nets of prdata[1], prdata[8] (through _19657_) and the error flag are
+driven by spares. The nets whose pins changed are 41: the 11 new nets of
+the patch, 13 inside its spare networks, 8 nets of the kept logic that
+gained a spare input or lost a kept driver, the 4 buffered paddr nets that
+the patch reads, and the tie-low nets of groups 15 to 19.
+
+Routing
+-------
+
+The route stage held 34,219 nets as special wiring and routed the 41 in
+under 3 s, with no violation left after four passes of the detailed router.
+The final stage's check with the router found no violation on the spliced
+layout, and its timing in both modes at SS and FF equals release 1.1's
+patch stage to 0.1 ps::
+
+   patch: release 1.1, setup/hold func slow +11.3/+29.5, func fast +54.2/+9.7, shift slow +562.4/+29.5, shift fast +813.2/+9.7 ps; 0 pins over a limit
+   final: release 1.2, setup/hold func slow +11.3/+29.5, func fast +54.2/+9.7, shift slow +562.4/+29.5, shift fast +813.2/+9.7 ps; 0 pins over a limit
+
+The stage's guards (scripts/eco_guards.py) passed on the result and list the
+three kept drivers that moved:
+
+::
+
+   PASS eco-guards: cells: 119034 components in start (86964 fill, decap and tap cells), 119034 in final, 680 ports
+   PASS eco-guards: routing: 41 nets rerouted (1330 wire segments in final), 41 listed, 2 special nets compared
+   PASS eco-guards: flops: 5670 flops, latches, clock gates and blocks on clocks, 21 spare flops
+   PASS eco-guards: drivers: 272 output ports and 942 clock nets compared, 0 with another driver
+   PASS eco-guards: spares: 24 of 273 spare cells used
+
+Each guard failed once on a planted fault (a cell moved, added, removed or
+resized, an unlisted reroute, a spare flop connected, a clock pin moved, a
+new driver on irq and on a clock leaf, a used cell outside the list), and
+release 1.1 fails them against release 1.0 (cells, routing, flops, spares:
+364 cells added, 3 removed, 499 nets rerouted). check-base-layout failed
+once on a copy of release 1.1's list with one hash changed, and check-masks
+on a copy of the layout with one cell moved by a site, where 15 layers below
+M1 differ.
+
+The ring of release 1.1
+-----------------------
+
+Release 1.1 moved no ring cell and changed no ring pin, yet the top's share
+of the ring rose from 128.2 to 128.8 ps. Of the 13 ring nets only the
+return net _06805_ (u_tile7/carry_out to rebuffer7738/A) has other wires in
+release 1.1: a local detour at x 47.8 to 48.3 um, y 73.9 to 76.2 um.
+
+================  ===========  ===========
+_06805_           release 1.0  release 1.1
+================  ===========  ===========
+length            46.914 um    47.682 um
+vias              19           23
+M5 / M6 / M7      28.2 / 2.3 /  28.7 / 3.1 /
+                  13.6 um      13.1 um
+capacitance       8.265 fF     8.586 fF
+resistance        1015.6 ohm   1067.5 ohm
+wire delay        4.805 ps     5.126 ps
+rebuffer7738      34.891 ps    35.187 ps
+================  ===========  ===========
+
+The wire (+0.32 ps) and the buffer's delay at the slower input slew
+(+0.30 ps) make the whole 0.6 ps, all in the return segment; a timing of
+both layouts in OpenROAD gave 128.298 and 128.925 ps. The net's pins did not
+change, so the patch did not take up its wires. The patch stage's report
+after its own route, before the spares were placed, still shows the return
+at 72.9 ps. Spare group 12 was then placed directly beneath the detour
+(spare_12_nor_1 at 47.844, 74.790 um), its tie-low net was routed on M1 to
+M4, and the detailed router's passes that followed went from 66 violations
+on M2 and M3 to 87 over M2 to M7 before clearing them, moving about 120 nets
+in that window with unchanged pins. Of release 1.1's 499 rerouted nets, 386
+already existed and were wired differently, and only 77 of those had a pin
+change; 111 were new and 2 were removed. This is why release 1.2's route
+stage holds every other net's wires. Which violation made the router take
+up _06805_ was not found, since its detour has no marker of its own.
+
+Figures against release 1.1
+---------------------------
+
+Release 1.1 from its clean-checkout run (runs R09, run 12); release 1.2 from
+runs 5 and 8 in the tree, sign-off's figures unless the row names a check.
+
+==================================  ======================  ======================
+figure                              release 1.1             release 1.2
+==================================  ======================  ======================
+setup at SS                         +11.7 ps                +11.7 ps
+hold at SS / FF                     +28.0 / +9.2 ps         +28.0 / +9.2 ps
+clock slew                          29.2 ps                 29.2 ps
+ring, top's share (ring budget)     128.8 of 200 ps         128.8 of 200 ps
+flat setup at SS, hold at FF        +64.5 / +6.0 ps         +64.5 / +6.0 ps
+flat clk_dsp skew at SS / FF        32.5 / 24.3 ps          32.5 / 24.3 ps
+IR, both levels, VDD / VSS          1.155% / 1.208%         1.155% / 1.208%
+SLVT share, top                     8.0%                    8.0%
+power at TT, workload               95.6 mW                 95.6 mW (estimate)
+cells added, removed, moved,        364, 3, 0, 0            0, 0, 0, 0
+resized (frozen check)
+nets rerouted                       499                     41
+masks that differ                   (all)                   M2 to M7, V1 to V6
+==================================  ======================  ======================
+
+Sign-off's cell area rose from 4,288.7 to 4,290.4 um2 with no cell added;
+the 1.7 um2 are taken to be the 24 spares that now drive nets, which was not
+checked in the command's report.
+
+What was not run
+----------------
+
+- No clean checkout has run ``make signoff`` or ``signoff run --release``
+  on release 1.2; run 8 is in the tree, and the tile's and release 1.1's
+  whole runs of this session were not recorded. runs/signoff.csv holds
+  dfe_top_r1_2's figures from run 8, and the rows of dfe_tile and dfe_top
+  are still those of release 1.1's run.
+- Run 8 used the testbench patch of commit 43662a4, which also printed a
+  debug line in peak_clear; commit 1ebfdcb took the line out and changed
+  only the patched bench's README besides.
+- The hand-off views of release 1.2 were written and checked in the tree
+  with the RTL patch alone applied to the copies; the layout is the same.
+- No reading of the change apart from its writing was made (design review,
+  section Release 1.2).
