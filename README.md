@@ -25,8 +25,17 @@ specification, sections Metal-only ECO and Revision register). rtl/, model/, tb/
 release 1.1 stay as they are; the change stands as patches in `eco/r1_2`, which make applies to
 copies, and the level `dfe_top_r1_2` has its own sign-off configuration. Built in the tree
 (`make gds-dfe_top_r1_2`, runs R10), it changes no cell and reroutes 41 nets, only M2 to M7 and
-V1 to V6 differ from release 1.1's GDS, and its own checks and the hand-off views pass. No clean
-checkout has yet run `make signoff` and `signoff run --release` on it, so it is not signed off.
+V1 to V6 differ from release 1.1's GDS, and its own checks and the hand-off views pass. Its
+figures equal release 1.1's. In the tree, sign-off gave (runs R10, run 8):
+
+```
+SIGNOFF PASS dfe_top_r1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
+PASS eco-guards: routing: 41 nets rerouted (1330 wire segments in final), 41 listed, 2 special nets compared
+PASS check-masks: dfe_top, 52 layers compared, 12 differ
+```
+
+No clean checkout has yet run `make signoff` and `signoff run --release` on it, so it is not
+signed off.
 
 **Release 1.1 is commit f959eeb.** It adds the FIFO_PEAK register (0x0038) and spare cells at
 both levels, made by ECO on the routed layouts of release 1.0, which the flow first rebuilds from
