@@ -31,7 +31,7 @@ figures equal release 1.1's. In the tree, sign-off gave (runs R10, run 8):
 ```
 SIGNOFF PASS dfe_top_r1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
 PASS eco-guards: routing: 41 nets rerouted (1330 wire segments in final), 41 listed, 2 special nets compared
-PASS check-masks: dfe_top, 52 layers compared, 12 differ
+PASS check-masks: dfe_top, 52 layers compared, 12 differ, 48.1 s (2.4 s reading)
 ```
 
 No clean checkout has yet run `make signoff` and `signoff run --release` on it, so it is not
