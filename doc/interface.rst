@@ -213,9 +213,10 @@ release  read of 0x0038 (FIFO_PEAK)        read of 0x003C (REVISION)
 1.2      pslverr 0                         pslverr 0, 0x0000_0102
 =======  ================================  ================================
 
-From release 1.2 on, REVISION gives the release number. A later release that
-changes only the metal layers changes MINOR (specification, section Revision
-register).
+From release 1.2 on, REVISION gives the release number, MAJOR.MINOR. A later
+release that changes only the metal layers changes MINOR, and one that
+changes the base layers sets both fields in its RTL (specification, section
+Revision register).
 
 Fields
 ------
