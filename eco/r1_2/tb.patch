@@ -45,7 +45,7 @@
      expect_local(ADDR_STATUS, 32'h0, "STATUS after a write");
      expect_reg(ADDR_CAPTURE_STATUS, 32'h0, "CAPTURE_STATUS after a write");
      expect_reg(ADDR_FIFO_STATUS, 32'h0, "FIFO_STATUS after a write");
-@@ -2405,6 +2409,310 @@
+@@ -2405,6 +2409,325 @@
      check_peak("drained after rst_dsp_n", 0, 7);
    endtask
  
@@ -240,7 +240,7 @@
 +    int resend_reads;
 +    logic [31:0] rdata;
 +    logic [31:0] status;
-+    logic [15:0] unmapped [3] = '{16'h0040, 16'h803C, 16'hC03C};
++    logic [15:0] unmapped [6] = '{16'h0040, 16'h2038, 16'h203C, 16'h303C, 16'h803C, 16'hC03C};
 +    realtime rise;
 +    source = SRC_RANDOM;
 +    peak_watch = 1'b1;
@@ -257,14 +257,29 @@
 +                       rdata, waits));
 +    end
 +
-+    // writes are local and ignored
++    // writes are local and ignored, and leave a pending CAPTURE_DONE and irq as they were
++    write_reg(ADDR_COMMAND, 32'h1);
++    run(300);
++    expect_local(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after a capture");
++    write_local(ADDR_IRQ_ENABLE, 32'h2);
++    note_shadow(ADDR_IRQ_ENABLE, 32'h2);
++    repeat (3) @(negedge pclk);
++    if (irq !== 1'b1)
++      fail("irq is not set by CAPTURE_DONE with its enable");
 +    write_local(ADDR_REVISION, 32'hFFFF_FFFF);
 +    expect_revision("after a write of ones");
 +    write_local(ADDR_REVISION, 32'h0);
 +    expect_revision("after a write of 0");
 +    expect_local(ADDR_ID, ID_VALUE, "ID after writes to REVISION");
 +    expect_local(ADDR_STATUS, 32'h0, "STATUS after writes to REVISION");
++    expect_local(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after writes to REVISION");
++    if (irq !== 1'b1)
++      fail("irq fell after writes to REVISION");
 +    check_shadows("writes to REVISION");
++    write_local(ADDR_IRQ_STATUS, 32'h2);
++    write_local(ADDR_IRQ_ENABLE, 32'h0);
++    note_shadow(ADDR_IRQ_ENABLE, 32'h0);
++    expect_local(ADDR_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing CAPTURE_DONE");
 +
 +    // reads while words flow and a capture runs, with the pclk edge in either half of the clk_dsp period
 +    traffic(950, 600);
@@ -356,7 +371,7 @@
    // capture: arm, 256 cycles, flags, readback of every row against the model
    logic [319:0] capture_ref [600];
    logic [319:0] capture_rows [256];
-@@ -2734,6 +3042,8 @@
+@@ -2734,6 +3057,8 @@
        "idle_load":   test_idle_load();
        "registers":   test_registers();
        "fifo_peak":   test_fifo_peak();
@@ -398,7 +413,7 @@
  fifo_peak    FIFO_PEAK against the model and against the levels that ldpc_ready
               stalls from an idle input give: 0 after power-up, 5, 40, words
               stored below the peak, 256 with four words dropped, CLEAR while
-@@ -99,6 +100,24 @@
+@@ -99,6 +100,28 @@
               beside it, capture words 12 to 14 of row 0 read 0, and the
               model's peak is held to the bench's own maximum of the model's
               level in every cycle.
@@ -418,12 +433,16 @@
 +             edge in both halves of the clk_dsp period, in a clk_dsp reset (where
 +             a FIFO_PEAK read ends with pslverr), in the first cycle after
 +             rst_dsp_n and during its resend, in the first cycle after presetn,
-+             and in a read held across presetn. FIFO_PEAK is read beside it
-+             against the model, and 0x0040, 0x803C and 0xC03C are unmapped.
++             and in a read held across presetn. The writes are made with
++             IRQ_STATUS.CAPTURE_DONE set and enabled, and IRQ_STATUS, irq, ID,
++             STATUS and the shadows are read after them. FIFO_PEAK is read
++             beside it against the model. Reads of 0x0040, 0x2038, 0x203C,
++             0x303C, 0x803C and 0xC03C end as unmapped (pslverr, prdata 0, no
++             wait state).
  capture      An arm in traffic with a readback requested while the capture runs,
               readback of all 256 rows compared with the model's rows for a start
               cycle searched inside the arm's write, DONE, the event and W1C; a
-@@ -129,41 +148,42 @@
+@@ -129,41 +152,43 @@
  Run times
  =========
  
@@ -481,8 +500,9 @@
 +revision 5,131.
 +
 +The runs of release 1.1 pass in the four-state simulator, also from a random
-+start state of the design. The tests added in release 1.2 have been run in
-+Verilator only.
++start state of the design. The tests added in release 1.2 pass there with seed
++1, as revision alone and in the run registers+fifo_peak+peak_clear+revision,
++and have not been run there from a random start state.
  
  Not covered
  ===========
