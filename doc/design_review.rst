@@ -404,7 +404,7 @@ cells to the routed top with the synthesized netlists' cones, and found all
      - high
      - The patch is found between the 1.0 and the new synthesized netlists
        (patch_logic stage) and laid into the routed top by the patch stage.
-     - the patch stage log (90 added, 3 removed); sign-off's frozen, equiv
+     - the patch stage log (91 added, 3 removed); sign-off's frozen, equiv
        and scan checks of the top
    * - P4
      - Repair after the patch moved 19 cells of release 1.0 by one site to
@@ -557,7 +557,9 @@ writing has been made yet.
      - sign-off's equiv check; the guards' listing (runs R10)
    * - Q5
      - The ECO maps each gate on its own, so an AND followed by an inverter
-       takes five spares where a NAND would take three.
+       takes more spares than the NAND it amounts to: eco65 and eco66 take
+       four where three would do, and eco69 and eco70 three where one
+       would do.
      - low
      - None: 249 spares remain, and the mapping stays readable.
-     - doc/spares/dfe_top_r1_2.txt
+     - the eco stage's list of changes; doc/spares/dfe_top_r1_2.txt

@@ -27,8 +27,8 @@ Setup is judged at SS (0.63 V, 100 C) under 5% OCV and hold at FF.
 Views
 =====
 
-``make handoff`` writes the views into build/dfe_top/handoff from the filled
-top and the tile after its ECO stage. They are written from the flow's own
+``make handoff`` writes the views into build/dfe_top/handoff from release
+1.2's final layout of the top and the tile's spares stage. They are written from the flow's own
 extraction, not from sign-off's. A check compares the ports of the layout,
 the LEF, both Liberty views and the netlist, and in runs R08 every view named
 the same 678 signal pins. manifest.sha256 holds the hash of each file.
