@@ -68,8 +68,10 @@ route-dfe_top_r1_2: $(R12_BUILD)/route/outputs.sha256
 
 # the patched DEF with the rerouted nets' wiring, extracted and timed, and held to a change in the
 # metal layers by the stage's guards against release 1.1's top: no cell added, removed, moved or
-# resized, no net rerouted that is not listed, no new flop or clock pin moved, no new driver of an
-# output port or a clock net, and no used cell outside the spare list
+# resized, the listed nets exactly those with other pins and other wires, no new flop or clock pin
+# moved, no new driver of an output port or a clock net, no used cell outside the spare list, no
+# change on a clock or ring net, one driver for every net with loads, no input left open, and the
+# DEF's other sections unchanged
 ECO_GUARDS = python3 scripts/eco_guards.py --spares doc/spares/dfe_top.txt --lef $(CHECK_LEFS)
 $(R12_BUILD)/final/inputs.sha256: $(R12_BUILD)/route/outputs.sha256 $(dfe_top_SDC) flow/common.tcl flow/eco.tcl \
   flow/dfe_top/libraries.tcl flow/dfe_top/reports.tcl flow/dfe_top_r1_2/setup.tcl flow/dfe_top_r1_2/splice.py \
@@ -104,8 +106,8 @@ gds-dfe_top_r1_2: $(R12_BUILD)/gds/outputs.sha256
 
 # the spare cells that release 1.2 uses and leaves, listed from its layout in doc/spares, and the
 # committed list held to the layout. Seen to fail: a committed list with one cell's state changed.
-R12_SPARE_USE := python3 scripts/spare_use.py --level dfe_top --release 1.2 --spares doc/spares/dfe_top.txt \
-  --def $(R12_BUILD)/final/dfe_top.def --source $(R12_BUILD)/final/dfe_top.def
+R12_SPARE_USE = python3 scripts/spare_use.py --level dfe_top --release 1.2 --spares doc/spares/dfe_top.txt \
+  --def $(R12_BUILD)/final/dfe_top.def --source $(R12_BUILD)/final/dfe_top.def --lef $(CELL_LEFS)
 .PHONY: spare-use-dfe_top_r1_2 check-spare-use-dfe_top_r1_2
 spare-lists: spare-use-dfe_top_r1_2
 spare-use-dfe_top_r1_2: $(R12_BUILD)/final/outputs.sha256 scripts/spare_use.py
@@ -127,10 +129,13 @@ checks-dfe_top_r1_2: $(R12_BUILD)/final/outputs.sha256 $(R12_SOURCE)/outputs.sha
 # the top's part of make all for release 1.2
 R12_TARGETS := gds-dfe_top_r1_2
 
-# the stage's guards, each seen to fail: every planted fault fails its own guard, the unchanged top
-# passes, and release 1.1 fails against release 1.0
-ECO_GUARD_FAULTS := moved:cells added:cells removed:cells resized:cells unlisted_reroute:routing new_flop:flops \
-  clock_pin:flops port_driver:drivers clock_driver:drivers unlisted_spare:spares
+# the stage's guards, each seen to fail: the unchanged top passes every guard, each planted fault fails the
+# guards named after it and passes all others, and release 1.1 fails against release 1.0
+ECO_GUARD_NAMES := cells routing flops drivers spares held connectivity sections
+ECO_GUARD_FAULTS := moved:cells added:cells removed:cells resized:cells unlisted_reroute:routing \
+  listed_held_reroute:routing spare_flop_used:flops added_flop:cells+flops clock_pin:flops+held \
+  port_driver:drivers+connectivity clock_driver:drivers+held+connectivity unlisted_spare:spares spare_on_clock:held \
+  spare_on_ring:held undriven_net:connectivity spare_input_open:connectivity via_changed:sections
 .PHONY: check-eco-guards-faults
 check-eco-guards-faults: $(TOP_BUILD)/patch/outputs.sha256 $(TOP_BUILD)/fill/outputs.sha256 doc/spares/dfe_top.txt \
   scripts/eco_guards.py
@@ -139,23 +144,32 @@ check-eco-guards-faults: $(TOP_BUILD)/patch/outputs.sha256 $(TOP_BUILD)/fill/out
 	$(ECO_GUARDS) --start $(TOP_BUILD)/patch/dfe_top.def --final $(TOP_BUILD)/patch/dfe_top.def \
 	  --rerouted $(CHECKS)/eco_guards/none.txt > $(CHECKS)/eco_guards/unchanged.log \
 	  || { cat $(CHECKS)/eco_guards/unchanged.log; echo "FAIL check-eco-guards-faults: the unchanged top fails"; exit 1; }
+	for guard in $(ECO_GUARD_NAMES); do \
+	  grep -q "^PASS eco-guards: $$guard:" $(CHECKS)/eco_guards/unchanged.log \
+	    || { cat $(CHECKS)/eco_guards/unchanged.log; echo "FAIL check-eco-guards-faults: no $$guard guard in the log"; exit 1; }; \
+	done
 	for pair in $(ECO_GUARD_FAULTS); do \
-	  fault=$${pair%:*}; guard=$${pair#*:}; status=0; \
+	  fault=$${pair%%:*}; expected=" $$(echo $${pair#*:} | tr + ' ') "; status=0; \
 	  $(ECO_GUARDS) --start $(TOP_BUILD)/patch/dfe_top.def --final $(TOP_BUILD)/patch/dfe_top.def \
 	    --rerouted $(CHECKS)/eco_guards/none.txt --fault $$fault > $(CHECKS)/eco_guards/$$fault.log || status=$$?; \
-	  test $$status = 1 && grep -q "^FAIL eco-guards: $$guard:" $(CHECKS)/eco_guards/$$fault.log \
-	    || { cat $(CHECKS)/eco_guards/$$fault.log; echo "FAIL check-eco-guards-faults: fault $$fault passes the $$guard guard"; exit 1; }; \
+	  echo "fault $$fault: guards failed: $$(sed -n 's/^FAIL eco-guards: \([a-z]*\):.*/\1/p' $(CHECKS)/eco_guards/$$fault.log | xargs)"; \
+	  test $$status = 1 || { cat $(CHECKS)/eco_guards/$$fault.log; echo "FAIL check-eco-guards-faults: fault $$fault exits with $$status"; exit 1; }; \
+	  for guard in $(ECO_GUARD_NAMES); do \
+	    case "$$expected" in *" $$guard "*) state=FAIL;; *) state=PASS;; esac; \
+	    grep -q "^$$state eco-guards: $$guard:" $(CHECKS)/eco_guards/$$fault.log \
+	      || { cat $(CHECKS)/eco_guards/$$fault.log; echo "FAIL check-eco-guards-faults: fault $$fault, the $$guard guard does not $$state"; exit 1; }; \
+	  done; \
 	done
 	status=0; $(ECO_GUARDS) --start $(TOP_BUILD)/fill/dfe_top.def --final $(TOP_BUILD)/patch/dfe_top.def \
 	  --rerouted $(CHECKS)/eco_guards/none.txt > $(CHECKS)/eco_guards/release_1_1.log || status=$$?; \
 	test $$status = 1 && grep -q "^FAIL eco-guards: cells:" $(CHECKS)/eco_guards/release_1_1.log \
 	  || { cat $(CHECKS)/eco_guards/release_1_1.log; echo "FAIL check-eco-guards-faults: release 1.1 passes against 1.0"; exit 1; }
-	echo "PASS check-eco-guards-faults: the unchanged top passes, and $(words $(ECO_GUARD_FAULTS)) faults and release 1.1 against 1.0 fail"
+	echo "PASS check-eco-guards-faults: the unchanged top passes all $(words $(ECO_GUARD_NAMES)) guards, $(words $(ECO_GUARD_FAULTS)) faults fail their own guards alone, and release 1.1 fails against 1.0"
 
-# masks of release 1.2 against release 1.1, of which only M1 to M9 and V1 to V9 may differ; the pin
-# copies on datatypes 16 (the tile's) and 20 are named after their layer. Seen to fail: one cell moved
-# by a site.
-MASK_CHECK = $(TOP_PYTHON) scripts/check_masks.py --top dfe_top --pin-datatypes 16 20 --threads 4 \
+# masks of release 1.2 against release 1.1, of which only M1 to M9 and V1 to V9 may differ, and at least one
+# of them must; the pin copies on datatypes 16 (the tile's) and 20 are named after their layer. Seen to fail:
+# one cell moved by a site, and release 1.1 against itself.
+MASK_CHECK = $(TOP_PYTHON) scripts/check_masks.py --top dfe_top --pin-datatypes 16 20 --threads 4 --expect-rerouted \
   --before $(TOP_BUILD)/gds/dfe_top.gds --after $(R12_BUILD)/gds/dfe_top.gds
 .PHONY: check-masks
 check-masks: $(TOP_BUILD)/gds/outputs.sha256 $(R12_BUILD)/gds/outputs.sha256 scripts/check_masks.py
@@ -164,4 +178,7 @@ check-masks: $(TOP_BUILD)/gds/outputs.sha256 $(R12_BUILD)/gds/outputs.sha256 scr
 	status=0; $(MASK_CHECK) --fault moved > $(CHECKS)/masks_moved.log || status=$$?; \
 	test $$status = 1 && grep -q "below M1$$" $(CHECKS)/masks_moved.log \
 	  || { cat $(CHECKS)/masks_moved.log; echo "FAIL check-masks: a cell moved by one site passes"; exit 1; }
-	echo "PASS check-masks: a cell moved by one site fails"
+	status=0; $(MASK_CHECK) --after $(TOP_BUILD)/gds/dfe_top.gds > $(CHECKS)/masks_same.log || status=$$?; \
+	test $$status = 1 && grep -q "no metal or via layer differs" $(CHECKS)/masks_same.log \
+	  || { cat $(CHECKS)/masks_same.log; echo "FAIL check-masks: release 1.1 against itself passes"; exit 1; }
+	echo "PASS check-masks: a cell moved by one site and release 1.1 against itself fail"

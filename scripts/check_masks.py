@@ -130,6 +130,8 @@ def main():
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     parser.add_argument("--pin-datatypes", nargs="*", type=int, default=[],
                         help="datatypes that the flow adds pin copies on, named after their layer")
+    parser.add_argument("--expect-rerouted", action="store_true",
+                        help="fails unless the shapes of a metal or via layer differ")
     parser.add_argument("--fault", choices=("moved",))
     parser.add_argument("--threads", type=int, default=1)
     arguments = parser.parse_args()
@@ -176,6 +178,10 @@ def main():
         listed.append(line)
         if not kind.endswith("allowed"):
             failures.append(line)
+    rerouted = [key for key, shapes, _, _, _ in results
+                if shapes and classify(names, key, arguments.pin_datatypes).endswith("allowed")]
+    if arguments.expect_rerouted and not rerouted:
+        failures.append("no metal or via layer differs in its shapes, so the routing change is missing")
     unnamed = [f"{key[0]}/{key[1]}" for key in keys if classify(names, key, arguments.pin_datatypes) == "unknown layer"]
     slowest = max(results, key=lambda result: result[4])
 

@@ -21,6 +21,8 @@ NET_KEYS = {"SHIELDNET", "VPIN", "SUBNET", "XTALK", "NONDEFAULTRULE", "FIXED", "
 WIRING_KEYS = {"FIXED", "COVER", "ROUTED", "NOSHIELD", "SHIELD"}
 WIRING_INNER_KEYS = {"SHAPE", "MASK", "STYLE"}
 SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS", "NETS")
+OTHER_SECTIONS = ("PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "BLOCKAGES", "SLOTS", "FILLS",
+                  "SCANCHAINS", "GROUPS", "BEGINEXT")
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
 FIELD_SPLIT = re.compile(r"\s\+\s(?=[A-Z])")
@@ -40,11 +42,13 @@ class Design:
         self.nets = {}
         self.special = {}
         self.declared = {}
+        self.parts = {}
         self.problems = []
 
     def copy(self, path):
         other = Design(path)
         other.units, other.die = self.units, self.die
+        other.parts = {part: list(lines) for part, lines in self.parts.items()}
         other.components = dict(self.components)
         other.ports = dict(self.ports)
         other.nets = dict(self.nets)
@@ -195,8 +199,16 @@ def parse_port(design, text):
 def read_def(path):
     design = Design(path)
     counts = {}
+    part = None
     for section, text in statements(path):
         if section == "header":
+            # every line outside the four sections above is kept by its section, or else by its keyword
+            words = text.split()
+            if part is None and (words[0] in OTHER_SECTIONS or re.fullmatch(r"[A-Z]+ \d+ ;", " ".join(words))):
+                part = words[0]
+            design.parts.setdefault(part or words[0], []).append(" ".join(words))
+            if part and words == ["END", part]:
+                part = None
             if text.startswith("UNITS DISTANCE MICRONS"):
                 design.units = text.split()[3]
             elif text.startswith("DIEAREA"):
@@ -224,6 +236,8 @@ def read_def(path):
                 parse_net(design, text, True)
     if design.units is None or design.die is None:
         design.problems.append("no UNITS or DIEAREA")
+    if part:
+        design.problems.append(f"the file ends inside {part}")
     for section in SECTIONS:
         if section not in design.declared:
             design.problems.append(f"no {section} section")
@@ -317,7 +331,9 @@ class Netlist:
         self.design = design
         self.macros = macros
         self.pin_net = {}
+        self.directions = {}
         self.drivers = {}
+        self.shared = []
         self.problems = []
         for master in sorted({entry[0] for entry in design.components.values()}):
             if master not in macros:
@@ -325,8 +341,11 @@ class Netlist:
         for net, entry in design.nets.items():
             drivers = []
             for instance, pin in entry[0]:
+                if (instance, pin) in self.pin_net:
+                    self.shared.append((instance, pin, self.pin_net[(instance, pin)], net))
                 self.pin_net[(instance, pin)] = net
                 direction = self.direction(instance, pin)
+                self.directions[(instance, pin)] = direction
                 if direction in ("OUTPUT", "INOUT"):
                     drivers.append((instance, pin))
             self.drivers[net] = tuple(sorted(drivers))
@@ -410,16 +429,150 @@ def clock_nets(netlist):
     return found
 
 
-def plant(fault, final, rerouted, spares, start_netlist):
+def loads_of(netlist, net):
+    return [item for item in netlist.design.nets[net][0] if item not in netlist.drivers[net]]
+
+
+def clock_network(netlist):
+    """Nets from the clock ports through buffers, inverters and clock gates that reach a clock pin.
+
+    A clock port is an input port whose tree reaches the clock pin of a flop or clock gate. The LEFs
+    mark no clock pin on blocks and macros, so their pins on such a tree count as clock pins.
+    """
+    design = netlist.design
+    network = set()
+    ports = []
+    for port, (root, direction, _) in sorted(design.ports.items()):
+        if direction != "INPUT" or root not in design.nets:
+            continue
+        below = {root: set()}
+        clocked = set()
+        queue = [root]
+        while queue:
+            net = queue.pop()
+            for instance, pin in loads_of(netlist, net):
+                if instance == "PIN":
+                    continue
+                master = design.components[instance][0]
+                if pin in netlist.clock_pins(instance):
+                    clocked.add(net)
+                    if kind(master) != "gate":
+                        continue
+                elif netlist.macros[master]["class"] == "BLOCK":
+                    clocked.add(net)
+                    continue
+                elif kind(master) != "repeater":
+                    continue
+                for output in netlist.pins_of(instance, ("OUTPUT",)):
+                    child = netlist.pin_net.get((instance, output))
+                    if child and child not in below:
+                        below[net].add(child)
+                        below[child] = set()
+                        queue.append(child)
+        timed = any(instance != "PIN" and kind(design.components[instance][0]) in ("flop", "gate")
+                    and pin in netlist.clock_pins(instance) for net in clocked for instance, pin in loads_of(netlist, net))
+        if not timed:
+            continue
+        ports.append(port)
+        # children come after their parents in the tree, so one pass from the end marks every net above a clock pin
+        reached = set()
+        for net in reversed(list(below)):
+            if net in clocked or below[net] & reached:
+                reached.add(net)
+        network |= reached
+    return network, ports
+
+
+def ring_nets(netlist):
+    """Nets of the carry ring: from the ring register through u_tile0 to u_tileN and back to its D pin.
+
+    Each segment is the nets that lie on a path of combinational cells between its two pins.
+    """
+    design = netlist.design
+
+    def combinational(instance):
+        return instance != "PIN" and kind(design.components[instance][0]) in ("repeater", "logic") \
+            and netlist.macros[design.components[instance][0]]["class"] != "BLOCK"
+
+    def forward(net):
+        found = {net}
+        queue = [net]
+        while queue:
+            for instance, pin in loads_of(netlist, queue.pop()):
+                if not combinational(instance):
+                    continue
+                for output in netlist.pins_of(instance, ("OUTPUT",)):
+                    child = netlist.pin_net.get((instance, output))
+                    if child and child not in found:
+                        found.add(child)
+                        queue.append(child)
+        return found
+
+    def backward(net):
+        found = {net}
+        sources = set()
+        queue = [net]
+        while queue:
+            for instance, pin in netlist.drivers.get(queue.pop(), ()):
+                if not combinational(instance):
+                    sources.add((instance, pin))
+                    continue
+                for input_pin in netlist.pins_of(instance, ("INPUT",)):
+                    parent = netlist.pin_net.get((instance, input_pin))
+                    if parent and parent not in found:
+                        found.add(parent)
+                        queue.append(parent)
+        return found, sources
+
+    tiles = sorted((int(match.group(1)), name) for name in design.components
+                   if (match := re.fullmatch(r"u_tile(\d+)", name)))
+    if not tiles or [index for index, _ in tiles] != list(range(len(tiles))):
+        return set(), [f"no tiles u_tile0 to u_tileN in order: {' '.join(name for _, name in tiles) or 'none'}"]
+    ends = {}
+    for _, name in tiles:
+        for pin in ("carry_in", "carry_out"):
+            ends[(name, pin)] = netlist.pin_net.get((name, pin))
+    missing = [f"{name}/{pin}" for (name, pin), net in ends.items() if net is None]
+    if missing:
+        return set(), [f"ring pins on no net: {' '.join(missing)}"]
+    entry, sources = backward(ends[("u_tile0", "carry_in")])
+    registers = sorted({instance for instance, pin in sources
+                        if instance != "PIN" and kind(design.components[instance][0]) == "flop"})
+    if len(registers) != 1 or len(sources) != 1:
+        return set(), [f"u_tile0/carry_in is not driven from one ring register: {pins(sorted(sources))}"]
+    register, output = next(iter(sources))
+    segments = [(netlist.pin_net.get((register, output)), entry)]
+    for (_, name), (_, after) in zip(tiles, tiles[1:]):
+        segments.append((ends[(name, "carry_out")], backward(ends[(after, "carry_in")])[0]))
+    segments.append((ends[(tiles[-1][1], "carry_out")], backward(netlist.pin_net.get((register, "D")))[0]))
+    nets = set()
+    problems = []
+    for start, upstream in segments:
+        segment = forward(start) & upstream if start else set()
+        if not segment:
+            problems.append(f"a ring segment from {start} has no path")
+        nets |= segment
+    return nets, problems
+
+
+FAULTS = ("moved", "added", "removed", "resized", "unlisted_reroute", "listed_held_reroute", "spare_flop_used",
+          "added_flop", "clock_pin", "port_driver", "clock_driver", "unlisted_spare", "spare_on_clock", "spare_on_ring",
+          "undriven_net", "spare_input_open", "via_changed")
+
+
+def plant(fault, final, rerouted, spares, start_netlist, network, ring):
     """Puts one bad change into the final design.
 
-    The nets that a fault rewires go on the rerouted list, so that only the guard in question fails.
+    The nets that a fault rewires go on the rerouted list, so that only the guards in question fail.
+    Nets of the clock network and the ring are left alone by the faults that are not about them.
     """
     components = final.components
     nets = final.nets
     cells = sorted(name for name, entry in components.items()
                    if kind(entry[0]) == "repeater" and name not in spares and entry[0].startswith("BUFx2_"))
     fillers = sorted(name for name, entry in components.items() if entry[0].startswith(("FILLER", "DECAP")))
+    located = {item: net for net, entry in nets.items() for item in entry[0]}
+    held = network | ring
 
     def connect(net, instance, pin):
         connections, wiring, attributes, segments = nets.get(net, ((), "", (), 0))
@@ -433,7 +586,14 @@ def plant(fault, final, rerouted, spares, start_netlist):
         rerouted.add(net)
 
     def spare(prefix):
-        return next(name for name in sorted(spares) if re.match(rf"spare_\d+_{prefix}", name))
+        # a spare that the final design leaves as the start design had it
+        return next(name for name in sorted(spares) if re.match(rf"spare_\d+_{prefix}", name)
+                    and all(located.get((name, pin)) == start_netlist.pin_net.get((name, pin))
+                            for pin in start_netlist.pins_of(name, ("INPUT", "OUTPUT"))))
+
+    def rewired(net):
+        connections, wiring, attributes, segments = nets[net]
+        nets[net] = (connections, digest(wiring + "detour"), attributes, segments + 1)
 
     clocks = sorted(net for net in clock_nets(start_netlist) if net.startswith("clknet_leaf"))
     if fault == "moved":
@@ -455,14 +615,22 @@ def plant(fault, final, rerouted, spares, start_netlist):
         components[name] = (master.replace("BUFx2_", "BUFx4_"), x, y, orient)
         detail = f"{name} resized to {components[name][0]}"
     elif fault == "unlisted_reroute":
-        name = next(net for net in sorted(nets) if nets[net][1] and net not in rerouted)
-        connections, wiring, attributes, segments = nets[name]
-        nets[name] = (connections, digest(wiring + "detour"), attributes, segments + 1)
+        name = next(net for net in sorted(nets) if nets[net][1] and net not in rerouted and net not in held)
+        rewired(name)
         detail = f"net {name} rerouted and left off the list"
-    elif fault == "new_flop":
+    elif fault == "listed_held_reroute":
+        name = next(net for net in sorted(nets) if nets[net][1] and net not in rerouted and net not in held)
+        rewired(name)
+        rerouted.add(name)
+        detail = f"net {name} rerouted with its pins kept, and listed"
+    elif fault == "spare_flop_used":
         name = spare("flop")
         connect("eco_fault_flop_output", name, "QN")
         detail = f"spare flop {name} got its QN connected"
+    elif fault == "added_flop":
+        name = "eco_extra_flop"
+        components[name] = ("SDFHx1_ASAP7_75t_L", 100008, 14580, "N")
+        detail = f"flop {name} added"
     elif fault == "clock_pin":
         name = next(instance for instance in sorted(components)
                     if kind(components[instance][0]) == "flop" and instance not in spares
@@ -487,6 +655,41 @@ def plant(fault, final, rerouted, spares, start_netlist):
                          if (instance, pin) not in start_netlist.pin_net)
         connect("eco_fault_unlisted_output", name, pin)
         detail = f"{name} {pin}, open and not on the spare list, newly connected"
+    elif fault in ("spare_on_clock", "spare_on_ring"):
+        name = spare("nand")
+        old = located[(name, "A")]
+        new = clocks[0] if fault == "spare_on_clock" else sorted(ring)[0]
+        disconnect(old, name, "A")
+        connect(new, name, "A")
+        detail = f"spare {name} A moved from {old} to {new}, both listed"
+    elif fault == "undriven_net":
+        def kept_logic(net):
+            drivers = start_netlist.drivers.get(net, ())
+            if net not in nets or net in held or len(nets[net][0]) < 2 or len(drivers) != 1:
+                return False
+            instance = drivers[0][0]
+            return instance != "PIN" and instance not in spares and drivers[0] in nets[net][0] \
+                and kind(components[instance][0]) in ("logic", "repeater") \
+                and start_netlist.macros[components[instance][0]]["class"] == "CORE" \
+                and all(item[0] != "PIN" for item in nets[net][0])
+
+        name = next(net for net in sorted(rerouted) + sorted(nets) if kept_logic(net))
+        driver = start_netlist.drivers[name][0]
+        disconnect(name, *driver)
+        detail = f"driver {driver[0]}/{driver[1]} taken off net {name}, which is listed"
+    elif fault == "spare_input_open":
+        name = spare("buffer")
+        old = located[(name, "A")]
+        disconnect(old, name, "A")
+        detail = f"spare {name} A taken off {old}"
+    elif fault == "via_changed":
+        vias = final.parts.get("VIAS", [])
+        index = next(index for index, line in enumerate(vias) if line.startswith("- "))
+        changed = re.sub(r"ROWCOL (\d+)", lambda match: f"ROWCOL {int(match.group(1)) + 1}", vias[index])
+        if changed == vias[index]:
+            raise InputError(f"no ROWCOL in {vias[index]}")
+        vias[index] = changed
+        detail = f"via {changed.split()[1]} redefined"
     else:
         raise InputError(f"unknown fault {fault}")
     print(f"fault {fault}: {detail}")
@@ -529,23 +732,94 @@ def check_cells(start, final):
 
 
 def check_routing(start, final, rerouted):
-    changed = set()
+    pins_changed = set()
+    wires_changed = set()
     for name in start.nets.keys() | final.nets.keys():
         before, after = start.nets.get(name), final.nets.get(name)
-        if before is None or after is None or before[:3] != after[:3]:
-            changed.add(name)
+        if before is None or after is None or before[0] != after[0]:
+            pins_changed.add(name)
+        if before is None or after is None or before[1:3] != after[1:3]:
+            wires_changed.add(name)
+    changed = pins_changed | wires_changed
     by_plain = {unescape(name): name for name in start.nets.keys() | final.nets.keys()}
     resolved = {by_plain.get(unescape(name), name) for name in rerouted}
     failures = [f"changed and not listed: {name}" for name in sorted(changed - resolved)]
     failures += [f"listed and unchanged: {name}" for name in sorted(resolved - changed)]
+    # the eco stage lists the nets whose pins it moved and takes up their wires alone, so the nets
+    # with other pins, those with other wires and the list must be the same set
+    failures += [f"wires changed and pins kept{' (listed)' if name in resolved else ''}: {name}"
+                 for name in sorted(wires_changed - pins_changed)]
+    failures += [f"pins changed and wires kept: {name}" for name in sorted(pins_changed - wires_changed)]
     failures += [f"changed and left without wires: {name}" for name in sorted(changed)
                  if name in final.nets and len(final.nets[name][0]) > 1 and not final.nets[name][1]]
     special = sorted(name for name in start.special.keys() | final.special.keys()
                      if start.special.get(name) != final.special.get(name))
     failures += [f"special net changed: {name}" for name in special]
     segments = sum(final.nets[name][3] for name in changed if name in final.nets)
-    return report("routing", failures, f"{len(changed)} nets rerouted ({segments} wire segments in final), "
-                                       f"{len(resolved)} listed, {len(start.special)} special nets compared")
+    result = report("routing", failures, f"{len(changed)} nets rerouted ({segments} wire segments in final), "
+                                         f"{len(resolved)} listed, {len(start.special)} special nets compared")
+    print(f"  {len(pins_changed)} nets with other pins, {len(wires_changed)} with other wires")
+    return result
+
+
+def check_held(start, final, network, ports, ring, ring_problems):
+    failures = list(ring_problems)
+    if not ports:
+        failures.append("no clock port found")
+    held = {name: "clock net" for name in network}
+    held.update({name: "ring net" for name in ring})
+    for name, label in sorted(held.items()):
+        before, after = start.nets[name], final.nets.get(name)
+        if after is None:
+            failures.append(f"{label} {name} is gone")
+        elif before[0] != after[0]:
+            gained = sorted(set(after[0]) - set(before[0]))
+            lost = sorted(set(before[0]) - set(after[0]))
+            failures.append(f"{label} {name}: pins {pins(gained)} added, {pins(lost)} removed")
+        elif before[1:3] != after[1:3]:
+            failures.append(f"{label} {name}: wires changed")
+    changed = sum(1 for line in failures if line.startswith(("clock net", "ring net")))
+    result = report("held", failures, f"{len(network)} clock nets from {' and '.join(ports) or 'no port'}, and "
+                                      f"{len(ring)} ring nets compared, {changed} changed")
+    print(f"  ring: {' '.join(sorted(ring))}")
+    return result
+
+
+def check_connectivity(final, start_netlist, final_netlist):
+    failures = []
+    loaded = 0
+    for net, entry in sorted(final.nets.items()):
+        drivers = final_netlist.drivers[net]
+        loads = len(entry[0]) - len(drivers)
+        loaded += loads > 0
+        if len(drivers) > 1 or (loads and not drivers):
+            failures.append(f"net {net} has {loads} loads and {len(drivers)} drivers ({pins(drivers)})")
+    for instance, pin, first, second in final_netlist.shared:
+        failures.append(f"pin {instance}/{pin} is on {first} and {second}")
+    failures += [f"pin {instance}/{pin} on {final_netlist.pin_net[(instance, pin)]} has no direction"
+                 for (instance, pin), direction in sorted(final_netlist.directions.items()) if direction is None]
+    inputs = 0
+    for (instance, pin), direction in sorted(start_netlist.directions.items()):
+        if direction != "INPUT" or instance == "PIN" or instance not in final.components:
+            continue
+        inputs += 1
+        if (instance, pin) not in final_netlist.pin_net:
+            failures.append(f"input {instance}/{pin}, on {start_netlist.pin_net[(instance, pin)]} in start, is open")
+    return report("connectivity", failures, f"{loaded} nets with loads in final checked for one driver, "
+                                            f"{inputs} cell inputs of start for a net")
+
+
+def check_sections(start, final):
+    failures = []
+    for part in sorted(start.parts.keys() | final.parts.keys()):
+        before, after = start.parts.get(part), final.parts.get(part)
+        if before is None or after is None:
+            failures.append(f"{part} only in {'final' if before is None else 'start'}")
+        elif digest("\n".join(before)) != digest("\n".join(after)):
+            failures.append(f"{part} differs ({len(before)} lines in start, {len(after)} in final)")
+    lines = sum(len(lines) for lines in start.parts.values())
+    return report("sections", failures, f"{len(start.parts)} parts outside components, pins and nets compared "
+                                        f"({lines} lines: {', '.join(start.parts)})")
 
 
 def check_flops(start, final, start_netlist, final_netlist, clocks):
@@ -652,8 +926,7 @@ def main():
     parser.add_argument("--rerouted", required=True)
     parser.add_argument("--spares", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--fault", choices=("moved", "added", "removed", "resized", "unlisted_reroute", "new_flop",
-                                            "clock_pin", "port_driver", "clock_driver", "unlisted_spare"))
+    parser.add_argument("--fault", choices=FAULTS)
     arguments = parser.parse_args()
 
     try:
@@ -670,26 +943,33 @@ def main():
         return 2
     problems = [f"{design.path}: {problem}" for design in (start, final) for problem in design.problems]
     start_netlist = Netlist(start, macros)
-    if arguments.fault:
-        plant(arguments.fault, final, rerouted, spares, start_netlist)
+    problems += [f"{start.path}: {problem}" for problem in sorted(set(start_netlist.problems))]
+    if not problems:
+        clocks = clock_nets(start_netlist)
+        network, ports = clock_network(start_netlist)
+        network |= clocks
+        ring, ring_problems = ring_nets(start_netlist)
+        if arguments.fault:
+            plant(arguments.fault, final, rerouted, spares, start_netlist, network, ring)
     final_netlist = Netlist(final, macros)
-    problems += [f"{netlist.design.path}: {problem}" for netlist in (start_netlist, final_netlist)
-                 for problem in sorted(set(netlist.problems))]
+    problems += [f"{final.path}: {problem}" for problem in sorted(set(final_netlist.problems))]
     if problems:
         print(f"FAIL eco-guards: {len(problems)} statements or pins could not be read")
         for problem in problems[:20]:
             print(f"  {problem}")
         return 2
 
-    clocks = clock_nets(start_netlist)
     results = [
         check_cells(start, final),
         check_routing(start, final, rerouted),
         check_flops(start, final, start_netlist, final_netlist, clocks),
         check_drivers(start, final, start_netlist, final_netlist, clocks),
         check_spares(start, final, start_netlist, final_netlist, spares),
+        check_held(start, final, network, ports, ring, ring_problems),
+        check_connectivity(final, start_netlist, final_netlist),
+        check_sections(start, final),
     ]
-    names = ("cells", "routing", "flops", "drivers", "spares")
+    names = ("cells", "routing", "flops", "drivers", "spares", "held", "connectivity", "sections")
     failed = [name for name, result in zip(names, results) if not result]
     if failed:
         print(f"FAIL eco-guards: {len(failed)} of {len(names)} guards fail ({', '.join(failed)})")

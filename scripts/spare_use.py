@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 """Lists which spare cells of a level a later release uses and which are left, from its DEF.
 
-The spares are those of the level's committed list (doc/spares). A gate, buffer or flop is used
-when its output drives a net; a tie cell is used when its net reaches a cell outside its group.
-Each line gives the group, the cell, its master, used or free, and for a used cell the net that it
-drives. With --check the list is compared with a committed one and the exit status is 1 where they
-differ. A DEF without a NETS section, or a spare of the list that the DEF lacks, is an error (exit
-status 2).
+The spares are those of the level's committed list (doc/spares). A gate, buffer or flop is free
+while its outputs are open and every signal input is on its group's tie net, and used otherwise; a
+flop's clock input stays on the clock tree either way. A tie cell is used when its net reaches a
+cell outside its group. Pin directions come from the LEFs. Each line gives the group, the cell, its
+master, used or free, and for a used cell the net that it drives. With --check the list is compared
+with a committed one and the exit status is 1 where they differ. A DEF without a NETS section, a
+spare of the list that the DEF lacks, or a master or group tie cell that cannot be found, is an
+error (exit status 2).
 
-Seen to fail: --check against a copy of a committed list with one cell's state changed.
+Seen to fail: --check against a copy of a committed list with one cell's state changed, and against
+a copy of the layout with one spare's input lifted onto a logic net and its output left open.
 """
 
 import argparse
@@ -33,6 +36,36 @@ def read_spares(path):
     if not spares:
         raise InputError(f"{path}: no spare cells")
     return spares
+
+
+def read_pins(paths):
+    """for each macro, its pins' direction and use: {macro: {pin: {"DIRECTION": ..., "USE": ...}}}"""
+    macros = {}
+    for path in paths:
+        try:
+            with open(path) as handle:
+                lines = handle.readlines()
+        except OSError as error:
+            raise InputError(f"cannot read {path}: {error.strerror}")
+        macro = pin = None
+        for line in lines:
+            words = line.replace(";", " ").split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                macro, pin = words[1], None
+                macros[macro] = {}
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+                macros[macro][pin] = {"DIRECTION": None, "USE": "SIGNAL"}
+            elif macro and pin and words[0] in ("DIRECTION", "USE"):
+                macros[macro][pin][words[0]] = words[1]
+            elif words[0] == "END" and words[1] in (macro, pin):
+                pin = None
+                macro = None if words[1] == macro else macro
+    if not macros:
+        raise InputError("the LEFs hold no macro")
+    return macros
 
 
 def read_nets(path, names):
@@ -61,18 +94,27 @@ def read_nets(path, names):
     return pins, members
 
 
-def listing(level, release, sources, spares, pins, members):
+def listing(level, release, sources, spares, pins, members, macros):
     lines = []
     used = 0
+    ties = {group: next(iter(pins[name].values())) for group, name, _ in spares if name.endswith("_tie")}
     for group, name, master in spares:
         group_prefix = f"spare_{group:02d}_"
+        if master not in macros:
+            raise InputError(f"master {master} of {name} is in no LEF")
+        if group not in ties:
+            raise InputError(f"group {group} has no tie cell")
         if name.endswith("_tie"):
-            net = next(iter(pins[name].values()))
+            net = ties[group]
             outside = [cell for cell in members[net] if not cell.startswith(group_prefix)]
             state, driven = ("used", net) if outside else ("free", "")
         else:
-            output = pins[name].get("Y") or pins[name].get("QN") or pins[name].get("Q")
-            state, driven = ("used", output) if output else ("free", "")
+            master_pins = macros[master]
+            outputs = [pins[name][pin] for pin in sorted(master_pins)
+                       if master_pins[pin]["DIRECTION"] == "OUTPUT" and pin in pins[name]]
+            lifted = [pin for pin, data in master_pins.items()
+                      if data["DIRECTION"] == "INPUT" and data["USE"] == "SIGNAL" and pins[name].get(pin) != ties[group]]
+            state, driven = ("used", " ".join(outputs)) if outputs or lifted else ("free", "")
         used += state == "used"
         lines.append(f"{group:<7d}  {name:<24s}  {master:<24s}  {state:<5s}  {driven}".rstrip())
     header = [f"# spare cells of {level} in release {release}: {used} of {len(spares)} used, {len(spares) - used} free",
@@ -87,15 +129,17 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--spares", required=True, help="the level's committed spare list")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="LEFs of the spares' masters")
     parser.add_argument("--source", required=True, help="the DEF's name in the project, for the header")
     parser.add_argument("--out", help="writes the list")
     parser.add_argument("--check", help="compares with this committed list")
     arguments = parser.parse_args()
     try:
         spares = read_spares(arguments.spares)
+        macros = read_pins(arguments.lef)
         pins, members = read_nets(arguments.def_file, [name for _, name, _ in spares])
         text = listing(arguments.level, arguments.release, f"{arguments.spares} and {arguments.source}",
-                       spares, pins, members)
+                       spares, pins, members, macros)
         committed = None
         if arguments.check:
             with open(arguments.check) as handle:

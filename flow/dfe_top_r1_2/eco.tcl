@@ -118,8 +118,13 @@ proc eco_take_spare {kind center} {
     }
     if {$best eq ""} { error "eco: no free spare $kind" }
     dict set ::free_spares $kind [lsearch -all -inline -not -exact [dict get $::free_spares $kind] $best]
+    set group [regsub {_[a-z]+_[0-9]+$} [$best getName] ""]
     foreach iterm [$best getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { error "eco: spare [$best getName] drives a net already" }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} { error "eco: spare [$best getName] drives a net already" }
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && ($net eq "NULL" || [$net getName] ne "${group}_low")} {
+            error "eco: spare [$best getName] has [[$iterm getMTerm] getName] off ${group}_low"
+        }
     }
     return [list $best $best_distance]
 }
