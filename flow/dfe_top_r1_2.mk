@@ -16,7 +16,7 @@ $(R12_SOURCE)/inputs.sha256: $(dfe_top_RTL) $(wildcard model/*.sv tb/*.sv tb/*.r
 $(R12_SOURCE)/outputs.sha256: $(R12_SOURCE)/inputs.sha256
 	rm -rf $(R12_SOURCE)/rtl $(R12_SOURCE)/model $(R12_SOURCE)/tb
 	cp -r rtl model tb $(R12_SOURCE)/
-	for file in $(R12_PATCHES); do patch -d $(R12_SOURCE) -p1 --no-backup-if-mismatch -s < $$file; done
+	for file in $(R12_PATCHES); do patch -d $(R12_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch -s < $$file; done
 	cd $(R12_SOURCE) && find rtl model tb -type f | sort | xargs sha256sum > $(abspath $@)
 $(dfe_top_r1_2_RTL) $(R12_SOURCE)/model/dfe_model.sv $(R12_SOURCE)/tb/dfe_tb.sv &: $(R12_SOURCE)/outputs.sha256 ;
 
