@@ -474,30 +474,30 @@
 -The same runs pass in the four-state simulator, also from a random start state
 -of the design.
 +Times are wall-clock seconds of one sign-off bench run at release 1.2
-+(Verilator, full design with eight tiles, runs one after another). The capture
++(Verilator, full design with eight tiles, four runs side by side). The capture
 +readback and the reset sweeps take most of the time, because every clk_dsp
 +access crosses the clocks twice.
 +
 +============================================  =======  ==============
 +test                                          seconds  clk_dsp cycles
 +============================================  =======  ==============
-+workload                                      0.7      19,231
-+gaps                                          0.2      7,525
-+stalls                                        2.5      75,941
-+resets                                        2.1      81,247
-+reset_min                                     4.2      168,389
-+idle_load                                     0.3      9,924
-+registers+fifo_peak+peak_clear+revision       1.2      28,011
-+capture                                       4.7      175,086
-+settings                                      0.3      10,608
-+extremes                                      0.4      12,570
-+reliability                                   0.2      5,770
-+adaptation                                    0.5      6,589
-+total                                         17.3
++workload                                      2.1      19,231
++gaps                                          0.3      7,525
++stalls                                        3.2      75,941
++resets                                        3.4      81,247
++reset_min                                     4.6      168,389
++idle_load                                     0.5      9,924
++registers+fifo_peak+peak_clear+revision       1.4      28,488
++capture                                       5.1      175,086
++settings                                      0.7      10,608
++extremes                                      0.5      12,570
++reliability                                   0.4      5,770
++adaptation                                    0.7      6,589
++total                                         23.0
 +============================================  =======  ==============
 +
 +Alone, registers takes 7,611 cycles, fifo_peak 7,327, peak_clear 7,905 and
-+revision 5,131.
++revision 5,608.
 +
 +The runs of release 1.1 pass in the four-state simulator, also from a random
 +start state of the design. The tests added in release 1.2 pass there with seed
