@@ -991,13 +991,22 @@ keeps the text of release 1.1's DEF.
 
 The stage holds itself to a metal-only change (scripts/eco_guards.py, after
 the final stage). It fails when a cell is added, removed, moved or resized,
-fill included, when a net other than those listed is rerouted, when a flop
-is new or a flop's or clock gate's clock pin changes net, when an output
-port or a clock net gets a new driver, and when a cell that had no load on
-its output in release 1.1 and is used now is not in doc/spares/dfe_top.txt.
-check-masks compares the release 1.1 and 1.2 GDS layer by layer and fails
-when any layer below M1 differs (wells, fins, active, gate, gate cut,
-implants, Vt layers, local interconnect and V0).
+fill included, or when the listed nets differ from the nets whose pins
+changed or from those whose wires changed. It also fails when a flop is new
+or a flop's or clock gate's clock pin changes net, when an output port or a
+clock net gets a new driver, and when a cell that had no load on its output
+in release 1.1 and is used now is not in doc/spares/dfe_top.txt. Any change
+of pins or wires on the clock network of clk_dsp and pclk (942 nets) or on
+the ring's 13 nets fails it, as does a net with loads and no driver or two,
+an input pin that had a net in release 1.1 and has none, and any change of
+the DEF outside its components, pins and nets (vias, rows, tracks, regions
+and groups among them). A spare counts as free only while its output is
+open and every input is on its group's tie-low net, in the eco stage and in
+the spare list. check-masks compares the release 1.1 and 1.2 GDS layer by
+layer and fails when any layer below M1 differs (wells, fins, active, gate,
+gate cut, implants, Vt layers, local interconnect and V0), and when no metal
+or via layer differs. The SRAMs are empty cells in both GDS, so a moved SRAM
+shows only in the guards and in sign-off's frozen check.
 
 Revision register
 -----------------
