@@ -8,8 +8,8 @@ Rows DR1 to DR10 are the faults found there, and rows R1 to R3 come from a
 second reading. Rows AB1 to AB3 come from a review of the changes made after
 it (section Later changes), rows RB0a to RB7 from the ring's new budget
 split and the ECO stage (section Ring budget and ECO stage), and rows P1 to
-P13 from release 1.1 (section Release 1.1), and rows Q1 to Q5 from the runs of release 1.2
-(section Release 1.2). The last column names what covers each row: a run of the
+P13 from release 1.1 (section Release 1.1), and rows Q1 to Q5 from the runs of
+release 1.2 and Q6 to Q15 from a reading of its change (section Release 1.2). The last column names what covers each row: a run of the
 top-level testbench (test=NAME), a script, or a run record. An entry still
 marked planned has no test yet.
 
@@ -509,8 +509,11 @@ Release 1.2
 ===========
 
 Release 1.2 adds REVISION by a metal-only ECO on release 1.1's top. Rows Q1
-to Q5 come from its runs (runs R10). No reading of the change apart from its
-writing has been made yet.
+to Q5 come from its runs (runs R10). Rows Q6 to Q15 come from a reading of
+the change made apart from its writing: the RTL, model and bench patches
+against the interface document, the ECO stages, the guards, the masks check
+and the documents. The reading planted its faults in copies of the RTL and of
+the final DEF, and ran the bench and the guards on them.
 
 .. list-table::
    :header-rows: 1
@@ -563,3 +566,83 @@ writing has been made yet.
      - low
      - None: 249 spares remain, and the mapping stays readable.
      - the eco stage's list of changes; doc/spares/dfe_top_r1_2.txt
+   * - Q6
+     - The guards passed a final DEF in which the D net of prdata[1] had
+       lost its spare driver, since none of them counted a net's drivers.
+     - medium
+     - A connectivity guard: one driver for every net with loads, and no
+       input that had a net in release 1.1 left open.
+     - check-eco-guards-faults (undriven_net, spare_input_open)
+   * - Q7
+     - The list of rerouted nets is written by the stage that the routing
+       guard checks. A spare input moved onto clknet_leaf_0_clk_dsp, with
+       that net listed, passed every guard.
+     - medium
+     - The listed nets must equal the nets whose pins changed and those
+       whose wires changed, and any change on the clock network or the
+       ring's 13 nets fails the held guard.
+     - check-eco-guards-faults (spare_on_clock, spare_on_ring,
+       listed_held_reroute)
+   * - Q8
+     - The release notes named the arcs to prdata and pslverr as the only
+       ones that could change. The views show the APB inputs' setup arcs
+       changing most, since the patch adds loads and logic behind paddr[5:2].
+     - medium
+     - The release notes and the integration notes give the arcs that
+       differ from release 1.1's views.
+     - scripts/liberty_diff.py on both releases' views (runs R10)
+   * - Q9
+     - The bench passed a REVISION that also answers at 0x203C (paddr[13]
+       ignored) and a write of REVISION that clears IRQ_STATUS.
+     - low
+     - Test revision reads 0x2038, 0x203C and 0x303C as unmapped and
+       checks IRQ_STATUS and irq after its writes with CAPTURE_DONE
+       pending. Test registers still reads no address in 0x2000 to 0x2FFC.
+     - test=revision, which fails on both faults
+   * - Q10
+     - The fault new_flop connected a spare flop, so no fault reached the
+       guard's branch for a new flop, and the harness did not require the
+       other guards to pass.
+     - low
+     - Faults spare_flop_used and added_flop. For each fault the harness
+       requires the named guards to fail and every other guard to pass.
+     - check-eco-guards-faults
+   * - Q11
+     - The guards read only the components, pins and nets of the DEF, so a
+       changed via definition would pass them.
+     - low
+     - The sections guard compares every other part of the DEF.
+     - check-eco-guards-faults (via_changed)
+   * - Q12
+     - check-masks passed two equal GDS, so a 1.2 GDS written from the 1.1
+       layout would pass. The SRAMs are empty cells in both GDS, so a moved
+       SRAM changes no shape.
+     - low
+     - The check fails when no metal or via layer differs. A moved SRAM is
+       left to the guards and to sign-off's frozen check.
+     - check-masks, release 1.1 against itself
+   * - Q13
+     - A spare whose input had been lifted onto a logic net and whose
+       output was open counted as free, in the eco stage and in the spare
+       list.
+     - low
+     - A spare is free only while its output is open and every input is on
+       its group's tie-low net.
+     - the eco stage, which stopped once on spare_18_nand_1 with input A
+       lifted (runs R10); check-spare-use-dfe_top_r1_2
+   * - Q14
+     - Figures that disagreed: Q5's spare counts, P3's 90 added cells
+       (91), the source of the hand-off views, the check that holds the
+       1.2 spare list, and the specification's account of prdata[8] as an
+       OR. The hand-off views carry no release number.
+     - low
+     - Corrected in the design review, the integration notes and the
+       specification, which also says what a later MINOR must update.
+       The integration notes name the release that the views come from.
+     - the documents
+   * - Q15
+     - In test peak_clear, ARM and CLEAR come from one write, so a delay
+       common to both edges would not be seen.
+     - low
+     - None. The capture test bounds ARM's edge only to a window.
+     - open

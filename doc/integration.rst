@@ -53,6 +53,21 @@ tables (section Timing models), the check passed on the same design with
 late clock-to-output figure is then 0.48 ps, and at 10 fF the ldpc_data
 arcs are up to 5.5 ps pessimistic (ldpc_data[17]).
 
+The views carry no release number, and the cell is dfe_top in every release,
+so views of two releases can be mixed without notice. make handoff at the
+commit that the README names for a release writes that release's views.
+Against release 1.1's views (runs R10), release
+1.2's differ in 216 of 1,305 arcs at SS and 165 at FF
+(scripts/liberty_diff.py). The setup arcs of paddr[2] to paddr[15], psel and
+pwrite rise by up to 84.1 ps at SS (paddr[5]) and 42.1 ps at FF, where the
+patch adds spare cells, up to 35.8 um from their nets, to the APB decode.
+The largest
+APB setup at SS is then 703.6 ps (paddr[15], 653.0 ps in release 1.1), well
+inside the 2.5 ns that the constraints leave the APB inputs. Hold arcs of
+paddr[2] to paddr[5], paddr[15] and psel fall by up to 34.1 ps, pclk's
+minimum period rises by 4.5 ps, and every other arc moves by at most 2.9 ps
+and every pin capacitance by at most 0.04 fF.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
