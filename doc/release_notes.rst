@@ -55,8 +55,11 @@ For the chip team
 
 - Outline, pins, pin order, LEF, power grid and bump plan are those of
   release 1.1, and so are all base layers.
-- The hand-off views are written from the release 1.2 layout. Only the
-  arcs to prdata and pslverr can differ from release 1.1's.
+- The hand-off views are written from the release 1.2 layout. Against
+  release 1.1's, the setup arcs of paddr, psel and pwrite rise by up to
+  84.1 ps at SS (703.6 ps at most), some of their hold arcs fall by up to
+  34.1 ps, and every other arc moves by at most 2.9 ps (the integration
+  notes, section Views).
 - Software that must also run on releases 1.0 and 1.1 must accept pslverr on
   a read of 0x003C.
 
@@ -72,6 +75,11 @@ which release 1.2 closes, with these additions:
 - The ECO stage's mapping takes a spare of each kind nearest the gate's
   nets and does not minimize the spare count: a gate and the inverter after
   it take separate spares.
+- check-masks cannot see a moved SRAM, since the SRAMs are empty cells in
+  the GDS. The guards and sign-off's frozen check hold their places.
+- The bench reads no address in 0x2000 to 0x2FFC but 0x2038 and 0x203C, and
+  test peak_clear raises ARM and CLEAR with one write (design review, Q9
+  and Q15).
 
 Release 1.1
 ===========
