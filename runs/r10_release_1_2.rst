@@ -35,6 +35,18 @@ run   commit       scope                                               result
                                                                        release 1.2 among them
 8     0555133      whole sign-off of dfe_top_r1_2 in the tree, after   SIGNOFF PASS dfe_top_r1_2: 30 passed;
                    the tile's whole run, with --record                 17 figures written to runs/signoff.csv
+9     f9290e5      a reading of the change: the bench on faults        the bench passed REVISION at 0x203C
+                   planted in copies of the patched RTL, the guards    and a write that clears IRQ_STATUS;
+                   on edited copies of the final DEF                   the guards passed an undriven net and
+                                                                       a spare input on a listed clock leaf
+                                                                       (design review, Q6 to Q15)
+10    de82f10      the eco, route, final and gds stages with the new   outputs of all four stages equal run
+                   guards and spare test, check-eco-guards-faults,     4's by hash; 8 guards pass; 17 faults
+                   check-spare-use-dfe_top_r1_2, check-masks           fail their own guards alone
+11    de82f10      the eco stage with input A of spare_18_nand_1       stops: "eco: spare spare_18_nand_1
+                   lifted off its tie-low net                          has A off spare_18_low"
+12    7d6a908      sign-off's bench and design checks of               12 runs pass; the combined register
+                   dfe_top_r1_2 in the tree (--only)                   run takes 28,488 cycles
 ====  ===========  ==================================================  ========================================
 
 The patch
@@ -74,24 +86,35 @@ patch stage to 0.1 ps::
    final: release 1.2, setup/hold func slow +11.3/+29.5, func fast +54.2/+9.7, shift slow +562.4/+29.5, shift fast +813.2/+9.7 ps; 0 pins over a limit
 
 The stage's guards (scripts/eco_guards.py) passed on the result and list the
-three kept drivers that moved:
+three kept drivers that moved. After the reading of runs 9, the guards gained
+the held, connectivity and sections guards and the routing guard's two sets
+(run 10):
 
 ::
 
    PASS eco-guards: cells: 119034 components in start (86964 fill, decap and tap cells), 119034 in final, 680 ports
    PASS eco-guards: routing: 41 nets rerouted (1330 wire segments in final), 41 listed, 2 special nets compared
+     41 nets with other pins, 41 with other wires
    PASS eco-guards: flops: 5670 flops, latches, clock gates and blocks on clocks, 21 spare flops
    PASS eco-guards: drivers: 272 output ports and 942 clock nets compared, 0 with another driver
    PASS eco-guards: spares: 24 of 273 spare cells used
+   PASS eco-guards: held: 942 clock nets from clk_dsp and pclk, and 13 ring nets compared, 0 changed
+   PASS eco-guards: connectivity: 34260 nets with loads in final checked for one driver, 69441 cell inputs of start for a net
+   PASS eco-guards: sections: 14 parts outside components, pins and nets compared (3146 lines: VERSION, DIVIDERCHAR, BUSBITCHARS, DESIGN, UNITS, DIEAREA, ROW, TRACKS, GCELLGRID, VIAS, NONDEFAULTRULES, REGIONS, GROUPS, END)
+   PASS eco-guards: all 8 guards pass
 
-Each guard failed once on a planted fault (a cell moved, added, removed or
-resized, an unlisted reroute, a spare flop connected, a clock pin moved, a
-new driver on irq and on a clock leaf, a used cell outside the list), and
-release 1.1 fails them against release 1.0 (cells, routing, flops, spares:
-364 cells added, 3 removed, 499 nets rerouted). check-base-layout failed
-once on a copy of release 1.1's list with one hash changed, and check-masks
-on a copy of the layout with one cell moved by a site, where 15 layers below
-M1 differ.
+Each of 17 planted faults fails the guards named for it and passes every
+other guard (a cell moved, added, removed or resized, an unlisted reroute,
+a listed net rerouted with its pins kept, a spare flop connected, a flop
+added, a clock pin moved, a new driver on irq and on a clock leaf, a used
+cell outside the list, a spare input on a clock leaf and on the ring, a net
+left undriven, a spare input left open, a via definition changed). Release
+1.1 fails five of them against release 1.0 (cells, routing, flops, spares
+and held: 609 components added, fill included, 382 removed and 111 resized,
+499 nets rerouted, 34 clock and ring nets changed). check-base-layout failed once on a copy of release 1.1's list with
+one hash changed, and check-masks on a copy of the layout with one cell moved
+by a site, where 15 layers below M1 differ, and on release 1.1 against
+itself, where no metal layer differs.
 
 The ring of release 1.1
 -----------------------
