@@ -47,6 +47,9 @@ run   commit       scope                                               result
                    lifted off its tie-low net                          has A off spare_18_low"
 12    7d6a908      sign-off's bench and design checks of               12 runs pass; the combined register
                    dfe_top_r1_2 in the tree (--only)                   run takes 28,488 cycles
+13    e941a5d      scripts/liberty_diff.py on the hand-off Liberty     216 of 1,305 arcs differ at SS and
+                   of release 1.1 (clean-checkout build of f959eeb)    165 at FF; the 1.2 views equal the
+                   and of run 14's clean-checkout build                tree's byte for byte
 ====  ===========  ==================================================  ========================================
 
 The patch
@@ -115,6 +118,29 @@ and held: 609 components added, fill included, 382 removed and 111 resized,
 one hash changed, and check-masks on a copy of the layout with one cell moved
 by a site, where 15 layers below M1 differ, and on release 1.1 against
 itself, where no metal layer differs.
+
+The hand-off views
+------------------
+
+Run 13 compared the Liberty views of both releases arc by arc. The arcs
+that the patch reaches are the APB inputs' setup and hold, not the
+clock-to-output arcs of prdata and pslverr, which the release notes had
+named (paths shortened):
+
+::
+
+   1305 arcs in .../f959eeb/handoff/dfe_top_slow.lib, 1305 in .../e941a5d/handoff/dfe_top_slow.lib, 216 differ
+   pin              related  type              largest rise  largest fall
+   paddr[5]         pclk     setup_rising             84.06          0.00
+   psel             pclk     setup_rising             80.10          0.00
+   pwrite           pclk     setup_rising             64.12          0.00
+
+The largest APB setup at SS rose from 653.0 to 703.6 ps (paddr[15]), against
+the 2.5 ns that the constraints leave those inputs. Hold arcs of paddr[2] to
+paddr[5], paddr[15] and psel fell by up to 34.1 ps at SS, pclk's minimum
+period rose by 4.5 ps, and every other arc moved by at most 2.9 ps (2.05 ps
+at SS and 2.85 ps at FF on prdata[13], a net that was not rerouted). Why
+arcs of nets that were not rerouted move was not traced.
 
 The ring of release 1.1
 -----------------------

@@ -155,7 +155,7 @@ from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is k
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, and the early sign-off run of both levels |
+| `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, the early sign-off run of both levels, and for release 1.2 the patched copies, their bench, coverage and mutants, their synthesis and its early sign-off run |
 | `make all` | every result from the committed files: the release 1.0 base of both levels (the tile through its ECO stage, the top from the 1.0 RTL through fill), the tile's spares, GDS and views, the top's patch with its spares and GDS, and the pictures |
 | `make patch-dfe_top`, `make spares-dfe_tile` | release 1.1's ECO of a level on its 1.0 base |
 | `make check-base-rtl`, `make check-base-layout` | the 1.0 RTL copies against the 1.0 freeze list, and the rebuilt 1.0 base and release 1.1 against their own DEFs and netlists |
