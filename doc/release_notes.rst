@@ -7,7 +7,10 @@ Release 1.2
 
 Release 1.2 adds one read-only register, REVISION, by a change in the metal
 and via layers of release 1.1's routed and filled top, made with its spare
-cells. It is not yet signed off: the README says which runs it still needs.
+cells. The commit that was signed off is named in the README. From a clean
+checkout of it, make signoff gave SIGNOFF PASS at dfe_tile, dfe_top and
+dfe_top_r1_2 and passed every own check, and the sign-off command's release
+run passed at all three levels (runs R10, run 14).
 
 The change
 ----------

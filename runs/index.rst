@@ -47,6 +47,9 @@ R09   f959eeb  dfe_tile   make signoff, PASS    +8.4        0         +6.2      
 R09   f959eeb  dfe_top    make signoff, PASS    +11.7 (d)   0         +9.2        -         0      53,700 die
 R10   0555133  r1_2 top   final (ECO)           +11.3       0         +9.7        -         0      53,700 die
 R10   0555133  r1_2 top   sign-off, PASS        +11.7 (d)   0         +9.2        -         0      53,700 die
+R10   e941a5d  dfe_tile   make signoff, PASS    +8.4        0         +6.2        -         0      2,998 die
+R10   e941a5d  dfe_top    make signoff, PASS    +11.7 (d)   0         +9.2        -         0      53,700 die
+R10   e941a5d  r1_2 top   make signoff, PASS    +11.7 (d)   0         +9.2        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the
@@ -58,7 +61,7 @@ at the pin.
 (e) the layout tool's timer, in which the ring's bound to tile 0 counts the
 tile's setup time at the pin as well.
 
-``make signoff`` rows: one rebuild of both levels from a clean checkout,
+``make signoff`` rows: one rebuild of every level from a clean checkout,
 with the sign-off command and the project's own checks.
 
 Records: r01_ntaps_trial.rst (R01), r02_tile_signoff.rst (R02),

@@ -50,6 +50,12 @@ run   commit       scope                                               result
 13    e941a5d      scripts/liberty_diff.py on the hand-off Liberty     216 of 1,305 arcs differ at SS and
                    of release 1.1 (clean-checkout build of f959eeb)    165 at FF; the 1.2 views equal the
                    and of run 14's clean-checkout build                tree's byte for byte
+14    e941a5d      make signoff from a clean checkout, then            SIGNOFF PASS at dfe_tile (29 passed),
+                   signoff run --release at every level                dfe_top (31) and dfe_top_r1_2 (31);
+                                                                       every own check and the hand-off
+                                                                       passed; --release passed at all
+                                                                       three levels, dfe_top on its second
+                                                                       run (see below)
 ====  ===========  ==================================================  ========================================
 
 The patch
@@ -182,7 +188,8 @@ Figures against release 1.1
 ---------------------------
 
 Release 1.1 from its clean-checkout run (runs R09, run 12); release 1.2 from
-runs 5 and 8 in the tree, sign-off's figures unless the row names a check.
+its clean-checkout run (run 14), which gave the same figures as runs 5 and 8
+in the tree, sign-off's figures unless the row names a check.
 
 ==================================  ======================  ======================
 figure                              release 1.1             release 1.2
@@ -195,7 +202,7 @@ flat setup at SS, hold at FF        +64.5 / +6.0 ps         +64.5 / +6.0 ps
 flat clk_dsp skew at SS / FF        32.5 / 24.3 ps          32.5 / 24.3 ps
 IR, both levels, VDD / VSS          1.155% / 1.208%         1.155% / 1.208%
 SLVT share, top                     8.0%                    8.0%
-power at TT, workload               95.6 mW                 95.6 mW (estimate)
+power at TT, workload               95.6 mW                 95.6 mW
 cells added, removed, moved,        364, 3, 0, 0            0, 0, 0, 0
 resized (frozen check)
 nets rerouted                       499                     41
@@ -206,18 +213,51 @@ Sign-off's cell area rose from 4,288.7 to 4,290.4 um2 with no cell added;
 the 1.7 um2 are taken to be the 24 spares that now drive nets, which was not
 checked in the command's report.
 
+The clean-checkout run
+----------------------
+
+Run 14 rebuilt every level from a clean checkout of e941a5d with one
+``make signoff`` in 86 minutes: release 1.0's base, release 1.1's tile and
+top, and release 1.2's source, synthesis, logic, eco, route, final and gds
+stages, whose outputs equal those of the tree. From its build/signoff.txt:
+
+::
+
+   dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+   dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
+   PASS check-eco-guards-faults: the unchanged top passes all 8 guards, 17 faults fail their own guards alone, and release 1.1 fails against 1.0
+   PASS check-masks: dfe_top, 52 layers compared, 12 differ, 57.0 s (2.9 s reading)
+   PASS own checks and hand-off
+
+dfe_top_r1_2 now passes 31 checks, one more than run 8, since the record
+check has the figures of run 8 to compare with. Its figures agree with
+runs/signoff.csv to the recorded digits, as do the tile's, so the file was
+not written again.
+
+The release runs of dfe_tile and dfe_top were started side by side, as for
+release 1.1. The tile's run passed. The top's failed two checks that read
+the tile's own run, which the tile's release run had emptied and was still
+writing:
+
+::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dfe_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       18 of 19 items passed, 0 s
+           fail power_mw: 50.325, recorded as 95.625 (within 1.91)
+
+The missing 45.3 mW are the eight tiles' 5.66 mW each. dfe_top_r1_2's
+release run, started after the tile's had ended, passed. The top's release
+run was then repeated on the same build, after the tile's had ended, and
+passed. The release runs of a top must follow its tile's.
+
 What was not run
 ----------------
 
-- No clean checkout has run ``make signoff`` or ``signoff run --release``
-  on release 1.2; run 8 is in the tree, and the tile's and release 1.1's
-  whole runs of this session were not recorded. runs/signoff.csv holds
-  dfe_top_r1_2's figures from run 8, and the rows of dfe_tile and dfe_top
-  are still those of release 1.1's run.
-- Run 8 used the testbench patch of commit 43662a4, which also printed a
-  debug line in peak_clear; commit 1ebfdcb took the line out and changed
-  only the patched bench's README besides.
-- The hand-off views of release 1.2 were written and checked in the tree
-  with the RTL patch alone applied to the copies; the layout is the same.
-- No reading of the change apart from its writing was made (design review,
-  section Release 1.2).
+- The bench was not run in the four-state simulator from a random start
+  state of the design on release 1.2's tests.
+- Test registers reads no address in 0x2000 to 0x2FFC, and peak_clear raises
+  ARM and CLEAR with one write (design review, Q9 and Q15).
+- Why clock-to-output arcs of nets that were not rerouted move by up to
+  2.9 ps in the hand-off views (run 13) was not traced.

@@ -19,25 +19,43 @@ RTL freeze: the RTL and the reference model are frozen as they stand at commit 5
 added. A later RTL change updates that list in the same commit, and its message names the report,
 review finding or failing test that calls for it.
 
-**Release 1.2 is not declared yet.** It adds the REVISION register (0x003C, reading 0x0000_0102)
+**Release 1.2 is commit e941a5d.** It adds the REVISION register (0x003C, reading 0x0000_0102)
 by a metal-only ECO on release 1.1's routed and filled top, with 24 of its spare cells (the
 specification, sections Metal-only ECO and Revision register). rtl/, model/, tb/ and the flow of
 release 1.1 stay as they are; the change stands as patches in `eco/r1_2`, which make applies to
-copies, and the level `dfe_top_r1_2` has its own sign-off configuration. Built in the tree
-(`make gds-dfe_top_r1_2`, runs R10), it changes no cell and reroutes 41 nets, only M2 to M7 and
-V1 to V6 differ from release 1.1's GDS, and its own checks and the hand-off views pass. Its
-figures equal release 1.1's. In the tree, sign-off gave (runs R10, run 8):
+copies, and the level `dfe_top_r1_2` has its own sign-off configuration. It changes no cell and
+reroutes 41 nets, and only M2 to M7 and V1 to V6 differ from release 1.1's GDS. Its timing, IR
+drop, skew and ring figures equal release 1.1's; in the hand-off views the APB inputs' setup arcs
+rise by up to 84.1 ps at SS (the integration notes, section Views). From a clean checkout of it,
+`make signoff` rebuilt release 1.0's base, release 1.1 and release 1.2 (`make gds-dfe_top_r1_2`),
+gave SIGNOFF PASS on dfe_tile, on dfe_top and on dfe_top_r1_2, and passed every own check and
+the hand-off views; the sign-off command's release run (`signoff run --release`) then passed at
+all three levels (runs R10, run 14). The top's release run passed on its second try: the first
+ran beside the tile's, which empties the tile's report that the top reads, so a top's release run
+must follow its tile's. From that run's build/signoff.txt, the final stage's guards
+and the release runs' verdicts, in part:
 
 ```
-SIGNOFF PASS dfe_top_r1_2: 30 passed; not applicable: antenna, rebuilt, faults, record
+dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
+PASS check-base-layout: the rebuilt base equals release 1.0 in 3 files, and release 1.1 its own layout in 3 files
+PASS spare use dfe_top 1.2: doc/spares/dfe_top_r1_2.txt equals the layout's, 24 of 273 used, 249 free
+PASS check-eco-guards-faults: the unchanged top passes all 8 guards, 17 faults fail their own guards alone, and release 1.1 fails against 1.0
+PASS check-masks: dfe_top, 52 layers compared, 12 differ, 57.0 s (2.9 s reading)
+PASS check-ring-budget: every tile and the top's share within budget, top 128.8 of 200 ps
+PASS check-handoff-timing: 5188 arc edges at 0 ps and 20750 at the table points nearest the block's slews and loads, at SS FF, none more than 1 ps optimistic
+PASS own checks and hand-off
 PASS eco-guards: routing: 41 nets rerouted (1330 wire segments in final), 41 listed, 2 special nets compared
-PASS check-masks: dfe_top, 52 layers compared, 12 differ, 48.1 s (2.4 s reading)
+PASS eco-guards: held: 942 clock nets from clk_dsp and pclk, and 13 ring nets compared, 0 changed
+PASS eco-guards: all 8 guards pass
+release dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+release dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
-No clean checkout has yet run `make signoff` and `signoff run --release` on it, so it is not
-signed off.
-
-**Release 1.1 is commit f959eeb.** It adds the FIFO_PEAK register (0x0038) and spare cells at
+**Release 1.1 is commit f959eeb.** The present tree rebuilds it as the stages `spares-dfe_tile`
+and `patch-dfe_top`, held to its own layouts by `make check-base-layout`. It adds the FIFO_PEAK register (0x0038) and spare cells at
 both levels, made by ECO on the routed layouts of release 1.0, which the flow first rebuilds from
 the 1.0 RTL kept in `release/1.0/rtl` (the specification, sections Functional ECO and Spare cells).
 From a clean checkout of it, `make signoff` rebuilt the 1.0 base and the 1.1 ECO of both levels,
@@ -72,30 +90,33 @@ release notes are in `doc/release_notes.rst`.
 
 ## Targets and results
 
-Measured on the committed flow at release 1.1; each row names its run (records in `runs/`) and
+Measured on the committed flow at release 1.2; each row names its run (records in `runs/`) and
 the commit it was made at. Timing figures are sign-off's, at SS for setup and FF for hold, with
-5% OCV. Where release 1.1 differs from 1.0, the 1.0 figure follows in parentheses.
+5% OCV. Release 1.2's figures equal release 1.1's but where a row says otherwise; where release 1.1
+differs from 1.0, the 1.0 figure follows in parentheses.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 56 symbols per valid cycle, bit-exact | 56, bit-exact against the model | bench test=workload, R09 run 12, f959eeb |
-| latency, sample to decision, FIFO empty | at most 17 cycles | 13 (worst lane) | bench test=workload, R09 run 12 |
-| error sign to coefficient in use | at most 10 cycles | 6 | bench test=workload, R09 run 12 |
-| clock, setup at SS | 1.111 ns | tile +8.4 ps (the ring's pin-to-pin path, 79.6 of its 88 ps); top +11.7 ps (the ring's bound to tile 0) | R09 run 12, f959eeb |
-| hold at SS and FF | met | tile +24.9 / +6.2 ps (+25.7 / +6.2); top +28.0 / +9.2 ps | R09 run 12 |
-| speculation ring | one cycle: 8 tiles of 88 ps, top's share 200 ps | tiles 77.4 to 83.6 ps in the top's view, 79.6 ps in the tile's sign-off; top's share 128.8 ps (128.2 ps) | `make check-ring-budget`, R09 run 12 |
-| skew within clk_dsp, flat | at most 100 ps | 32.5 ps at SS (32.1 ps), 24.3 ps at FF over every register and SRAM clock pin; insertion 302.3 to 334.8 ps at SS | `make check-flat-skew`, R09 run 12 |
-| flat timing across the hierarchy | met | met in func and shift at SS and FF; setup +64.5 ps at SS (+69.7 ps), hold +6.0 ps at FF | `make checks`, R09 run 12 |
-| hand-off timing models | no arc more optimistic than the block | 5,188 arc edges at 0 ps and 20,750 at the table points nearest the ports' slews and loads, at SS and FF, none more than 1 ps optimistic | `make handoff`, R09 run 12 |
+| throughput | 56 symbols per valid cycle, bit-exact | 56, bit-exact against the model | bench test=workload, R10 run 14, e941a5d |
+| latency, sample to decision, FIFO empty | at most 17 cycles | 13 (worst lane) | bench test=workload, R10 run 14 |
+| error sign to coefficient in use | at most 10 cycles | 6 | bench test=workload, R10 run 14 |
+| clock, setup at SS | 1.111 ns | tile +8.4 ps (the ring's pin-to-pin path, 79.6 of its 88 ps); top +11.7 ps (the ring's bound to tile 0) | R10 run 14, e941a5d |
+| hold at SS and FF | met | tile +24.9 / +6.2 ps (+25.7 / +6.2); top +28.0 / +9.2 ps | R10 run 14 |
+| speculation ring | one cycle: 8 tiles of 88 ps, top's share 200 ps | tiles 77.4 to 83.6 ps in the top's view, 79.6 ps in the tile's sign-off; top's share 128.8 ps (128.2 ps) | `make check-ring-budget`, R10 run 14 |
+| skew within clk_dsp, flat | at most 100 ps | 32.5 ps at SS (32.1 ps), 24.3 ps at FF over every register and SRAM clock pin; insertion 302.3 to 334.8 ps at SS | `make check-flat-skew`, R10 run 14 |
+| flat timing across the hierarchy | met | met in func and shift at SS and FF; setup +64.5 ps at SS (+69.7 ps), hold +6.0 ps at FF | `make checks`, R10 run 14 |
+| hand-off timing models | no arc more optimistic than the block | 5,188 arc edges at 0 ps and 20,750 at the table points nearest the ports' slews and loads, at SS and FF, none more than 1 ps optimistic; against release 1.1's views, APB setup arcs up to +84.1 ps at SS | `make handoff`, R10 runs 13 and 14 |
 | ECO against release 1.0 | 1.0 cells, outline, ports and pins kept | tile 195 cells added, 0 removed, resized or moved, 58 nets rerouted; top 364 cells added (the patch's 91 and 273 spares), 3 removed, 0 resized or moved, 499 nets rerouted | sign-off's frozen check, R09 run 12 |
-| spare cells | about 2% of each level's cells | tile 15 groups, 195 cells (1.9%); top 21 groups, 273 cells (2.0%) | `doc/spares/`, R09 |
+| ECO against release 1.1 | a metal-only change | 0 cells added, removed, resized or moved; 41 nets rerouted; M2 to M7 and V1 to V6 differ, every other layer equal | sign-off's frozen check, the ECO guards and `make check-masks`, R10 run 14 |
+| REVISION | 0x003C reads 0x0000_0102, read-only | as specified; a write changes nothing and ends without pslverr | bench test=revision, R10 run 14 |
+| spare cells | about 2% of each level's cells | tile 15 groups, 195 cells (1.9%); top 21 groups, 273 cells (2.0%), of which release 1.2 uses 24 | `doc/spares/`, R09, R10 |
 | tile utilization, outline | 58%, near square; die 2,945 to 3,045 um2 | 63.38% without and 64.18% with spares (57.9% at sizing), 54.70 x 54.81 um, 2,998 um2 | R09, sign-off goals |
 | top outline, channels | about 2:1, at most 10 um; die at most 54,250 um2 | 336.5 x 159.6 um (2.11), 53,700 um2, channels 6.0 and 10.0 um; 20.02% without and 20.16% with spares of the free core | R05, R09, sign-off goals |
 | layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R09 |
-| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.201%; top 0.954% (VDD), 1.018% (VSS); sum 1.155%, 1.208% (estimates: SRAM at 2.0 mW) | R09 run 12; `make checks` |
-| SLVT share | at most 32% a level | tile 3.8%, top 8.0% (8.1%), spares included | `make checks`, R09 run 12 |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.201%; top 0.954% (VDD), 1.018% (VSS); sum 1.155%, 1.208% (estimates: SRAM at 2.0 mW) | R10 run 14; `make checks` |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.0% (8.1%), spares included | `make checks`, R10 run 14 |
 | cells | tile about 10,000 (planned after the trial synthesis), top about 14,000 | tile 10,045 (NTAPS 9), top 14,034 (13,927) synthesized; spares and the ECO's cells on top | R01, R09 |
-| sign-off | SIGNOFF PASS at every level | PASS at both levels in one `make signoff` from a clean checkout, and in `--release` | R09 run 12, f959eeb |
+| sign-off | SIGNOFF PASS at every level | PASS at the tile, the top of release 1.1 and the top of release 1.2 in one `make signoff` from a clean checkout, and in `--release` | R10 run 14, e941a5d |
 
 ## Status
 
@@ -113,6 +134,13 @@ the commit it was made at. Timing figures are sign-off's, at SS for setup and FF
   1.0 nets and a clock buffer for the new clock gate; no repair was needed. The spare stages
   (`flow/dfe_tile/spares.tcl`, and the top's patch stage, with `flow/spares.tcl`) add 15 groups to
   the tile and 21 to the top. Setup and hold at FF are those of release 1.0 at both levels.
+- **Release 1.2.** The metal-only ECO (`flow/dfe_top_r1_2/`) finds the logic patch on the
+  layout's own netlist, lays its 11 gates onto 24 spare cells, routes the 41 changed nets while
+  every other net is held as special wiring, and splices their wiring back. Its guards
+  (`scripts/eco_guards.py`) hold the final layout to release 1.1's cells, nets, clock network,
+  ring, drivers and DEF sections. A reading of the change apart from its writing added design
+  review rows Q6 to Q15: two guard holes and two bench gaps were closed, and the release notes'
+  account of the views' arcs was corrected.
 - Release 1.1 was made in `rtl/` with the 1.0 files kept under `release/1.0/rtl`, not as a patch
   in eco/ with a configuration of its own as the requirements describe (design review, P12); release
   1.2 follows that form. The bench of release 1.2 shows the level that a CLEAR sets at its own edge
