@@ -115,7 +115,7 @@ differs from 1.0, the 1.0 figure follows in parentheses.
 | layers | tile M1-M6; top M1-M7, power M8 and M9 | as specified | floorplan checks, R09 |
 | static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | tile 0.201%; top 0.954% (VDD), 1.018% (VSS); sum 1.155%, 1.208% (estimates: SRAM at 2.0 mW) | R10 run 14; `make checks` |
 | SLVT share | at most 32% a level | tile 3.8%, top 8.0% (8.1%), spares included | `make checks`, R10 run 14 |
-| cells | tile about 10,000 (planned after the trial synthesis), top about 14,000 | tile 10,045 (NTAPS 9), top 14,034 (13,927) synthesized; spares and the ECO's cells on top | R01, R09 |
+| cells | tile about 10,000 (planned after the trial synthesis), top about 14,000 | tile 10,045 (NTAPS 9), top 14,034 (13,927) synthesized; spares and the ECO's cells on top; release 1.2's patched RTL 14,003, used only to find its logic patch | R01, R09, R10 run 14 |
 | sign-off | SIGNOFF PASS at every level | PASS at the tile, the top of release 1.1 and the top of release 1.2 in one `make signoff` from a clean checkout, and in `--release` | R10 run 14, e941a5d |
 
 ## Status
