@@ -56,6 +56,11 @@ run   commit       scope                                               result
                                                                        passed; --release passed at all
                                                                        three levels, dfe_top on its second
                                                                        run (see below)
+15    e941a5d      signoff run --record at each level on run 14's      SIGNOFF PASS at all three levels;
+                   build, the tile's first                             runs/signoff.csv renewed (dfe_top's
+                                                                       cell area, wire length and power
+                                                                       from the final 1.1 patch, the
+                                                                       tile's setup to more digits)
 ====  ===========  ==================================================  ========================================
 
 The patch
@@ -209,9 +214,11 @@ nets rerouted                       499                     41
 masks that differ                   (all)                   M2 to M7, V1 to V6
 ==================================  ======================  ======================
 
-Sign-off's cell area rose from 4,288.7 to 4,290.4 um2 with no cell added;
-the 1.7 um2 are taken to be the 24 spares that now drive nets, which was not
-checked in the command's report.
+Sign-off's cell area is 4,290.4 um2 in both releases, in release 1.1's
+clean-checkout runs of R09 and of run 14 alike. runs/signoff.csv had held
+4,288.7 um2 for dfe_top from a run before release 1.1's final patch, which
+an earlier version of this record took for a rise in release 1.2. Sign-off's
+wire length rose from 403,587 to 404,090 um with the 41 rerouted nets.
 
 The clean-checkout run
 ----------------------
@@ -231,9 +238,11 @@ stages, whose outputs equal those of the tree. From its build/signoff.txt:
    PASS own checks and hand-off
 
 dfe_top_r1_2 now passes 31 checks, one more than run 8, since the record
-check has the figures of run 8 to compare with. Its figures agree with
-runs/signoff.csv to the recorded digits, as do the tile's, so the file was
-not written again.
+check has the figures of run 8 to compare with. Its figures and the tile's
+agree with runs/signoff.csv to the recorded digits. dfe_top's cell area,
+wire length and power were still those of a run before release 1.1's final
+patch, within the record check's 2%. Run 15 wrote the file again from run
+14's build with --record at each level.
 
 The release runs of dfe_tile and dfe_top were started side by side, as for
 release 1.1. The tile's run passed. The top's failed two checks that read

@@ -12,7 +12,7 @@ dfe_tile,hold_slack_ns,0.006153
 dfe_tile,max_delays_ns,0.381
 dfe_tile,period_ns,1.111
 dfe_tile,power_mw,5.66291
-dfe_tile,setup_slack_ns,0.0084
+dfe_tile,setup_slack_ns,0.008394
 dfe_tile,synth_cells,10045
 dfe_tile,timed_endpoints,6610
 dfe_tile,wire_length_um,65659
@@ -20,7 +20,7 @@ dfe_top,bench_adapt_latency_cycles,6
 dfe_top,bench_cycles,19229
 dfe_top,bench_latency_cycles,13
 dfe_top,bench_symbols_per_valid_cycle,56
-dfe_top,cell_area_um2,4288.68
+dfe_top,cell_area_um2,4290.43
 dfe_top,core_area_um2,52632.9
 dfe_top,die_area_um2,53699.8
 dfe_top,excepted_endpoints,327
@@ -28,11 +28,11 @@ dfe_top,exceptions,19
 dfe_top,hold_slack_ns,0.009196
 dfe_top,max_delays_ns,2.728
 dfe_top,period_ns,1.111
-dfe_top,power_mw,95.6251
+dfe_top,power_mw,95.6286
 dfe_top,setup_slack_ns,0.011722
 dfe_top,synth_cells,14034
 dfe_top,timed_endpoints,26709
-dfe_top,wire_length_um,403509
+dfe_top,wire_length_um,403587
 dfe_top_r1_2,bench_adapt_latency_cycles,6
 dfe_top_r1_2,bench_cycles,19229
 dfe_top_r1_2,bench_latency_cycles,13
