@@ -32,7 +32,8 @@ gave SIGNOFF PASS on dfe_tile, on dfe_top and on dfe_top_r1_2, and passed every 
 the hand-off views; the sign-off command's release run (`signoff run --release`) then passed at
 all three levels (runs R10, run 14). The top's release run passed on its second try: the first
 ran beside the tile's, which empties the tile's report that the top reads, so a top's release run
-must follow its tile's. From that run's build/signoff.txt, the final stage's guards
+must follow its tile's. The commits after it change only documents and runs/signoff.csv, which
+run 15 renewed with `--record` from that build. From that run's build/signoff.txt, the final stage's guards
 and the release runs' verdicts, in part:
 
 ```
