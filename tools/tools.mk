@@ -162,3 +162,14 @@ dfe_top_r1_2_route_ALLOW := DRT-9890
 # Its last stage times the spliced layout as release 1.1's patch stage does.
 dfe_top_r1_2_final_CHECKS := placement power_grid routed route_violations clocked timed setup hold limits
 dfe_top_r1_2_final_ALLOW := DRT-9890
+
+# The 1.0 GHz grade's tile runs the tile's stages, with their closing checks and messages.
+$(foreach stage,global place clock route eco spares,$(eval dfe_tile_1ghz_$(stage)_CHECKS := $(dfe_tile_$(stage)_CHECKS)))
+$(foreach stage,clock route eco spares,$(eval dfe_tile_1ghz_$(stage)_ALLOW := $(dfe_tile_$(stage)_ALLOW)))
+# The grade's top runs the top's stages, with their closing checks and messages, and its spare
+# stage times as release 1.1's patch stage does.
+dfe_top_1ghz_ALLOW := $(dfe_top_ALLOW)
+$(foreach stage,place clock global_route route eco fill,$(eval dfe_top_1ghz_$(stage)_CHECKS := $(dfe_top_$(stage)_CHECKS)))
+$(foreach stage,route eco fill,$(eval dfe_top_1ghz_$(stage)_ALLOW := $(dfe_top_$(stage)_ALLOW)))
+dfe_top_1ghz_spares_CHECKS := $(dfe_top_patch_CHECKS)
+dfe_top_1ghz_spares_ALLOW := $(dfe_top_patch_ALLOW)
