@@ -17,6 +17,8 @@ include flow/dfe_tile.mk
 -include flow/dfe_top.mk
 -include flow/dfe_tile_finish.mk
 -include flow/dfe_top_r1_2.mk
+-include flow/dfe_tile_1ghz.mk
+-include flow/dfe_top_1ghz.mk
 
 # content stamps
 # Each stage of a level has a folder BUILD/LEVEL/STAGE. inputs.sha256 hashes what the stage reads

@@ -27,6 +27,9 @@ SIDES = {
     },
 }
 FACING = {"dfe_tile": [("carry_in", "carry_out"), ("nbr_in", "nbr_out")]}
+# the 1.0 GHz grade's tile has the tile's ports and sides
+SIDES["dfe_tile_1ghz"] = SIDES["dfe_tile"]
+FACING["dfe_tile_1ghz"] = FACING["dfe_tile"]
 PASSING = ("BUF", "INV", "HB")
 
 

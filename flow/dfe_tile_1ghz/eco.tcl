@@ -1,0 +1,56 @@
+set stage eco
+set previous_stage route
+set corners {SS FF}
+set_mode func
+source flow/dfe_tile_1ghz/setup.tcl
+source flow/eco.tcl
+
+# both modes at SS and FF behind the tree; the functional mode times shift paths too, as in the
+# other stages
+set clock_tree_built 1
+set_propagated_clock [all_clocks]
+read_sdc $sdc
+unset_case_analysis [get_ports scan_en]
+read_shift_mode constraints/dfe_tile_shift.sdc [dict create SS [liberty_files SS] FF [liberty_files FF]]
+
+# the routed tile on its final extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/$stage/$top.spef
+read_spef $build_dir/$stage/$top.spef
+restate_ring_port_delays
+set routed [eco_figures]
+report_eco_figures before $routed
+
+# repair
+# Fillers leave the rows to the new cells and come back after them.
+if {[eco_violations $routed]} {
+    set cells [cell_masters]
+    remove_fillers
+    repair_routed_layout 5
+    set fillers {}
+    foreach flavour {L SL} {
+        foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+            lappend fillers ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    report_cell_changes $cells [cell_masters]
+} else {
+    puts "$stage: nothing to repair, the routed tile is written unchanged"
+}
+check_placement
+check_supplies
+check_flavours
+
+# the database and DEF are written before extraction, which drops the router's patches
+save_stage $stage
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/$stage/$top.spef
+read_spef $build_dir/$stage/$top.spef
+restate_ring_port_delays
+report_eco_figures after [eco_figures]
+check_constraints $stage
+foreach net {VDD VSS} { check_power_grid -net $net }
+timing_reports $stage $ring_path
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $build_dir/$stage/timing.rpt
