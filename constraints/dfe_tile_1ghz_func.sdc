@@ -26,7 +26,7 @@ set outside [at_mean_arrival clk_dsp]
 # the ring register's clock-to-output of 77 ps, its output inverter and the wire to tile 0 of 20 ps,
 # seven tiles of 84 ps, six channel crossings of 1 ps and the east turn of 45 ps bring carry_in to
 # tile 7 at 736 ps. carry_out then leaves the tile its 84 ps of the 1000 ps period less 27 ps of
-# uncertainty. The return of 90 ps and the ring register's setup of 24 ps leave 39 ps in the output
+# uncertainty. The return of 100 ps and the ring register's setup of 24 ps leave 29 ps in the output
 # delay for the skew between a tile and the ring register.
 set ring_input 736
 set ring_output 153

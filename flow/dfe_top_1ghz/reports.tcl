@@ -35,9 +35,9 @@ proc ring_report {file} {
 
     # the top's share by segment: the ring register's output to tile 0, the six channel crossings,
     # the east turn from tile 3 to tile 4, and the return from tile 7 to the register's input
-    set budgets {entry 20 crossings 6 east_turn 45 return 90}
+    set budgets {entry 20 crossings 6 east_turn 45 return 100}
     set tile_budget 84
-    set top_budget 161
+    set top_budget 171
     set shares {entry 0.0 crossings 0.0 east_turn 0.0 return 0.0}
     set tiles {}
     set launch ""
