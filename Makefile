@@ -160,23 +160,34 @@ check:
 	scripts/check.sh
 
 # The whole sign-off from the committed files: every level built to GDS, the sign-off command on the
-# tile and then on release 1.1's top and release 1.2's, whose checks of the levels read the tile's
-# report, the project's own checks on both releases and the hand-off views. Each step runs whatever
-# the one before it gave. signoff-verdict then gathers the verdicts in BUILD/signoff.txt and fails
-# unless all three are SIGNOFF PASS and every own check and the hand-off passed. Seen to fail: a log
-# whose last line is not SIGNOFF PASS.
+# 900 MHz tile and the 1.0 GHz grade's tile side by side, then on release 1.1's top, release 1.2's
+# top and the grade's top side by side, whose checks of the levels read their tile's finished report
+# (a run of that tile would empty it), then the project's own checks on every release and the grade,
+# the bench runs from a random start and the hand-off views. Each step runs whatever the one before
+# it gave. signoff-verdict then gathers the verdicts in BUILD/signoff.txt and fails unless all five
+# are SIGNOFF PASS and every own check and the hand-off passed. Seen to fail: a log whose last line
+# is not SIGNOFF PASS.
 SIGNOFF_SUMMARY := $(BUILD)/signoff.txt
+SIGNOFF_TILES := dfe_tile dfe_tile_1ghz
+SIGNOFF_TOPS := dfe_top dfe_top_r1_2 dfe_top_1ghz
+SIGNOFF_LEVELS := $(SIGNOFF_TILES) $(SIGNOFF_TOPS)
+SIGNOFF_THREADS := 5
 .PHONY: signoff signoff-verdict
 signoff: all
 	rm -f $(SIGNOFF_SUMMARY) $(BUILD)/checks.verdict
-	signoff run $(dfe_tile_SIGNOFF) -j $(THREADS) > $(BUILD)/dfe_tile/signoff.log 2>&1 || true
-	signoff run $(dfe_top_SIGNOFF) -j $(THREADS) > $(BUILD)/dfe_top/signoff.log 2>&1 || true
-	signoff run $(dfe_top_r1_2_SIGNOFF) -j $(THREADS) > $(BUILD)/dfe_top_r1_2/signoff.log 2>&1 || true
-	$(MAKE) -k checks checks-dfe_top_r1_2 handoff > $(BUILD)/checks.log 2>&1 && echo "PASS own checks and hand-off" > $(BUILD)/checks.verdict \
+	for level in $(SIGNOFF_TILES); do \
+	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(BUILD)/$$level/signoff.log 2>&1 || true; } & \
+	done; wait
+	for level in $(SIGNOFF_TOPS); do \
+	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(BUILD)/$$level/signoff.log 2>&1 || true; } & \
+	done; wait
+	$(MAKE) -k checks checks-dfe_top_r1_2 checks-dfe_top_1ghz check-random-start handoff handoff-dfe_top_1ghz \
+	  > $(BUILD)/checks.log 2>&1 \
+	  && echo "PASS own checks and hand-off" > $(BUILD)/checks.verdict \
 	  || echo "FAIL own checks or hand-off, see $(BUILD)/checks.log" > $(BUILD)/checks.verdict
 	$(MAKE) signoff-verdict
 signoff-verdict:
-	for level in dfe_tile dfe_top dfe_top_r1_2; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: $$(tail -n 1 $(BUILD)/$$level/signoff.log)"; \
 	done > $(SIGNOFF_SUMMARY)
 	grep -h -e '^PASS' -e '^FAIL' $(BUILD)/checks.log >> $(SIGNOFF_SUMMARY) || true
@@ -185,6 +196,8 @@ signoff-verdict:
 	grep -q '^dfe_tile: SIGNOFF PASS dfe_tile: ' $(SIGNOFF_SUMMARY)
 	grep -q '^dfe_top: SIGNOFF PASS dfe_top: ' $(SIGNOFF_SUMMARY)
 	grep -q '^dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: ' $(SIGNOFF_SUMMARY)
+	grep -q '^dfe_tile_1ghz: SIGNOFF PASS dfe_tile_1ghz: ' $(SIGNOFF_SUMMARY)
+	grep -q '^dfe_top_1ghz: SIGNOFF PASS dfe_top_1ghz: ' $(SIGNOFF_SUMMARY)
 	grep -q '^PASS own checks and hand-off$$' $(SIGNOFF_SUMMARY)
 
 # trial synthesis of the tile at NTAPS 5 to 9
@@ -192,6 +205,7 @@ signoff-verdict:
 ntaps-sweep:
 	$(call run_ntaps_sweep)
 -include flow/checks.mk
+-include flow/bench.mk
 
 # the output FIFO's bookkeeping alone (slot queue, free map and control), for its cell count:
 # the output queue and the SRAM wrappers stay black boxes

@@ -21,29 +21,29 @@
  "bench": {
   "top": "dfe_tb",
   "files": [
-   "rtl/dfe_apb.sv",
-   "rtl/dfe_broadcast.sv",
-   "rtl/dfe_capture.sv",
-   "rtl/dfe_cdc_request.sv",
-   "rtl/dfe_cfg_dsp.sv",
-   "rtl/dfe_collect.sv",
-   "rtl/dfe_control.sv",
-   "rtl/dfe_feed.sv",
-   "rtl/dfe_fifo.sv",
-   "rtl/dfe_free_map.sv",
-   "rtl/dfe_input.sv",
-   "rtl/dfe_integrator.sv",
-   "rtl/dfe_output_queue.sv",
-   "rtl/dfe_reduce.sv",
-   "rtl/dfe_resend.sv",
-   "rtl/dfe_ring.sv",
-   "rtl/dfe_slot_queue.sv",
-   "rtl/dfe_sram_256x64.sv",
-   "rtl/dfe_sync.sv",
-   "rtl/dfe_top.sv",
-   "tb/fakeram_256x64.sv",
-   "model/dfe_model.sv",
-   "tb/dfe_tb.sv"
+   "build/dfe_top_1ghz/source/rtl/dfe_apb.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_broadcast.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_capture.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_cdc_request.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_cfg_dsp.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_collect.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_control.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_feed.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_fifo.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_free_map.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_input.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_integrator.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_output_queue.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_reduce.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_resend.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_ring.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_slot_queue.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_sram_256x64.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_sync.sv",
+   "build/dfe_top_1ghz/source/rtl/dfe_top.sv",
+   "build/dfe_top_1ghz/source/tb/fakeram_256x64.sv",
+   "build/dfe_top_1ghz/source/model/dfe_model.sv",
+   "build/dfe_top_1ghz/source/tb/dfe_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -56,7 +56,7 @@
    "+test=resets",
    "+test=reset_min",
    "+test=idle_load",
-   "+test=registers",
+   "+test=registers+fifo_peak+peak_clear+revision",
    "+test=capture",
    "+test=settings",
    "+test=extremes",
@@ -65,7 +65,7 @@
   ]
  },
  "spec": "doc/specification.rst",
- "model": "model/dfe_model.sv",
+ "model": "build/dfe_top_1ghz/source/model/dfe_model.sv",
  "macros": [],
  "platform": "asap7",
  "flow": {
