@@ -23,13 +23,13 @@ set outside [at_mean_arrival clk_dsp]
 
 # speculation ring
 # Late delays at SS with the 5% derate, from the specification's ring budget of the 1.0 GHz grade:
-# the ring register's clock-to-output of 77 ps, its output inverter and the wire to tile 0 of 20 ps,
+# the ring register's clock-to-output of 66 ps, its output inverter and the wire to tile 0 of 20 ps,
 # seven tiles of 84 ps, six channel crossings of 1 ps and the east turn of 45 ps bring carry_in to
-# tile 7 at 736 ps. carry_out then leaves the tile its 84 ps of the 1000 ps period less 27 ps of
-# uncertainty. The return of 100 ps and the ring register's setup of 24 ps leave 29 ps in the output
-# delay for the skew between a tile and the ring register.
-set ring_input 736
-set ring_output 153
+# tile 7 at 725 ps. carry_out then leaves the tile its 84 ps of the 1000 ps period less 27 ps of
+# uncertainty. The return of 110 ps and the ring register's setup of 24 ps leave 30 ps of margin in
+# the output delay.
+set ring_input 725
+set ring_output 164
 set_input_delay {*}$outside -max $ring_input [get_ports carry_in]
 set_output_delay {*}$outside -max $ring_output [get_ports carry_out]
 
@@ -49,11 +49,11 @@ set_output_delay {*}$outside -min $ring_output_early [get_ports carry_out]
 set_false_path -hold -from [get_ports carry_in] -to [get_ports carry_out]
 
 # In tile 0 the ring starts at the carry flops in place of the ring register. They are held to
-# 161 ps from their clock pin to carry_out, the register's clock-to-output and a tile's share,
-# where the output delay alone would leave 820 ps (design review, AB1).
+# 150 ps from their clock pin to carry_out, the register's clock-to-output and a tile's share,
+# where the output delay alone would leave 809 ps (design review, AB1).
 # The timer takes the output delay off a maximum delay to an output, so the bound is written as
-# 161 ps plus the output delay, counted from the flops' own clock pin.
-set carry_flops_to_output 161
+# 150 ps plus the output delay, counted from the flops' own clock pin.
+set carry_flops_to_output 150
 set_max_delay [expr {$carry_flops_to_output + $ring_output}] -ignore_clock_latency -from [get_cells {carry_candidate*}] -to [get_ports carry_out]
 
 # neighbour samples, registered on both sides: half the period each way

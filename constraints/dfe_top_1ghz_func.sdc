@@ -81,15 +81,16 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks pclk]
 
 # speculation ring
 # The ring budget of the 1.0 GHz grade in the specification gives the top 20 ps from the ring
-# register's 77 ps of clock-to-output to tile 0's carry_in, six channel crossings of 1 ps, the east
-# turn of 45 ps and the return of 100 ps, with 84 ps for each tile. These bounds hold the top's share
-# to it, counted from the register's clock pin: tile 0's carry_in by 97 ps, tile 4's by 481 ps, and
-# the register's input by 944 ps with its 24 ps of setup, which leaves 29 ps of the 973 ps. Each is tighter than
-# the period, and the tiles' arcs come from their timing views. A bound to a tile's carry_in also
-# counts the tile's setup time at that pin (18 to 22 ps at SS), which the register branch behind
-# carry_in sets, so it is that much tighter than the budget. A bound to the net's driver instead
+# register's 66 ps of clock-to-output to tile 0's carry_in, six channel crossings of 1 ps, the east
+# turn of 45 ps and the return of 110 ps, with 84 ps for each tile. These bounds hold the top's share
+# to it, counted from the register's clock pin: tile 0's carry_in by 86 ps, tile 4's by 470 ps, and
+# the register's input by 943 ps with its 24 ps of setup, which leaves 30 ps of the 973 ps. Each is
+# tighter than the period, and the tiles' arcs come from their timing views. A bound to a tile's
+# carry_in also counts the tile's setup time at that pin, which the register branch behind carry_in
+# sets. The grade's tile views have given 5 to 41 ps for it at the pin's slew, with the hold cells
+# of that branch, so the two bounds to carry_in carry 45 ps for it: 131 ps and 515 ps. A bound to the net's driver instead
 # would end every path there and cut the ring.
 set ring_register [get_cells {u_ring.ring$*}]
-set_max_delay 97 -ignore_clock_latency -from $ring_register -to [get_pins u_tile0/carry_in]
-set_max_delay 481 -ignore_clock_latency -from $ring_register -to [get_pins u_tile4/carry_in]
-set_max_delay 944 -ignore_clock_latency -from $ring_register -through [get_pins u_tile7/carry_out] -to $ring_register
+set_max_delay 131 -ignore_clock_latency -from $ring_register -to [get_pins u_tile0/carry_in]
+set_max_delay 515 -ignore_clock_latency -from $ring_register -to [get_pins u_tile4/carry_in]
+set_max_delay 943 -ignore_clock_latency -from $ring_register -through [get_pins u_tile7/carry_out] -to $ring_register

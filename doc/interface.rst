@@ -183,7 +183,7 @@ offset         name            access      reset         class
 0x0030         FIFO_STATUS     RO          0             snapshot
 0x0034         FIFO_DROPS      RO          0             snapshot
 0x0038         FIFO_PEAK       RO          0             snapshot
-0x003C         REVISION        RO          0x0000_0102   local
+0x003C         REVISION        RO          see Fields    local
 0x0100 + 4j    COEF_LOAD[j]    RW setting  see below     write clk_dsp, read local
 0x0140         C_LOAD          RW setting  0             write clk_dsp, read local
 0x0144         AMP_LOAD        RW setting  0x0001_0000   write clk_dsp, read local
@@ -202,6 +202,7 @@ Releases
 
 ID is the same in every release. FIFO_PEAK is new in release 1.1 and
 REVISION in release 1.2, and every other address is mapped as in release 1.0.
+Release 2.0, the 1.0 GHz speed grade, maps the addresses of release 1.2.
 A read of an address that a release does not map ends with pslverr 1 and
 prdata 0, so software tells the releases apart by two reads:
 
@@ -211,12 +212,15 @@ release  read of 0x0038 (FIFO_PEAK)        read of 0x003C (REVISION)
 1.0      pslverr 1                         pslverr 1
 1.1      pslverr 0                         pslverr 1
 1.2      pslverr 0                         pslverr 0, 0x0000_0102
+2.0      pslverr 0                         pslverr 0, 0x0000_0200
 =======  ================================  ================================
 
 From release 1.2 on, REVISION gives the release number, MAJOR.MINOR. A later
 release that changes only the metal layers changes MINOR, and one that
 changes the base layers sets both fields in its RTL (specification, section
-Revision register).
+Revision register). Release 2.0 is laid out again from its own RTL, so it
+reads 2.0, and its ports, registers and cycle behaviour are those of release
+1.2 (specification, section 1.0 GHz speed grade).
 
 Fields
 ------
@@ -228,9 +232,10 @@ ID              [31:16]  DEVICE          0xDFE0
 ID              [15:8]   LANES           56
 ID              [7:0]    NTAPS           the number of taps, so ID reads
                                          0xDFE0_3809
-REVISION        [7:0]    MINOR           2 in release 1.2
-REVISION        [15:8]   MAJOR           1 in release 1.2, so REVISION
-                                         reads 0x0000_0102
+REVISION        [7:0]    MINOR           2 in release 1.2, 0 in release 2.0
+REVISION        [15:8]   MAJOR           1 in release 1.2, 2 in release
+                                         2.0, so REVISION reads 0x0000_0102
+                                         and 0x0000_0200
 STATUS          [0]      DSP_RESET       the clk_dsp domain is in reset, as seen in
                                          pclk
 STATUS          [1]      RESEND          settings are being sent again and input is
@@ -314,14 +319,15 @@ the decoder at the third. The same holds for presetn and the pclk domain. An
 edge that samples a reset input while it changes may count either way.
 
 Each reset must be low for at least 20 ns with both clocks running, which is
-4 pclk cycles and 18 clk_dsp cycles in mode func. This is the specification's
+4 pclk cycles and 18 clk_dsp cycles in mode func at 900 MHz, or 20 at
+1.0 GHz. This is the specification's
 minimum, and it leaves a margin over what the design needs. Every pipeline,
 FIFO and handshake register that a reset clears takes its reset value at one
 edge, so each reset needs one edge of its own clock and a synchronizer window.
 The handshake sets the rest:
 
-- rst_dsp_n needs about 11.2 ns (two pclk periods, one clk_dsp period and a
-  synchronizer window). The pclk side can raise one last request until
+- rst_dsp_n needs about 11.2 ns at 900 MHz and 11.1 ns at 1.0 GHz (two pclk
+  periods, one clk_dsp period and a synchronizer window). The pclk side can raise one last request until
   DSP_RESET reaches it, two pclk edges after rst_dsp_n falls, and raises none
   after that. The clk_dsp side ignores a request that it sees on leaving reset
   until the request falls. The reset must therefore last until that last

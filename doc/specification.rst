@@ -1080,60 +1080,59 @@ at SS with the 5% derate.
 ==============================================  ========  =====================
 item                                            budget    held by
 ==============================================  ========  =====================
-ring register, clock to output                  77 ps     the register's cell
+ring register, clock to output                  66 ps     the register's cell
 register's output inverter, wire to tile 0      20 ps     the top's bound to
                                                           tile 0's carry_in,
-                                                          97 ps
+                                                          131 ps
 each tile, carry_in to carry_out                84 ps     the tile's port
                                                           delays
 six channel crossings, 1 ps each                6 ps      the top's bound to
                                                           tile 4's carry_in,
-                                                          481 ps
+                                                          515 ps
 the east turn from tile 3 to tile 4             45 ps     the same bound
-return from tile 7, with the reset gate         100 ps    the top's bound
+return from tile 7, with the reset gate         110 ps    the top's bound
                                                           around the ring,
-                                                          944 ps
+                                                          943 ps
 ring register setup                             24 ps     the register's cell
-the whole ring                                  944 ps    of 973 ps
+the whole ring                                  943 ps    of 973 ps
 ==============================================  ========  =====================
 
-The top's share is 20 + 6 + 45 + 100 = 171 ps. The return crosses the
+The top's share is 20 + 6 + 45 + 110 = 181 ps. The return crosses the
 64.8 um between the rows, as the east turn does, and adds the register's
-reset gate. It took 72.9 to 109.3 ps in the 900 MHz layouts of runs R08 and
-99.4 ps in the grade's first routed top (runs R11), so it is given 100 ps.
-The top's three bounds count from the ring register's clock pin. The bound to
-tile 4's carry_in is 97 + 4 x 84 + 3 + 45 = 481 ps, since three of the
+reset gate. It took 72.9 to 109.3 ps in the 900 MHz layouts of runs R08, and
+97.3 to 102.7 ps in the grade's first layouts (runs R11), so it is given
+110 ps. The ring register's clock-to-output, 77 ps in the 900 MHz split, was
+53.6 ps in release 1.2 and 54.8 ps in the grade's first top, so it is given
+66 ps. The top's three bounds count from the ring register's clock pin. A
+bound to a tile's carry_in also counts the tile's setup time at that pin,
+which the hold cells of the register branch behind carry_in set. The grade's
+tile views gave 5 to 41 ps for it at the pin's slew (runs R11), so both bounds
+to carry_in carry 45 ps for it: 66 + 20 + 45 = 131 ps to tile 0, and
+66 + 20 + 4 x 84 + 3 + 45 + 45 = 515 ps to tile 4, since three of the
 crossings lie before the east turn.
 
 The ring register launches and captures the ring path, so no skew enters it.
 The path from tile 0's carry flops ends at the ring register too. The carry
-flops are held to 161 ps from their clock pin to carry_out (77 + 84 ps, the
+flops are held to 150 ps from their clock pin to carry_out (66 + 84 ps, the
 register's clock-to-output and a tile's share), and the path then takes
-seven more tiles, the top's share less its entry (151 ps) and the register's
+seven more tiles, the top's share less its entry (161 ps) and the register's
 setup. What is left of it is the budget for the skew between tile 0's carry
 flops and the ring register.
 
 =========================  ===================================  ======  ======
 path                       terms                                total   left
 =========================  ===================================  ======  ======
-from the ring register     77 + 20 + 672 + 6 + 45 + 100 + 24    944 ps  29 ps
-from tile 0's carry flops  161 + 588 + 151 + 24                 924 ps  49 ps
+from the ring register     66 + 20 + 672 + 6 + 45 + 110 + 24    943 ps  30 ps
+from tile 0's carry flops  150 + 588 + 161 + 24                 923 ps  50 ps
 =========================  ===================================  ======  ======
 
 That skew is a named term of the budget. The clock tree's target for it is
 40 ps, within the 100 ps flat limit. At 900 MHz the same path left 104 ps, so
-the flat limit alone covered it there. The measured shares fit the split.
+the flat limit alone covered it there.
 
-========================  ================  =======================  ======
-share                     900 MHz           grade's first placement  budget
-                          (runs R08)        (runs R11)
-========================  ================  =======================  ======
-a tile in the top's view  77.4 to 83.6 ps   77.9 to 81.1 ps          84 ps
-the top's share           128.2 ps          128.4 ps                 171 ps
-========================  ================  =======================  ======
-
-``make check-ring-budget`` holds every tile arc and every segment of the
-top in the grade's layout to this split, on both paths.
+``make check-ring-budget`` holds every tile arc, the register's
+clock-to-output and every segment of the top in the grade's layout to this
+split, and the path from tile 0's carry flops to its own budget.
 
 Tile port budgets at 1.0 GHz
 ----------------------------
@@ -1145,14 +1144,14 @@ in section Tile port budgets.
 port                                 input   output  derivation
                                      delay   delay
 ===================================  ======  ======  ==========================
-carry_in, carry_out                  736 ps  153 ps  carry_in reaches tile 7 at
-                                                     77 + 20 + 7 x 84 + 6 + 45.
+carry_in, carry_out                  725 ps  164 ps  carry_in reaches tile 7 at
+                                                     66 + 20 + 7 x 84 + 6 + 45.
                                                      carry_out leaves
-                                                     1000 - 27 - 736 - 84, the
+                                                     1000 - 27 - 725 - 84, the
                                                      return, the setup and
-                                                     29 ps of skew.
+                                                     30 ps of margin.
 carry_in, earliest                   -20 ps          as at 900 MHz
-tile 0's carry flops to carry_out            161 ps  from the flops' clock pin
+tile 0's carry flops to carry_out            150 ps  from the flops' clock pin
 nbr_in sample 7 to nbr_out sample 0  500 ps  323 ps  the feed-through keeps
                                                      150 ps, 973 - 500 - 150
 nbr_in sample 0                      730 ps          500 + 150 + 80 ps of
@@ -1215,9 +1214,9 @@ coefficient use                        as in section Coefficient
 FIFO cycle rules                       as in section Output FIFO
 =====================================  ===========================  ========
 
-The FIFO keeps the output queue's room rule (count + in flight + 1 at most
-3), and 259 consecutive words are still kept from an empty block with
-ldpc_ready held 0 (interface description, section LDPC output). A pipeline
+The FIFO keeps the output queue's room rule
+(``oq_count + inflight + 1 <= 3``), and 259 consecutive words are still kept
+from an empty block with ldpc_ready held 0 (interface description, section LDPC output). A pipeline
 stage added later would change these figures. A register in the FFE sum, for
 example, makes the latency 13 and 14 cycles and moves the coefficient timing,
 and a registered SRAM address delays the FIFO's read data by one edge, which

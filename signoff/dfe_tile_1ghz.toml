@@ -20,21 +20,22 @@ start = "build/dfe_tile/spares/dfe_tile.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the tile's RTL is unchanged in the 1.0 GHz grade, so the tile keeps release 1.1's outline, ports and pin shapes, and the top keeps its floorplan; cells, placement and wiring are the grade's own"
 
-# Port budgets derived from the top at 1.0 ns. The ring allows 84 ps a tile pin to pin and 171 ps
+# Port budgets derived from the top at 1.0 ns. The ring allows 84 ps a tile pin to pin and 181 ps
 # for the top's share (the ring register's output inverter and the wire to tile 0 20 ps, six
-# channel crossings of 1 ps, the east turn 45 ps, the return with the register's reset gate 100 ps),
-# so carry_in is latest at tile 7 at 736 ps: 77 ps of ring-register clock-to-output, the wire to
+# channel crossings of 1 ps, the east turn 45 ps, the return with the register's reset gate 110 ps),
+# so carry_in is latest at tile 7 at 725 ps: 66 ps of ring-register clock-to-output, the wire to
 # tile 0, seven tiles, six crossings and the east turn, all late delays at SS with the 5% derate.
-# carry_out leaves 153 ps: the return, the register's setup of 24 ps and 29 ps for skew.
+# carry_out leaves 164 ps: the return, the register's setup of 24 ps and 30 ps of margin. carry_in
+# is held from 20 ps before the mean clock arrival, as the constraints say.
 [[timing.port]]
 name = ["carry_in"]
 modes = ["func"]
-input_ns = [0.0, 0.736]
+input_ns = [-0.02, 0.725]
 
 [[timing.port]]
 name = ["carry_out"]
 modes = ["func"]
-output_ns = [0.0, 0.153]
+output_ns = [0.0, 0.164]
 
 # at nine taps neighbour sample 0 passes straight through a tile: 150 ps inside, and 80 ps for the
 # longest crossing, the east turn

@@ -35,8 +35,12 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set core_area [expr {$core_width * $core_height}]
+set filled [expr {($netlist_area + $scan_area) / $core_area}]
 puts [format "floorplan: %d rows of %d sites, core %.2f um2, die %.2f x %.2f um, %.1f%% of the core" \
-    $rows $sites $core_area $die_width $die_height [expr {100 * ($netlist_area + $scan_area) / $core_area}]]
+    $rows $sites $core_area $die_width $die_height [expr {100 * $filled}]]
+if {abs($filled - $utilization) > 0.005} {
+    error [format "the netlist fills %.2f%% of release 1.1's core, outside 58%% +- 0.5" [expr {100 * $filled}]]
+}
 
 # pins
 # ring pins face each other at the same heights, so that the neighbours' wires run straight across the

@@ -17,7 +17,17 @@ proc ring_nets {} {
 # cell), but the repair's margin and the estimates before routing had it put hold cells after the
 # register's reset gate, 55 ps at SS on the ring's return. A real miss on these nets fails the
 # stage's closing hold check.
+# A scan input that the chain hangs on a ring net first gets a buffer of its own, so that the
+# shift path's hold can be mended on a net outside the ring.
 proc repair_hold_beside_ring {margin} {
+    set ring [ring_nets]
+    foreach net $ring {
+        set scan_pins [lsearch -all -inline -glob [lmap pin [get_pins -of_objects $net] { get_full_name $pin }] */SI]
+        if {![llength $scan_pins]} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $scan_pins] -buffer_name ring_scan \
+            -net_name ring_scan
+        puts "$::stage: [join $scan_pins { }] taken off ring net [get_full_name $net] by a buffer"
+    }
     set ring [ring_nets]
     set_dont_touch $ring
     repair_timing -hold -hold_margin $margin
@@ -35,9 +45,10 @@ proc ring_report {file} {
 
     # the top's share by segment: the ring register's output to tile 0, the six channel crossings,
     # the east turn from tile 3 to tile 4, and the return from tile 7 to the register's input
-    set budgets {entry 20 crossings 6 east_turn 45 return 100}
+    set budgets {entry 20 crossings 6 east_turn 45 return 110}
     set tile_budget 84
-    set top_budget 171
+    set top_budget 181
+    set launch_budget 66
     set shares {entry 0.0 crossings 0.0 east_turn 0.0 return 0.0}
     set tiles {}
     set launch ""
@@ -66,7 +77,7 @@ proc ring_report {file} {
 
     # one line an item, "budget NAME MEASURED BUDGET", that the ring budget check reads
     puts $channel "ring budget, late delays at SS with the 5% derate (ps)"
-    puts $channel [format "  clock to output       %6.1f" $launch]
+    puts $channel [format "budget register %.1f %d" $launch $launch_budget]
     dict for {index delay} $tiles {
         puts $channel [format "budget tile%d %.1f %d" $index $delay $tile_budget]
     }
