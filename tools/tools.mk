@@ -173,3 +173,7 @@ $(foreach stage,place clock global_route route eco fill,$(eval dfe_top_1ghz_$(st
 $(foreach stage,route eco fill,$(eval dfe_top_1ghz_$(stage)_ALLOW := $(dfe_top_$(stage)_ALLOW)))
 dfe_top_1ghz_spares_CHECKS := $(dfe_top_patch_CHECKS)
 dfe_top_1ghz_spares_ALLOW := $(dfe_top_patch_ALLOW)
+# The grade's hand-off writes its timing models as release 1.2's does, at the typical corner too.
+dfe_top_1ghz_handoff_slow_ALLOW := $(dfe_top_handoff_slow_ALLOW)
+dfe_top_1ghz_handoff_typical_ALLOW := $(dfe_top_handoff_slow_ALLOW)
+dfe_top_1ghz_handoff_fast_ALLOW := $(dfe_top_handoff_fast_ALLOW)
