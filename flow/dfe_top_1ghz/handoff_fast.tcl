@@ -1,0 +1,2 @@
+set corner fast
+source flow/dfe_top_1ghz/handoff.tcl
