@@ -16,6 +16,23 @@ dfe_tile,setup_slack_ns,0.008394
 dfe_tile,synth_cells,10045
 dfe_tile,timed_endpoints,6610
 dfe_tile,wire_length_um,65659
+dfe_tile_1ghz,bench_adapt_latency_cycles,6
+dfe_tile_1ghz,bench_cycles,19794
+dfe_tile_1ghz,bench_latency_cycles,13
+dfe_tile_1ghz,bench_symbols_per_valid_cycle,56
+dfe_tile_1ghz,cell_area_um2,1751.73
+dfe_tile_1ghz,core_area_um2,2766.34
+dfe_tile_1ghz,die_area_um2,2998.22
+dfe_tile_1ghz,excepted_endpoints,2
+dfe_tile_1ghz,exceptions,4
+dfe_tile_1ghz,hold_slack_ns,0.006352
+dfe_tile_1ghz,max_delays_ns,0.314
+dfe_tile_1ghz,period_ns,1
+dfe_tile_1ghz,power_mw,6.16777
+dfe_tile_1ghz,setup_slack_ns,0.004319
+dfe_tile_1ghz,synth_cells,10025
+dfe_tile_1ghz,timed_endpoints,6610
+dfe_tile_1ghz,wire_length_um,62856.3
 dfe_top,bench_adapt_latency_cycles,6
 dfe_top,bench_cycles,19229
 dfe_top,bench_latency_cycles,13
@@ -33,6 +50,23 @@ dfe_top,setup_slack_ns,0.011722
 dfe_top,synth_cells,14034
 dfe_top,timed_endpoints,26709
 dfe_top,wire_length_um,403587
+dfe_top_1ghz,bench_adapt_latency_cycles,6
+dfe_top_1ghz,bench_cycles,19794
+dfe_top_1ghz,bench_latency_cycles,13
+dfe_top_1ghz,bench_symbols_per_valid_cycle,56
+dfe_top_1ghz,cell_area_um2,4335.44
+dfe_top_1ghz,core_area_um2,52632.9
+dfe_top_1ghz,die_area_um2,53699.8
+dfe_top_1ghz,excepted_endpoints,327
+dfe_top_1ghz,exceptions,19
+dfe_top_1ghz,hold_slack_ns,0.00703
+dfe_top_1ghz,max_delays_ns,2.589
+dfe_top_1ghz,period_ns,1
+dfe_top_1ghz,power_mw,102.973
+dfe_top_1ghz,setup_slack_ns,0.026722
+dfe_top_1ghz,synth_cells,14365
+dfe_top_1ghz,timed_endpoints,26709
+dfe_top_1ghz,wire_length_um,413104
 dfe_top_r1_2,bench_adapt_latency_cycles,6
 dfe_top_r1_2,bench_cycles,19229
 dfe_top_r1_2,bench_latency_cycles,13
