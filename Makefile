@@ -206,6 +206,7 @@ ntaps-sweep:
 	$(call run_ntaps_sweep)
 -include flow/checks.mk
 -include flow/bench.mk
+-include flow/checks_1ghz.mk
 -include flow/handoff_1ghz.mk
 
 # the output FIFO's bookkeeping alone (slot queue, free map and control), for its cell count:

@@ -3,7 +3,19 @@
 TOP_CHECK_STAGE ?= patch
 TOP_CHECK_DIR ?= $(TOP_BUILD)/$(TOP_CHECK_STAGE)
 FOUR_STATE_RTL ?= $(dfe_top_RTL)
-CHECK_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(TOP_BUILD)/views/dfe_tile.lef
+
+# what the checks read besides the top's layout
+# A level that shares these checks sets the variables below on the command line and never the flow's
+# own (TILE_BUILD, TOP_BUILD, dfe_top_SDC), which also name the stages' rules and would rebuild
+# release 1.1 from the other level's files. TOP_CHECK_SDC is the constraints' name less _func.sdc or
+# _shift.sdc.
+TILE_CHECK_DIR := $(TILE_BUILD)/spares
+TILE_CHECK_RECORD := $(TILE_BUILD)/floorplan/figures.json
+TILE_CHECK_NETLIST := $(CHECKS)/netlists/dfe_tile.v
+TOP_CHECK_VIEWS := $(TOP_BUILD)/views
+TOP_CHECK_SDC := constraints/dfe_top
+TOP_CHECK_LIBRARIES := flow/dfe_top/libraries.tcl
+CHECK_LEFS := $(CELL_LEFS) $(SRAM_LEF) $(TOP_CHECK_VIEWS)/dfe_tile.lef
 
 # the kit's cell models, which name only RVT cells, renamed once for each flavour the flow uses
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -22,15 +34,15 @@ $(CELL_MODELS): $(addprefix $(KIT_MODELS)/,$(KIT_MODEL_FILES))
 
 # netlists of the tile with its spares and of the top's last stage
 TOP_NETLIST := $(CHECKS)/netlists/dfe_top_$(TOP_CHECK_STAGE).v
-$(CHECKS)/netlists/dfe_tile.v: $(TILE_BUILD)/spares/outputs.sha256 scripts/def_netlist.tcl
+$(TILE_CHECK_NETLIST): $(TILE_CHECK_DIR)/outputs.sha256 scripts/def_netlist.tcl
 	mkdir -p $(@D)
-	DEF=$(TILE_BUILD)/spares/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
+	DEF=$(TILE_CHECK_DIR)/dfe_tile.def LEFS="$(CELL_LEFS)" NETLIST=$@ \
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
-$(HANDOFF_NETLIST): $(HANDOFF_LAYOUT)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 scripts/def_netlist.tcl
+$(HANDOFF_NETLIST): $(HANDOFF_LAYOUT)/outputs.sha256 $(TOP_CHECK_VIEWS)/outputs.sha256 scripts/def_netlist.tcl
 	mkdir -p $(@D)
 	DEF=$(HANDOFF_LAYOUT)/dfe_top.def LEFS="$(CHECK_LEFS)" NETLIST=$@ \
 	  openroad -no_splash -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -30 $@.log; exit 1; }
-$(TOP_NETLIST): $(TOP_CHECK_DIR)/outputs.sha256 $(TOP_BUILD)/views/outputs.sha256 \
+$(TOP_NETLIST): $(TOP_CHECK_DIR)/outputs.sha256 $(TOP_CHECK_VIEWS)/outputs.sha256 \
   scripts/def_netlist.tcl
 	mkdir -p $(@D)
 	DEF=$(TOP_CHECK_DIR)/dfe_top.def LEFS="$(CHECK_LEFS)" NETLIST=$@ \
@@ -47,10 +59,10 @@ scan_spare = perl -0pi -e 's/(spare_\d+_flop_1 \(.*?\.SE\()[^)]*\)/$${1}scan_en)
 scan_longer = perl -pi -e 's/(chain_length_0=)(\d+)/$$1.($$2+1)/e'
 scan_chains_dfe_tile := 8
 scan_chains_dfe_top := 12
-scan_netlist_dfe_tile := $(CHECKS)/netlists/dfe_tile.v
+scan_netlist_dfe_tile := $(TILE_CHECK_NETLIST)
 scan_netlist_dfe_top := $(TOP_NETLIST)
 scan_files_dfe_tile := tb/scan_shift.sv tb/scan_shift_tile_tb.sv
-scan_files_dfe_top := $(CHECKS)/netlists/dfe_tile.v tb/fakeram_256x64.sv tb/scan_shift.sv tb/scan_shift_top_tb.sv
+scan_files_dfe_top := $(TILE_CHECK_NETLIST) tb/fakeram_256x64.sv tb/scan_shift.sv tb/scan_shift_top_tb.sv
 define run_scan_check
 	rm -rf $(CHECKS)/scan_$(1)
 	mkdir -p $(CHECKS)/scan_$(1)
@@ -66,7 +78,7 @@ define run_scan_check
 	echo "PASS check-scan-$(1)"
 endef
 .PHONY: check-scan-dfe_tile check-scan-dfe_top
-check-scan-dfe_tile: $(CHECKS)/netlists/dfe_tile.v $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_tile)
+check-scan-dfe_tile: $(TILE_CHECK_NETLIST) $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_tile)
 	$(call run_scan_check,dfe_tile)
 check-scan-dfe_top: $(TOP_NETLIST) $(CELL_MODELS) scripts/scan_chains.py $(scan_files_dfe_top)
 	$(call run_scan_check,dfe_top)
@@ -80,19 +92,19 @@ check-four-state: $(FOUR_STATE_RTL) tb/fakeram_256x64.sv tb/four_state_tb.sv $(C
 	rm -rf $(CHECKS)/four_state
 	$(call run_check_simulation,four_state_tb,$(FOUR_STATE_RTL) tb/fakeram_256x64.sv tb/four_state_tb.sv,$(CHECKS)/four_state,$(FOUR_STATE_ARGS),$(CELL_MODELS))
 	echo "PASS check-four-state"
-check-four-state-dfe_tile: $(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.sv $(CELL_MODELS)
+check-four-state-dfe_tile: $(TILE_CHECK_NETLIST) tb/four_state_tile_tb.sv $(CELL_MODELS)
 	rm -rf $(CHECKS)/four_state_dfe_tile
-	$(call run_check_simulation,four_state_tile_tb,$(CHECKS)/netlists/dfe_tile.v tb/four_state_tile_tb.sv,$(CHECKS)/four_state_dfe_tile,$(FOUR_STATE_ARGS),$(CELL_MODELS))
+	$(call run_check_simulation,four_state_tile_tb,$(TILE_CHECK_NETLIST) tb/four_state_tile_tb.sv,$(CHECKS)/four_state_dfe_tile,$(FOUR_STATE_ARGS),$(CELL_MODELS))
 	echo "PASS check-four-state-dfe_tile"
 
 # SLVT share of each level, the tile's utilization and both outlines, from the routed tile and the
 # top's last stage. Seen to fail: SLVT_ARGS=--slvt-limit 0.01.
 SLVT_ARGS :=
 .PHONY: check-slvt
-check-slvt: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_CHECK_DIR)/outputs.sha256 scripts/slvt_share.py
+check-slvt: $(TILE_CHECK_DIR)/outputs.sha256 $(TOP_CHECK_DIR)/outputs.sha256 scripts/slvt_share.py
 	mkdir -p $(CHECKS)
-	python3 scripts/slvt_share.py --tile-def $(TILE_BUILD)/spares/dfe_tile.def \
-	  --tile-record $(TILE_BUILD)/floorplan/figures.json --top-def $(TOP_CHECK_DIR)/dfe_top.def \
+	python3 scripts/slvt_share.py --tile-def $(TILE_CHECK_DIR)/dfe_tile.def \
+	  --tile-record $(TILE_CHECK_RECORD) --top-def $(TOP_CHECK_DIR)/dfe_top.def \
 	  --lef $(CHECK_LEFS) $(SLVT_ARGS) | tee $(CHECKS)/slvt.log
 
 # IR drops of both levels added, from their sign-off runs, whose reports lie in sign-off's default
@@ -112,16 +124,17 @@ FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_MARGIN := 0
 FLAT_TIMEOUT := 1800
 .PHONY: check-flat-timing
-check-flat-timing: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_timing.tcl $(dfe_top_SDC) \
-  flow/common.tcl flow/dfe_top/libraries.tcl
+check-flat-timing: $(TOP_NETLIST) $(TILE_CHECK_NETLIST) scripts/flat_timing.tcl $(TOP_CHECK_SDC)_func.sdc \
+  $(TOP_CHECK_SDC)_shift.sdc flow/common.tcl $(TOP_CHECK_LIBRARIES)
 	test -e $(TOP_CHECK_DIR)/dfe_top.spef \
 	  || { echo "FAIL check-flat-timing: the top's layout $(TOP_CHECK_DIR) is not routed and has no parasitics"; exit 1; }
 	rm -rf $(CHECKS)/flat
 	mkdir -p $(CHECKS)/flat
 	for run in $(FLAT_RUNS); do \
 	  { MODE=$${run%_*} CORNER=$${run#*_} MARGIN=$(FLAT_MARGIN) SRAM_LIB=$(SRAM_LIB) \
+	      SDC=$(TOP_CHECK_SDC)_$${run%_*}.sdc LIBRARIES=$(TOP_CHECK_LIBRARIES) \
 	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_CHECK_DIR)/dfe_top.spef \
-	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/spares/dfe_tile.spef \
+	      TILE_NETLIST=$(TILE_CHECK_NETLIST) TILE_SPEF=$(TILE_CHECK_DIR)/dfe_tile.spef \
 	      REPORT=$(CHECKS)/flat/$$run.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_timing.tcl \
 	      > $(CHECKS)/flat/$$run.log 2>&1 && echo 0 > $(CHECKS)/flat/$$run.status || echo $$? > $(CHECKS)/flat/$$run.status; } & \
 	done; wait
@@ -134,70 +147,83 @@ check-flat-timing: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_tim
 
 # skew and insertion delay of clk_dsp flat across the routed top and every instance of the routed
 # tile, with each one's parasitics, at SS and FF, each in a session of its own: the spread of the
-# clock's arrivals over every register and SRAM is held to SKEW_LIMIT. Seen to fail: SKEW_LIMIT=10.
+# clock's arrivals over every register and SRAM is held to SKEW_LIMIT, and with RING_SKEW_LIMIT set, the
+# skew term of the ring's path from tile 0's carry flops to the ring register to that. Seen to fail:
+# SKEW_LIMIT=10, RING_SKEW_LIMIT=10.
 SKEW_CORNERS := SS FF
 SKEW_LIMIT := 100
+RING_SKEW_LIMIT :=
 .PHONY: check-flat-skew
-check-flat-skew: $(TOP_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/flat_skew.tcl constraints/dfe_top_func.sdc \
-  flow/common.tcl flow/dfe_top/libraries.tcl
+check-flat-skew: $(TOP_NETLIST) $(TILE_CHECK_NETLIST) scripts/flat_skew.tcl $(TOP_CHECK_SDC)_func.sdc \
+  flow/common.tcl $(TOP_CHECK_LIBRARIES)
 	test -e $(TOP_CHECK_DIR)/dfe_top.spef \
 	  || { echo "FAIL check-flat-skew: the top's layout $(TOP_CHECK_DIR) is not routed and has no parasitics"; exit 1; }
 	rm -rf $(CHECKS)/skew
 	mkdir -p $(CHECKS)/skew
 	for corner in $(SKEW_CORNERS); do \
-	  { CORNER=$$corner LIMIT=$(SKEW_LIMIT) SRAM_LIB=$(SRAM_LIB) \
+	  { CORNER=$$corner LIMIT=$(SKEW_LIMIT) RING_SKEW_LIMIT=$(RING_SKEW_LIMIT) SRAM_LIB=$(SRAM_LIB) \
+	      SDC=$(TOP_CHECK_SDC)_func.sdc LIBRARIES=$(TOP_CHECK_LIBRARIES) \
 	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_CHECK_DIR)/dfe_top.spef \
-	      TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(TILE_BUILD)/spares/dfe_tile.spef \
+	      TILE_NETLIST=$(TILE_CHECK_NETLIST) TILE_SPEF=$(TILE_CHECK_DIR)/dfe_tile.spef \
 	      REPORT=$(CHECKS)/skew/$$corner.rpt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/flat_skew.tcl \
 	      > $(CHECKS)/skew/$$corner.log 2>&1 && echo 0 > $(CHECKS)/skew/$$corner.status || echo $$? > $(CHECKS)/skew/$$corner.status; } & \
 	done; wait
 	for corner in $(SKEW_CORNERS); do \
-	  grep -h -e '^skew' -e '^insertion' -e '^  ' $(CHECKS)/skew/$$corner.rpt 2>/dev/null || true; \
+	  grep -h -e '^skew' -e '^ring skew' -e '^insertion' -e '^  ' $(CHECKS)/skew/$$corner.rpt 2>/dev/null || true; \
 	done | tee $(CHECKS)/skew/summary.txt
 	for corner in $(SKEW_CORNERS); do \
 	  test "$$(cat $(CHECKS)/skew/$$corner.status)" = 0 || { grep -h '^Error' $(CHECKS)/skew/$$corner.log; echo "FAIL $$corner"; }; \
 	done | tee $(CHECKS)/skew/failed.txt
 	test ! -s $(CHECKS)/skew/failed.txt || { echo "FAIL check-flat-skew"; exit 1; }
-	echo "PASS check-flat-skew: clk_dsp skew within $(SKEW_LIMIT) ps at $(SKEW_CORNERS)"
+	echo "PASS check-flat-skew: clk_dsp skew within $(SKEW_LIMIT) ps at $(SKEW_CORNERS)$(if $(RING_SKEW_LIMIT),$(comma) the ring's skew term within $(RING_SKEW_LIMIT) ps)"
 
 # the ring's shares in the top's last stage against the ring budget of the specification: each
-# tile's carry arc in the top's view and the top's share by segment. Seen to fail: RING_ARGS=
-# --tighten 10, which takes 10 ps off every budget.
+# tile's carry arc in the top's view and the top's share by segment, and with RING_BUDGET_ARGS
+# naming its split, the path from tile 0's carry flops as well. Seen to fail: RING_ARGS=--tighten 10,
+# which takes 10 ps off every budget.
+RING_BUDGET_ARGS :=
 RING_ARGS :=
 .PHONY: check-ring-budget
 check-ring-budget: $(TOP_CHECK_DIR)/outputs.sha256 scripts/ring_budget.py
 	mkdir -p $(CHECKS)
-	python3 scripts/ring_budget.py $(TOP_CHECK_DIR)/ring.rpt $(RING_ARGS) | tee $(CHECKS)/ring.log
+	python3 scripts/ring_budget.py $(TOP_CHECK_DIR)/ring.rpt $(RING_BUDGET_ARGS) $(RING_ARGS) | tee $(CHECKS)/ring.log
 
 # the spare cells of each level with their sites, listed from its final layout in doc/spares, and
 # the committed lists held to the layout. Seen to fail: a committed list with one site changed.
 SPARE_DEFS := dfe_tile:$(TILE_BUILD)/spares/dfe_tile.def dfe_top:$(TOP_BUILD)/patch/dfe_top.def
+SPARE_STAGES := $(foreach entry,$(SPARE_DEFS),$(dir $(lastword $(subst :, ,$(entry))))outputs.sha256)
 .PHONY: spare-lists check-spare-lists
-spare-lists: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/patch/outputs.sha256 scripts/spare_list.py
+spare-lists: $(SPARE_STAGES) scripts/spare_list.py
 	mkdir -p doc/spares
 	for entry in $(SPARE_DEFS); do \
 	  python3 scripts/spare_list.py --level $${entry%%:*} --def $${entry#*:} --source $${entry#*:} --out doc/spares/$${entry%%:*}.txt; \
 	done
-check-spare-lists: $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/patch/outputs.sha256 scripts/spare_list.py
+check-spare-lists: $(SPARE_STAGES) scripts/spare_list.py
 	for entry in $(SPARE_DEFS); do \
 	  python3 scripts/spare_list.py --level $${entry%%:*} --def $${entry#*:} --source $${entry#*:} --check doc/spares/$${entry%%:*}.txt \
 	    || exit 1; \
 	done
 
 # the rebuilt releases against their own layouts, byte for byte: release 1.0's routed tile DEF and
-# the top's synthesized netlist and filled DEF, and release 1.1's tile DEF with spares and the top's
-# synthesized netlist and patched DEF, hashed from each release's clean-checkout build. Seen to fail:
-# a copy of a list with one hash changed as BASE_LAYOUT or RELEASE_LAYOUT.
+# the top's synthesized netlist and filled DEF, release 1.1's tile DEF with spares and the top's
+# synthesized netlist and patched DEF, and release 1.2's final top DEF and GDS, each hashed from the
+# release's clean-checkout build (release 1.2's from the tree's build, whose stages' outputs equal
+# it, runs R10). Seen to fail: a copy of a list with one hash changed as BASE_LAYOUT, RELEASE_LAYOUT
+# or R12_LAYOUT.
 BASE_LAYOUT := release/1.0/layout.sha256
 RELEASE_LAYOUT := release/1.1/layout.sha256
+R12_LAYOUT := release/1.2/layout.sha256
 .PHONY: check-base-layout
 check-base-layout: $(TILE_BUILD)/eco/outputs.sha256 $(TOP_BUILD)/synth/outputs.sha256 $(TOP_BUILD)/fill/outputs.sha256 \
-  $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/eco_synth/outputs.sha256 $(TOP_BUILD)/patch/outputs.sha256
+  $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/eco_synth/outputs.sha256 $(TOP_BUILD)/patch/outputs.sha256 \
+  $(R12_BUILD)/final/outputs.sha256 $(R12_BUILD)/gds/outputs.sha256
 	sed 's|  |  $(BUILD)/|' $(BASE_LAYOUT) | sha256sum --check --strict \
 	  || { echo "FAIL check-base-layout: the rebuilt base differs from release 1.0"; exit 1; }
 	sed 's|  |  $(BUILD)/|' $(RELEASE_LAYOUT) | sha256sum --check --strict \
 	  || { echo "FAIL check-base-layout: the rebuilt release 1.1 differs from its own layout"; exit 1; }
-	echo "PASS check-base-layout: the rebuilt base equals release 1.0 in $$(wc -l < $(BASE_LAYOUT)) files, and release 1.1 its own layout in $$(wc -l < $(RELEASE_LAYOUT)) files"
+	sed 's|  |  $(BUILD)/|' $(R12_LAYOUT) | sha256sum --check --strict \
+	  || { echo "FAIL check-base-layout: the rebuilt release 1.2 differs from its own layout"; exit 1; }
+	echo "PASS check-base-layout: the rebuilt base equals release 1.0 in $$(wc -l < $(BASE_LAYOUT)) files, release 1.1 its own layout in $$(wc -l < $(RELEASE_LAYOUT)) files and release 1.2 in $$(wc -l < $(R12_LAYOUT)) files"
 
 .PHONY: checks
 checks: check-base-layout check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
@@ -223,9 +249,9 @@ HANDOFF_TIMING_TOLERANCE := 1
 handoff_timing_slow := $(if $(HANDOFF_TIMING_FAULT)$(HANDOFF_TIMING_POINT_FAULT),$(HANDOFF_TIMING),$(HANDOFF))/dfe_top_slow.lib
 handoff_timing_halve = perl -pi -e '$$on = /^\s*pin\("\Q$$ENV{PIN}\E"\)/ if /^\s*pin\(/; s/-?\d+(\.\d+)?/$$&\/2/ge if $$on && /^\s*(values\(|")/'
 handoff_timing_lower = perl -pi -e '$$on = /^\s*pin\("\Q$$ENV{PIN}\E"\)/ if /^\s*pin\(/; s/(?<=,)-?\d+(\.\d+)?/$$&-20/ge if $$on && /^\s*"/'
-handoff_timing_session = CORNER=$${run%_*} SDC=$(HANDOFF_TIMING)/flat.sdc SRAM_LIB=$(SRAM_LIB) \
+handoff_timing_session = CORNER=$${run%_*} SDC=$(HANDOFF_TIMING)/flat.sdc LIBRARIES=$(TOP_CHECK_LIBRARIES) SRAM_LIB=$(SRAM_LIB) \
   TOP_NETLIST=$(HANDOFF_NETLIST) TOP_SPEF=$(HANDOFF)/dfe_top.spef \
-  TILE_NETLIST=$(CHECKS)/netlists/dfe_tile.v TILE_SPEF=$(HANDOFF)/dfe_tile.spef \
+  TILE_NETLIST=$(TILE_CHECK_NETLIST) TILE_SPEF=$(HANDOFF)/dfe_tile.spef \
   REPORT=$(HANDOFF_TIMING)/$$run.txt timeout $(FLAT_TIMEOUT) sta -no_splash -exit scripts/handoff_timing.tcl \
   > $(HANDOFF_TIMING)/$$run.log 2>&1 && echo 0 > $(HANDOFF_TIMING)/$$run.status || echo $$? > $(HANDOFF_TIMING)/$$run.status
 define handoff_timing_failed
@@ -235,8 +261,8 @@ define handoff_timing_failed
 	test ! -s $(HANDOFF_TIMING)/failed.txt || { echo "FAIL check-handoff-timing: the flat timing did not run through"; exit 1; }
 endef
 .PHONY: check-handoff-timing
-check-handoff-timing: $(HANDOFF)/outputs.sha256 $(HANDOFF_NETLIST) $(CHECKS)/netlists/dfe_tile.v scripts/handoff_timing.tcl \
-  scripts/handoff_timing.py flow/common.tcl flow/dfe_top/libraries.tcl
+check-handoff-timing: $(HANDOFF)/outputs.sha256 $(HANDOFF_NETLIST) $(TILE_CHECK_NETLIST) scripts/handoff_timing.tcl \
+  scripts/handoff_timing.py flow/common.tcl $(TOP_CHECK_LIBRARIES)
 	rm -rf $(HANDOFF_TIMING)
 	mkdir -p $(HANDOFF_TIMING)
 	$(handoff_views_sdc) | grep -v -E -e '^set_clock_uncertainty' -e '^set_(max|min)_delay' \

@@ -4,9 +4,12 @@
 # arrival is taken from the clock port. REPORT gets lines "insertion CORNER min|mean|max PS" and
 # "skew CORNER PS" (the spread of the late arrivals over all sinks), then the timer's own skew
 # report. A spread over LIMIT (100 ps unless set), a corner without sinks in every tile, the top and
-# the SRAMs, or a sink without an arrival ends the run with an error.
+# the SRAMs, or a sink without an arrival ends the run with an error. SDC names the functional
+# constraints and LIBRARIES the top's library setup. With RING_SKEW_LIMIT set, the line "ring skew
+# CORNER PS" gives the latest arrival at tile 0's carry flops less the earliest at the ring register,
+# the skew term of the ring's path from those flops, and a term over that limit ends the run too.
 source flow/common.tcl
-source flow/dfe_top/libraries.tcl
+source $::env(LIBRARIES)
 set corner $::env(CORNER)
 set limit [expr {[info exists ::env(LIMIT)] ? $::env(LIMIT) : 100}]
 
@@ -22,7 +25,7 @@ if {[llength $tiles] != 8} { error "[llength $tiles] tile instances in the top, 
 foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(TILE_SPEF) }
 
 set ::clock_tree_built 1
-read_sdc constraints/dfe_top_func.sdc
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 sta::find_timing
 
@@ -77,5 +80,32 @@ dict for {group times} $groups {
 puts $report "\nthe timer's own skew report, which also counts each clock gate's enable check against its clock"
 puts $report "pin, early by design"
 close $report
+
+# the skew term of the ring's path from tile 0's carry flops to the ring register
+if {[info exists ::env(RING_SKEW_LIMIT)] && $::env(RING_SKEW_LIMIT) ne ""} {
+    set launch {}
+    foreach pin [get_pins u_tile0/carry_candidate*/CLK] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL" || $path eq ""} { error "no clock arrival at [get_full_name $pin]" }
+        lappend launch [expr {[$path arrival] * 1e12}]
+    }
+    set capture {}
+    foreach pin [get_pins {u_ring.ring$*/CLK}] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
+        if {$path eq "NULL" || $path eq ""} { error "no clock arrival at [get_full_name $pin]" }
+        lappend capture [expr {[$path arrival] * 1e12}]
+    }
+    if {![llength $launch] || [llength $capture] != 1} {
+        error "[llength $launch] carry flops in tile 0 and [llength $capture] ring registers found"
+    }
+    set ring_skew [expr {[tcl::mathfunc::max {*}$launch] - [lindex $capture 0]}]
+    set report [open $::env(REPORT) a]
+    puts $report [format "ring skew %s %.1f (tile 0's %d carry flops, latest %.1f ps; ring register, earliest %.1f ps)" \
+        $corner $ring_skew [llength $launch] [tcl::mathfunc::max {*}$launch] [lindex $capture 0]]
+    close $report
+}
 report_clock_skew -digits 1 >> $::env(REPORT)
 if {$skew > $limit} { error [format "clk_dsp skew %.1f ps at %s is over %s ps" $skew $corner $limit] }
+if {[info exists ring_skew] && $ring_skew > $::env(RING_SKEW_LIMIT)} {
+    error [format "the ring's skew term %.1f ps at %s is over %s ps" $ring_skew $corner $::env(RING_SKEW_LIMIT)]
+}

@@ -1,9 +1,10 @@
 # Flat timing of the routed top with every tile's routed netlist and parasitics, for one mode and
-# one corner. The worst setup and hold slack of each clock go to REPORT as lines "slack MODE CORNER
-# KIND CLOCK PS", then the worst paths; a slack below MARGIN (0 ps unless set) or a clock without
-# paths ends the run with an error. Both corners take the flow's single extraction.
+# one corner, under the mode's constraints SDC and the top's library setup LIBRARIES. The worst
+# setup and hold slack of each clock go to REPORT as lines "slack MODE CORNER KIND CLOCK PS", then
+# the worst paths; a slack below MARGIN (0 ps unless set) or a clock without paths ends the run with
+# an error. Both corners take the flow's single extraction.
 source flow/common.tcl
-source flow/dfe_top/libraries.tcl
+source $::env(LIBRARIES)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
@@ -22,7 +23,7 @@ foreach tile $tiles { read_spef -path [get_full_name $tile] $::env(TILE_SPEF) }
 
 # constraints behind the built tree
 set ::clock_tree_built 1
-read_sdc constraints/dfe_top_$mode.sdc
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # worst slack at each clock's captures, over every path group

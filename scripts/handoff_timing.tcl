@@ -5,9 +5,10 @@
 # 0 adds "period CLOCK PS", "arc CLOCK PORT KIND RISE FALL" at 0 ps on every input (KIND setup or hold
 # at an input, late or early clock-to-output at an output, none where no path is timed) and
 # "through FROM TO" for a path from port to port. Each part then adds "run ID CLOCK SLEW" and "point
-# ID PORT KIND RISE FALL" for its runs of PLAN, and both end with "end".
+# ID PORT KIND RISE FALL" for its runs of PLAN, and both end with "end". LIBRARIES names the top's
+# library setup.
 source flow/common.tcl
-source flow/dfe_top/libraries.tcl
+source $::env(LIBRARIES)
 set corner $::env(CORNER)
 
 # cells, SRAM and netlists
