@@ -646,3 +646,267 @@ the final DEF, and ran the bench and the guards on them.
      - low
      - None. The capture test bounds ARM's edge only to a window.
      - open
+
+1.0 GHz grade
+=============
+
+The 1.0 GHz grade (release 2.0) is the macro laid out again with clk_dsp at
+1.0 ns, a drop-in for release 1.2. Rows G1 to G5 come from the reading of its
+plan, before the grade's specification was written. Rows GR1 to GR14 come
+from a reading of the grade's specification section and of its constraints,
+sign-off configurations, patches and layout scripts, made apart from their
+writing while the grade's first layouts stood; it compared the layouts' pins
+and outlines with release 1.1's tile and release 1.2's top by script, and
+timed the ring flat at SS. Row GR15 comes from the grade's bench runs (runs
+R11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.1's tile holds about 16 um2 more cells at 58% of its core.
+       A register on the 17-bit FFE sum of seven lanes (119 flops,
+       43.4 um2) would fill 59.5%.
+     - high
+     - Paths are closed by Vt, sizing and placement first. The grade's
+       tile keeps release 1.1's outline at 57.9%, with no stage added, and
+       its floorplan stops outside 58% +- 0.5.
+     - sign-off's frozen check of dfe_tile_1ghz (outline, pins against
+       release 1.1); check-slvt on the grade
+   * - G2
+     - The 900 MHz ring budget sums to 1005 ps, longer than the 973 ps of a
+       1.0 ns cycle, and its bounds do not move with the period. The path
+       from tile 0's carry flops leaves little for the skew between those
+       flops and the ring register.
+     - high
+     - The split is derived again for both paths (specification, section
+       Ring budget at 1.0 GHz), with that skew as a named term and a target
+       of 40 ps.
+     - check-ring-budget on the grade, both paths; the flat timing and
+       skew checks at 1.0 ns
+   * - G3
+     - A pipeline stage would make the latency 13 and 14 cycles and move
+       the coefficient timing that the bench and the model check.
+     - medium
+     - No stage is added. REVISION is the grade's only RTL change, so the
+       model is unchanged and the latency stays 12 and 13 cycles.
+     - the grade's bench (latency 13, adaptation 6, every test of release
+       1.2's bench)
+   * - G4
+     - A pending row left at release fails ``--release``.
+     - medium
+     - No pending row of the grade's levels; release 2.0 is declared only
+       after the release runs pass at both of them.
+     - the release runs
+   * - G5
+     - A registered SRAM address would break the output queue's room rule
+       and the 259-kept rule.
+     - medium
+     - No RTL change but REVISION; the specification's section lists each
+       change with its effect on latency, adaptation and the FIFO.
+     - the grade's bench: tests stalls and registers+fifo_peak
+   * - GR1
+     - The return's first budget, 90 ps and then 100 ps, sat at or under
+       what the grade's first layouts measured (97.3 to 102.7 ps), while
+       the ring register's clock-to-output kept 77 ps against 54 ps
+       measured.
+     - medium
+     - Clock-to-output 66 ps and return 110 ps; the ring takes 943 ps
+       (30 ps left) and the path from tile 0's carry flops 923 ps (50 ps
+       for skew). The ring report budgets the register's clock-to-output.
+     - check-ring-budget on the grade (runs R11)
+   * - GR2
+     - The 40 ps target for the skew between tile 0's carry flops and the
+       ring register was neither built nor checked: a check of the path's
+       total passed any skew up to about 85 ps.
+     - medium
+     - check-flat-skew on the grade takes the latest clock arrival at tile
+       0's carry flops less the earliest at the ring register, flat, and
+       holds it to 40 ps: 34.0 ps at SS and 17.4 ps at FF.
+     - check-flat-skew, which fails with TOP1G_RING_SKEW_LIMIT=10
+   * - GR3
+     - The interface description gave REVISION as 0x0000_0102 only, and a
+       20 ns reset as 18 clk_dsp cycles, which is 18 ns at 1.0 ns.
+     - medium
+     - Release 2.0's row, fields and reset lengths at 1.0 GHz.
+     - the grade's bench, tests registers+...+revision and reset_min
+   * - GR4
+     - No hand-off views for the grade, and integration figures (period,
+       insertion) of release 1.2 only.
+     - high
+     - The grade's own hand-off views, with a typical view as well, and
+       the integration notes' section The 1.0 GHz grade.
+     - make handoff-dfe_top_1ghz and check-handoff-timing-dfe_top_1ghz
+   * - GR5
+     - Release 2.0 had no release condition in the documents.
+     - medium
+     - As G4; the README says whether 2.0 is declared.
+     - the release runs
+   * - GR6
+     - The section cited checks, spare lists and runs that were not yet
+       committed.
+     - medium
+     - Committed with the grade's checks, lists and runs R11.
+     - a clean checkout's make signoff
+   * - GR7
+     - The tile keeps 4.4 ps of its 84 ps in its own sign-off, where the
+       900 MHz tile kept 8.4 ps of 88 ps for the 3 to 8 ps by which its arc
+       differs in the top's view.
+     - low
+     - None. The top's view of the grade's tiles gives 75.8 to 80.0 ps,
+       and the ring has 30 ps to spare.
+     - check-ring-budget on the grade
+   * - GR8
+     - Comments of the grade's constraints kept 900 MHz figures (18 to
+       22 ps of setup at carry_in) and called the ring's margin skew.
+     - low
+     - Corrected.
+     - reading
+   * - GR9
+     - The shares table quoted the grade's first placement.
+     - low
+     - The specification quotes the routed grade's figures.
+     - runs R11
+   * - GR10
+     - The room rule was written with the slot queue's count.
+     - low
+     - Written as ``oq_count + inflight + 1 <= 3``.
+     - reading
+   * - GR11
+     - At 1.0 ns clk_dsp and pclk are exactly 5:1, so a seed's pclk phase
+       holds for the whole run and a run tests one crossing phase.
+     - low
+     - Test revision's pclk stretch (GR15) only. The random-start runs
+       pass no seed to the bench, so they keep its phase too (GS1).
+     - open, see GS1
+   * - GR12
+     - The tile's sign-off held carry_in from 0 ps, where its constraints
+       hold it from -20 ps.
+     - low
+     - The grade's tile configuration gives -0.02 ns. Release 1.1's tile
+       keeps its own configuration.
+     - sign-off's hold of dfe_tile_1ghz
+   * - GR13
+     - The grade's tile floorplan, with its outline fixed, did not stop on
+       a netlist that would overfill it.
+     - low
+     - The floorplan stops outside 58% +- 0.5.
+     - the floorplan stage
+   * - GR14
+     - Power and IR at 1.0 GHz were not given, nor the SRAM power assumed.
+     - low
+     - The grade's own sign-off figures, with the SRAM at 2.0 mW as
+       before.
+     - the grade's sign-off IR and check-ir
+   * - GR15
+     - Test revision asks for REVISION reads with the pclk edge in both
+       halves of the clk_dsp period. At 5:1 every pclk edge meets the same
+       phase, and the grade's run failed.
+     - medium
+     - The grade's bench patch stretches one pclk low phase by half a
+       clk_dsp period, with the APB idle, before the seventh read. No check
+       changed.
+     - test registers+fifo_peak+peak_clear+revision on the grade; it fails
+       with the stretch made empty
+
+Rows GS1 to GS9 come from a reading of the finished grade, made apart from
+its writing and after the grade's sign-off runs in the tree: the RTL and
+bench patches, the constraints, the sign-off configurations, the layout,
+hand-off and check scripts, the Makefile's sign-off target and the
+specification's section. The reading diffed the patched benches of release
+1.2 and the grade, ran the simulator on scratch copies of the grade's bench
+and RTL, and ran its own scripts on the DEFs and reports. It came after the
+clean-checkout run of the release had started, so its fixes are listed here
+and were not made in that release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - GS1
+     - The grade's bench tests the crossings between pclk and clk_dsp at one
+       phase. At 1.0 ns the clocks are 5:1, and in test resets every pclk
+       edge of an APB transfer falls in one tenth of the clk_dsp period
+       (10,952 edges), where release 1.2's run spreads over all ten.
+       Sign-off's bench and the random-start runs all use seed 1's phase.
+     - high
+     - Proposed: a pclk that drifts against clk_dsp in the grade's bench
+       patch (5.0045 ns, 199.8 MHz), in place of test revision's stretch.
+       With it, all twelve runs passed at seeds 1 to 4 on scratch copies
+       of the grade (48 of 48), with the phases spread. Not made in
+       release 2.0.
+     - open; the scratch runs only
+   * - GS2
+     - make signoff now runs both tiles, and then the three tops, side by
+       side with 5 threads each, where the 900 MHz levels had run one at
+       a time. Memory and time were not measured that way before.
+     - medium
+     - None beyond the clean-checkout run, which measured them.
+     - runs R11, the clean-checkout run
+   * - GS3
+     - check-random-start passes with a module name that the simulator
+       does not find, since it starts the design from X without notice.
+     - low
+     - Proposed: require the simulator's note for the named module, and a
+       fault with a wrong name. Not made.
+     - open
+   * - GS4
+     - The tile's constraints allow its setup at carry_in to grow to
+       248 ps, while the top's bounds allow 45 ps for it. The path from
+       tile 0's carry flops reaches tile 7's carry_in 20 ps ahead of its
+       725 ps budget, a skew term that the split does not name.
+     - low
+     - None. The flat timing check times both paths: setup +21.9 ps at SS.
+     - check-flat-timing on the grade
+   * - GS5
+     - The buffer for a scan input on a ring net (the top's
+       repair_hold_beside_ring) has not run on a layout, and passes names
+       with brackets to get_pins unescaped, as flow/eco_patch.tcl does not.
+     - low
+     - Proposed: take the pins as objects and check that the buffer
+       exists. Not made; no layout of the grade reaches that code.
+     - open
+   * - GS6
+     - check-ring-budget passes a report without the register's
+       clock-to-output line.
+     - low
+     - Proposed: require it with the second path's options. Not made.
+     - open
+   * - GS7
+     - The pclk stretch's guard looks at the APB when the stretch is asked
+       for, not when it happens; a transfer starting in the same time step
+       would be stretched and filed under the wrong half.
+     - low
+     - None needed by test revision's one use, with the APB idle; moot
+       with GS1's drift.
+     - open
+   * - GS8
+     - The drop-in check of the hand-off compares the grade's pin table
+       with flow/dfe_top_1ghz/pins.csv, the file that placed the pins.
+     - low
+     - None. pins.csv equals release 1.2's hand-off table byte for byte,
+       and sign-off's frozen check holds ports, pins, pin order and outline
+       against release 1.2's final DEF.
+     - sign-off's frozen check of dfe_top_1ghz
+   * - GS9
+     - A comment of the top's grade constraints names the bounds to
+       carry_in as 86 and 470 ps before it adds the 45 ps that make them
+       131 and 515 ps, the specification said the bench patch
+       changes only REVISION's expected value, and gave the tile's cell
+       area as 1,488.3 um2 (1,488.5 um2 in the floorplan record).
+     - low
+     - The specification corrected. The comment stays as it is in release
+       2.0's constraints.
+     - reading
+

@@ -23,6 +23,8 @@ reads pslverr in release 1.0; every other register, port, pin and the
 outline are as in release 1.0. Its layouts are those of release 1.0 changed
 by ECO, with spare cells in both levels (the release notes and runs R09).
 Setup is judged at SS (0.63 V, 100 C) under 5% OCV and hold at FF.
+Release 2.0, the 1.0 GHz speed grade, is a drop-in for release 1.2 with
+views of its own (section The 1.0 GHz grade).
 
 Views
 =====
@@ -65,8 +67,12 @@ The largest
 APB setup at SS is then 703.6 ps (paddr[15], 653.0 ps in release 1.1), well
 inside the 2.5 ns that the constraints leave the APB inputs. Hold arcs of
 paddr[2] to paddr[5], paddr[15] and psel fall by up to 34.1 ps, pclk's
-minimum period rises by 4.5 ps, and every other arc moves by at most 2.9 ps
-and every pin capacitance by at most 0.04 fF.
+minimum period rises by 4.5 ps, and every other arc moves by at most 2.05 ps
+at SS and 1.00 ps at FF (prdata[13]), and every pin capacitance by at most
+0.04 fF. An earlier comparison gave 2.85 ps at FF on prdata[13], from tables
+compared at other load points (2.88 fF against 1.44 fF). Its net was not
+rerouted, and its extracted capacitance fell from 0.4106 to 0.4076 fF, which
+points to coupling with rerouted neighbours; that was not traced further.
 
 .. list-table::
    :header-rows: 1
@@ -486,3 +492,64 @@ holds each memory's chip enable low in shift mode and in every cycle without
 an access. The GDS keeps the SRAMs as empty cells for the production memory's
 layout. With the production memory's timing and power views, the SRAM paths
 and the IR drop must be checked again.
+
+The 1.0 GHz grade
+=================
+
+Release 2.0 is the 1.0 GHz speed grade: the same macro with clk_dsp at
+1.0 ns at SS (specification, section 1.0 GHz speed grade). It drops in for
+release 1.2. Its outline (336.528 x 159.570 um), its 678 signal pins with
+their layers, places and shapes, its pin order, ports, registers and cycle
+behaviour are release 1.2's, and REVISION reads 0x0000_0200. Everything
+inside the outline is laid out again, so the timing models differ from
+release 1.2's in every arc. Figures below are from the grade's layouts in
+runs R11.
+
+=========================  ==================================  ====================
+item                       release 1.2                         release 2.0
+=========================  ==================================  ====================
+clk_dsp in mode func       1.111 ns                            1.0 ns
+reset low at least         20 ns (18 clk_dsp cycles)           20 ns (20 cycles)
+crossing and reset bounds  1111 ps                             1000 ps
+REVISION                   0x0000_0102                         0x0000_0200
+clk_dsp insertion, SS      302.3 to 334.8 ps, mean 318.2 ps    299.8 to 324.5 ps,
+                                                               mean 310.0 ps
+clk_dsp insertion, FF      179.0 to 203.3 ps, mean 190.6 ps    172.7 to 196.9 ps,
+                                                               mean 184.3 ps
+skew, flat                 32.5 ps SS, 24.3 ps FF              24.7 ps SS, 24.2 ps FF
+power, workload, TT        95.6 mW                             103.0 mW
+IR drop, top and tile      1.155% VDD, 1.208% VSS              1.382% VDD, 1.425% VSS
+Liberty views              SS and FF                           SS, TT and FF
+=========================  ==================================  ====================
+
+``make handoff-dfe_top_1ghz`` writes the grade's views into
+build/dfe_top_1ghz/handoff, as ``make handoff`` writes release 1.2's, with a
+typical view as well, from the grade's final top and tile. Its checks hold
+every view to the same ports and the pin table to release 1.2's, and the
+timing models to the grade's flat timing at SS, TT and FF, where no arc is
+more than 0.2 ps optimistic. scripts/liberty_diff.py compares the two
+releases' views. Their tables stand on other index points, so it
+interpolates the grade's tables at release 1.2's points. Every one of the
+1,305 arcs differs, by 34.5 ps at SS and 17.1 ps at FF on the median. The
+largest moves at the first index point, grade less release 1.2, at SS:
+
+=========================  ===================================================
+arcs                       change at SS (ps)
+=========================  ===================================================
+adc_data setup             -87.4 (adc_data[316]) to +6.4
+adc_data hold              -6.6 to +84.1 (adc_data[316])
+ldpc clock to output       -105.6 to +111.4 (ldpc_valid)
+ldpc_ready setup, hold     -15.9, -14.9
+APB setup                  -93.6 (paddr[15]) to +67.6 (pwdata[1])
+APB hold                   -40.8 to +13.0
+APB clock to output        -53.8 to +3.2
+resets setup               -43.1 (rst_dsp_n) to +35.8 (presetn)
+scan_out clock to output   -118.3 to +148.4
+clk_dsp minimum period     -93.9
+=========================  ===================================================
+
+The chip must therefore time the grade with its own views and balance its
+clock tree to the grade's insertion. Either grade is built from the same
+checkout: ``make gds-dfe_top_r1_2`` and ``make handoff`` give release 1.2,
+``make gds-dfe_top_1ghz`` and ``make handoff-dfe_top_1ghz`` release 2.0.
+

@@ -61,7 +61,7 @@ For the chip team
 - The hand-off views are written from the release 1.2 layout. Against
   release 1.1's, the setup arcs of paddr, psel and pwrite rise by up to
   84.1 ps at SS (703.6 ps at most), some of their hold arcs fall by up to
-  34.1 ps, and every other arc moves by at most 2.9 ps (the integration
+  34.1 ps, and every other arc moves by at most 2.05 ps (the integration
   notes, section Views).
 - Software that must also run on releases 1.0 and 1.1 must accept pslverr on
   a read of 0x003C.

@@ -1128,11 +1128,32 @@ from tile 0's carry flops  150 + 588 + 161 + 24                 923 ps  50 ps
 
 That skew is a named term of the budget. The clock tree's target for it is
 40 ps, within the 100 ps flat limit. At 900 MHz the same path left 104 ps, so
-the flat limit alone covered it there.
+the flat limit alone covered it there. The term is the latest clock arrival
+at tile 0's carry flops less the earliest at the ring register, taken flat
+across the top and the tiles.
 
 ``make check-ring-budget`` holds every tile arc, the register's
 clock-to-output and every segment of the top in the grade's layout to this
-split, and the path from tile 0's carry flops to its own budget.
+split, and the path from tile 0's carry flops, the flops' arc and the skew
+together, to 150 + 40 ps. ``make check-flat-skew`` on the grade holds the skew
+term alone to 40 ps. The routed grade measured (runs R11):
+
+==================================  ================  ======
+share                               routed grade      budget
+==================================  ================  ======
+ring register, clock to output      54.1 ps           66 ps
+a tile in the top's view            75.8 to 80.0 ps   84 ps
+inverter and wire to tile 0         13.6 ps           20 ps
+six channel crossings               1.8 ps            6 ps
+the east turn                       35.3 ps           45 ps
+the return                          72.1 ps           110 ps
+the top's share                     122.8 ps          181 ps
+skew, carry flops to ring register  34.0 ps at SS     40 ps
+==================================  ================  ======
+
+The tile's own sign-off leaves 4.3 ps on its ring path from carry_in to
+carry_out, where the 900 MHz tile kept 8.4 ps. The top reads the tiles from
+their views at 75.8 to 80.0 ps, and the ring keeps 30 ps of the cycle.
 
 Tile port budgets at 1.0 GHz
 ----------------------------
@@ -1174,7 +1195,7 @@ The grade's tile is synthesized again at 1.0 ns.
 =================  ============  =============
 item               release 1.1   grade
 =================  ============  =============
-cell area          1,487.8 um2   1,488.3 um2
+cell area          1,487.8 um2   1,488.5 um2
 scan flops         114.5 um2     114.5 um2
 core utilization   57.9%         57.9%
 =================  ============  =============
@@ -1197,8 +1218,11 @@ RTL changes
 REVISION reads 0x0000_0200 (MAJOR 2, MINOR 0), following the rule for a
 release that changes the base layers (interface description, section
 Releases). The change is a patch of dfe_apb that is applied after release
-1.2's patches. The model is unchanged, and the testbench's patch changes only
-the expected value of REVISION.
+1.2's patches. The model is unchanged. The testbench's patch changes the
+expected value of REVISION, and lets test revision stretch one pclk low
+phase by half a clk_dsp period with the APB idle: at 1.0 ns clk_dsp and pclk
+are exactly 5:1, so without it every pclk edge meets the same clk_dsp phase
+and the test's reads in both halves of the period cannot happen.
 
 No other RTL change is made. The grade's first placed tile met 1.0 ns in the
 layout flow's timing, so no pipeline stage is added, and the cycle behaviour

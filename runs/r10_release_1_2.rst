@@ -151,7 +151,10 @@ the 2.5 ns that the constraints leave those inputs. Hold arcs of paddr[2] to
 paddr[5], paddr[15] and psel fell by up to 34.1 ps at SS, pclk's minimum
 period rose by 4.5 ps, and every other arc moved by at most 2.9 ps (2.05 ps
 at SS and 2.85 ps at FF on prdata[13], a net that was not rerouted). Why
-arcs of nets that were not rerouted move was not traced.
+arcs of nets that were not rerouted move was not traced. (Runs R11: the
+2.85 ps at FF compared tables at other load points, 2.88 fF against 1.44 fF;
+compared at common points it is 1.00 ps. prdata[13]'s extracted capacitance
+fell from 0.4106 to 0.4076 fF with its wires unchanged.)
 
 The ring of release 1.1
 -----------------------
