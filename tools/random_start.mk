@@ -2,7 +2,9 @@
 # $(3), and every register and memory of module $(4) started from random values drawn from seed $(5),
 # with the plusargs $(6), in folder $(7). The folder's status file holds the simulator's exit status
 # and the run's seconds. The last line must be BENCH PASS; a run past RANDOM_START_TIMEOUT seconds
-# fails.
+# fails. The simulator names a two-state part that it found with the note "--two-state is a trial:
+# it runs at plain pace"; without a part, the note reads "--two-state is a trial in this release" and
+# the design starts from X, so a run without the first note fails.
 RANDOM_START_TIMEOUT := 600
 define run_random_start
 	mkdir -p $(7)
@@ -13,4 +15,6 @@ define run_random_start
 	test "$$(cut -d ' ' -f 1 $(7)/status)" = 0 \
 	  || { tail -30 $(7)/sim.log; echo "FAIL $(7): the simulator ended with status $$(cut -d ' ' -f 1 $(7)/status)"; exit 1; }
 	tail -1 $(7)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(7)/sim.log; echo "FAIL $(7): the last line is not BENCH PASS"; exit 1; }
+	grep -q '^poppy: note: --two-state is a trial: it runs at plain pace' $(7)/sim.log \
+	  || { grep '^poppy:' $(7)/sim.log; echo "FAIL $(7): the simulator found no module $(4) to start from random values"; exit 1; }
 endef
