@@ -163,7 +163,7 @@ check:
 # 900 MHz tile and the 1.0 GHz grade's tile side by side, then on release 1.1's top, release 1.2's
 # top and the grade's top side by side, whose checks of the levels read their tile's finished report
 # (a run of that tile would empty it), then the project's own checks on every release and the grade,
-# the bench runs from a random start and the hand-off views. Each step runs whatever the one before
+# the bench runs from a random start, the grade's bench runs with a drifting pclk and the hand-off views. Each step runs whatever the one before
 # it gave. signoff-verdict then gathers the verdicts in BUILD/signoff.txt and fails unless all five
 # are SIGNOFF PASS and every own check and the hand-off passed. Seen to fail: a log whose last line
 # is not SIGNOFF PASS.
@@ -181,7 +181,7 @@ signoff: all
 	for level in $(SIGNOFF_TOPS); do \
 	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(BUILD)/$$level/signoff.log 2>&1 || true; } & \
 	done; wait
-	$(MAKE) -k checks checks-dfe_top_r1_2 checks-dfe_top_1ghz check-random-start handoff handoff-dfe_top_1ghz \
+	$(MAKE) -k checks checks-dfe_top_r1_2 checks-dfe_top_1ghz check-random-start check-pclk-drift handoff handoff-dfe_top_1ghz \
 	  > $(BUILD)/checks.log 2>&1 \
 	  && echo "PASS own checks and hand-off" > $(BUILD)/checks.verdict \
 	  || echo "FAIL own checks or hand-off, see $(BUILD)/checks.log" > $(BUILD)/checks.verdict

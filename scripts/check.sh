@@ -3,8 +3,8 @@
 # the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan
 # checks, and sign-off's early run on both levels; then release 1.2's testbench, coverage and mutants on its
 # patched copies, and its early run on the patched RTL's netlist; then the 1.0 GHz grade's testbench, coverage
-# and mutants on its patched copies, its tile's flow through global placement with the same checks, and the
-# early run on the grade's placed tile and on its top's netlist
+# and mutants on its patched copies, its bench's runs with a drifting pclk, its tile's flow through global
+# placement with the same checks, and the early run on the grade's placed tile and on its top's netlist
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -46,6 +46,7 @@ step r1_2_synth make synth-dfe_top_r1_2
 step r1_2_early signoff run signoff/dfe_top_r1_2.toml --early build/dfe_top_r1_2/synth/dfe_top.v --out "$out/r1_2_early"
 step grade_source make source-dfe_top_1ghz
 step grade_function signoff run signoff/dfe_top_1ghz.toml --only lock,design,bench,coverage,mutants --out "$out/grade_function"
+step grade_pclk_drift make check-pclk-drift
 step grade_tile_design signoff run signoff/dfe_tile_1ghz.toml --only lock,design --out "$out/grade_tile_design"
 step grade_tile_flow make ci-dfe_tile_1ghz
 step grade_tile_early signoff run signoff/dfe_tile_1ghz.toml --early build/dfe_tile_1ghz/global/dfe_tile.def --out "$out/grade_tile_early"
