@@ -8,7 +8,9 @@ TOP1G_SPARE_DEFS := dfe_tile_1ghz:$(TILE1G_BUILD)/spares/dfe_tile.def dfe_top_1g
 # The ring from tile 0's carry flops: their bound to carry_out in the tile's constraints, seven
 # tiles, the top's share less its entry and 24 ps of setup must leave the clock tree's 40 ps target
 # for their skew to the ring register within the 973 ps that remain after uncertainty. Seen to fail:
-# make 1ghz-check-ring-budget RING_ARGS="--carry-flops 90".
+# make 1ghz-check-ring-budget RING_ARGS="--carry-flops 90". With the split named, the report must
+# give the ring register's clock to output as well: a copy of the grade's ring report without its
+# "budget register" line fails.
 TOP1G_CARRY_FLOPS := $(shell sed -n 's/^set carry_flops_to_output \([0-9.]*\)$$/\1/p' constraints/dfe_tile_1ghz_func.sdc)
 # the clock tree's target for the skew between tile 0's carry flops and the ring register, which
 # the flat skew check holds alone. Seen to fail: TOP1G_RING_SKEW_LIMIT=10.

@@ -32,7 +32,10 @@ with open(args.report) as report:
             sys.exit(f"FAIL check-ring-budget: unread line in {args.report}: {line.strip()}")
         items[match[1]] = (float(match[2]), float(match[3]) - args.tighten)
 
-missing = [name for name in TILES + SEGMENTS + ["top"] if name not in items]
+# the grade's split names the ring register's clock to output as a share of its own, which a report
+# for that split must give
+required = TILES + SEGMENTS + ["top"] + (["register"] if args.carry_flops is not None else [])
+missing = [name for name in required if name not in items]
 if missing:
     sys.exit(f"FAIL check-ring-budget: {args.report} lacks {', '.join(missing)}")
 
