@@ -782,9 +782,10 @@ R11).
      - At 1.0 ns clk_dsp and pclk are exactly 5:1, so a seed's pclk phase
        holds for the whole run and a run tests one crossing phase.
      - low
-     - Test revision's pclk stretch (GR15) only. The random-start runs
-       pass no seed to the bench, so they keep its phase too (GS1).
-     - open, see GS1
+     - Test revision's pclk stretch (GR15) in the grade's bench. After
+       release 2.0: the random-start runs give their seed to the bench, and
+       check-pclk-drift runs the grade's bench with a drifting pclk (GS1).
+     - check-pclk-drift, check-random-start
    * - GR12
      - The tile's sign-off held carry_in from 0 ps, where its constraints
        hold it from -20 ps.
@@ -822,8 +823,10 @@ hand-off and check scripts, the Makefile's sign-off target and the
 specification's section. The reading diffed the patched benches of release
 1.2 and the grade, ran the simulator on scratch copies of the grade's bench
 and RTL, and ran its own scripts on the DEFs and reports. It came after the
-clean-checkout run of the release had started, so its fixes are listed here
-and were not made in that release.
+clean-checkout run of the release had started, so its fixes were not made
+in that release. GS1, GS3 and GS6 were met after it by changes to the
+project's own checks, which leave the RTL, the model, the constraints, the
+layout scripts and sign-off's bench as they are in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -841,26 +844,32 @@ and were not made in that release.
        (10,952 edges), where release 1.2's run spreads over all ten.
        Sign-off's bench and the random-start runs all use seed 1's phase.
      - high
-     - Proposed: a pclk that drifts against clk_dsp in the grade's bench
-       patch (5.0045 ns, 199.8 MHz), in place of test revision's stretch.
-       With it, all twelve runs passed at seeds 1 to 4 on scratch copies
-       of the grade (48 of 48), with the phases spread. Not made in
-       release 2.0.
-     - open; the scratch runs only
+     - After release 2.0, an own check: check-pclk-drift runs every run of
+       the grade's bench on a copy whose pclk drifts against clk_dsp
+       (5.0045 ns, 199.8 MHz; its edges sweep the clk_dsp period every
+       1.1 us), at seeds 1 to 4, from reset in four states: 48 of 48
+       passed. check-random-start now gives its seed to the bench as well,
+       so its runs draw other pclk phases. Sign-off's bench, from the
+       locked bench and the grade's patch, still runs seed 1's phase.
+     - check-pclk-drift (fails with a copy that expects REVISION 0, and
+       refuses a period of 5.0 ns); check-random-start
    * - GS2
      - make signoff now runs both tiles, and then the three tops, side by
        side with 5 threads each, where the 900 MHz levels had run one at
        a time. Memory and time were not measured that way before.
      - medium
-     - None beyond the clean-checkout run, which measured them.
-     - runs R11, the clean-checkout run
+     - None beyond the clean-checkout run, which measured them: memory in
+       use peaked at 33.7 GB of 48 GB with a make check from another
+       checkout beside the three tops, 23.7 GB without it; 111 minutes.
+     - runs R11, run 12
    * - GS3
      - check-random-start passes with a module name that the simulator
        does not find, since it starts the design from X without notice.
      - low
-     - Proposed: require the simulator's note for the named module, and a
-       fault with a wrong name. Not made.
-     - open
+     - After release 2.0: a run fails without the simulator's note that
+       it found a two-state part.
+     - check-random-start (RANDOM_START_FAULT=module names a module that
+       the design lacks, and every run fails)
    * - GS4
      - The tile's constraints allow its setup at carry_in to grow to
        248 ps, while the top's bounds allow 45 ps for it. The path from
@@ -881,8 +890,10 @@ and were not made in that release.
      - check-ring-budget passes a report without the register's
        clock-to-output line.
      - low
-     - Proposed: require it with the second path's options. Not made.
-     - open
+     - After release 2.0: with the grade's split named, the report must
+       give the register's line.
+     - check-ring-budget on the grade (a copy of its report without that
+       line fails)
    * - GS7
      - The pclk stretch's guard looks at the APB when the stretch is asked
        for, not when it happens; a transfer starting in the same time step

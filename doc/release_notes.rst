@@ -2,6 +2,77 @@
 Allemande-DFE release notes
 ==============================
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.0 GHz speed grade of the macro: clk_dsp at 1.0 ns at
+SS, 0.63 V and 100 C, with every other requirement of release 1.2 unchanged.
+It drops in for release 1.2 on the chip. Release 2.0 is commit e49db6c. From a clean checkout of it, make signoff
+gave SIGNOFF PASS at all five levels (dfe_tile, dfe_tile_1ghz, dfe_top,
+dfe_top_r1_2 and dfe_top_1ghz) and passed every own check and both
+hand-offs, and the sign-off command's release run then passed at all five
+(runs R11, runs 12 and 13).
+
+The change
+----------
+
+- REVISION (0x003C) reads 0x0000_0200, MAJOR 2 and MINOR 0. It is the only
+  RTL change, a patch (grade/1ghz/rtl.patch) after release 1.2's patches.
+  Latency (12 and 13 cycles), the adaptation loop (6 cycles), the
+  coefficient timing, the FIFO's cycle rules and the throughput are those of
+  release 1.2, and the model is unchanged.
+- Both levels are synthesized and laid out again at 1.0 ns, as the levels
+  dfe_tile_1ghz and dfe_top_1ghz. The tile keeps release 1.1's outline and
+  pins at 57.9% utilization, the top keeps release 1.2's outline, pins and
+  pin order, and sign-off's frozen check holds both. The paths were closed
+  by Vt, sizing and placement; no register stage was added.
+- The ring budget is split again for the 973 ps that a 1.0 ns cycle leaves
+  (the specification, section 1.0 GHz speed grade), for the ring and for the
+  path from tile 0's carry flops, with the skew between those flops and the
+  ring register held to 40 ps.
+- Both levels carry spare groups as in release 1.1: 195 cells in the tile
+  and 273 in the top (doc/spares/dfe_tile_1ghz.txt and dfe_top_1ghz.txt).
+
+For the chip team
+-----------------
+
+- Outline, pins, pin order, ports, registers and behaviour are those of
+  release 1.2; the base layers and every mask differ.
+- Time the grade with its own views (make handoff-dfe_top_1ghz), which add a
+  typical Liberty view. Every arc differs from release 1.2's, by 34.5 ps at
+  SS and 17.1 ps at FF on the median, and by up to 148 ps on scan outputs
+  (the integration notes, section The 1.0 GHz grade).
+- clk_dsp's insertion is 299.8 to 324.5 ps at SS and 172.7 to 196.9 ps at
+  FF. The crossings and reset wires are bounded by 1000 ps, and a reset must
+  be low for 20 ns, 20 clk_dsp cycles.
+- Power on the workload is 103.0 mW for the top (95.6 mW in release 1.2),
+  and the static IR drop 1.382% on VDD and 1.425% on VSS of the 2% allowed.
+
+Known limitations
+-----------------
+
+Those of release 1.2 stand, with these:
+
+- Sign-off's bench of the grade tests the crossings between pclk and
+  clk_dsp at one phase a run, since the clocks are exactly 5:1 at 1.0 ns
+  (design review, GS1). In release 2.0's own checks too, check-random-start
+  passed no seed to the bench, did not see a module name that the simulator
+  does not find, and check-ring-budget accepted a report without the
+  register's line (GS3, GS6). The commits after release 2.0 add
+  check-pclk-drift, which runs the grade's bench with a pclk that drifts
+  against clk_dsp (48 of 48 runs pass), and mend the other two checks; they
+  change no RTL, model, constraint, layout script or bench file of the release.
+- The buffer for a scan input on a ring net (the top's hold repair beside
+  the ring) has not run on a layout, since no layout of the grade reaches
+  it, and it passes names with brackets unescaped (GS5).
+- The pclk stretch of test revision in the grade's bench checks the APB
+  when the stretch is asked for, not when it happens (GS7); its one use
+  has the APB idle.
+- The tile keeps 4.3 ps on its ring path in its own sign-off, against 8.4 ps
+  in release 1.1's tile; the top reads the grade's tiles at 75.8 to 80.0 ps
+  of their 84 ps.
+- SRAM timing and power are estimates, as in every release.
+
 Release 1.2
 ===========
 

@@ -50,6 +50,15 @@ R10   0555133  r1_2 top   sign-off, PASS        +11.7 (d)   0         +9.2      
 R10   e941a5d  dfe_tile   make signoff, PASS    +8.4        0         +6.2        -         0      2,998 die
 R10   e941a5d  dfe_top    make signoff, PASS    +11.7 (d)   0         +9.2        -         0      53,700 die
 R10   e941a5d  r1_2 top   make signoff, PASS    +11.7 (d)   0         +9.2        -         0      53,700 die
+R11   cf04886  tile 1g    ECO                   +4.5        0         +2.5        -         0      2,998 die
+R11   cf04886  top 1g     route                 +25.1       0         +8.9        -         0      53,700 die
+R11   tree     top 1g     clock tree, FAIL      -28.1 (d)   -28.1     -10.1       -         -      53,700 die
+R11   23fc72f  tile 1g    ECO                   +5.1        0         +4.0        -         0      2,998 die
+R11   23fc72f  top 1g     spares                +26.4       0         +9.2        -         0      53,700 die
+R11   1da9dc2  tile 1g    sign-off, PASS        +4.3        0         +6.4        -         0      2,998 die
+R11   1da9dc2  top 1g     sign-off, PASS        +26.7       0         +7.0        -         0      53,700 die
+R11   e49db6c  tile 1g    make signoff, PASS    +4.3        0         +6.4        -         0      2,998 die
+R11   e49db6c  top 1g     make signoff, PASS    +26.7       0         +7.0        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the
@@ -69,4 +78,6 @@ r03_top_layout.rst (R03), r04_tile_placement.rst (R04),
 r05_top_placement.rst (R05), r06_budgets_and_signoff.rst (R06),
 r07_ring_budget.rst (R07), r08_eco_and_release.rst (R08),
 r09_release_1_1.rst (R09), r10_release_1_2.rst (R10; level dfe_top_r1_2 as
-"r1_2 top"). Failed runs are described in their records.
+"r1_2 top"), r11_grade_1ghz.rst (R11; levels dfe_tile_1ghz and dfe_top_1ghz
+as "tile 1g" and "top 1g", timed at 1.0 ns). Failed runs are described in
+their records.

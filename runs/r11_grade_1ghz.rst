@@ -52,6 +52,20 @@ run   commit       scope                                               result
                                                                        runs/signoff.csv gains both rows
 11    a6e4aaf      the grade's own checks (checks-dfe_top_1ghz)        every check passed; each was seen to
                    with the skew term checked alone                    fail on a bad input (below)
+12    e49db6c      make signoff from a clean checkout, with an empty   SIGNOFF PASS at dfe_tile (29 passed),
+                   build folder and HOME, 111 minutes                  dfe_tile_1ghz (28), dfe_top,
+                                                                       dfe_top_r1_2 and dfe_top_1ghz (31
+                                                                       each); every own check and both
+                                                                       hand-offs passed; figures equal runs
+                                                                       10 and 11
+13    e49db6c      signoff run --release at all five levels on run     SIGNOFF PASS at all five, with the
+                   12's build: the two tiles side by side, then the    same counts as run 12; 21 minutes for
+                   three tops                                          the tiles, 39 for the tops
+14    fe9024c      after release 2.0: check-pclk-drift, the random-    check-pclk-drift 48 of 48; random
+                   start runs with their seed given to the bench and   start 72 of 72; each seen to fail
+                   its module required, check-ring-budget requiring    (below); make check from an emptied
+                   the register's line, in the tree; make check from   environment 20 of 20 steps passed
+                   a clean checkout
 ====  ===========  ==================================================  ========================================
 
 The ring
@@ -128,3 +142,29 @@ without the sign-off reports, FLAT_MARGIN=100, SKEW_LIMIT=10 and
 TOP1G_RING_SKEW_LIMIT=10, RING_ARGS=--tighten 10 and a carry-flop bound of
 90 ps, a spare list with one site moved, and release 1.2's layout list with
 one hash changed.
+
+The release runs and after
+--------------------------
+
+Run 12 built every level, ran the two tiles' sign-off side by side (21 and
+23 minutes), then the three tops' (41, 45 and 43 minutes for dfe_top,
+dfe_top_r1_2 and dfe_top_1ghz), then the own checks and hand-offs, in 111
+minutes in all. Memory in use, sampled every 20 s, peaked
+at 33.7 GB of 48 GB while the three tops ran beside a run of make check
+from another clean checkout, and at 23.7 GB once that had ended (design
+review, GS2).
+
+Run 14 met rows GS1, GS3 and GS6 of the design review in the project's own
+checks; no RTL, model, constraint, layout script, sign-off configuration or bench file
+changed, so run 12's layouts and sign-off stand for it. check-pclk-drift runs
+each of the grade's twelve bench runs at seeds 1 to 4 on a copy of the bench
+whose pclk is 5.0045 ns: its edges move 4.5 ps against clk_dsp each pclk
+cycle and sweep the 1.0 ns period every 222 cycles. All 48 passed, in 20 s
+with four at a time. It failed with a copy that expects REVISION 0 (the four
+runs of test registers+...+revision) and refused a period of 5.0 ns. The
+random-start runs now give their seed to the bench, so that each draws its
+own traffic and pclk phase, and passed 72 of 72; with a module name that the
+design lacks, all 12 runs of the grade at one seed failed, where they had
+passed from X. check-ring-budget, given the grade's split, now fails on a
+copy of run 12's ring report without its register line, which it had
+passed.

@@ -7,17 +7,60 @@ reliability to the LDPC decoder. Sign-sign LMS adapts the FFE taps, the DFE tap 
 amplitude reference A. The block is a hard macro on ASAP7 for 900 MHz at the SS corner, built as
 eight copies of one hardened tile (dfe_tile, seven lanes each) and a top level (dfe_top) with the
 speculation ring, the adaptation loop, a 256-word output FIFO, a capture buffer and the APB
-registers, on nine 256x64 SRAMs.
+registers, on nine 256x64 SRAMs. Release 2.0 is its 1.0 GHz speed grade (levels dfe_tile_1ghz and
+dfe_top_1ghz), a drop-in for release 1.2 with the same outline, pins and interface.
 
 ![routed top](doc/images/dfe_top.png)
 
 The routed top (`make picture-dfe_top`): tiles 0 to 3 in the south row, the mirrored tiles 4 to 7 above them, the capture
 macros at the west end and the FIFO macros at the east end.
 
+![routed top of the 1.0 GHz grade](doc/images/dfe_top_1ghz.png)
+
+The 1.0 GHz grade's routed top with its spares (`make picture-dfe_top_1ghz`), in release 1.2's outline
+and pins; its placed tile is `doc/images/dfe_tile_1ghz.png` (`make picture-dfe_tile_1ghz`).
+
 RTL freeze: the RTL and the reference model are frozen as they stand at commit 511a3c2, and
 `rtl/freeze.sha256` holds their hashes. `make check` fails when a frozen file changes or a file is
 added. A later RTL change updates that list in the same commit, and its message names the report,
 review finding or failing test that calls for it.
+
+**Release 2.0 is commit e49db6c**, the 1.0 GHz speed grade: the levels `dfe_tile_1ghz` and
+`dfe_top_1ghz`, a drop-in for release 1.2 with clk_dsp at 1.0 ns at SS (the specification, section
+1.0 GHz speed grade; the integration notes, section The 1.0 GHz grade). Its only RTL change is
+REVISION 2.0 (0x0000_0200), a patch in `grade/1ghz` that make applies after release 1.2's to
+copies; both levels are synthesized and laid out again at 1.0 ns, the tile in release 1.1's
+outline and the top in release 1.2's outline, pins and pin order, which sign-off's frozen check
+holds. rtl/, tb/, eco/r1_2 and the flows of releases 1.0 to 1.2 stay as they are. From a clean
+checkout of it, `make signoff` rebuilt releases 1.0, 1.1 and 1.2 and the grade, gave SIGNOFF PASS
+at all five levels and passed every own check and both hand-offs; the sign-off command's release
+run (`signoff run --release`) then passed at all five levels, the two tiles' runs first and the
+three tops' after them (runs R11, runs 12 and 13). The commits after it add `check-pclk-drift`,
+give the random-start runs their seed and hold check-random-start and check-ring-budget to
+stricter reads (design review, GS1, GS3 and GS6), and set the flow's locations in CI; they change
+no RTL, model, constraint, layout script, sign-off configuration or bench file of the release. From that run's
+build/signoff.txt and the release runs' verdicts, in part:
+
+```
+dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+dfe_tile_1ghz: SIGNOFF PASS dfe_tile_1ghz: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_1ghz: SIGNOFF PASS dfe_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+PASS check-base-layout: the rebuilt base equals release 1.0 in 3 files, release 1.1 its own layout in 3 files and release 1.2 in 2 files
+PASS check-flat-skew: clk_dsp skew within 100 ps at SS FF, the ring's skew term within 40 ps
+PASS check-ring-budget: every tile and the top's share within budget, top 122.8 of 181 ps; from tile 0's carry flops 804.6 of 973 ps
+PASS checks-dfe_top_1ghz: the own checks of the 1.0 GHz grade
+PASS check-random-start: 72 runs from a random start state
+PASS handoff-dfe_top_1ghz: the pin table equals release 1.2's in all 680 pins
+PASS check-handoff-timing: 7782 arc edges at 0 ps and 31128 at the table points nearest the block's slews and loads, at SS TT FF, none more than 1 ps optimistic
+PASS own checks and hand-off
+release dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+release dfe_tile_1ghz: SIGNOFF PASS dfe_tile_1ghz: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+release dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_1ghz: SIGNOFF PASS dfe_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+```
 
 **Release 1.2 is commit e941a5d.** It adds the REVISION register (0x003C, reading 0x0000_0102)
 by a metal-only ECO on release 1.1's routed and filled top, with 24 of its spare cells (the
@@ -88,6 +131,39 @@ stages of the flow (`make fill-dfe_top` for the top, `make eco-dfe_tile` for the
 `make check-base-layout` holds to release 1.0's own DEFs and netlist. Release 1.1's layouts are the
 `spares-dfe_tile` and `patch-dfe_top` stages, held to release 1.1's own by the same check. The
 release notes are in `doc/release_notes.rst`.
+
+## The two grades
+
+Release 1.2 at 900 MHz and release 2.0, the 1.0 GHz grade, side by side. Release 1.2's figures are
+from runs R10, run 14, at e941a5d; release 2.0's from runs R11, run 12, at e49db6c. Timing is
+sign-off's, at SS for setup and FF for hold, with 5% OCV.
+
+| target | specification | release 1.2, 900 MHz | release 2.0, 1.0 GHz |
+|---|---|---|---|
+| clk_dsp period at SS | 1.111 ns; 1.0 ns for the grade | met | met |
+| setup at SS, tile | met | +8.4 ps (ring, 79.6 of 88 ps) | +4.3 ps (ring from carry_in to carry_out) |
+| setup at SS, top | met | +11.7 ps (bound to tile 0) | +26.7 ps |
+| hold at FF | met | tile +6.2 ps, top +9.2 ps | tile +6.4 ps, top +7.0 ps |
+| flat timing, func | met | setup +64.5 ps, hold +6.0 ps | setup +21.9 ps, hold +6.6 ps |
+| skew within clk_dsp, flat | at most 100 ps | 32.5 ps SS, 24.3 ps FF | 24.7 ps SS, 24.2 ps FF |
+| ring, the top's share | 200 ps; 181 ps for the grade | 128.8 ps | 122.8 ps (return 72.1 of 110 ps) |
+| ring, tiles in the top's view | 88 ps; 84 ps | 77.4 to 83.6 ps | 75.8 to 80.0 ps |
+| skew, tile 0's carry flops to ring register | (grade) 40 ps | - | 34.0 ps SS, 17.4 ps FF |
+| latency, FIFO empty | at most 17 cycles | 13 | 13 |
+| error sign to coefficient in use | at most 10 cycles | 6 | 6 |
+| throughput | 56 symbols a valid cycle, bit-exact | 56, bit-exact | 56, bit-exact |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | 1.155% VDD, 1.208% VSS | 1.382% VDD, 1.425% VSS (tile 0.247%, top 1.178%) |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.0% | tile 5.1%, top 12.5% |
+| power, workload | - | top 95.6 mW | top 103.0 mW |
+| tile utilization, outline | 58%, near square | 57.9% at sizing, 54.70 x 54.81 um | the same outline, 57.9% at sizing |
+| top outline, pins | the grade keeps release 1.2's | 336.5 x 159.6 um, 678 pins | release 1.2's, by sign-off's frozen check |
+| REVISION | MAJOR.MINOR | 0x0000_0102 | 0x0000_0200 |
+| hand-off views | none more optimistic than the block | SS, FF; within 1 ps | SS, TT, FF; within 0.2 ps |
+| cells synthesized | tile about 10,000, top about 14,000 | tile 10,045, top 14,034 | tile 10,025, top 14,365 |
+| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12 and 13, e49db6c) |
+
+Release 1.2 is rebuilt by `make gds-dfe_top_r1_2` and its views by `make handoff`; release 2.0 by
+`make gds-dfe_top_1ghz` and `make handoff-dfe_top_1ghz`. `make signoff` builds and judges both.
 
 ## Targets and results
 
@@ -166,7 +242,7 @@ differs from 1.0, the 1.0 figure follows in parentheses.
 - `doc/interface.rst`: ports, registers, resets and the outcome wherever requests meet.
 - `doc/integration.rst`: the hard macro's views, pins, supply, clocks, resets, scan and timing models.
 - `doc/design_review.rst`: the review of the plan and of the design as built.
-- `doc/release_notes.rst`: what releases 1.0, 1.1 and 1.2 contain, their figures and known limitations.
+- `doc/release_notes.rst`: what releases 1.0, 1.1, 1.2 and 2.0 contain, their figures and known limitations.
 - `doc/spares/`: each level's spare cells with their sites (generated by `scripts/spare_list.py`).
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tb/README.rst`: what each testbench run checks.
@@ -184,7 +260,7 @@ from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is k
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, the early sign-off run of both levels, and for release 1.2 the patched copies, their bench, coverage and mutants, their synthesis and its early sign-off run |
+| `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, the early sign-off run of both levels, for release 1.2 the patched copies, their bench, coverage and mutants, their synthesis and its early sign-off run, and the same for the 1.0 GHz grade with its bench's runs with a drifting pclk and its tile's flow through global placement |
 | `make all` | every result from the committed files: the release 1.0 base of both levels (the tile through its ECO stage, the top from the 1.0 RTL through fill), the tile's spares, GDS and views, the top's patch with its spares and GDS, and the pictures |
 | `make patch-dfe_top`, `make spares-dfe_tile` | release 1.1's ECO of a level on its 1.0 base |
 | `make check-base-rtl`, `make check-base-layout` | the 1.0 RTL copies against the 1.0 freeze list, and the rebuilt 1.0 base and release 1.1 against their own DEFs and netlists |
@@ -192,7 +268,12 @@ from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is k
 | `make checks-dfe_top_r1_2` | the own checks on release 1.2, with its spare use, the ECO guards' planted faults and the masks XOR against release 1.1 |
 | `make spare-lists`, `make check-spare-lists` | write the spare lists in `doc/spares/` from the layouts, or hold the committed lists to them |
 | `make ntaps-sweep` | the tile's trial synthesis at NTAPS 5 to 9 |
-| `make signoff` | the whole sign-off: every level rebuilt to GDS, the sign-off command on the tile, the top and release 1.2's top, the project's own checks and the hand-off views; it fails unless all three verdicts are SIGNOFF PASS and every check passed |
+| `make signoff` | the whole sign-off: every level rebuilt to GDS, the sign-off command on both tiles side by side and then on the three tops (release 1.1, release 1.2 and the 1.0 GHz grade), the project's own checks on every release and the grade, the bench runs from random start states, the grade's bench runs with a drifting pclk (added after release 2.0) and both grades' hand-off views; it fails unless all five verdicts are SIGNOFF PASS and every check passed |
+| `make gds-dfe_top_1ghz` | the 1.0 GHz grade: its patched copies, the tile and the top laid out again at 1.0 ns with spares, and their GDS |
+| `make checks-dfe_top_1ghz` | the own checks on the grade, with the ring's path from tile 0's carry flops and the skew term between those flops and the ring register |
+| `make handoff-dfe_top_1ghz` | the grade's hand-off views in `build/dfe_top_1ghz/handoff`, with a typical Liberty view, the pin table held to release 1.2's, and their timing check at SS, TT and FF |
+| `make check-random-start` | every bench run of release 1.2 and the grade from three random start states of the design, each seed also the bench's |
+| `make check-pclk-drift` | every run of the grade's bench at four seeds with pclk at 5.0045 ns, so that its edges sweep the clk_dsp period |
 | `make signoff-dfe_tile` | the whole sign-off run of the tile |
 | `make eco-dfe_tile`, `make fill-dfe_top` | a level's release 1.0 layout |
 | `make checks` | the project's own checks: the rebuilt 1.0 base, scan shift through every chain, the four-state reset simulation, SLVT share and outlines, the IR budget of both levels, flat timing, flat clock skew, the ring budget and the spare lists |
