@@ -10,8 +10,9 @@ SS, 0.63 V and 100 C, with every other requirement of release 1.2 unchanged.
 It drops in for release 1.2 on the chip. Release 2.0 is commit e49db6c. From a clean checkout of it, make signoff
 gave SIGNOFF PASS at all five levels (dfe_tile, dfe_tile_1ghz, dfe_top,
 dfe_top_r1_2 and dfe_top_1ghz) and passed every own check and both
-hand-offs, and the sign-off command's release run then passed at all five
-(runs R11, runs 12 and 13).
+hand-offs, and the sign-off command's release run then passed at all five,
+tiles side by side and then tops, and again one level at a time (runs R11,
+runs 12, 13 and 15).
 
 The change
 ----------

@@ -66,6 +66,9 @@ run   commit       scope                                               result
                    its module required, check-ring-budget requiring    (below); make check from an emptied
                    the register's line, in the tree; make check from   environment 20 of 20 steps passed
                    a clean checkout
+15    e49db6c      signoff run --release again on run 12's build, one  SIGNOFF PASS at all five, with the
+                   level at a time (dfe_tile, dfe_tile_1ghz, dfe_top,  same counts; 8 and 10 minutes for the
+                   dfe_top_r1_2, dfe_top_1ghz), 14 threads each        tiles, 14 to 17 for the tops
 ====  ===========  ==================================================  ========================================
 
 The ring
@@ -152,7 +155,12 @@ dfe_top_r1_2 and dfe_top_1ghz), then the own checks and hand-offs, in 111
 minutes in all. Memory in use, sampled every 20 s, peaked
 at 33.7 GB of 48 GB while the three tops ran beside a run of make check
 from another clean checkout, and at 23.7 GB once that had ended (design
-review, GS2).
+review, GS2). Its figures equal the rows that run 10 wrote to runs/signoff.csv
+with --record on the same layouts, and sign-off's record check held them
+within 2% at both grade levels, so the rows were not written again. Run 15
+repeated the release runs one level at a time, since run 13 ran the tiles
+and then the tops side by side; each tile's run came before its tops' in
+both.
 
 Run 14 met rows GS1, GS3 and GS6 of the design review in the project's own
 checks; no RTL, model, constraint, layout script, sign-off configuration or bench file

@@ -35,7 +35,8 @@ holds. rtl/, tb/, eco/r1_2 and the flows of releases 1.0 to 1.2 stay as they are
 checkout of it, `make signoff` rebuilt releases 1.0, 1.1 and 1.2 and the grade, gave SIGNOFF PASS
 at all five levels and passed every own check and both hand-offs; the sign-off command's release
 run (`signoff run --release`) then passed at all five levels, the two tiles' runs first and the
-three tops' after them (runs R11, runs 12 and 13). The commits after it add `check-pclk-drift`,
+three tops' after them (runs R11, runs 12 and 13), and again with one level at a time, each tile's
+run before its tops' (run 15). The commits after it add `check-pclk-drift`,
 give the random-start runs their seed and hold check-random-start and check-ring-budget to
 stricter reads (design review, GS1, GS3 and GS6), and set the flow's locations in CI; they change
 no RTL, model, constraint, layout script, sign-off configuration or bench file of the release. From that run's
@@ -160,7 +161,7 @@ sign-off's, at SS for setup and FF for hold, with 5% OCV.
 | REVISION | MAJOR.MINOR | 0x0000_0102 | 0x0000_0200 |
 | hand-off views | none more optimistic than the block | SS, FF; within 1 ps | SS, TT, FF; within 0.2 ps |
 | cells synthesized | tile about 10,000, top about 14,000 | tile 10,045, top 14,034 | tile 10,025, top 14,365 |
-| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12 and 13, e49db6c) |
+| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) |
 
 Release 1.2 is rebuilt by `make gds-dfe_top_r1_2` and its views by `make handoff`; release 2.0 by
 `make gds-dfe_top_1ghz` and `make handoff-dfe_top_1ghz`. `make signoff` builds and judges both.
