@@ -19,6 +19,7 @@ include flow/dfe_tile.mk
 -include flow/dfe_top_r1_2.mk
 -include flow/dfe_tile_1ghz.mk
 -include flow/dfe_top_1ghz.mk
+-include flow/dfe_top_r3_0.mk
 
 # content stamps
 # Each stage of a level has a folder BUILD/LEVEL/STAGE. inputs.sha256 hashes what the stage reads

@@ -1,0 +1,28 @@
+set stage clock
+set previous_stage place
+source flow/dfe_top_r3_0/setup.tcl
+source flow/dfe_top_r3_0/reports.tcl
+
+# clock tree
+# the platform's clock wire values are far above those of the M4 to M7 that the tree uses
+set_wire_rc -clock -layer M5
+build_clock_tree 30
+set_propagated_clock [all_clocks]
+
+# port budgets move to the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# timing repair; the setup repair's new buffers get their slew and load limits mended before hold
+estimate_parasitics -placement
+repair_timing -setup
+repair_design
+repair_hold_beside_ring 10
+detailed_placement
+check_placement
+
+write_db $build_dir/clock/$top.odb
+write_def $build_dir/clock/$top.def
+estimate_parasitics -placement
+stage_reports clock
