@@ -149,10 +149,14 @@ check-flat-timing: $(TOP_NETLIST) $(TILE_CHECK_NETLIST) scripts/flat_timing.tcl 
 # tile, with each one's parasitics, at SS and FF, each in a session of its own: the spread of the
 # clock's arrivals over every register and SRAM is held to SKEW_LIMIT, and with RING_SKEW_LIMIT set, the
 # skew term of the ring's path from tile 0's carry flops to the ring register to that. Seen to fail:
-# SKEW_LIMIT=10, RING_SKEW_LIMIT=10.
+# SKEW_LIMIT=10, RING_SKEW_LIMIT=10. With SRAM_REFERENCE_DIR, the skew folder of a reference layout's
+# check, each SRAM's clock arrival is compared with that layout's at the same corner, and at FF the
+# latest offset is held to SRAM_OFFSET_LIMIT. Seen to fail: SRAM_OFFSET_LIMIT=-30.
 SKEW_CORNERS := SS FF
 SKEW_LIMIT := 100
 RING_SKEW_LIMIT :=
+SRAM_REFERENCE_DIR :=
+SRAM_OFFSET_LIMIT :=
 .PHONY: check-flat-skew
 check-flat-skew: $(TOP_NETLIST) $(TILE_CHECK_NETLIST) scripts/flat_skew.tcl $(TOP_CHECK_SDC)_func.sdc \
   flow/common.tcl $(TOP_CHECK_LIBRARIES)
@@ -162,6 +166,8 @@ check-flat-skew: $(TOP_NETLIST) $(TILE_CHECK_NETLIST) scripts/flat_skew.tcl $(TO
 	mkdir -p $(CHECKS)/skew
 	for corner in $(SKEW_CORNERS); do \
 	  { CORNER=$$corner LIMIT=$(SKEW_LIMIT) RING_SKEW_LIMIT=$(RING_SKEW_LIMIT) SRAM_LIB=$(SRAM_LIB) \
+	      SRAM_REFERENCE=$(if $(SRAM_REFERENCE_DIR),$(SRAM_REFERENCE_DIR)/$$corner.rpt) \
+	      SRAM_OFFSET_LIMIT=$$(test $$corner != FF || echo $(SRAM_OFFSET_LIMIT)) \
 	      SDC=$(TOP_CHECK_SDC)_func.sdc LIBRARIES=$(TOP_CHECK_LIBRARIES) \
 	      TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_CHECK_DIR)/dfe_top.spef \
 	      TILE_NETLIST=$(TILE_CHECK_NETLIST) TILE_SPEF=$(TILE_CHECK_DIR)/dfe_tile.spef \
@@ -169,13 +175,13 @@ check-flat-skew: $(TOP_NETLIST) $(TILE_CHECK_NETLIST) scripts/flat_skew.tcl $(TO
 	      > $(CHECKS)/skew/$$corner.log 2>&1 && echo 0 > $(CHECKS)/skew/$$corner.status || echo $$? > $(CHECKS)/skew/$$corner.status; } & \
 	done; wait
 	for corner in $(SKEW_CORNERS); do \
-	  grep -h -e '^skew' -e '^ring skew' -e '^insertion' -e '^  ' $(CHECKS)/skew/$$corner.rpt 2>/dev/null || true; \
+	  grep -h -e '^skew' -e '^ring skew' -e '^insertion' -e '^sram offset' -e '^  ' $(CHECKS)/skew/$$corner.rpt 2>/dev/null || true; \
 	done | tee $(CHECKS)/skew/summary.txt
 	for corner in $(SKEW_CORNERS); do \
 	  test "$$(cat $(CHECKS)/skew/$$corner.status)" = 0 || { grep -h '^Error' $(CHECKS)/skew/$$corner.log; echo "FAIL $$corner"; }; \
 	done | tee $(CHECKS)/skew/failed.txt
 	test ! -s $(CHECKS)/skew/failed.txt || { echo "FAIL check-flat-skew"; exit 1; }
-	echo "PASS check-flat-skew: clk_dsp skew within $(SKEW_LIMIT) ps at $(SKEW_CORNERS)$(if $(RING_SKEW_LIMIT),$(comma) the ring's skew term within $(RING_SKEW_LIMIT) ps)"
+	echo "PASS check-flat-skew: clk_dsp skew within $(SKEW_LIMIT) ps at $(SKEW_CORNERS)$(if $(RING_SKEW_LIMIT),$(comma) the ring's skew term within $(RING_SKEW_LIMIT) ps)$(if $(SRAM_OFFSET_LIMIT),$(comma) each SRAM's clock at most $(SRAM_OFFSET_LIMIT) ps later at FF than in $(SRAM_REFERENCE_DIR))"
 
 # the ring's shares in the top's last stage against the ring budget of the specification: each
 # tile's carry arc in the top's view and the top's share by segment, and with RING_BUDGET_ARGS

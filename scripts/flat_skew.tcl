@@ -8,6 +8,9 @@
 # constraints and LIBRARIES the top's library setup. With RING_SKEW_LIMIT set, the line "ring skew
 # CORNER PS" gives the latest arrival at tile 0's carry flops less the earliest at the ring register,
 # the skew term of the ring's path from those flops, and a term over that limit ends the run too.
+# Each SRAM's arrival is given as "sram CORNER NAME PS". With SRAM_REFERENCE, another layout's report
+# at the same corner, "sram offset" lines give each SRAM's arrival less the reference's, and with
+# SRAM_OFFSET_LIMIT a latest offset over that limit, or an SRAM missing on either side, ends the run.
 source flow/common.tcl
 source $::env(LIBRARIES)
 set corner $::env(CORNER)
@@ -77,6 +80,34 @@ dict for {group times} $groups {
     puts $report [format "  %-8s %5d sinks, insertion %.1f to %.1f ps, mean %.1f ps" $group [llength $times] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
 }
+foreach name [lsort [lmap sram $srams { get_full_name $sram }]] {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $name/clk] vertices] 0] rise max]
+    set sram_arrival($name) [expr {[$path arrival] * 1e12}]
+    puts $report [format "sram %s %s %.1f" $corner $name $sram_arrival($name)]
+}
+
+# each SRAM's clock against a reference layout's, from that layout's report at this corner
+if {[info exists ::env(SRAM_REFERENCE)] && $::env(SRAM_REFERENCE) ne ""} {
+    set reference {}
+    set file [open $::env(SRAM_REFERENCE)]
+    foreach line [split [read $file] \n] {
+        if {[regexp "^sram $corner (\\S+) (-?\[0-9.\]+)\$" $line -> name time]} { dict set reference $name $time }
+    }
+    close $file
+    set offsets {}
+    foreach name [lsort [array names sram_arrival]] {
+        if {![dict exists $reference $name]} { error "no arrival of $name at $corner in $::env(SRAM_REFERENCE)" }
+        set offset [expr {$sram_arrival($name) - [dict get $reference $name]}]
+        lappend offsets $offset
+        puts $report [format "sram offset %s %s %.1f (reference %.1f ps)" $corner $name $offset [dict get $reference $name]]
+    }
+    if {[dict size $reference] != [array size sram_arrival]} {
+        error "[dict size $reference] SRAMs in the reference at $corner, [array size sram_arrival] here"
+    }
+    set sram_offset [tcl::mathfunc::max {*}$offsets]
+    puts $report [format "sram offset %s max %.1f" $corner $sram_offset]
+}
+
 puts $report "\nthe timer's own skew report, which also counts each clock gate's enable check against its clock"
 puts $report "pin, early by design"
 close $report
@@ -106,6 +137,11 @@ if {[info exists ::env(RING_SKEW_LIMIT)] && $::env(RING_SKEW_LIMIT) ne ""} {
 }
 report_clock_skew -digits 1 >> $::env(REPORT)
 if {$skew > $limit} { error [format "clk_dsp skew %.1f ps at %s is over %s ps" $skew $corner $limit] }
+if {[info exists sram_offset] && [info exists ::env(SRAM_OFFSET_LIMIT)] && $::env(SRAM_OFFSET_LIMIT) ne ""
+    && $sram_offset > $::env(SRAM_OFFSET_LIMIT)} {
+    error [format "an SRAM's clock comes %.1f ps later at %s than in the reference, over %s ps" $sram_offset $corner \
+        $::env(SRAM_OFFSET_LIMIT)]
+}
 if {[info exists ring_skew] && $ring_skew > $::env(RING_SKEW_LIMIT)} {
     error [format "the ring's skew term %.1f ps at %s is over %s ps" $ring_skew $corner $::env(RING_SKEW_LIMIT)]
 }
