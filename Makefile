@@ -208,6 +208,7 @@ ntaps-sweep:
 -include flow/checks.mk
 -include flow/bench.mk
 -include flow/checks_1ghz.mk
+-include flow/checks_r3_0.mk
 -include flow/handoff_1ghz.mk
 
 # the output FIFO's bookkeeping alone (slot queue, free map and control), for its cell count:

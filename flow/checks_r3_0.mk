@@ -1,0 +1,76 @@
+# power of a top level's sign-off run by part, by class of the top's own cells and by module, with
+# the parts held to sign-off's power_mw, into BUILD/r3_0_power. Release 3.0's top must have one
+# clock gate in front of each of its nine SRAMs, release 2.0's none.
+# Seen to fail on a copy of the report: POWER_FAULT=column drops the leakage column, row the tiles'
+# rows, line makes one power unreadable, cell gives a logic cell an unknown name, total moves
+# power_mw by 0.05 mW and file removes the instance table. POWER_GATES=9 fails on release 2.0.
+POWER_LEVEL := dfe_top_r3_0
+POWER_FAULT :=
+POWER_GATES := $(if $(filter dfe_top_r3_0,$(POWER_LEVEL)),9,0)
+POWER_SOURCE := build/signoff/$(POWER_LEVEL)
+POWER_COPY := $(BUILD)/r3_0_power_fault/$(POWER_LEVEL)
+POWER_OUT := $(BUILD)/r3_0_power/$(POWER_LEVEL)$(if $(POWER_FAULT),_$(POWER_FAULT)).txt
+
+power_fault_table = $(POWER_SOURCE)/power/instances.tsv > $(POWER_COPY)/power/instances.tsv
+power_fault_column = awk -F '\t' -v OFS='\t' '{ print $$1, $$2, $$3, $$4, $$6 }' $(power_fault_table)
+power_fault_row = awk -F '\t' '$$2 != "dfe_tile"' $(power_fault_table)
+power_fault_line = awk -F '\t' -v OFS='\t' 'NR == 2 { $$3 = "unknown" } { print }' $(power_fault_table)
+power_fault_cell = sed -i 's/\bOA332x1_ASAP7_75t_L\b/QA332x1_ASAP7_75t_L/' $(POWER_COPY)/power/instances.tsv \
+  $(POWER_COPY)/layout/final.v
+power_fault_total = python3 -c 'import json, sys; path = sys.argv[1]; report = json.load(open(path)); \
+  report["figures"]["power_mw"] += 0.05; json.dump(report, open(path, "w"))' $(POWER_COPY)/report.json
+power_fault_file = rm $(POWER_COPY)/power/instances.tsv
+
+.PHONY: check-power-breakdown
+check-power-breakdown: scripts/power_breakdown.py
+	mkdir -p $(dir $(POWER_OUT))
+	$(if $(POWER_FAULT),$(call power_fault_copy))
+	python3 scripts/power_breakdown.py $(POWER_LEVEL) --expect-gates $(POWER_GATES) \
+	  --report-dir $(if $(POWER_FAULT),$(POWER_COPY),$(POWER_SOURCE)) | tee $(POWER_OUT)
+
+define power_fault_copy
+rm -rf $(POWER_COPY)
+mkdir -p $(POWER_COPY)/power $(POWER_COPY)/activity $(POWER_COPY)/layout
+cp $(POWER_SOURCE)/report.json $(POWER_COPY)/
+cp $(POWER_SOURCE)/power/instances.tsv $(POWER_SOURCE)/power/macro*.lib $(POWER_COPY)/power/
+cp $(POWER_SOURCE)/activity/activity.tcl $(POWER_COPY)/activity/
+cp $(POWER_SOURCE)/layout/final.v $(POWER_COPY)/layout/
+$(or $(power_fault_$(POWER_FAULT)),echo "FAIL POWER_FAULT=$(POWER_FAULT) is not a fault of this check"; exit 1)
+endef
+
+# Release 3.0's own checks: those of the grade again on release 3.0's top, its patched RTL and its
+# constraints, with their results in BUILD/checks_r3_0. Its tile is release 2.0's, which the grade's
+# checks hold. The flat skew check also compares each SRAM's clock with release 2.0's at the same
+# corner, from the grade's own skew reports, and holds it to at most 20 ps later at FF.
+R30_CHECKS := check-scan-dfe_top check-four-state check-slvt check-ir check-flat-timing check-flat-skew \
+  check-ring-budget check-spare-lists
+R30_SPARE_DEFS := dfe_top_r3_0:$(R30_BUILD)/spares/dfe_top.def
+R30_SRAM_OFFSET_LIMIT := 20
+R30_CHECK_VARIABLES := CHECKS=$(BUILD)/checks_r3_0 TOP_CHECK_DIR=$(R30_BUILD)/spares TOP_CHECK_STAGE=spares \
+  TOP_CHECK_VIEWS=$(R30_BUILD)/views TOP_CHECK_SDC=constraints/dfe_top_r3_0 \
+  TILE_CHECK_DIR=$(TILE1G_BUILD)/spares TILE_CHECK_RECORD=$(TILE1G_BUILD)/floorplan/figures.json \
+  FOUR_STATE_RTL="$(dfe_top_r3_0_RTL)" IR_TILE_REPORT=build/signoff/dfe_tile_1ghz/report.json \
+  IR_TOP_REPORT=build/signoff/dfe_top_r3_0/report.json RING_BUDGET_ARGS="$(TOP1G_RING_ARGS)" \
+  SPARE_DEFS="$(R30_SPARE_DEFS)" RING_SKEW_LIMIT=$(TOP1G_RING_SKEW_LIMIT) \
+  SRAM_REFERENCE_DIR=$(BUILD)/checks_1ghz/skew SRAM_OFFSET_LIMIT=$(R30_SRAM_OFFSET_LIMIT)
+
+# the grade's skew reports are the reference, so its skew check runs first where they are missing
+.PHONY: checks-dfe_top_r3_0
+checks-dfe_top_r3_0: $(R30_BUILD)/spares/outputs.sha256 $(R30_BUILD)/gds/outputs.sha256 $(R30_SOURCE)/outputs.sha256
+	test -e $(BUILD)/checks_1ghz/skew/FF.rpt || $(MAKE) --no-print-directory 1ghz-check-flat-skew
+	$(MAKE) --no-print-directory $(R30_CHECK_VARIABLES) $(R30_CHECKS)
+	$(MAKE) --no-print-directory check-power-breakdown
+	echo "PASS checks-dfe_top_r3_0: the own checks of release 3.0"
+
+# one of them alone, as make r3_0-check-flat-skew
+r3_0-%:
+	$(MAKE) --no-print-directory $(R30_CHECK_VARIABLES) $*
+
+# release 3.0's spare list in doc/spares, from its final layout
+.PHONY: spare-lists-dfe_top_r3_0
+spare-lists: spare-lists-dfe_top_r3_0
+spare-lists-dfe_top_r3_0: $(R30_BUILD)/spares/outputs.sha256 scripts/spare_list.py
+	mkdir -p doc/spares
+	for entry in $(R30_SPARE_DEFS); do \
+	  python3 scripts/spare_list.py --level $${entry%%:*} --def $${entry#*:} --source $${entry#*:} --out doc/spares/$${entry%%:*}.txt; \
+	done
