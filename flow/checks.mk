@@ -214,22 +214,27 @@ check-spare-lists: $(SPARE_STAGES) scripts/spare_list.py
 # the top's synthesized netlist and filled DEF, release 1.1's tile DEF with spares and the top's
 # synthesized netlist and patched DEF, and release 1.2's final top DEF and GDS, each hashed from the
 # release's clean-checkout build (release 1.2's from the tree's build, whose stages' outputs equal
-# it, runs R10). Seen to fail: a copy of a list with one hash changed as BASE_LAYOUT, RELEASE_LAYOUT
-# or R12_LAYOUT.
+# it, runs R10), and release 2.0's final top DEF and GDS from its clean-checkout build (runs R11,
+# run 12). Seen to fail: a copy of a list with one hash changed as BASE_LAYOUT, RELEASE_LAYOUT,
+# R12_LAYOUT or R20_LAYOUT.
 BASE_LAYOUT := release/1.0/layout.sha256
 RELEASE_LAYOUT := release/1.1/layout.sha256
 R12_LAYOUT := release/1.2/layout.sha256
+R20_LAYOUT := release/2.0/layout.sha256
 .PHONY: check-base-layout
 check-base-layout: $(TILE_BUILD)/eco/outputs.sha256 $(TOP_BUILD)/synth/outputs.sha256 $(TOP_BUILD)/fill/outputs.sha256 \
   $(TILE_BUILD)/spares/outputs.sha256 $(TOP_BUILD)/eco_synth/outputs.sha256 $(TOP_BUILD)/patch/outputs.sha256 \
-  $(R12_BUILD)/final/outputs.sha256 $(R12_BUILD)/gds/outputs.sha256
+  $(R12_BUILD)/final/outputs.sha256 $(R12_BUILD)/gds/outputs.sha256 $(TOP1G_BUILD)/spares/outputs.sha256 \
+  $(TOP1G_BUILD)/gds/outputs.sha256
 	sed 's|  |  $(BUILD)/|' $(BASE_LAYOUT) | sha256sum --check --strict \
 	  || { echo "FAIL check-base-layout: the rebuilt base differs from release 1.0"; exit 1; }
 	sed 's|  |  $(BUILD)/|' $(RELEASE_LAYOUT) | sha256sum --check --strict \
 	  || { echo "FAIL check-base-layout: the rebuilt release 1.1 differs from its own layout"; exit 1; }
 	sed 's|  |  $(BUILD)/|' $(R12_LAYOUT) | sha256sum --check --strict \
 	  || { echo "FAIL check-base-layout: the rebuilt release 1.2 differs from its own layout"; exit 1; }
-	echo "PASS check-base-layout: the rebuilt base equals release 1.0 in $$(wc -l < $(BASE_LAYOUT)) files, release 1.1 its own layout in $$(wc -l < $(RELEASE_LAYOUT)) files and release 1.2 in $$(wc -l < $(R12_LAYOUT)) files"
+	sed 's|  |  $(BUILD)/|' $(R20_LAYOUT) | sha256sum --check --strict \
+	  || { echo "FAIL check-base-layout: the rebuilt release 2.0 differs from its own layout"; exit 1; }
+	echo "PASS check-base-layout: the rebuilt base equals release 1.0 in $$(wc -l < $(BASE_LAYOUT)) files, release 1.1 its own layout in $$(wc -l < $(RELEASE_LAYOUT)) files, release 1.2 in $$(wc -l < $(R12_LAYOUT)) files and release 2.0 in $$(wc -l < $(R20_LAYOUT)) files"
 
 .PHONY: checks
 checks: check-base-layout check-scan-dfe_tile check-scan-dfe_top check-four-state check-four-state-dfe_tile check-slvt check-ir \
