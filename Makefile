@@ -8,6 +8,11 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 BUILD := build
+
+# the flow scripts, kit and Python of the machine's installation, where the environment names none
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PYTHON_EXE ?= /opt/eda/bin/python3
 CHECKS := $(BUILD)/checks
 THREADS := 8
 LEVELS :=
@@ -161,16 +166,17 @@ check:
 	scripts/check.sh
 
 # The whole sign-off from the committed files: every level built to GDS, the sign-off command on the
-# 900 MHz tile and the 1.0 GHz grade's tile side by side, then on release 1.1's top, release 1.2's
-# top and the grade's top side by side, whose checks of the levels read their tile's finished report
-# (a run of that tile would empty it), then the project's own checks on every release and the grade,
-# the bench runs from a random start, the grade's bench runs with a drifting pclk and the hand-off views. Each step runs whatever the one before
-# it gave. signoff-verdict then gathers the verdicts in BUILD/signoff.txt and fails unless all five
-# are SIGNOFF PASS and every own check and the hand-off passed. Seen to fail: a log whose last line
-# is not SIGNOFF PASS.
+# 900 MHz tile and the 1.0 GHz grade's tile side by side, then on the four tops side by side (release
+# 1.1's, release 1.2's, the grade's and release 3.0's), whose checks of the levels read their tile's
+# finished report (a run of that tile would empty it), then the project's own checks on every
+# release, the bench runs from a random start, the bench runs of the grade and of release 3.0 with a
+# drifting pclk and the hand-off views. Each step runs whatever the one before it gave.
+# signoff-verdict then gathers the verdicts in BUILD/signoff.txt and fails unless all six are
+# SIGNOFF PASS and every own check and the hand-off passed. Seen to fail: a log whose last line is
+# not SIGNOFF PASS.
 SIGNOFF_SUMMARY := $(BUILD)/signoff.txt
 SIGNOFF_TILES := dfe_tile dfe_tile_1ghz
-SIGNOFF_TOPS := dfe_top dfe_top_r1_2 dfe_top_1ghz
+SIGNOFF_TOPS := dfe_top dfe_top_r1_2 dfe_top_1ghz dfe_top_r3_0
 SIGNOFF_LEVELS := $(SIGNOFF_TILES) $(SIGNOFF_TOPS)
 SIGNOFF_THREADS := 5
 .PHONY: signoff signoff-verdict
@@ -182,7 +188,8 @@ signoff: all
 	for level in $(SIGNOFF_TOPS); do \
 	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(BUILD)/$$level/signoff.log 2>&1 || true; } & \
 	done; wait
-	$(MAKE) -k checks checks-dfe_top_r1_2 checks-dfe_top_1ghz check-random-start check-pclk-drift handoff handoff-dfe_top_1ghz \
+	$(MAKE) -k checks checks-dfe_top_r1_2 checks-dfe_top_1ghz checks-dfe_top_r3_0 check-random-start check-pclk-drift \
+	  check-pclk-drift-dfe_top_r3_0 handoff handoff-dfe_top_1ghz handoff-dfe_top_r3_0 \
 	  > $(BUILD)/checks.log 2>&1 \
 	  && echo "PASS own checks and hand-off" > $(BUILD)/checks.verdict \
 	  || echo "FAIL own checks or hand-off, see $(BUILD)/checks.log" > $(BUILD)/checks.verdict
@@ -199,6 +206,7 @@ signoff-verdict:
 	grep -q '^dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: ' $(SIGNOFF_SUMMARY)
 	grep -q '^dfe_tile_1ghz: SIGNOFF PASS dfe_tile_1ghz: ' $(SIGNOFF_SUMMARY)
 	grep -q '^dfe_top_1ghz: SIGNOFF PASS dfe_top_1ghz: ' $(SIGNOFF_SUMMARY)
+	grep -q '^dfe_top_r3_0: SIGNOFF PASS dfe_top_r3_0: ' $(SIGNOFF_SUMMARY)
 	grep -q '^PASS own checks and hand-off$$' $(SIGNOFF_SUMMARY)
 
 # trial synthesis of the tile at NTAPS 5 to 9

@@ -41,7 +41,8 @@ endef
 # Release 3.0's own checks: those of the grade again on release 3.0's top, its patched RTL and its
 # constraints, with their results in BUILD/checks_r3_0. Its tile is release 2.0's, which the grade's
 # checks hold. The flat skew check also compares each SRAM's clock with release 2.0's at the same
-# corner, from the grade's own skew reports, and holds it to at most 20 ps later at FF.
+# corner, from the grade's own skew reports, and holds it to at most 20 ps later at FF. Seen to
+# fail: make r3_0-check-flat-skew R30_SRAM_OFFSET_LIMIT=-30.
 R30_CHECKS := check-scan-dfe_top check-four-state check-slvt check-ir check-flat-timing check-flat-skew \
   check-ring-budget check-spare-lists
 R30_SPARE_DEFS := dfe_top_r3_0:$(R30_BUILD)/spares/dfe_top.def

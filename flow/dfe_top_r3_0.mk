@@ -22,6 +22,17 @@ $(R30_SOURCE)/outputs.sha256: $(R30_SOURCE)/inputs.sha256
 	cd $(R30_SOURCE) && find rtl model tb -type f | sort | xargs sha256sum > $(abspath $@)
 $(dfe_top_r3_0_RTL) $(R30_SOURCE)/model/dfe_model.sv $(R30_SOURCE)/tb/dfe_tb.sv &: $(R30_SOURCE)/outputs.sha256 ;
 
+# Release 3.0's RTL freeze: rtl/ and the model as rtl/freeze.sha256 holds them, and the patches that
+# make release 3.0's RTL and model from them as release/3.0/freeze.sha256 holds these. Seen to fail:
+# R30_FREEZE naming a copy of the list with one hash changed.
+R30_FREEZE := release/3.0/freeze.sha256
+.PHONY: check-r3_0-freeze
+check-r3_0-freeze:
+	scripts/check_freeze.sh
+	sha256sum --check --strict $(R30_FREEZE) \
+	  || { echo "FAIL check-r3_0-freeze: a patch of release 3.0's RTL differs from $(R30_FREEZE)"; exit 1; }
+	echo "PASS check-r3_0-freeze: rtl/ and $$(wc -l < $(R30_FREEZE)) patches equal their freeze lists"
+
 # release 2.0's tile by the views that the grade's top reads
 $(R30_BUILD)/views/inputs.sha256: $(TOP1G_BUILD)/views/outputs.sha256 FORCE
 	$(call stamp)
@@ -42,7 +53,7 @@ $(R30_BUILD)/synth/outputs.sha256: $(R30_BUILD)/synth/inputs.sha256
 
 # layout stages: each reads the one before it
 R30_COMMON := $(dfe_top_r3_0_SDC) $(R30_BUILD)/views/outputs.sha256 flow/common.tcl flow/dfe_top/libraries.tcl \
-  flow/dfe_top_r3_0/setup.tcl flow/dfe_top_r3_0/reports.tcl $(LAYOUT_TOOL_FILES) FORCE
+  flow/dfe_top_r3_0/setup.tcl flow/dfe_top_r3_0/reports.tcl tools/power.tcl $(LAYOUT_TOOL_FILES) FORCE
 $(R30_BUILD)/floorplan/inputs.sha256: flow/dfe_top_r3_0/pins.csv flow/dfe_top/power.tcl
 $(R30_BUILD)/place/inputs.sha256: flow/dfe_top/scan.tcl
 $(R30_BUILD)/eco/inputs.sha256 $(R30_BUILD)/spares/inputs.sha256: flow/eco.tcl

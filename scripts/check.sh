@@ -4,7 +4,9 @@
 # checks, and sign-off's early run on both levels; then release 1.2's testbench, coverage and mutants on its
 # patched copies, and its early run on the patched RTL's netlist; then the 1.0 GHz grade's testbench, coverage
 # and mutants on its patched copies, its bench's runs with a drifting pclk, its tile's flow through global
-# placement with the same checks, and the early run on the grade's placed tile and on its top's netlist
+# placement with the same checks, and the early run on the grade's placed tile and on its top's netlist;
+# then release 3.0's testbench, coverage and mutants on its patched copies, its bench's runs with a
+# drifting pclk, and the early run on its top's netlist
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -52,6 +54,12 @@ step grade_tile_flow make ci-dfe_tile_1ghz
 step grade_tile_early signoff run signoff/dfe_tile_1ghz.toml --early build/dfe_tile_1ghz/global/dfe_tile.def --out "$out/grade_tile_early"
 step grade_top_synth make synth-dfe_top_1ghz
 step grade_top_early signoff run signoff/dfe_top_1ghz.toml --early build/dfe_top_1ghz/synth/dfe_top.v --out "$out/grade_top_early"
+step r3_0_freeze make check-r3_0-freeze
+step r3_0_source make source-dfe_top_r3_0
+step r3_0_function signoff run signoff/dfe_top_r3_0.toml --only lock,design,bench,coverage,mutants --out "$out/r3_0_function"
+step r3_0_pclk_drift make check-pclk-drift-dfe_top_r3_0
+step r3_0_top_synth make synth-dfe_top_r3_0
+step r3_0_top_early signoff run signoff/dfe_top_r3_0.toml --early build/dfe_top_r3_0/synth/dfe_top.v --out "$out/r3_0_top_early"
 
 echo "check: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then
