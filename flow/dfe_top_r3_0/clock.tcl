@@ -9,6 +9,13 @@ set_wire_rc -clock -layer M5
 build_clock_tree 30
 set_propagated_clock [all_clocks]
 
+# the ring register's branch
+# Its clock gate drives the ring register alone and reached it ahead of tile 0's carry flops by
+# 44.9 ps at SS with OCV, over the ring budget's 40 ps skew term. One buffer between the gate and
+# the register's clock pin delays the register by a stage.
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins {u_ring.ring$*/CLK}] -buffer_name ring_clock \
+    -net_name ring_clock
+
 # port budgets move to the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints

@@ -42,6 +42,7 @@ set chained [stitch_top_chains {clk_dsp {8 9 10} pclk {11}} BUFx2_ASAP7_75t_L]
 remove_unloaded_cells
 global_connect
 puts "place: $chained scan flops in 4 chains"
+price_workload_power 1
 
 # ports
 # a plain buffer at each port: the hold cells freed in setup are the smallest buffers

@@ -109,10 +109,11 @@ proc ring_report {file} {
     puts $channel [format "  slack                 %6.1f" $slack]
 
     # the ring from tile 0's carry flops, which start it in place of the ring register: the tile's
-    # view gives their clock-to-carry_out arc from its clock pin
+    # view gives their clock-to-carry_out arc from its clock pin. The path ends at the ring register,
+    # since the later branch of its clock can leave a tile's carry_in check the worse end.
     sta::with_output_to_variable start {
         report_checks -path_delay max -from [get_pins u_tile0/clk_dsp] -through [get_pins u_tile0/carry_out] \
-            -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 1
+            -to [get_pins {u_ring.ring$*/D}] -format full_clock_expanded -fields {input_pins slew cap fanout} -digits 1
     }
     if {![regexp {(-?[\d.]+)\s+slack} $start -> start_slack]
         || ![regexp {(-?[\d.]+)\s+[\d.]+\s+[v^]\s+u_tile0/carry_out} $start -> start_arc]} {

@@ -56,3 +56,12 @@ set clock_layers M4-M7
 if {$stage ne "floorplan"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# power
+# the top's own cells are priced by the power of random samples, as in the workload, from the
+# stitched chains on
+source tools/power.tcl
+spend_no_power_on_noise
+if {$stage ni {floorplan place}} {
+    price_workload_power 1
+}

@@ -7,6 +7,19 @@ source flow/eco.tcl
 source flow/eco_patch.tcl
 source flow/spares.tcl
 
+# A leaf that clocks a tile arrives earlier by the tile's own tree, so only the top's flops mark a
+# leaf for the spare flops: one spare flop on a tile's leaf came 120 ps ahead of the flops around it.
+proc clocks_flops {net} {
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+            && [[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match ICG* [$master getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # both modes at both corners behind the tree, as in the ECO stage
 set ::clock_tree_built 1
 read_constraints
