@@ -24,7 +24,8 @@ outline are as in release 1.0. Its layouts are those of release 1.0 changed
 by ECO, with spare cells in both levels (the release notes and runs R09).
 Setup is judged at SS (0.63 V, 100 C) under 5% OCV and hold at FF.
 Release 2.0, the 1.0 GHz speed grade, is a drop-in for release 1.2 with
-views of its own (section The 1.0 GHz grade).
+views of its own (section The 1.0 GHz grade). Release 3.0 drops in for
+release 2.0 and gates the SRAMs' clocks to save power (section Release 3.0).
 
 Views
 =====
@@ -553,3 +554,84 @@ clock tree to the grade's insertion. Either grade is built from the same
 checkout: ``make gds-dfe_top_r1_2`` and ``make handoff`` give release 1.2,
 ``make gds-dfe_top_1ghz`` and ``make handoff-dfe_top_1ghz`` release 2.0.
 
+Release 3.0
+===========
+
+Release 3.0 is release 2.0 with a clock gate in front of each of the nine
+SRAMs, laid out again (specification, section Power recovery). It drops in
+for release 2.0 with the same outline, pins, pin order, ports, registers and
+cycle behaviour, on release 2.0's tile, and REVISION reads 0x0000_0300.
+Everything inside the outline is laid out again, so the chip times release
+3.0 with its own views.
+
+Power
+-----
+
+Sign-off gives the power at the typical corner on the bench's workload, a
+run in which ldpc_ready is held at 1, so every word bypasses the FIFO, and
+no capture is taken. No SRAM is accessed in that run. Release 2.0's figure
+by part, from its clean-checkout sign-off run (runs R11, run 12):
+
+=============================================  ===========
+part                                           power
+=============================================  ===========
+eight tiles, 6.168 mW each                     49.34 mW
+nine SRAMs at the assumed 2.0 mW               18.00 mW
+nine SRAMs by the kit's view, clock pins       24.21 mW
+nine SRAMs by the kit's view, leakage          1.16 mW
+the top's own cells                            10.26 mW
+total                                          102.97 mW
+=============================================  ===========
+
+The kit's view of fakeram_256x64 charges 1.345 pJ for each edge at the
+clock pin, whatever ce_in is, so in release 2.0 each idle macro draws
+2.69 mW at 1.0 GHz. In release 3.0 a macro's clock runs only in the cycles
+in which it is accessed. Release 3.0's figure is sign-off's power on the
+same run and corner, by the same parts, with the nine gates and every hold
+buffer of the gated branches counted in the top's own cells, against the
+specification's limit of 78.2 mW. From release 3.0's sign-off run in the
+tree (runs R12, run 5):
+
+=============================================  ===========  ===========
+part                                           release 2.0  release 3.0
+=============================================  ===========  ===========
+eight tiles, 6.168 mW each                     49.34 mW     49.34 mW
+nine SRAMs at the assumed 2.0 mW               18.00 mW     18.00 mW
+nine SRAMs by the kit's view, clock pins       24.21 mW     0.00 mW
+nine SRAMs by the kit's view, leakage          1.16 mW      1.16 mW
+the top's own cells                            10.26 mW     7.84 mW
+total                                          102.97 mW    76.34 mW
+=============================================  ===========  ===========
+
+The static IR drop of that run is 1.028% on VDD and 1.055% on VSS, the tile's
+own included (release 2.0: 1.382% and 1.425%).
+
+That figure holds for the workload's conditions alone. Each access clocks a
+macro once, a rising and a falling edge, for 2.69 pJ in the kit's view.
+
+==========================================  ==============  ==========
+event                                       macro accesses  energy
+==========================================  ==============  ==========
+FIFO store, a word into a free slot         4               10.76 pJ
+FIFO read, the head slot freed              4               10.76 pJ
+FIFO read of the head and store into it     4               10.76 pJ
+capture, 256 rows of five macros            1,280           3.44 nJ
+capture readback, one word                  1               2.69 pJ
+capture readback, all 2,560 words           2,560           6.89 nJ
+==========================================  ==============  ==========
+
+A word that waits in the FIFO while the decoder stalls is stored once and
+read once. In separate accesses that costs 21.52 pJ, and while words flow in
+and out of a filled FIFO each access stores one word and reads another, for
+10.76 pJ a word. While the FIFO makes an access in every cycle its
+macros draw 10.76 mW, and while a capture writes its rows the capture macros
+draw 13.45 mW, which is what those macros drew in every cycle of release
+2.0. The saving is therefore that of the cycles in which a group is idle.
+
+The kit's view charges its clock pin whatever ce_in is, so the saving is
+counted as that view gives it. A production memory that stops its own clock
+when ce_in is low draws less at an idle edge, and the gates would save less
+with it. The requirements' assumed 2.0 mW for each SRAM stays counted as
+assumed in both releases, on top of the kit's view, so the power and the IR
+drop that use it remain estimates (section Estimates and the production
+memory).

@@ -1269,3 +1269,290 @@ columns, six along the FIFO and collection, five along the reduction,
 integrators and broadcast, four in the APB and configuration logic and two in
 the capture. The grade's spare lists are kept in doc/spares, in files of
 their own.
+
+Power recovery
+==============
+
+Release 3.0 is the power recovery of release 2.0. It changes the top alone:
+a clock gate stands in front of each SRAM, REVISION reads 3.0, and the top is
+laid out again as the level dfe_top_r3_0. The tile is release 2.0's
+dfe_tile_1ghz, unchanged. On the chip release 3.0 drops in for release 2.0,
+since it keeps that release's outline, pin shapes, pin order, ports and
+registers, which are release 1.2's.
+
+Every requirement of release 2.0 holds unchanged, and release 3.0 adds one
+limit, the power on the bench's workload.
+
+=============================  ===============================================
+item                           limit
+=============================  ===============================================
+clk_dsp, mode func             1.0 ns at SS, 27 ps setup and 8 ps hold
+                               uncertainty, 5% OCV, hold at FF too
+pclk, scan shift               200 MHz, 100 MHz
+port delays                    ADC 445 ps, LDPC 500 ps, APB 2.5 ns
+skew within clk_dsp            100 ps over every register and SRAM clock pin,
+                               measured flat
+ring                           the budget of section Ring budget at 1.0 GHz,
+                               with its 40 ps skew term
+outline, pins, pin order       release 2.0's, which are release 1.2's
+channels between tiles         at most 10 um
+layers                         signals on M1 to M7, power on M8 and M9
+static IR drop                 2% per rail
+SLVT cells                     at most 32%
+latency                        at most 17 cycles
+error sign to coefficient      at most 10 cycles
+throughput                     56 symbols per valid cycle, bit-exact
+test and reset                 full scan, synchronous reset, clock gating
+registers and cycles           release 2.0's register map and cycle behaviour
+workload power, TT             at most 78.2 mW (section Power goal)
+=============================  ===============================================
+
+Power of release 2.0
+--------------------
+
+Sign-off computes power at the typical corner with the activity of the
+bench's run test=workload. In that run ldpc_ready stays 1, so every word
+bypasses the FIFO, and no capture is taken, so no SRAM is accessed. A tile
+counts with the figure of its own sign-off run, and each SRAM with the
+specification's assumed 2.0 mW on top of what the kit's view of the macro
+charges. The kit's view charges 1.345 pJ for each edge at the macro's clock
+pin, whatever ce_in is, so each of the nine idle macros draws 2.69 mW at
+1.0 GHz. ``make check-power-breakdown`` adds the parts up again from
+sign-off's report of every instance and holds them to its total. The figures
+below are from release 2.0's clean-checkout sign-off run (runs R11, run 12,
+as its release run 15 on the same build reported them).
+
+=============================================  ===========
+part                                           power
+=============================================  ===========
+eight tiles, 6.168 mW each                     49.34 mW
+nine SRAMs at the assumed 2.0 mW               18.00 mW
+nine SRAMs by the kit's view, clock pins       24.21 mW
+nine SRAMs by the kit's view, leakage          1.16 mW
+the top's own cells                            10.26 mW
+total (sign-off's power_mw)                    102.97 mW
+=============================================  ===========
+
+The report charges nothing on the macros' other pins, the FIFO's write data
+included, which toggles in the workload. The top's own cells divide into
+these classes:
+
+=======================================  ======  ========
+class                                    cells   power
+=======================================  ======  ========
+scan flops                               5,324   2.444 mW
+clock gates                              308     0.139 mW
+SRAM branch clock buffers                9       0.207 mW
+other clock tree buffers and inverters   661     1.950 mW
+hold buffers                             2,357   0.228 mW
+other buffers                            14,792  4.487 mW
+inverters                                3,430   0.354 mW
+logic                                    5,348   0.438 mW
+tie cells                                59      0.000 mW
+spare cells                              273     0.014 mW
+fill, decap and tap cells                86,405  0.000 mW
+the top's own cells                              10.261 mW
+=======================================  ======  ========
+
+The clock tree is found in the layout's netlist, from clk_dsp and pclk
+through buffers, inverters and clock gates. A clock cell belongs to an SRAM
+branch when every clock pin it drives, spare flops aside, is an SRAM's. In
+release 2.0 these are the nine leaf buffers in front of the SRAMs' clock
+pins. In release 3.0 the check lists the branch buffers behind the gates
+apart from those in front of them, which still run in every cycle. Two of them also clock three spare flops (spare_06_flop_1,
+spare_08_flop_1 and spare_09_flop_1), which serve no function. Hold buffers
+are those that the layout's hold repair adds, named hold and a number, and
+spare cells are the groups of section Spare cells of the grade. The other
+buffers are mostly the repeaters on the long sample, coefficient and
+decision buses. Of the 10.26 mW, 7.68 mW is in cells whose names carry no
+module, which are the clock tree, the repeaters and the synthesized logic.
+The largest share with a module in its name is the input register's,
+0.52 mW.
+
+Power goal
+----------
+
+The nine macros are idle in the workload, so gating their clocks saves their
+clock pins' 24.21 mW. The nine leaf buffers of the SRAM branches stand behind
+the gates once the clocks are gated and stop with them, which saves their
+0.21 mW. The top's own cells must give back another 0.30 mW by layout, and
+that figure must also pay for the gates and for every hold buffer that the
+gated branches need. So the goal is
+
+``102.97 - 24.21 - 0.21 - 0.30 = 78.25 mW``
+
+and the specification's limit is 78.2 mW, the goal rounded down, so the
+layout must give back 0.35 mW net of the gates and the hold buffers. Gating
+alone would give 78.55 mW before the gates' own power, over the limit.
+
+=============================================  ==========  ===========
+part                                           release     release 3.0
+                                               2.0         goal
+=============================================  ==========  ===========
+eight tiles                                    49.34 mW    49.34 mW
+nine SRAMs at the assumed 2.0 mW               18.00 mW    18.00 mW
+nine SRAMs by the kit's view, clock pins       24.21 mW    0 (idle)
+nine SRAMs by the kit's view, leakage          1.16 mW     1.16 mW
+the top's own cells                            10.26 mW    9.70 mW
+total                                          102.97 mW   78.2 mW
+=============================================  ==========  ===========
+
+The tiles, the assumed SRAM power and the macros' leakage do not move. The
+tiles are release 2.0's and count with their own run, and the assumed 2.0 mW
+a macro stays counted as assumed. The power table of release 3.0, made by
+the same check from its own sign-off run, lists the gates as the class SRAM
+clock gates and the hold buffers as their own class, so both are seen in the
+top's share. The check fails unless exactly nine gates drive SRAM clock
+pins alone.
+
+SRAM clock gates
+----------------
+
+Each dfe_sram_256x64 holds a dfe_clock_gate between its clk input and the
+macro's clock pin, one gate for each macro and nine in all. The gate's enable
+is the macro's own ce_in, ``ce & ~scan_en``, and its test_enable is scan_en.
+
+The macro acts only at an edge at which ce_in is 1, and the gate passes its
+clock at exactly those edges, so every read and every write happens at the
+same edge as in release 2.0. Between accesses the macro sees no edge. In
+release 2.0 each idle edge made the macro model's rd_out unknown (section
+Memories), and with the gate rd_out keeps the word of the last access until
+the next one. Neither value is ever used, because every consumer of rd_out
+samples it only at the edge after an access:
+
+- The FIFO pushes its read word into the output queue only while inflight
+  is 1, which is the cycle after a read (cases 2 and 3 of section Output
+  FIFO). In every other cycle the output queue can take only a bypassed
+  word from the collection.
+- The capture buffer loads the selected macro's word into its readback
+  register only while read_wait is 1, which is the cycle after read_issue.
+
+The enable is formed from registered state and scan_en in both groups (the
+FIFO's count, inflight, output queue and collection valid, and the capture's
+writing and read states), so it settles within the cycle like every other
+gate's enable.
+
+Timing of the gated branches
+----------------------------
+
+A gate checks its enable at its own clock pin, which the clock reaches
+before the macro's. In release 2.0's sign-off the worst setup slack at the
+macros' inputs is +129.2 ps at SS (addr_in[7] of u_fifo.g_sram[2], from
+u_fifo.u_output_queue.skid_count[1]), and ce_in itself keeps +191.0 ps
+(u_fifo.g_sram[0], from u_fifo.inflight). The enable is that net, so it is
+expected to close at the gate.
+
+Hold binds the branches instead. At FF the macros' inputs keep +23.4 ps
+(addr_in[7] of u_capture.g_sram[2], from u_capture.write_row[7]) and the
+FIFO's write bus +31.1 ps (wd_in[40] of u_fifo.g_sram[0], from
+u_collect.data[40]). A gate adds its own delay to the macro's clock
+and eats that slack. Hold buffers on the write bus would toggle in the
+workload and spend the power margin. Each gate therefore stands at the root
+of its macro's branch, and the gated clock reaches each macro at most 20 ps
+later than in release 2.0 at FF, which leaves 3.4 ps on the capture's
+address and 11.1 ps on the FIFO's write bus before any repair. The 100 ps
+skew limit would pass a far later branch, so it does not bound this. The
+project's flat skew check reports, for each of the nine clock pins, the
+arrival at FF less release 2.0's, and sign-off holds hold at FF.
+
+Scan shift
+----------
+
+In shift ce_in is 0 because scan_en is 1, so the macros stay idle while the
+chains move, as in release 2.0. test_enable opens the gates, so every macro
+sees the shift clock as before. Like every other clock gate, the gates are
+transparent in shift (section Scan).
+
+Recovery in the top's own cells
+-------------------------------
+
+The top is laid out again inside release 2.0's outline and pins, so its
+clock tree, repeaters, sizing and Vt use are its own. Three parts of the
+top's own cells can give back the 0.30 mW and pay for the gates. The clock
+tree draws 2.09 mW without the SRAM branches (1.95 mW in its buffers and
+inverters and 0.14 mW in its gates), and its buffers toggle every cycle.
+The repeaters on the long sample, coefficient and decision buses draw most
+of the 4.49 mW of other buffers. The scan flops draw 2.44 mW.
+
+Three changes of the layout give the power back, each for a cause found in
+the power report of a routed attempt (runs R12).
+
+- Repeaters. In release 2.0 the layout's repairs also cured the nets that
+  run into and over the tiles against switching neighbours. No limit of the
+  specification asks for that, and sign-off's timing does not count
+  crosstalk. In release 3.0's first attempt the cures put 4,713 buffers on
+  4,449 nets at global route, most of them on the sample, coefficient and
+  decision buses, which toggle in every cycle. Release 3.0's repairs leave
+  these cures out, and the buses run over the tiles unbuffered where timing
+  allows.
+- Sizing. Placement and repairs price the power of a test whose inputs
+  move at random, as the workload's samples do, and setup repair gives the
+  slack beyond its target back for power.
+- Clock tree. Registers are drawn together for their clock, so that the
+  tree's leaves are short.
+
+The release 3.0 column is from its sign-off run in the tree (runs R12,
+run 5).
+
+=======================================  =========  ===========
+class                                    release    release 3.0
+                                         2.0
+=======================================  =========  ===========
+scan flops                               2.444 mW   2.844 mW
+SRAM clock gates                         (none)     0.004 mW
+other clock gates                        0.139 mW   0.147 mW
+SRAM branch clock buffers                0.207 mW   0.022 mW
+other clock tree buffers and inverters   1.950 mW   1.667 mW
+hold buffers                             0.228 mW   0.286 mW
+other buffers                            4.487 mW   1.182 mW
+inverters                                0.354 mW   1.180 mW
+logic                                    0.438 mW   0.491 mW
+spare cells                              0.014 mW   0.014 mW
+the top's own cells                      10.261 mW  7.839 mW
+=======================================  =========  ===========
+
+The other buffers give back 3.31 mW. The scan flops and inverters now drive
+the longer wires themselves and take 1.23 mW of it again. The four clock
+buffers left in the SRAM branches sit ahead of the gates and clock the gates
+alone. With the gates' own 0.004 mW and 0.058 mW more in hold buffers, the
+top's own cells give back 2.42 mW, and the release draws 76.34 mW, 1.86 mW
+under the limit.
+
+Leaving the crosstalk cures out is a weakness that sign-off does not see:
+the buses run over the tiles beside each other, and a victim net's delay or
+a glitch from its neighbours is not analysed by any check of the project. The timing keeps +15.6 ps of setup at SS and +7.3 ps of hold at
+FF in sign-off.
+
+RTL changes and cycle behaviour
+-------------------------------
+
+REVISION reads 0x0000_0300 (MAJOR 3, MINOR 0), following the rule for a
+release that changes the base layers (interface description, section
+Releases). The release's patch, applied after release 2.0's, adds the gate
+to dfe_sram_256x64 and sets REVISION_MAJOR in dfe_apb. The model is
+unchanged, and the testbench's patch changes only the expected value of
+REVISION.
+
+No register stage moves, so the cycle behaviour of release 2.0 holds.
+
+=================================  ============================  =====  ============
+item                               release 3.0                   limit  bench test
+=================================  ============================  =====  ============
+latency                            12 and 13 cycles              17     workload
+adaptation loop                    6 cycles                      10     workload
+the output queue's room rule       ``oq_count + inflight + 1``          stalls, gaps
+                                   ``<= 3``
+words kept with ldpc_ready held 0  259, the 260th dropped               stalls
+capture and readback               as in section Capture buffer         capture
+REVISION                           0x0000_0300                          revision
+=================================  ============================  =====  ============
+
+The workload run fails on any latency other than 12 cycles in the same word
+and 13 in the next, and on an adaptation loop other than 6 cycles. The
+bench compares every output word with the model, which follows the FIFO's
+cycle rules, so a read word that reached the output queue a cycle early or
+late, or an unknown word from an idle macro, fails every run that stalls the
+output. The stalls run also keeps 259 words from an empty block with
+ldpc_ready held 0 and sees the 260th dropped (interface description, section
+LDPC output). The capture run reads the capture buffer back through the
+gated macros.
