@@ -59,6 +59,9 @@ R11   1da9dc2  tile 1g    sign-off, PASS        +4.3        0         +6.4      
 R11   1da9dc2  top 1g     sign-off, PASS        +26.7       0         +7.0        -         0      53,700 die
 R11   e49db6c  tile 1g    make signoff, PASS    +4.3        0         +6.4        -         0      2,998 die
 R11   e49db6c  top 1g     make signoff, PASS    +26.7       0         +7.0        -         0      53,700 die
+R12   fd4291e  r3_0 top   sign-off, FAIL (f)    +15.3       0         +8.2        -         0      53,700 die
+R12   eee3fd5  r3_0 top   spares                +15.2       0         +5.7        -         0      53,700 die
+R12   eee3fd5  r3_0 top   sign-off, FAIL (g)    +15.6       0         +7.3        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the
@@ -69,6 +72,8 @@ clock tree (runs R04); sign-off's timing of the routed tile is in R02.
 at the pin.
 (e) the layout tool's timer, in which the ring's bound to tile 0 counts the
 tile's setup time at the pin as well.
+(f) the power goal (78.614 mW) and the record.
+(g) the record alone, before runs/signoff.csv had a row of dfe_top_r3_0.
 
 ``make signoff`` rows: one rebuild of every level from a clean checkout,
 with the sign-off command and the project's own checks.
@@ -79,5 +84,6 @@ r05_top_placement.rst (R05), r06_budgets_and_signoff.rst (R06),
 r07_ring_budget.rst (R07), r08_eco_and_release.rst (R08),
 r09_release_1_1.rst (R09), r10_release_1_2.rst (R10; level dfe_top_r1_2 as
 "r1_2 top"), r11_grade_1ghz.rst (R11; levels dfe_tile_1ghz and dfe_top_1ghz
-as "tile 1g" and "top 1g", timed at 1.0 ns). Failed runs are described in
-their records.
+as "tile 1g" and "top 1g", timed at 1.0 ns), r12_release_3_0.rst (R12;
+level dfe_top_r3_0 as "r3_0 top"). Failed runs are described in their
+records.

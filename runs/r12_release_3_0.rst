@@ -1,0 +1,160 @@
+=====================================================
+R12 Release 3.0, power recovery of the 1.0 GHz grade
+=====================================================
+
+Release 3.0 is the 1.0 GHz grade with a clock gate in front of each SRAM,
+laid out again in release 2.0's outline and pins on release 2.0's tile (the
+specification, section Power recovery). Its level is dfe_top_r3_0, with the
+goal power_mw at most 78.2 mW on the workload. The top's flow reaches GDS in
+about two minutes on 8 threads, so each idea was taken through routing and
+judged by sign-off's power check on the routed layout (about six minutes),
+not by an estimate at placement. The stages repeat exactly.
+
+.. image:: ../doc/images/dfe_top_r3_0.png
+
+The routed top of release 3.0 (``make picture-dfe_top_r3_0``). Beside release
+2.0's picture, the buses now cross the tiles of the south row unbuffered.
+
+Runs
+----
+
+====  ===========  ==================================================  ========================================
+run   commit       scope                                               result
+====  ===========  ==================================================  ========================================
+1     fd4291e      the gates alone; release 2.0's flow, with the scan  sign-off FAIL on the goal and the record
+                   enable tree held to the shift period and no hold    (29 passed): 78.614 mW; setup +15.3 ps,
+                                                                       hold +8.2 ps; SRAM clocks some 10 ps
+                                                                       earlier than release 2.0's after the
+                                                                       tree, by the flow's estimate
+2     tree         run 1 with placement and repairs pricing the power  78.505 mW (power check alone); flat
+                   of random inputs and giving spare slack back        skew 122.8 ps at SS and ring skew term
+                                                                       52.4 ps, both over their limits
+3     tree         run 2 with the crosstalk cures left out, registers  76.338 mW; flat skew 36.1 ps at SS;
+                   drawn together for their clock, and spare flops     ring skew term 44.9 ps at SS, over its
+                   clocked only from leaves of the top's own flops     40 ps
+4     eee3fd5      run 3 with a buffer behind the ring register's      flat skew 45.8 ps at SS and 28.9 ps at
+                   clock gate                                          FF; ring skew term 22.8 and 13.8 ps;
+                                                                       SRAM clocks at most 6.1 ps earlier
+                                                                       than release 2.0's at FF
+5     eee3fd5      sign-off of dfe_top_r3_0 on run 4's layout          30 passed, the record failed (no row
+                                                                       yet); 76.341 mW; setup +15.6 ps, hold
+                                                                       +7.3 ps
+6     eee3fd5      release 3.0's own checks (checks-dfe_top_r3_0)      every check passed (below)
+====  ===========  ==================================================  ========================================
+
+Run 1: the gates alone
+----------------------
+
+With release 2.0's flow the clock stage failed setup by 199 ps from the
+scan_en port to a clock gate's test enable. The flow times scan_en at the
+functional period so that shift paths get hold repair, and hold repair had
+strung five hold cells onto the scan enable tree::
+
+   load_slew14260 ... load_slew14264 (HB1xp67)   1212.3 arrival   u_fifo.u_state_gate.u_icg/SE   -199.0 slack
+
+Both sign-off modes hold scan_en constant, so that path stands for no check.
+The flow now holds paths from scan_en to the shift period and to no hold.
+The gates then closed without help: the tree builder balances a gated
+branch against the rest, and after the tree the nine SRAM clocks came some
+10 ps earlier than release 2.0's at both corners by the flow's estimate (on
+run 2's routed layout, 5.8 to 12.5 ps earlier at FF in the flat skew check). Sign-off passed
+everything but the power goal and the record::
+
+   power_mw=78.614   the top's own cells 10.111 mW (release 2.0: 10.261)
+
+The gates gave what the goal counts, 24.21 mW at the clock pins and 0.21 mW
+in the leaf buffers, and the top's own cells gave 0.15 mW, 0.41 mW short.
+
+Run 2: pricing power in the repairs
+-----------------------------------
+
+The first cause looked at was sizing: placement and repairs now price the
+power of a test whose inputs move at random, as the workload's samples do,
+and setup repair gives the slack beyond its target back. That gained
+0.11 mW (78.505 mW). The power report still showed 4.63 mW in buffers other
+than the clock tree's and hold cells, 14,850 of them, and the flow's log of
+global route named the cause::
+
+   Found 4462 net(s) into or over blocks that need sharper edges.
+   Inserted 5189 buffers in 4682 nets.
+
+The flat skew check failed on one sink, spare_14_flop_1, clocked at
+191.4 ps against 282 ps and more for every other sink at SS. The spare
+stage clocks each spare flop from the nearest leaf that clocks a register,
+and the nearest was a leaf that drives tile 1's clock pin alone, which
+arrives a whole tile tree early. This had not happened in earlier layouts.
+
+Run 3: crosstalk cures left out
+-------------------------------
+
+The buffers of run 2 are the layout tool's cures of nets that switching
+neighbours could throw, on nets into the tiles and on wires over them. No
+limit of the specification asks for them, and sign-off does not time
+crosstalk. Release 3.0's repairs leave them out, and draw registers
+together for their clock. Release 3.0's spare stage clocks a spare flop only
+from a leaf that clocks the top's own flops. Global route then added 184
+buffers where it had added 5,189, and sign-off's power fell to 76.338 mW.
+Leaving the cures out is a weakness that no check of the project covers
+(the specification, section Recovery in the top's own cells).
+
+The ring's skew term failed instead::
+
+   ring skew SS 44.9 (tile 0's 2 carry flops, latest 305.7 ps; ring register, earliest 260.8 ps)
+
+The ring register has a clock gate of its own, which drives it alone, and
+the tree reached it 44.9 ps ahead of tile 0's carry flops, OCV included.
+
+Run 4: the ring register's branch
+---------------------------------
+
+A buffer between that gate and the register's clock pin delays the
+register by one stage. The ring from tile 0's carry flops then had more
+slack at the ring register than at tile 7's carry_in, and the ring report,
+which took the worst path from tile 0's carry flops, ended there. It now
+ends that path at the ring register.
+
+==========================  ============  ===========  ===========
+figure                      release 2.0   run 3        run 4
+==========================  ============  ===========  ===========
+flat skew, SS               24.7 ps       36.1 ps      45.8 ps
+flat skew, FF               24.2 ps       n/a          28.9 ps
+ring skew term, SS          34.0 ps       44.9 ps      22.8 ps
+ring skew term, FF          17.4 ps       n/a          13.8 ps
+latest SRAM offset, FF      0             -6.4 ps      -6.1 ps
+==========================  ============  ===========  ===========
+
+Runs 5 and 6: sign-off and own checks
+-------------------------------------
+
+Sign-off passed every check but the record, for which runs/signoff.csv has
+no row of dfe_top_r3_0 yet::
+
+   figures: ... power_mw=76.341 period_ns=1 setup_slack_ns=0.015605 hold_slack_ns=0.0073 ...
+   SIGNOFF FAIL dfe_top_r3_0 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+==========================  ================================================
+check                       result on run 4's layout
+==========================  ================================================
+scan shift                  12 chains, 17,884 flops, 141 spare flops outside
+four-state reset            release 3.0's top RTL
+SLVT share                  tile 5.1%, top 5.5% (at most 32%)
+outline                     336.53 x 159.57 um, release 2.0's
+IR drop                     tile 0.247%, top 0.807%; 1.028% VDD and 1.055%
+                            VSS in all (at most 2%)
+flat timing, func           setup +22.0 ps at SS, hold +6.6 ps at FF
+flat skew                   as above, SRAM offsets at most -6.1 ps at FF
+ring budget                 top 71.4 of 181 ps; from tile 0's carry flops
+                            752.7 of 973 ps
+spare list                  273 cells in 21 groups
+power breakdown             76.341 mW in parts, equal to sign-off's
+==========================  ================================================
+
+The SRAM offset check was seen to fail with a limit of -30 ps::
+
+   Error: flat_skew.tcl, 144 an SRAM's clock comes -6.1 ps later at FF than in the reference, over -30 ps
+
+Power by class of the top's own cells, release 2.0 against run 5 (mW)::
+
+   scan flops 2.444 -> 2.844     clock tree 1.950 -> 1.667    SRAM branch buffers 0.207 -> 0.022
+   other buffers 4.487 -> 1.182  inverters 0.354 -> 1.180     hold buffers 0.228 -> 0.286
+   clock gates 0.139 -> 0.151    logic 0.438 -> 0.491         in all 10.261 -> 7.839
