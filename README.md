@@ -20,6 +20,19 @@ macros at the west end and the FIFO macros at the east end.
 The 1.0 GHz grade's routed top with its spares (`make picture-dfe_top_1ghz`), in release 1.2's outline
 and pins; its placed tile is `doc/images/dfe_tile_1ghz.png` (`make picture-dfe_tile_1ghz`).
 
+![routed top of release 3.0](doc/images/dfe_top_r3_0.png)
+
+Release 3.0's routed top (`make picture-dfe_top_r3_0`), in release 2.0's outline and pins: with the
+crosstalk cures left out, the buses cross the south row's tiles unbuffered.
+
+**Release 3.0 is not yet declared.** It is the 1.0 GHz grade with a clock gate in front of each
+SRAM and REVISION 3.0 (0x0000_0300), the top laid out again for power in release 2.0's outline and
+pins on release 2.0's tile (the specification, section Power recovery; level `dfe_top_r3_0`). In
+the tree its top draws 76.34 mW on the workload, against 102.97 mW for release 2.0 and the
+specification's 78.2 mW (runs R12). Sign-off passes every check of `dfe_top_r3_0` but the record,
+whose row the next run writes, and release 3.0's own checks pass. Its clean-checkout `make
+signoff` and release runs have not been made.
+
 RTL freeze: the RTL and the reference model are frozen as they stand at commit 511a3c2, and
 `rtl/freeze.sha256` holds their hashes. `make check` fails when a frozen file changes or a file is
 added. A later RTL change updates that list in the same commit, and its message names the report,
@@ -133,38 +146,42 @@ stages of the flow (`make fill-dfe_top` for the top, `make eco-dfe_tile` for the
 `spares-dfe_tile` and `patch-dfe_top` stages, held to release 1.1's own by the same check. The
 release notes are in `doc/release_notes.rst`.
 
-## The two grades
+## The releases side by side
 
-Release 1.2 at 900 MHz and release 2.0, the 1.0 GHz grade, side by side. Release 1.2's figures are
-from runs R10, run 14, at e941a5d; release 2.0's from runs R11, run 12, at e49db6c. Timing is
+Release 1.2 at 900 MHz, release 2.0, the 1.0 GHz grade, and release 3.0, its power recovery, side
+by side. Release 1.2's figures are from runs R10, run 14, at e941a5d; release 2.0's from runs R11,
+run 12, at e49db6c; release 3.0's from runs R12, runs 5 and 6, at eee3fd5, in the tree. Timing is
 sign-off's, at SS for setup and FF for hold, with 5% OCV.
 
-| target | specification | release 1.2, 900 MHz | release 2.0, 1.0 GHz |
-|---|---|---|---|
-| clk_dsp period at SS | 1.111 ns; 1.0 ns for the grade | met | met |
-| setup at SS, tile | met | +8.4 ps (ring, 79.6 of 88 ps) | +4.3 ps (ring from carry_in to carry_out) |
-| setup at SS, top | met | +11.7 ps (bound to tile 0) | +26.7 ps |
-| hold at FF | met | tile +6.2 ps, top +9.2 ps | tile +6.4 ps, top +7.0 ps |
-| flat timing, func | met | setup +64.5 ps, hold +6.0 ps | setup +21.9 ps, hold +6.6 ps |
-| skew within clk_dsp, flat | at most 100 ps | 32.5 ps SS, 24.3 ps FF | 24.7 ps SS, 24.2 ps FF |
-| ring, the top's share | 200 ps; 181 ps for the grade | 128.8 ps | 122.8 ps (return 72.1 of 110 ps) |
-| ring, tiles in the top's view | 88 ps; 84 ps | 77.4 to 83.6 ps | 75.8 to 80.0 ps |
-| skew, tile 0's carry flops to ring register | (grade) 40 ps | - | 34.0 ps SS, 17.4 ps FF |
-| latency, FIFO empty | at most 17 cycles | 13 | 13 |
-| error sign to coefficient in use | at most 10 cycles | 6 | 6 |
-| throughput | 56 symbols a valid cycle, bit-exact | 56, bit-exact | 56, bit-exact |
-| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | 1.155% VDD, 1.208% VSS | 1.382% VDD, 1.425% VSS (tile 0.247%, top 1.178%) |
-| SLVT share | at most 32% a level | tile 3.8%, top 8.0% | tile 5.1%, top 12.5% |
-| power, workload | - | top 95.6 mW | top 103.0 mW |
-| tile utilization, outline | 58%, near square | 57.9% at sizing, 54.70 x 54.81 um | the same outline, 57.9% at sizing |
-| top outline, pins | the grade keeps release 1.2's | 336.5 x 159.6 um, 678 pins | release 1.2's, by sign-off's frozen check |
-| REVISION | MAJOR.MINOR | 0x0000_0102 | 0x0000_0200 |
-| hand-off views | none more optimistic than the block | SS, FF; within 1 ps | SS, TT, FF; within 0.2 ps |
-| cells synthesized | tile about 10,000, top about 14,000 | tile 10,045, top 14,034 | tile 10,025, top 14,365 |
-| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) |
+| target | specification | release 1.2, 900 MHz | release 2.0, 1.0 GHz | release 3.0, 1.0 GHz |
+|---|---|---|---|---|
+| clk_dsp period at SS | 1.111 ns; 1.0 ns for the grade | met | met | met |
+| setup at SS, tile | met | +8.4 ps (ring, 79.6 of 88 ps) | +4.3 ps (ring from carry_in to carry_out) | release 2.0's tile |
+| setup at SS, top | met | +11.7 ps (bound to tile 0) | +26.7 ps | +15.6 ps |
+| hold at FF | met | tile +6.2 ps, top +9.2 ps | tile +6.4 ps, top +7.0 ps | tile +6.4 ps, top +7.3 ps |
+| flat timing, func | met | setup +64.5 ps, hold +6.0 ps | setup +21.9 ps, hold +6.6 ps | setup +22.0 ps, hold +6.6 ps |
+| skew within clk_dsp, flat | at most 100 ps | 32.5 ps SS, 24.3 ps FF | 24.7 ps SS, 24.2 ps FF | 45.8 ps SS, 28.9 ps FF |
+| ring, the top's share | 200 ps; 181 ps for the grade | 128.8 ps | 122.8 ps (return 72.1 of 110 ps) | 71.4 ps (return 45.7 of 110 ps) |
+| ring, tiles in the top's view | 88 ps; 84 ps | 77.4 to 83.6 ps | 75.8 to 80.0 ps | 75.8 to 82.0 ps |
+| skew, tile 0's carry flops to ring register | (grade) 40 ps | - | 34.0 ps SS, 17.4 ps FF | 22.8 ps SS, 13.8 ps FF |
+| latency, FIFO empty | at most 17 cycles | 13 | 13 | 13 |
+| error sign to coefficient in use | at most 10 cycles | 6 | 6 | 6 |
+| throughput | 56 symbols a valid cycle, bit-exact | 56, bit-exact | 56, bit-exact | 56, bit-exact |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | 1.155% VDD, 1.208% VSS | 1.382% VDD, 1.425% VSS (tile 0.247%, top 1.178%) | 1.028% VDD, 1.055% VSS (tile 0.247%, top 0.807%) |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.0% | tile 5.1%, top 12.5% | tile 5.1%, top 5.5% |
+| power, workload | release 3.0 at most 78.2 mW | top 95.6 mW | top 103.0 mW | top 76.3 mW |
+| power by part, workload | - | - | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 25.37 (clock pins 24.21), top 10.26 mW | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 1.16 (clock pins 0.00), top 7.84 mW |
+| SRAM clock, against release 2.0 at FF | (3.0) at most 20 ps later | - | - | 6.1 ps earlier at worst |
+| tile utilization, outline | 58%, near square | 57.9% at sizing, 54.70 x 54.81 um | the same outline, 57.9% at sizing | release 2.0's tile |
+| top outline, pins | the grade keeps release 1.2's | 336.5 x 159.6 um, 678 pins | release 1.2's, by sign-off's frozen check | release 2.0's, by sign-off's frozen check |
+| REVISION | MAJOR.MINOR | 0x0000_0102 | 0x0000_0200 | 0x0000_0300 |
+| hand-off views | none more optimistic than the block | SS, FF; within 1 ps | SS, TT, FF; within 0.2 ps | SS, TT, FF |
+| cells synthesized | tile about 10,000, top about 14,000 | tile 10,045, top 14,034 | tile 10,025, top 14,365 | top 14,056 |
+| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) | 30 passed in the tree, all but the record (R12 run 5, eee3fd5) |
 
 Release 1.2 is rebuilt by `make gds-dfe_top_r1_2` and its views by `make handoff`; release 2.0 by
-`make gds-dfe_top_1ghz` and `make handoff-dfe_top_1ghz`. `make signoff` builds and judges both.
+`make gds-dfe_top_1ghz` and `make handoff-dfe_top_1ghz`; release 3.0 by `make gds-dfe_top_r3_0` and
+`make handoff-dfe_top_r3_0`. `make signoff` builds and judges all three.
 
 ## Targets and results
 
@@ -261,20 +278,26 @@ from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is k
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, the early sign-off run of both levels, for release 1.2 the patched copies, their bench, coverage and mutants, their synthesis and its early sign-off run, and the same for the 1.0 GHz grade with its bench's runs with a drifting pclk and its tile's flow through global placement |
+| `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, the early sign-off run of both levels, for release 1.2 the patched copies, their bench, coverage and mutants, their synthesis and its early sign-off run, the same for the 1.0 GHz grade with its bench's runs with a drifting pclk and its tile's flow through global placement, and for release 3.0 its RTL freeze, bench, coverage, mutants, drifting pclk, synthesis and early run |
 | `make all` | every result from the committed files: the release 1.0 base of both levels (the tile through its ECO stage, the top from the 1.0 RTL through fill), the tile's spares, GDS and views, the top's patch with its spares and GDS, and the pictures |
 | `make patch-dfe_top`, `make spares-dfe_tile` | release 1.1's ECO of a level on its 1.0 base |
-| `make check-base-rtl`, `make check-base-layout` | the 1.0 RTL copies against the 1.0 freeze list, and the rebuilt 1.0 base and release 1.1 against their own DEFs and netlists |
+| `make check-base-rtl`, `make check-base-layout` | the 1.0 RTL copies against the 1.0 freeze list, and the rebuilt 1.0 base, release 1.1, release 1.2 and release 2.0 against their own DEFs, netlists and GDS |
 | `make gds-dfe_top_r1_2` | release 1.2: the patched copies, their synthesis, the logic patch, the ECO on spare cells, the held routing, the final timing and guards, and the GDS |
 | `make checks-dfe_top_r1_2` | the own checks on release 1.2, with its spare use, the ECO guards' planted faults and the masks XOR against release 1.1 |
 | `make spare-lists`, `make check-spare-lists` | write the spare lists in `doc/spares/` from the layouts, or hold the committed lists to them |
 | `make ntaps-sweep` | the tile's trial synthesis at NTAPS 5 to 9 |
-| `make signoff` | the whole sign-off: every level rebuilt to GDS, the sign-off command on both tiles side by side and then on the three tops (release 1.1, release 1.2 and the 1.0 GHz grade), the project's own checks on every release and the grade, the bench runs from random start states, the grade's bench runs with a drifting pclk (added after release 2.0) and both grades' hand-off views; it fails unless all five verdicts are SIGNOFF PASS and every check passed |
+| `make signoff` | the whole sign-off: every level rebuilt to GDS, the sign-off command on both tiles side by side and then on the four tops (release 1.1, release 1.2, the 1.0 GHz grade and release 3.0), the project's own checks on every release, the bench runs from random start states, the bench runs of the grade and of release 3.0 with a drifting pclk, and the hand-off views of releases 1.2, 2.0 and 3.0; it fails unless all six verdicts are SIGNOFF PASS and every check passed |
 | `make gds-dfe_top_1ghz` | the 1.0 GHz grade: its patched copies, the tile and the top laid out again at 1.0 ns with spares, and their GDS |
 | `make checks-dfe_top_1ghz` | the own checks on the grade, with the ring's path from tile 0's carry flops and the skew term between those flops and the ring register |
 | `make handoff-dfe_top_1ghz` | the grade's hand-off views in `build/dfe_top_1ghz/handoff`, with a typical Liberty view, the pin table held to release 1.2's, and their timing check at SS, TT and FF |
-| `make check-random-start` | every bench run of release 1.2 and the grade from three random start states of the design, each seed also the bench's |
+| `make check-random-start` | every bench run of release 1.2, the grade and release 3.0 from three random start states of the design, each seed also the bench's |
 | `make check-pclk-drift` | every run of the grade's bench at four seeds with pclk at 5.0045 ns, so that its edges sweep the clk_dsp period |
+| `make check-pclk-drift-dfe_top_r3_0` | the same for release 3.0's bench |
+| `make gds-dfe_top_r3_0` | release 3.0: its patched copies, the top laid out again at 1.0 ns on release 2.0's tile with spares, and its GDS |
+| `make checks-dfe_top_r3_0` | the own checks on release 3.0, with each SRAM's clock against release 2.0's and the power breakdown |
+| `make check-power-breakdown` | sign-off's power of a top (POWER_LEVEL, release 3.0 unless named) by part, by class of the top's own cells and by module, held to sign-off's total |
+| `make check-r3_0-freeze` | the RTL freeze and the freeze list of release 3.0's patches |
+| `make handoff-dfe_top_r3_0` | release 3.0's hand-off views in `build/dfe_top_r3_0/handoff`, as the grade's, with the pin table held to release 2.0's |
 | `make signoff-dfe_tile` | the whole sign-off run of the tile |
 | `make eco-dfe_tile`, `make fill-dfe_top` | a level's release 1.0 layout |
 | `make checks` | the project's own checks: the rebuilt 1.0 base, scan shift through every chain, the four-state reset simulation, SLVT share and outlines, the IR budget of both levels, flat timing, flat clock skew, the ring budget and the spare lists |
