@@ -182,3 +182,8 @@ dfe_top_1ghz_handoff_fast_ALLOW := $(dfe_top_handoff_fast_ALLOW)
 dfe_top_r3_0_ALLOW := $(dfe_top_1ghz_ALLOW)
 $(foreach stage,place clock global_route route eco fill spares,$(eval dfe_top_r3_0_$(stage)_CHECKS := $(dfe_top_1ghz_$(stage)_CHECKS)))
 $(foreach stage,route eco fill spares,$(eval dfe_top_r3_0_$(stage)_ALLOW := $(dfe_top_1ghz_$(stage)_ALLOW)))
+
+# release 3.0's hand-off, as the grade's
+dfe_top_r3_0_handoff_slow_ALLOW := $(dfe_top_1ghz_handoff_slow_ALLOW)
+dfe_top_r3_0_handoff_typical_ALLOW := $(dfe_top_1ghz_handoff_typical_ALLOW)
+dfe_top_r3_0_handoff_fast_ALLOW := $(dfe_top_1ghz_handoff_fast_ALLOW)
