@@ -218,6 +218,7 @@ ntaps-sweep:
 -include flow/checks_1ghz.mk
 -include flow/checks_r3_0.mk
 -include flow/handoff_1ghz.mk
+-include flow/handoff_r3_0.mk
 
 # the output FIFO's bookkeeping alone (slot queue, free map and control), for its cell count:
 # the output queue and the SRAM wrappers stay black boxes

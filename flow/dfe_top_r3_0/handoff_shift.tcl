@@ -1,0 +1,2 @@
+set mode shift
+source flow/dfe_top_r3_0/handoff_sdc.tcl

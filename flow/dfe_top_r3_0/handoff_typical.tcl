@@ -1,0 +1,2 @@
+set corner typical
+source flow/dfe_top_r3_0/handoff.tcl
