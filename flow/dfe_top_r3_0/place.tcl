@@ -45,8 +45,22 @@ puts "place: $chained scan flops in 4 chains"
 price_workload_power 1
 
 # ports
-# a plain buffer at each port: the hold cells freed in setup are the smallest buffers
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+# A plain buffer at each input: the hold cells freed in setup are the smallest buffers. Each output
+# gets a buffer as strong as the neighbours' own driver, which the repairs keep, since repairs that
+# price power had shrunk them to hold cells with 214 ps edges at 11.5 fF.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set output_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
+        error "output [$bterm getName] has no buffer of its own"
+    }
+    lappend output_buffers [[$driver getInst] getName]
+}
+set_dont_touch [get_cells $output_buffers]
+puts "place: [llength $output_buffers] output buffers held at BUFx4"
 
 # global placement
 global_placement -timing_driven -routability_driven -density $density
