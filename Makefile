@@ -189,7 +189,7 @@ signoff: all
 	  { signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) > $(BUILD)/$$level/signoff.log 2>&1 || true; } & \
 	done; wait
 	$(MAKE) -k checks checks-dfe_top_r1_2 checks-dfe_top_1ghz checks-dfe_top_r3_0 check-random-start check-pclk-drift \
-	  check-pclk-drift-dfe_top_r3_0 handoff handoff-dfe_top_1ghz handoff-dfe_top_r3_0 \
+	  check-pclk-drift-dfe_top_r3_0 handoff handoff-dfe_top_1ghz handoff-dfe_top_r3_0 liberty-diff-dfe_top_r3_0 \
 	  > $(BUILD)/checks.log 2>&1 \
 	  && echo "PASS own checks and hand-off" > $(BUILD)/checks.verdict \
 	  || echo "FAIL own checks or hand-off, see $(BUILD)/checks.log" > $(BUILD)/checks.verdict
