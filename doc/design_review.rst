@@ -921,3 +921,216 @@ layout scripts and sign-off's bench as they are in release 2.0.
        2.0's constraints.
      - reading
 
+Release 3.0
+===========
+
+Release 3.0 (level dfe_top_r3_0) is release 2.0 with a clock gate in front
+of each of the nine SRAMs and REVISION 3.0, with the top laid out again for
+a workload power of at most 78.2 mW. Rows LP1 to LP4 come from the reading
+of its plan, the limits of dfe_top_r3_0, against release 2.0's RTL,
+constraints and sign-off reports. Rows PR1 to PR7 come from a reading of the
+specification's section Power recovery and of the release's RTL patch, made
+apart from their writing and before the layout was final, together with the
+section Release 3.0 of the integration notes and the release row of the
+interface description. The reading worked these cases through the patched
+RTL and the macro model: a FIFO store and its later read under an
+ldpc_ready stall, a swap, a capture followed by readbacks of each macro, a
+readback asked for while a capture runs, a reset with a read in flight,
+scan shift followed by a capture pulse, the first access after reset, the
+enable's setup at the gate against the macro, hold at the macro inputs
+with the gate's delay, the goal's arithmetic and the energy figures. It ran
+sign-off's lock, design and bench checks on the patched RTL (all 12 bench
+runs passed), and test=capture on two copies of the patched RTL whose
+readback register loads one cycle late, one with the gate and one with the
+macro clocked as in release 2.0. It timed release 2.0's final top, release
+3.0's layout of runs R12, run 4, and the layout that keeps a BUFx4 at each
+output port in timing sessions at SS and FF, walked those netlists for hold
+buffers in front of the macros, and ran the power breakdown on release
+2.0's sign-off report, which gave the specification's tables again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LP1
+     - A goal of 78.5 mW credited the layout with power that the gates save
+       by themselves. Release 2.0 draws 102.97 mW on the workload, 24.21 mW
+       of it at the nine idle macros' clock pins and 0.21 mW in the nine
+       leaf buffers in front of them, which stop with the macros once
+       gated. Gating alone gives about 78.55 mW, so the goal asked almost
+       nothing of the layout, where the plan asked for 0.3 mW.
+     - medium
+     - The limit is 78.2 mW, from 102.97 - 24.21 - 0.21 - 0.30 = 78.25 mW
+       rounded down, with the gates and every hold buffer of the gated
+       branches counted in the top's own cells.
+     - sign-off's power goal of dfe_top_r3_0 (power_mw at most 78.2) and
+       check-power-breakdown, which holds the parts to power_mw and fails
+       unless exactly nine gates drive SRAM clock pins alone. Open until
+       the sign-off run of the final layout.
+   * - LP2
+     - A gate adds its delay to its macro's clock. At FF release 2.0's
+       macro inputs keep +23.4 ps of hold (write_row[7] to addr_in[7] of
+       u_capture.g_sram[2]) and the FIFO's write bus +31.1 ps, so a branch
+       25 ps later fails hold while the 100 ps skew limit passes it. The
+       plan also took the FIFO's address paths for the top's worst, where
+       release 2.0 keeps +129.2 ps of setup on them at SS (from the output
+       queue's skid_count[1]).
+     - medium
+     - Each gate stands at the root of its macro's branch, and the gated
+       clock reaches each macro at most 20 ps later than release 2.0's at
+       FF. The specification corrects the premise with release 2.0's
+       slacks. Row PR1 qualifies the bound.
+     - sign-off's hold at FF; check-flat-skew's SRAM offset at FF, held to
+       20 ps. Open until the final layout.
+   * - LP3
+     - REVISION 2.1 for a release laid out again would read, by the
+       interface description's numbering rule, as release 2.0 with new
+       metal, and a later metal-only fix of release 2.0 would read 2.1 as
+       well.
+     - medium
+     - Release 3.0, REVISION 0x0000_0300, level dfe_top_r3_0.
+     - test revision in the bench's run
+       registers+fifo_peak+peak_clear+revision, which passed on the
+       patched RTL with the other eleven runs
+   * - LP4
+     - The workload holds ldpc_ready at 1 and takes no capture, so the
+       24.21 mW saved is that of idle macros alone. A decoder stall costs
+       four macro accesses to store a word and four to read it, and a
+       capture clocks five macros in each of its 256 write cycles, as
+       release 2.0 did.
+     - low
+     - The integration notes give the workload's conditions and the energy
+       of each FIFO access, capture and readback beside the figure.
+     - the integration notes, section Release 3.0: 2.69 pJ an access,
+       10.76 pJ a FIFO access, 3.44 nJ a capture and 6.89 nJ a full
+       readback agree with the kit's view (row PR6)
+   * - PR1
+     - The section says that a gated clock at most 20 ps later than
+       release 2.0's leaves 3.4 ps on the capture's address and 11.1 ps on
+       the FIFO's write bus before any repair. Release 2.0's +23.4 and
+       +31.1 ps are figures after its hold repair: the address path named
+       passes hold13148 and the write bus path hold12716 and hold12862, and
+       release 2.0's final netlist has 610 hold buffers between the FIFO
+       macros' wd_in pins and the logic that drives them, 524 on the
+       capture's write data and 25 on its address.
+       The top is laid out again, launching clocks and paths included, so
+       the offset of a macro's clock bounds neither hold nor these
+       buffers. In the layout of runs R12, run 4, the FIFO macros' clocks
+       came 21.4 to 21.8 ps earlier at FF than release 2.0's, yet a timing
+       session gave the FIFO's write bus 22.5 ps of hold against 35.4 ps
+       for release 2.0 in the same session, with 331 hold buffers on it.
+       The layout with a BUFx4 at each output port has 522.
+     - medium
+     - Proposed: the section gives release 2.0's slacks as figures after
+       repair, keeps the 20 ps offset as an aim of the clock tree rather
+       than a hold bound, and names sign-off's hold at FF as the check
+       and the hold buffer class of the power breakdown as the cost of
+       repair on the write bus.
+     - sign-off's hold at FF and check-power-breakdown's hold buffers, on
+       the final layout (open)
+   * - PR2
+     - The specification's release 3.0 column (7.84 mW in the top's own
+       cells, 76.34 mW in all, +15.6 ps of setup and +7.3 ps of hold), the
+       integration notes' power and IR figures and runs R12 come from
+       run 5, whose layout the flow no longer builds: the top now keeps a
+       BUFx4 at each output port, which moves the workload power to
+       76.704 mW by the change's own account, and check-flat-skew's report
+       of that layout gives SRAM offsets of -0.3 to +9.4 ps at FF, where
+       the README and runs R12 give 6.1 ps earlier at worst.
+     - medium
+     - Proposed: a run of runs R12 for the layout that the flow builds,
+       and the documents' release 3.0 figures taken from it.
+     - open; the layout runs give the figures
+   * - PR3
+     - Release 3.0's repairs leave out the router's cures against
+       switching neighbours, which in its first attempt put 4,713 buffers
+       on 4,449 nets into and over the tiles. The sample, coefficient and
+       decision buses now run over the tiles side by side, toggling in
+       every cycle, and neither sign-off nor a check of the project
+       analyses a victim's added delay or a glitch. The +15.6 ps of setup
+       at SS and +7.3 ps of hold at FF therefore carry no allowance for
+       crosstalk.
+     - medium
+     - Proposed: the cures kept on nets whose setup or hold slack lies
+       under a stated margin, the ring and neighbour nets among them, with
+       their power counted against the goal, and the remaining risk stated
+       in the integration notes.
+     - open
+   * - PR4
+     - The integration notes' section Release 3.0 says that the chip times
+       release 3.0 with its own views, but names neither the views nor
+       make handoff-dfe_top_r3_0, and gives none of the figures that the
+       grade's section gives (clk_dsp insertion at SS and FF, flat skew).
+       The clock tree is built anew with a gate in front of every macro,
+       so release 2.0's insertion does not carry over.
+     - medium
+     - Proposed: release 3.0's column beside release 2.0's in the grade's
+       table, from the final layout, and the hand-off target with its
+       checks.
+     - make handoff-dfe_top_r3_0 and check-handoff-timing-dfe_top_r3_0;
+       open until the final layout
+   * - PR5
+     - The section says that an unknown word from an idle macro fails every
+       run that stalls the output. With the gate no macro sees an idle edge
+       outside shift, so the model's unknown word no longer marks a
+       consumer that samples rd_out late. A copy whose readback register
+       loads, and whose rd_done rises, one cycle late passes test=capture
+       with the gate and fails it with the macro clocked as in release 2.0
+       (no start cycle matched a row of the first capture).
+     - low
+     - Proposed: the sentence corrected. No RTL change, because a held
+       word is what a macro with a stopped clock gives, and the late load
+       would still read the right word unless another access came between.
+       The FIFO's read timing stays covered by the cycle-by-cycle
+       comparison of ldpc_valid and ldpc_data.
+     - test=capture on both copies; reading of dfe_capture
+   * - PR6
+     - The integration notes give 2.69 pJ an access in the kit's view. The
+       view also charges 0.013 pJ for each toggle at ce_in, we_in, addr_in
+       and wd_in, which sign-off's report leaves out. In the workload the
+       FIFO's write data makes 5.6 x 10^10 toggles a second by sign-off's
+       activity, 0.72 mW by the view in both releases, and a store of a
+       word that changes all 224 bits adds 2.9 pJ to the 10.76 pJ given.
+     - low
+     - Proposed: the energy column named as the clock pin's, and one
+       sentence saying that the view's input pin energy is not in
+       sign-off's figure.
+     - check-power-breakdown's line for the macros' other pins (0.000 mW
+       in release 2.0)
+   * - PR7
+     - Two passages hold only in part. The gate passes the macro's clock at
+       exactly the edges with ce_in at 1, and rd_out keeps the last word,
+       only outside shift, where the gates are open and every shift edge
+       leaves the model's rd_out unknown until the next access. The
+       sentence on three spare flops follows the one on release 3.0's
+       branch buffers, but describes two of release 2.0's nine leaf
+       buffers.
+     - low
+     - Proposed: both passages limited to the functional mode, and the
+       spare flops placed with release 2.0's leaf buffers.
+     - reading
+
+The reading found these sound: the enable equals ce_in and is formed from
+registers, so every read and write keeps its release 2.0 edge; a store under
+a stall, with no push, and its read one edge after the pop that frees room,
+pushed at the next edge with inflight at 1; a swap, whose old word the output
+queue takes at the next edge; readbacks of each of the five macros after a
+capture, and a readback held while RUNNING is 1, whose read follows the
+last write by one edge; a reset with a read in flight, where the macro is
+still clocked in the first reset cycle as in release 2.0 and neither
+inflight nor read_wait survives it; scan shift, with the gates open and
+ce_in at 0, and a capture pulse after it, which accesses the macros as
+release 2.0 does; the first access after reset, whose unknown old word is
+never pushed; the enable at the gates, which in the timing session on the
+layout with a BUFx4 at each output port keeps +265.3 ps of setup at the
+FIFO's gates and +497.0 ps at the capture's at SS, each gate standing
+about 17 ps ahead of its macro; the read paths out of the macros, with
+more than 440 ps of setup at SS in release 2.0; the goal's arithmetic
+(78.25 mW, the limit 78.2 mW, 0.35 mW net from the layout and 9.70 mW for
+the top's own cells); and the interface description's release row and
+REVISION fields.

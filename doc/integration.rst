@@ -607,18 +607,22 @@ The static IR drop of that run is 1.028% on VDD and 1.055% on VSS, the tile's
 own included (release 2.0: 1.382% and 1.425%).
 
 That figure holds for the workload's conditions alone. Each access clocks a
-macro once, a rising and a falling edge, for 2.69 pJ in the kit's view.
+macro once, a rising and a falling edge, for 2.69 pJ at the clock pin in the
+kit's view. The view also charges 0.013 pJ for each toggle at ce_in, we_in,
+addr_in and wd_in, which sign-off's figure leaves out in both releases (in
+the workload 0.72 mW on the FIFO's write data); a store that changes all 224
+bits adds 2.9 pJ to the energies below.
 
-==========================================  ==============  ==========
-event                                       macro accesses  energy
-==========================================  ==============  ==========
+==========================================  ==============  ============
+event                                       macro accesses  clock energy
+==========================================  ==============  ============
 FIFO store, a word into a free slot         4               10.76 pJ
 FIFO read, the head slot freed              4               10.76 pJ
 FIFO read of the head and store into it     4               10.76 pJ
 capture, 256 rows of five macros            1,280           3.44 nJ
 capture readback, one word                  1               2.69 pJ
 capture readback, all 2,560 words           2,560           6.89 nJ
-==========================================  ==============  ==========
+==========================================  ==============  ============
 
 A word that waits in the FIFO while the decoder stalls is stored once and
 read once. In separate accesses that costs 21.52 pJ, and while words flow in
@@ -627,6 +631,13 @@ and out of a filled FIFO each access stores one word and reads another, for
 macros draw 10.76 mW, and while a capture writes its rows the capture macros
 draw 13.45 mW, which is what those macros drew in every cycle of release
 2.0. The saving is therefore that of the cycles in which a group is idle.
+
+Release 3.0's layout leaves out the cures against switching neighbours that
+release 2.0's repairs put on the nets into and over the tiles, which saved
+most of its own cells' power (specification, section Recovery in the top's
+own cells). Neither sign-off nor a check of the project analyses crosstalk,
+so its timing figures carry no allowance for a victim's added delay or a
+glitch on the buses that cross the tiles.
 
 The kit's view charges its clock pin whatever ce_in is, so the saving is
 counted as that view gives it. A production memory that stops its own clock

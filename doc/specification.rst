@@ -1358,9 +1358,10 @@ The clock tree is found in the layout's netlist, from clk_dsp and pclk
 through buffers, inverters and clock gates. A clock cell belongs to an SRAM
 branch when every clock pin it drives, spare flops aside, is an SRAM's. In
 release 2.0 these are the nine leaf buffers in front of the SRAMs' clock
-pins. In release 3.0 the check lists the branch buffers behind the gates
-apart from those in front of them, which still run in every cycle. Two of them also clock three spare flops (spare_06_flop_1,
-spare_08_flop_1 and spare_09_flop_1), which serve no function. Hold buffers
+pins, two of which also clock three spare flops (spare_06_flop_1,
+spare_08_flop_1 and spare_09_flop_1), which serve no function. In release
+3.0 the check lists the branch buffers behind the gates apart from those in
+front of them, which still run in every cycle. Hold buffers
 are those that the layout's hold repair adds, named hold and a number, and
 spare cells are the groups of section Spare cells of the grade. The other
 buffers are mostly the repeaters on the long sample, coefficient and
@@ -1412,12 +1413,13 @@ Each dfe_sram_256x64 holds a dfe_clock_gate between its clk input and the
 macro's clock pin, one gate for each macro and nine in all. The gate's enable
 is the macro's own ce_in, ``ce & ~scan_en``, and its test_enable is scan_en.
 
-The macro acts only at an edge at which ce_in is 1, and the gate passes its
-clock at exactly those edges, so every read and every write happens at the
-same edge as in release 2.0. Between accesses the macro sees no edge. In
-release 2.0 each idle edge made the macro model's rd_out unknown (section
-Memories), and with the gate rd_out keeps the word of the last access until
-the next one. Neither value is ever used, because every consumer of rd_out
+The macro acts only at an edge at which ce_in is 1. In the functional mode
+the gate passes its clock at exactly those edges, so every read and every
+write happens at the same edge as in release 2.0, and between accesses the
+macro sees no edge. In release 2.0 each idle edge made the macro model's
+rd_out unknown (section Memories), and with the gate rd_out keeps the word
+of the last access until the next one. In shift the gates are open and
+every shift edge is an idle edge, as in release 2.0. Neither value is ever used, because every consumer of rd_out
 samples it only at the edge after an access:
 
 - The FIFO pushes its read word into the output queue only while inflight
@@ -1442,18 +1444,23 @@ u_fifo.u_output_queue.skid_count[1]), and ce_in itself keeps +191.0 ps
 (u_fifo.g_sram[0], from u_fifo.inflight). The enable is that net, so it is
 expected to close at the gate.
 
-Hold binds the branches instead. At FF the macros' inputs keep +23.4 ps
-(addr_in[7] of u_capture.g_sram[2], from u_capture.write_row[7]) and the
-FIFO's write bus +31.1 ps (wd_in[40] of u_fifo.g_sram[0], from
-u_collect.data[40]). A gate adds its own delay to the macro's clock
-and eats that slack. Hold buffers on the write bus would toggle in the
-workload and spend the power margin. Each gate therefore stands at the root
-of its macro's branch, and the gated clock reaches each macro at most 20 ps
-later than in release 2.0 at FF, which leaves 3.4 ps on the capture's
-address and 11.1 ps on the FIFO's write bus before any repair. The 100 ps
-skew limit would pass a far later branch, so it does not bound this. The
+Hold binds the branches instead. At FF release 2.0's macro inputs keep
++23.4 ps (addr_in[7] of u_capture.g_sram[2], from u_capture.write_row[7])
+and the FIFO's write bus +31.1 ps (wd_in[40] of u_fifo.g_sram[0], from
+u_collect.data[40]). These are figures after release 2.0's hold repair,
+which put 610 hold buffers in front of the FIFO macros' write data, 524 in
+front of the capture's and 25 on its address. A gate adds its own delay to
+the macro's clock, and a later clock asks more hold cells of the write bus,
+which toggles in the workload and would spend the power margin. Each gate
+therefore stands at the root of its macro's branch, and the tree aims to
+bring the gated clock to each macro at most 20 ps later than in release
+2.0 at FF. That offset is an aim of the clock tree, not a bound on hold:
+the top is laid out again, its launching clocks and paths included, so
+hold is judged by sign-off at FF, and the cost of its repair on the write
+bus shows in the hold buffer class of the power breakdown. The 100 ps skew
+limit would pass a far later branch, so it does not bound this either. The
 project's flat skew check reports, for each of the nine clock pins, the
-arrival at FF less release 2.0's, and sign-off holds hold at FF.
+arrival at FF less release 2.0's, and holds it to 20 ps.
 
 Scan shift
 ----------
@@ -1551,8 +1558,10 @@ The workload run fails on any latency other than 12 cycles in the same word
 and 13 in the next, and on an adaptation loop other than 6 cycles. The
 bench compares every output word with the model, which follows the FIFO's
 cycle rules, so a read word that reached the output queue a cycle early or
-late, or an unknown word from an idle macro, fails every run that stalls the
-output. The stalls run also keeps 259 words from an empty block with
+late fails every run that stalls the output. With the gate a macro sees no
+idle edge outside shift, so the model's unknown word no longer marks a
+consumer that samples rd_out a cycle late, as it did in release 2.0 (design
+review, row PR5); such a consumer would still read the held word. The stalls run also keeps 259 words from an empty block with
 ldpc_ready held 0 and sees the 260th dropped (interface description, section
 LDPC output). The capture run reads the capture buffer back through the
 gated macros.
