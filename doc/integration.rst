@@ -564,6 +564,29 @@ cycle behaviour, on release 2.0's tile, and REVISION reads 0x0000_0300.
 Everything inside the outline is laid out again, so the chip times release
 3.0 with its own views.
 
+Views and clock
+---------------
+
+``make handoff-dfe_top_r3_0`` writes release 3.0's views in
+build/dfe_top_r3_0/handoff as the grade's are written: GDS, LEF, Liberty at
+SS, TT and FF, the netlists and SPEF of the top and the tile, the SDC of
+both modes, the pin order file and the pin table, which equals release
+2.0's. The clock tree is built anew with a gate in front of every macro, so
+release 2.0's insertion does not carry over. From release 3.0's own checks
+in the tree (runs R12, run 9), flat over every register and SRAM clock pin:
+
+==========================  ==============================  ==============================
+figure                      release 2.0                     release 3.0
+==========================  ==============================  ==============================
+clk_dsp insertion, SS       299.8 to 324.5 ps, mean 310.0   297.7 to 348.9 ps, mean 321.9
+clk_dsp insertion, FF       172.7 to 196.9 ps, mean 184.3   178.5 to 209.2 ps, mean 192.5
+skew, SS and FF             24.7 ps, 24.2 ps                51.2 ps, 30.7 ps
+SRAM clocks at FF           186.5 to 190.2 ps               release 2.0's -0.3 to +9.4 ps
+==========================  ==============================  ==============================
+
+Each output port is driven by a BUFx4 of its own, as in the specification's
+port environment.
+
 Power
 -----
 
@@ -590,7 +613,7 @@ in which it is accessed. Release 3.0's figure is sign-off's power on the
 same run and corner, by the same parts, with the nine gates and every hold
 buffer of the gated branches counted in the top's own cells, against the
 specification's limit of 78.2 mW. From release 3.0's sign-off run in the
-tree (runs R12, run 5):
+tree (runs R12, run 8):
 
 =============================================  ===========  ===========
 part                                           release 2.0  release 3.0
@@ -599,11 +622,11 @@ eight tiles, 6.168 mW each                     49.34 mW     49.34 mW
 nine SRAMs at the assumed 2.0 mW               18.00 mW     18.00 mW
 nine SRAMs by the kit's view, clock pins       24.21 mW     0.00 mW
 nine SRAMs by the kit's view, leakage          1.16 mW      1.16 mW
-the top's own cells                            10.26 mW     7.84 mW
-total                                          102.97 mW    76.34 mW
+the top's own cells                            10.26 mW     8.20 mW
+total                                          102.97 mW    76.70 mW
 =============================================  ===========  ===========
 
-The static IR drop of that run is 1.028% on VDD and 1.055% on VSS, the tile's
+The static IR drop of that run is 0.983% on VDD and 1.143% on VSS, the tile's
 own included (release 2.0: 1.382% and 1.425%).
 
 That figure holds for the workload's conditions alone. Each access clocks a

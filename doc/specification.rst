@@ -1497,37 +1497,41 @@ the power report of a routed attempt (runs R12).
   slack beyond its target back for power.
 - Clock tree. Registers are drawn together for their clock, so that the
   tree's leaves are short.
+- Output ports. Each output keeps a BUFx4, as strong as the neighbours' own
+  driver, which the repairs may not resize. Priced for power, they had
+  shrunk these buffers to BUFx2 and hold cells with 214 ps edges at 11.5 fF,
+  and holding them costs 0.36 mW.
 
 The release 3.0 column is from its sign-off run in the tree (runs R12,
-run 5).
+run 8).
 
 =======================================  =========  ===========
 class                                    release    release 3.0
                                          2.0
 =======================================  =========  ===========
-scan flops                               2.444 mW   2.844 mW
-SRAM clock gates                         (none)     0.004 mW
-other clock gates                        0.139 mW   0.147 mW
-SRAM branch clock buffers                0.207 mW   0.022 mW
-other clock tree buffers and inverters   1.950 mW   1.667 mW
-hold buffers                             0.228 mW   0.286 mW
-other buffers                            4.487 mW   1.182 mW
-inverters                                0.354 mW   1.180 mW
-logic                                    0.438 mW   0.491 mW
-spare cells                              0.014 mW   0.014 mW
-the top's own cells                      10.261 mW  7.839 mW
+scan flops                               2.444 mW   2.789 mW
+SRAM clock gates                         (none)     0.003 mW
+other clock gates                        0.139 mW   0.140 mW
+SRAM branch clock buffers                0.207 mW   0.024 mW
+other clock tree buffers and inverters   1.950 mW   1.940 mW
+hold buffers                             0.228 mW   0.377 mW
+other buffers                            4.487 mW   1.482 mW
+inverters                                0.354 mW   0.935 mW
+logic                                    0.438 mW   0.495 mW
+spare cells                              0.014 mW   0.017 mW
+the top's own cells                      10.261 mW  8.201 mW
 =======================================  =========  ===========
 
-The other buffers give back 3.31 mW. The scan flops and inverters now drive
-the longer wires themselves and take 1.23 mW of it again. The four clock
+The other buffers give back 3.01 mW. The scan flops and inverters now drive
+the longer wires themselves and take 0.93 mW of it again. The nine clock
 buffers left in the SRAM branches sit ahead of the gates and clock the gates
-alone. With the gates' own 0.004 mW and 0.058 mW more in hold buffers, the
-top's own cells give back 2.42 mW, and the release draws 76.34 mW, 1.86 mW
+alone. With the gates' own 0.003 mW and 0.149 mW more in hold buffers, the
+top's own cells give back 2.06 mW, and the release draws 76.70 mW, 1.50 mW
 under the limit.
 
 Leaving the crosstalk cures out is a weakness that sign-off does not see:
 the buses run over the tiles beside each other, and a victim net's delay or
-a glitch from its neighbours is not analysed by any check of the project. The timing keeps +15.6 ps of setup at SS and +7.3 ps of hold at
+a glitch from its neighbours is not analysed by any check of the project. The timing keeps +19.8 ps of setup at SS and +6.9 ps of hold at
 FF in sign-off.
 
 RTL changes and cycle behaviour

@@ -39,7 +39,16 @@ run   commit       scope                                               result
 5     eee3fd5      sign-off of dfe_top_r3_0 on run 4's layout          30 passed, the record failed (no row
                                                                        yet); 76.341 mW; setup +15.6 ps, hold
                                                                        +7.3 ps
-6     eee3fd5      release 3.0's own checks (checks-dfe_top_r3_0)      every check passed (below)
+6     eee3fd5      release 3.0's own checks (checks-dfe_top_r3_0)      every check passed
+7     1b70a5b      run 4 with a BUFx4 held at each output port         76.704 mW (power check alone); flat
+                                                                       skew 51.2 ps at SS and 30.7 ps at FF;
+                                                                       ring skew term 23.8 and 15.2 ps; SRAM
+                                                                       clocks -0.3 to +9.4 ps against release
+                                                                       2.0's at FF
+8     1b70a5b      sign-off of dfe_top_r3_0 with --record on run 7's   SIGNOFF PASS, 30 passed; 76.704 mW;
+                   layout                                              setup +19.8 ps, hold +6.9 ps;
+                                                                       runs/signoff.csv gains its rows
+9     1b70a5b      release 3.0's own checks on run 7's layout          every check passed (below)
 ====  ===========  ==================================================  ========================================
 
 Run 1: the gates alone
@@ -123,8 +132,8 @@ ring skew term, FF          17.4 ps       n/a          13.8 ps
 latest SRAM offset, FF      0             -6.4 ps      -6.1 ps
 ==========================  ============  ===========  ===========
 
-Runs 5 and 6: sign-off and own checks
--------------------------------------
+Runs 5 and 6: sign-off and own checks of run 4
+----------------------------------------------
 
 Sign-off passed every check but the record, for which runs/signoff.csv has
 no row of dfe_top_r3_0 yet::
@@ -132,29 +141,58 @@ no row of dfe_top_r3_0 yet::
    figures: ... power_mw=76.341 period_ns=1 setup_slack_ns=0.015605 hold_slack_ns=0.0073 ...
    SIGNOFF FAIL dfe_top_r3_0 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
-==========================  ================================================
-check                       result on run 4's layout
-==========================  ================================================
-scan shift                  12 chains, 17,884 flops, 141 spare flops outside
-four-state reset            release 3.0's top RTL
-SLVT share                  tile 5.1%, top 5.5% (at most 32%)
-outline                     336.53 x 159.57 um, release 2.0's
-IR drop                     tile 0.247%, top 0.807%; 1.028% VDD and 1.055%
-                            VSS in all (at most 2%)
-flat timing, func           setup +22.0 ps at SS, hold +6.6 ps at FF
-flat skew                   as above, SRAM offsets at most -6.1 ps at FF
-ring budget                 top 71.4 of 181 ps; from tile 0's carry flops
-                            752.7 of 973 ps
-spare list                  273 cells in 21 groups
-power breakdown             76.341 mW in parts, equal to sign-off's
-==========================  ================================================
+Run 4's layout passed every own check, with 1.028% and 1.055% of IR drop
+on VDD and VSS and setup +22.0 ps at SS in flat timing.
 
 The SRAM offset check was seen to fail with a limit of -30 ps::
 
    Error: flat_skew.tcl, 144 an SRAM's clock comes -6.1 ps later at FF than in the reference, over -30 ps
 
-Power by class of the top's own cells, release 2.0 against run 5 (mW)::
 
-   scan flops 2.444 -> 2.844     clock tree 1.950 -> 1.667    SRAM branch buffers 0.207 -> 0.022
-   other buffers 4.487 -> 1.182  inverters 0.354 -> 1.180     hold buffers 0.228 -> 0.286
-   clock gates 0.139 -> 0.151    logic 0.438 -> 0.491         in all 10.261 -> 7.839
+Run 7: output ports held at BUFx4
+---------------------------------
+
+The hand-off views of run 4 showed the output ports driven by BUFx2 and, on
+45 of them, by hold cells, whose edges reached 214 ps at 11.5 fF and whose
+capacitance limit fell from 92.16 to 23.04 fF. Priced for power, the repairs
+had shrunk the port buffers, which release 2.0's timing repair had left at
+BUFx3 and BUFx4. Each output now gets a BUFx4, as strong as the neighbours'
+driver in the specification's port environment, which the repairs may not
+resize. That cost 0.36 mW (76.704 mW). The tree came some 10 to 20 ps later
+at both corners, the SRAM clocks at most 9.4 ps later than release 2.0's at
+FF, within the 20 ps aim.
+
+Runs 8 and 9: sign-off and own checks of run 7
+----------------------------------------------
+
+::
+
+   figures: ... power_mw=76.704 period_ns=1 setup_slack_ns=0.019758 hold_slack_ns=0.006921 ...
+   SIGNOFF PASS dfe_top_r3_0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==========================  ================================================
+check                       result on run 7's layout
+==========================  ================================================
+scan shift                  12 chains, 17,884 flops, 141 spare flops outside
+four-state reset            release 3.0's top RTL
+SLVT share                  tile 5.1%, top 6.6% (at most 32%)
+outline                     336.53 x 159.57 um, release 2.0's
+IR drop                     tile 0.247%, top 0.896%; 0.983% VDD and 1.143%
+                            VSS in all (at most 2%)
+flat timing, func           setup +21.9 ps at SS, hold +6.6 ps at FF
+flat skew                   51.2 ps at SS, 30.7 ps at FF; ring skew term
+                            23.8 and 15.2 ps; SRAM offsets -0.3 to +9.4 ps
+                            at FF
+ring budget                 register 61.0 of 66, tiles 75.7 to 82.7 of 84,
+                            top 67.2 of 181 ps (return 43.4 of 110); from
+                            tile 0's carry flops 748.2 of 973 ps
+spare list                  273 cells in 21 groups
+power breakdown             76.704 mW in parts, equal to sign-off's; the
+                            top's own cells 8.201 mW
+==========================  ================================================
+
+Power by class of the top's own cells, release 2.0 against run 8 (mW)::
+
+   scan flops 2.444 -> 2.789     clock tree 1.950 -> 1.940    SRAM branch buffers 0.207 -> 0.024
+   other buffers 4.487 -> 1.482  inverters 0.354 -> 0.935     hold buffers 0.228 -> 0.377
+   clock gates 0.139 -> 0.143    logic 0.438 -> 0.495         in all 10.261 -> 8.201
