@@ -63,12 +63,12 @@
   "plusargs": [
    "+test=workload",
    "+test=gaps",
-   "+test=stalls",
+   "+test=stalls+fifo_idle",
    "+test=resets",
    "+test=reset_min",
    "+test=idle_load",
    "+test=registers+fifo_peak+peak_clear+revision",
-   "+test=capture",
+   "+test=capture+capture_idle",
    "+test=settings",
    "+test=extremes",
    "+test=reliability",
