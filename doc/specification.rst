@@ -1541,8 +1541,21 @@ REVISION reads 0x0000_0300 (MAJOR 3, MINOR 0), following the rule for a
 release that changes the base layers (interface description, section
 Releases). The release's patch, applied after release 2.0's, adds the gate
 to dfe_sram_256x64 and sets REVISION_MAJOR in dfe_apb. The model is
-unchanged, and the testbench's patch changes only the expected value of
-REVISION.
+unchanged. The testbench's patch sets the expected value of REVISION and
+adds only the tests that the gates call for:
+
+- a count of the FIFO accesses and capture arms that the cycle rules give
+  for the stimulus, in every run, with which test workload fails on any
+  access or arm, the condition under which its power is given;
+- test fifo_idle, in the run stalls: a store, a read and a read with a
+  store, each after 0 to 8 and after 250 idle cycles, every word checked at
+  the port;
+- test capture_idle, in the run capture: for each capture macro a readback
+  asked for while the capture runs, so that the read follows the last write
+  at once, and a readback of every macro after 2,000 idle cycles.
+
+A gate whose enable is stuck at 1 changes nothing at the ports, so the
+bench does not see it; the power goal does.
 
 No register stage moves, so the cycle behaviour of release 2.0 holds.
 
