@@ -61,6 +61,7 @@ checks-dfe_top_r3_0: $(R30_BUILD)/spares/outputs.sha256 $(R30_BUILD)/gds/outputs
 	test -e $(BUILD)/checks_1ghz/skew/FF.rpt || $(MAKE) --no-print-directory 1ghz-check-flat-skew
 	$(MAKE) --no-print-directory $(R30_CHECK_VARIABLES) $(R30_CHECKS)
 	$(MAKE) --no-print-directory check-power-breakdown
+	$(MAKE) --no-print-directory check-sram-clock-edges
 	echo "PASS checks-dfe_top_r3_0: the own checks of release 3.0"
 
 # one of them alone, as make r3_0-check-flat-skew
@@ -75,3 +76,46 @@ spare-lists-dfe_top_r3_0: $(R30_BUILD)/spares/outputs.sha256 scripts/spare_list.
 	for entry in $(R30_SPARE_DEFS); do \
 	  python3 scripts/spare_list.py --level $${entry%%:*} --def $${entry#*:} --source $${entry#*:} --out doc/spares/$${entry%%:*}.txt; \
 	done
+
+# Release 3.0's gates by their macros' clock pins: every run of its bench with a probe bound into
+# each SRAM model (scripts/sram_clock_probe.sv), which fails a run on a clock edge without an
+# access, on a FIFO macro whose edges leave the accesses that the bench counts from the cycle
+# rules, and on any edge in test workload. The bench cannot see these at the ports, where a gate
+# stuck open changes nothing. Each run must give all nine probes' counts. Seen to fail:
+# SRAM_CLOCK_FAULT=open runs a copy of the RTL whose gates are held open, and every run fails.
+SRAM_CLOCK := $(BUILD)/checks_r3_0/sram_clock
+SRAM_CLOCK_FAULT :=
+SRAM_CLOCK_JOBS := 4
+sram_clock_open := $(SRAM_CLOCK)/open/dfe_sram_256x64.sv
+sram_clock_runs = $(foreach run,$(call required_field,dfe_top_r3_0,runs),$(SRAM_CLOCK)/runs/$(run))
+sram_clock_files = $(if $(filter open,$(SRAM_CLOCK_FAULT)),$(patsubst %/rtl/dfe_sram_256x64.sv,$(sram_clock_open),$(1)),$(1))
+sram_clock_run = $(patsubst $(SRAM_CLOCK)/runs/%,%,$(@D))
+$(SRAM_CLOCK)/runs/%/passed: $(R30_SOURCE)/outputs.sha256 scripts/sram_clock_probe.sv $$(CELL_MODELS) FORCE
+	rm -rf $(@D)
+	$(call run_bench_probed,$(call required_field,dfe_top_r3_0,bench_top),$(call sram_clock_files,$(call required_field,dfe_top_r3_0,files)) \
+	  scripts/sram_clock_probe.sv,$(CELL_MODELS),$(call required_field,dfe_top_r3_0,plusargs,$(sram_clock_run)) \
+	  +period_ns=$(call required_field,dfe_top_r3_0,period),$(@D))
+	test "$$(grep -c '^PROBE .* edges [0-9]* idle ' $(@D)/sim.log)" = 9 \
+	  || { echo "FAIL $(@D): $$(grep -c '^PROBE .* edges [0-9]* idle ' $(@D)/sim.log) of 9 probes reported"; exit 1; }
+	! grep -q '^PROBE FAIL' $(@D)/sim.log || { grep -m 5 '^PROBE FAIL' $(@D)/sim.log; echo "FAIL $(@D)"; exit 1; }
+	touch $@
+
+.PHONY: check-sram-clock-edges sram-clock-runs
+sram-clock-runs: $$(addsuffix /passed,$$(sram_clock_runs))
+check-sram-clock-edges: $(R30_SOURCE)/outputs.sha256
+	rm -rf $(SRAM_CLOCK)
+	mkdir -p $(SRAM_CLOCK)/open
+	sed 's/^    \.enable     (enable),$$/    .enable     (1'"'"'b1),/' $(R30_SOURCE)/rtl/dfe_sram_256x64.sv > $(sram_clock_open)
+	! cmp -s $(R30_SOURCE)/rtl/dfe_sram_256x64.sv $(sram_clock_open) \
+	  || { echo "FAIL check-sram-clock-edges: the gate's enable was not found in dfe_sram_256x64"; exit 1; }
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(SRAM_CLOCK_JOBS) sram-clock-runs > $(SRAM_CLOCK)/runs.log 2>&1 || true
+	{ echo "run result seconds"; \
+	  for folder in $(sram_clock_runs); do \
+	    result=fail; \
+	    test ! -e $$folder/passed || result=pass; \
+	    echo "$${folder#$(SRAM_CLOCK)/runs/} $$result $$(cut -d ' ' -f 2 $$folder/status 2>/dev/null || echo none)"; \
+	  done; } > $(SRAM_CLOCK)/results.txt
+	cat $(SRAM_CLOCK)/results.txt
+	! grep -q ' fail ' $(SRAM_CLOCK)/results.txt \
+	  || { echo "FAIL check-sram-clock-edges: $$(grep -c ' fail ' $(SRAM_CLOCK)/results.txt) of $(words $(sram_clock_runs)) runs failed, see $(SRAM_CLOCK)/runs.log"; exit 1; }
+	echo "PASS check-sram-clock-edges: every SRAM clock edge an access in $(words $(sram_clock_runs)) runs, none in the workload"

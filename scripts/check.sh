@@ -58,6 +58,7 @@ step r3_0_freeze make check-r3_0-freeze
 step r3_0_source make source-dfe_top_r3_0
 step r3_0_function signoff run signoff/dfe_top_r3_0.toml --only lock,design,bench,coverage,mutants --out "$out/r3_0_function"
 step r3_0_pclk_drift make check-pclk-drift-dfe_top_r3_0
+step r3_0_sram_clock make check-sram-clock-edges
 step r3_0_top_synth make synth-dfe_top_r3_0
 step r3_0_top_early signoff run signoff/dfe_top_r3_0.toml --early build/dfe_top_r3_0/synth/dfe_top.v --out "$out/r3_0_top_early"
 
