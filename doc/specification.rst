@@ -1419,7 +1419,11 @@ write happens at the same edge as in release 2.0, and between accesses the
 macro sees no edge. In release 2.0 each idle edge made the macro model's
 rd_out unknown (section Memories), and with the gate rd_out keeps the word
 of the last access until the next one. In shift the gates are open and
-every shift edge is an idle edge, as in release 2.0. Neither value is ever used, because every consumer of rd_out
+every shift edge is an idle edge, as in release 2.0. The reset is
+synchronous, so at the first edge of a clk_dsp reset the FIFO's registered
+state still asks for the read or store that it had planned, and its macros
+take that access, as in release 2.0; the cycle rules of section Output FIFO
+leave that edge out. Neither value is ever used, because every consumer of rd_out
 samples it only at the edge after an access:
 
 - The FIFO pushes its read word into the output queue only while inflight
@@ -1555,7 +1559,11 @@ adds only the tests that the gates call for:
   at once, and a readback of every macro after 2,000 idle cycles.
 
 A gate whose enable is stuck at 1 changes nothing at the ports, so the
-bench does not see it; the power goal does.
+bench does not see it. The power goal does, and so does the project's
+check-sram-clock-edges, which runs the bench with a probe at every macro's
+clock pin: every edge must be an access, the FIFO's edges must equal the
+accesses that the cycle rules give (those at a reset's first edge counted
+apart), and the workload must give none.
 
 No register stage moves, so the cycle behaviour of release 2.0 holds.
 
