@@ -883,9 +883,11 @@ layout scripts and sign-off's bench as they are in release 2.0.
        repair_hold_beside_ring) has not run on a layout, and passes names
        with brackets to get_pins unescaped, as flow/eco_patch.tcl does not.
      - low
-     - Proposed: take the pins as objects and check that the buffer
-       exists. Not made; no layout of the grade reaches that code.
-     - open
+     - Release 2.0's scripts stay as they are. Release 3.0's copy of the
+       proc takes the pins as objects and fails unless each of them hangs
+       on the new buffer. No layout of the grade or of release 3.0 has
+       reached that code, so it has still not run.
+     - open: the code has not run on a layout
    * - GS6
      - check-ring-budget passes a report without the register's
        clock-to-output line.
