@@ -2,6 +2,60 @@
 Allemande-DFE release notes
 ==============================
 
+Release 3.0
+===========
+
+Release 3.0 is the power recovery of release 2.0: a clock gate in front of
+each SRAM, and the top laid out again for power, with every other
+requirement of release 2.0 unchanged. It drops in for release 2.0 on the
+chip. It is not yet declared: sign-off and the project's own checks pass in
+the tree (runs R12, runs 8 and 9), and its clean-checkout make signoff and
+release runs are still to come.
+
+The change
+----------
+
+- Each dfe_sram_256x64 holds a clock gate whose enable is the macro's ce_in,
+  so a macro is clocked only in the cycles in which it reads or writes, and
+  freely in shift, where ce_in holds it idle. REVISION reads 0x0000_0300.
+  Both stand in a patch (release/3.0/rtl.patch) after release 2.0's; the
+  model is unchanged, and the bench's patch adds the tests that the gates
+  call for.
+- The top is laid out again in release 2.0's outline, pins and pin order on
+  release 2.0's tile, which sign-off's frozen check holds. Its repairs price
+  the power of random samples, give spare slack back for power and leave
+  out the cures against switching neighbours; each output port keeps a
+  BUFx4 (the specification, section Recovery in the top's own cells).
+- The top carries spare groups as release 2.0's does: 273 cells in 21 groups
+  (doc/spares/dfe_top_r3_0.txt).
+
+For the chip team
+-----------------
+
+- Power on the workload is 76.70 mW for the top, against 102.97 mW in
+  release 2.0 and the specification's limit of 78.2 mW. The workload holds
+  ldpc_ready at 1 and takes no capture; a FIFO access costs 10.76 pJ and a
+  capture 3.44 nJ at the macros' clock pins (the integration notes, section
+  Release 3.0). Static IR drop is 0.983% on VDD and 1.143% on VSS.
+- Time release 3.0 with its own views (make handoff-dfe_top_r3_0). clk_dsp's
+  insertion is 297.7 to 348.9 ps at SS and 178.5 to 209.2 ps at FF, and each
+  SRAM's clock comes at most 9.4 ps later than release 2.0's at FF.
+- Outline, pins, pin order, ports, registers and behaviour are those of
+  release 2.0; the base layers differ.
+
+Known limitations
+-----------------
+
+Those of release 2.0 stand, with these:
+
+- Crosstalk is analysed by no check, and release 3.0's layout leaves out
+  the cures that release 2.0's repairs put on nets into and over the tiles
+  (design review, PR3).
+- A gate stuck open is invisible at the ports; check-sram-clock-edges and
+  the power goal see it.
+- The power figure counts the kit's SRAM view at its clock pins only and
+  the requirements' assumed 2.0 mW a macro; a production memory differs.
+
 Release 2.0
 ===========
 
