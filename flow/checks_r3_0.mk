@@ -80,7 +80,7 @@ spare-lists-dfe_top_r3_0: $(R30_BUILD)/spares/outputs.sha256 scripts/spare_list.
 # Release 3.0's gates by their macros' clock pins: every run of its bench with a probe bound into
 # each SRAM model (scripts/sram_clock_probe.sv), which fails a run on a clock edge without an
 # access, on a FIFO macro whose edges leave the accesses that the bench counts from the cycle
-# rules, and on any edge in test workload. The bench cannot see these at the ports, where a gate
+# rules or take more than one access a reset, and on any edge in test workload. The bench cannot see these at the ports, where a gate
 # stuck open changes nothing. Each run must give all nine probes' counts. Seen to fail:
 # SRAM_CLOCK_FAULT=open runs a copy of the RTL whose gates are held open, and every run fails.
 SRAM_CLOCK := $(BUILD)/checks_r3_0/sram_clock

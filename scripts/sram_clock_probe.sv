@@ -9,6 +9,8 @@ module sram_clock_probe (
   longint early_edges = 0;
   longint offset = 0;
   longint reset_edges = 0;
+  longint resets = 0;
+  bit was_in_reset = 1'b0;
   longint mismatches = 0;
   logic last = 1'bx;
   bit seen_reset = 1'b0;
@@ -30,6 +32,9 @@ module sram_clock_probe (
       seen_reset = 1'b1;
     else if (seen_reset)
       started = 1'b1;
+    if (started && dfe_tb.model.in_reset && !was_in_reset)
+      resets++;
+    was_in_reset = dfe_tb.model.in_reset;
   end
 
   // every rising edge must be an access, and none may be unknown
@@ -54,7 +59,7 @@ module sram_clock_probe (
 
   // The FIFO's macros take one edge for each access that the bench counts from the cycle rules.
   // The first edge of a clk_dsp reset still takes the registered read or store, which those rules
-  // leave out, so edges in reset are counted apart.
+  // leave out, so edges in reset are counted apart, at most one for each reset.
   always @(negedge dfe_tb.clk_dsp)
     if (started && fifo && edges - dfe_tb.fifo_accesses != offset) begin
       if (dfe_tb.model.in_reset) begin
@@ -69,8 +74,10 @@ module sram_clock_probe (
     end
 
   final begin
-    $display("PROBE %s edges %0d idle %0d unknown %0d in reset %0d before the first reset %0d", place, edges,
-             idle_edges, unknown_edges, reset_edges, early_edges);
+    $display("PROBE %s edges %0d idle %0d unknown %0d in reset %0d of %0d resets before the first reset %0d", place,
+             edges, idle_edges, unknown_edges, reset_edges, resets, early_edges);
+    if (fifo && reset_edges > resets)
+      $display("PROBE FAIL %s: %0d edges in %0d resets", place, reset_edges, resets);
     if (!started)
       $display("PROBE FAIL %s: the first clk_dsp reset never ended", place);
     if (mismatches != 0)
