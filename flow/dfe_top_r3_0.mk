@@ -33,12 +33,24 @@ check-r3_0-freeze:
 	  || { echo "FAIL check-r3_0-freeze: a patch of release 3.0's RTL differs from $(R30_FREEZE)"; exit 1; }
 	echo "PASS check-r3_0-freeze: rtl/ and $$(wc -l < $(R30_FREEZE)) patches equal their freeze lists"
 
-# release 2.0's tile by the views that the grade's top reads
-$(R30_BUILD)/views/inputs.sha256: $(TOP1G_BUILD)/views/outputs.sha256 FORCE
-	$(call stamp)
+# Release 2.0's tile by the views that the grade's top reads, and copies of the tile's and the
+# SRAM's views for the layout alone, whose inputs ask sharper edges: 100 ps at the tiles, which were
+# signed off with each input driven by a BUFx4, and 60 ps at the SRAMs, whose view has setup and
+# hold tables flat at any slew. Release 2.0 kept them under 64 and 58 ps with the cures against
+# switching neighbours, which release 3.0's repairs leave out. Sign-off reads the tile's own views
+# and the kit's SRAM view.
+$(R30_BUILD)/views/inputs.sha256: $(TOP1G_BUILD)/views/outputs.sha256 scripts/limit_input_transition.py FORCE
+	$(call stamp,tiles 100 ps, SRAMs 0.06 ns)
 $(R30_BUILD)/views/outputs.sha256: $(R30_BUILD)/views/inputs.sha256
 	cp $(top1g_views) $(R30_BUILD)/views/
-	sha256sum $(subst $(TOP1G_BUILD)/,$(R30_BUILD)/,$(top1g_views)) > $@
+	for corner in slow fast; do \
+	  python3 scripts/limit_input_transition.py $(TOP1G_BUILD)/views/fakeram_256x64_$$corner.lib \
+	    $(R30_BUILD)/views/fakeram_256x64_$$corner.lib --max 0.06 --skip clk --expect 4; \
+	  python3 scripts/limit_input_transition.py $(TOP1G_BUILD)/views/dfe_tile_$$corner.lib \
+	    $(R30_BUILD)/views/dfe_tile_layout_$$corner.lib --max 100 --skip clk_dsp --expect 193; \
+	done
+	sha256sum $(subst $(TOP1G_BUILD)/,$(R30_BUILD)/,$(top1g_views)) $(R30_BUILD)/views/dfe_tile_layout_slow.lib \
+	  $(R30_BUILD)/views/dfe_tile_layout_fast.lib > $@
 
 # synthesis; the tile stays a black box, timed by its slow view
 $(R30_BUILD)/synth/inputs.sha256: $(R30_SOURCE)/outputs.sha256 $(dfe_top_r3_0_SDC) $(R30_BUILD)/views/outputs.sha256 \

@@ -12,7 +12,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 set libraries {}
 foreach {corner kit} {slow SS fast FF} {
-    dict set libraries $corner [list {*}[corner_libraries $kit] $views/fakeram_256x64_$corner.lib $views/dfe_tile_$corner.lib]
+    dict set libraries $corner [list {*}[corner_libraries $kit] $views/fakeram_256x64_$corner.lib $views/dfe_tile_layout_$corner.lib]
 }
 read_shift_mode constraints/dfe_top_r3_0_shift.sdc $libraries
 

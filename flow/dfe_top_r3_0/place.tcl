@@ -57,14 +57,42 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "BUFx4_ASAP7_75t_L"} {
         error "output [$bterm getName] has no buffer of its own"
     }
-    lappend output_buffers [[$driver getInst] getName]
+    lappend output_buffers [list [$driver getInst] $bterm]
 }
-set_dont_touch [get_cells $output_buffers]
+set_dont_touch [get_cells [lmap entry $output_buffers { [lindex $entry 0] getName }]]
 puts "place: [llength $output_buffers] output buffers held at BUFx4"
 
 # global placement
 global_placement -timing_driven -routability_driven -density $density
 foreach channel $channels { odb::dbBlockage_destroy $channel }
+
+# output buffers at their pins
+# Placed by their loads alone, some stood over 100 um from their pins. Each moves to the core's row
+# beside its pin, and stays there once legal.
+set core [$block getCoreArea]
+foreach entry $output_buffers {
+    lassign $entry inst bterm
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xCenter] - [$master getWidth] / 2))}]
+    if {[$pin yCenter] < [$core yMin]} {
+        set y [$core yMin]
+    } elseif {[$pin yCenter] > [$core yMax]} {
+        set y [expr {[$core yMax] - [$master getHeight]}]
+    } else {
+        error "output [$bterm getName] is on no edge that the buffers serve"
+    }
+    $inst setLocation $x $y
+}
+detailed_placement
+foreach entry $output_buffers {
+    lassign $entry inst bterm
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]
+    if {$distance > 10000} { error "the buffer of output [$bterm getName] stands [expr {$distance / 1000.0}] um from its pin" }
+    $inst setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 
 # electrical repair

@@ -13,7 +13,7 @@ define_corners slow fast
 foreach {corner kit} {slow SS fast FF} {
     foreach lib [corner_libraries $kit] { read_liberty -corner $corner $lib }
     read_liberty -corner $corner $views/fakeram_256x64_$corner.lib
-    read_liberty -corner $corner $views/dfe_tile_$corner.lib
+    read_liberty -corner $corner $views/dfe_tile_layout_$corner.lib
 }
 
 # design: the synthesized netlist for the floorplan, the last stage's database after it
