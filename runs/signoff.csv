@@ -88,16 +88,16 @@ dfe_top_r3_0,bench_adapt_latency_cycles,6
 dfe_top_r3_0,bench_cycles,19794
 dfe_top_r3_0,bench_latency_cycles,13
 dfe_top_r3_0,bench_symbols_per_valid_cycle,56
-dfe_top_r3_0,cell_area_um2,3413.09
+dfe_top_r3_0,cell_area_um2,3503.59
 dfe_top_r3_0,core_area_um2,52632.9
 dfe_top_r3_0,die_area_um2,53699.8
 dfe_top_r3_0,excepted_endpoints,327
 dfe_top_r3_0,exceptions,19
-dfe_top_r3_0,hold_slack_ns,0.006921
+dfe_top_r3_0,hold_slack_ns,0.009616
 dfe_top_r3_0,max_delays_ns,2.589
 dfe_top_r3_0,period_ns,1
-dfe_top_r3_0,power_mw,76.7035
-dfe_top_r3_0,setup_slack_ns,0.019758
+dfe_top_r3_0,power_mw,76.6944
+dfe_top_r3_0,setup_slack_ns,0.019882
 dfe_top_r3_0,synth_cells,14056
 dfe_top_r3_0,timed_endpoints,26120
-dfe_top_r3_0,wire_length_um,385644
+dfe_top_r3_0,wire_length_um,388567
