@@ -972,8 +972,8 @@ buffers in front of the macros, and ran the power breakdown on release
        branches counted in the top's own cells.
      - sign-off's power goal of dfe_top_r3_0 (power_mw at most 78.2) and
        check-power-breakdown, which holds the parts to power_mw and fails
-       unless exactly nine gates drive SRAM clock pins alone. Open until
-       the sign-off run of the final layout.
+       unless exactly nine gates drive SRAM clock pins alone: 76.694 mW in
+       runs R12, run 11
    * - LP2
      - A gate adds its delay to its macro's clock. At FF release 2.0's
        macro inputs keep +23.4 ps of hold (write_row[7] to addr_in[7] of
@@ -987,8 +987,8 @@ buffers in front of the macros, and ran the power breakdown on release
        clock reaches each macro at most 20 ps later than release 2.0's at
        FF. The specification corrects the premise with release 2.0's
        slacks. Row PR1 qualifies the bound.
-     - sign-off's hold at FF; check-flat-skew's SRAM offset at FF, held to
-       20 ps. Open until the final layout.
+     - sign-off's hold at FF (+9.6 ps) and check-flat-skew's SRAM offset at
+       FF, held to 20 ps (-9.4 to -2.0 ps), runs R12, runs 11 and 12
    * - LP3
      - REVISION 2.1 for a release laid out again would read, by the
        interface description's numbering rule, as release 2.0 with new
@@ -1033,8 +1033,9 @@ buffers in front of the macros, and ran the power breakdown on release
        than a hold bound, and names sign-off's hold at FF as the check
        and the hold buffer class of the power breakdown as the cost of
        repair on the write bus.
-     - sign-off's hold at FF and check-power-breakdown's hold buffers, on
-       the final layout (open)
+     - Made in the specification's section Timing of the gated branches.
+       Sign-off's hold at FF and check-power-breakdown's hold buffers
+       (0.221 mW) on the final layout, runs R12, run 11
    * - PR2
      - The specification's release 3.0 column (7.84 mW in the top's own
        cells, 76.34 mW in all, +15.6 ps of setup and +7.3 ps of hold), the
@@ -1047,7 +1048,8 @@ buffers in front of the macros, and ran the power breakdown on release
      - medium
      - Proposed: a run of runs R12 for the layout that the flow builds,
        and the documents' release 3.0 figures taken from it.
-     - open; the layout runs give the figures
+     - the documents give the final layout's figures (runs R12, runs 10
+       to 12)
    * - PR3
      - Release 3.0's repairs leave out the router's cures against
        switching neighbours, which in its first attempt put 4,713 buffers
@@ -1074,8 +1076,10 @@ buffers in front of the macros, and ran the power breakdown on release
      - Proposed: release 3.0's column beside release 2.0's in the grade's
        table, from the final layout, and the hand-off target with its
        checks.
-     - make handoff-dfe_top_r3_0 and check-handoff-timing-dfe_top_r3_0;
-       open until the final layout
+     - Made: the integration notes' section Release 3.0 gives the views,
+       the target and release 3.0's insertion and skew beside release
+       2.0's; make handoff-dfe_top_r3_0 and
+       check-handoff-timing-dfe_top_r3_0 passed, runs R12, run 12
    * - PR5
      - The section says that an unknown word from an idle macro fails every
        run that stalls the output. With the gate no macro sees an idle edge
@@ -1136,3 +1140,182 @@ more than 440 ps of setup at SS in release 2.0; the goal's arithmetic
 (78.25 mW, the limit 78.2 mW, 0.35 mW net from the layout and 9.70 mW for
 the top's own cells); and the interface description's release row and
 REVISION fields.
+
+Rows RS1 to RS10 come from a second reading of the finished change, made
+apart from its writing. It covered the RTL and bench patches, the layout
+scripts of dfe_top_r3_0 and the power steps that they call, the
+constraints, the sign-off configuration, release 3.0's own checks with
+their make rules and the probe, the stage stamps, the hand-off rules, the
+steps that make signoff and make check gain, and the release 3.0 figures
+of the specification, the integration notes, the release notes, the README
+and runs R12 against the reports in the build. It read sign-off's report of
+dfe_top_r3_0, the own checks' results, the probe runs of
+check-sram-clock-edges, the hand-off views and their comparison with
+release 2.0's. It ran read-only scripts on the final layouts of releases
+2.0 and 3.0: the driver of every port and its distance from the pin, from
+each final DEF; in timing sessions at SS on each release's sign-off
+database with its SS parasitics and functional constraints, the transition
+at every input pin of the tiles and of the SRAMs and the setup slack of
+every endpoint; and at FF, hold at the ring register. No layout stage was
+rebuilt and no sign-off run was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS1
+     - The output buffers are inserted before global placement, which
+       places them, and nothing holds them at their pins. In the final
+       layout 49 of the 272 BUFx4 stand more than 20 um from their pins
+       (release 2.0: 4), those of scan_out[0] to scan_out[11] 84 to 123 um,
+       and that of ldpc_valid 44.8 um, where release 2.0 had a BUFx12f
+       6.6 um from the pin. In the slow hand-off view ldpc_valid's pin
+       capacitance rises from 0.53 to 8.26 fF, its output transition at the
+       11.52 fF point from 17.8 to 79.4 ps, and its max_capacitance falls
+       from 368.64 to 92.16 fF. Sign-off's output setup at ldpc_valid falls
+       from +131.8 to +89.9 ps at SS. These port wires also run without
+       the crosstalk cures (PR3).
+     - medium
+     - Made: each output buffer is moved beside its pin after global
+       placement and held there, and the place stage fails on one over
+       10 um away; all 272 stand within 2.5 um (runs R12, run 10).
+       ldpc_valid keeps a BUFx4, as every output does.
+     - the place stage's distance check
+   * - RS2
+     - The fix that holds a BUFx4 at each output leaves the input ports'
+       buffers free. In the final layout 359 of the 392 inputs that drive
+       logic enter through an HB1xp67 hold cell (release 2.0: 224),
+       ldpc_ready among them, which had a BUFx3. The hand-off timing
+       check's tables give the setup that ldpc_ready asks at SS as
+       104.0 ps (release 2.0: 33.6 ps) and that of the APB inputs as
+       766.5 ps (609.6 ps). The integration notes call release 3.0 a
+       drop-in and state neither move, so a chip that meets release 2.0's
+       ldpc_ready timing by less than 70 ps fails with release 3.0.
+     - low
+     - Proposed: the section Release 3.0 of the integration notes gives the
+       arcs that move most against release 2.0's views, as the grade's
+       section does against release 1.2's. Holding the input buffers as
+       the outputs' are is the alternative.
+     - make liberty-diff-dfe_top_r3_0 and
+       check-handoff-timing-dfe_top_r3_0 list the arcs; the integration
+       notes' section Release 3.0 gives those that move most (LDPC input
+       setup 68.5 ps at SS against 33.6 ps). The input buffers are not
+       held.
+   * - RS3
+     - The setting that leaves out the cures against switching neighbours
+       gives as its reason some 5,000 buffers on busy buses. By the layout
+       tool's own description it also ends the cures on resets and on the
+       inputs of blocks. At SS, 766 of the tiles' 1,544 input pins other
+       than clk_dsp see transitions over 100 ps, and 679 over 108.3 ps,
+       the edge that release 2.0's global routing named as the limit
+       among the tiles, up to 219.2 ps at u_tile6/coef_c[5]. Release 2.0
+       gives at most 63.1 ps. rst_n reaches 134.8 ps (release 2.0:
+       42.9 ps), scan_en 150.9 ps (48.7 ps) and nbr_in 203.2 ps. The tile
+       was signed off with each input driven by a BUFx4.
+     - medium
+     - Made: the layout reads a copy of the tile's views whose inputs ask
+       100 ps, so the worst tile input edge at SS is 94.6 ps (runs R12,
+       run 10), for 0.05 mW (76.643 mW before it, 76.694 mW after).
+       The specification's section Recovery in the top's own cells names
+       the block inputs. Crosstalk itself stays unanalysed (PR3).
+     - the stage's closing limit check on the layout's views; crosstalk
+       open, with PR3
+   * - RS4
+     - The edges at the SRAMs' inputs slowed too. At SS 595 of the 666
+       input pins other than clk see transitions over 60 ps, 77 over
+       100 ps and up to 198.6 ps (wd_in[7] of u_capture.g_sram[2]), and
+       the mean rose from 31.7 to 77.6 ps; release 2.0 gives at most
+       57.9 ps. The kit's view gives these pins a setup and hold of 50 ps
+       at any slew and a limit of 227 ps, so sign-off passes them and
+       cannot show what the slower edges cost a real memory, on the write
+       buses and addresses whose hold is the branches' binding check.
+     - medium
+     - Made: the layout reads a copy of the SRAM's view whose inputs ask
+       60 ps; the worst SRAM input edge at SS is 39.1 ps (runs R12, run 10).
+     - the stage's closing limit check on the layout's views
+   * - RS5
+     - The buffer behind the ring register's clock gate is inserted at the
+       clock stage and not held, and the layout tool's own description
+       says that later steps may size or remove cells put in by hand. It
+       stands in the final layout as a BUFx2, but the flow does not check
+       it, as it checks the scan-input buffer beside the ring (GS5). The
+       layout of runs R12, run 3, which lacked it, gave a skew term of
+       44.9 ps at SS.
+     - low
+     - Made: the buffer is held with set_dont_touch once wired, and the
+       clock stage fails unless it drives the register's clock pin.
+     - check-flat-skew's ring skew term, held to 40 ps (23.8 ps at SS)
+   * - RS6
+     - check-sram-clock-edges counts the FIFO macros' edges during a
+       clk_dsp reset apart and bounds them by nothing but ce_in. A FIFO
+       that kept accessing its macros in every reset cycle, where the
+       specification allows the reset's first edge alone, passes. In the
+       runs resets and reset_min the probe counts 12 and 10 such edges at
+       each FIFO macro.
+     - low
+     - Made: the probe counts the resets and fails on more than one edge
+       a reset (12 edges in 33 resets, and 10 in 102, pass).
+     - check-sram-clock-edges
+   * - RS7
+     - The integration notes' section Scan gives release 1.1's chain
+       lengths (chain 8 of 1,667 flops, chains 9 and 10 of 1,658) and
+       says that chains 8 and 11 return a pattern inverted. In releases
+       2.0 and 3.0 chains 8 to 10 have 1,661 flops each, so chains 9 and
+       10 return it inverted as well. Release 3.0's chains are stitched
+       again by place, so their order, and with it release 2.0's test
+       patterns, do not carry over. The section Release 3.0 does not say
+       so.
+     - low
+     - Made in the integration notes' section Scan.
+     - check-scan-dfe_top, chains 8 to 10 of 1,661 flops
+   * - RS8
+     - Runs R12, the README and the specification give release 3.0's
+       sign-off run as run 8 at commit 1b70a5b. Its report lists the runs
+       test=stalls+fifo_idle and test=capture+capture_idle, and the hashes
+       of its design file and bench equal those of 7edb1e2, whose bench
+       patch came later; at 1b70a5b the design file names test=stalls and
+       test=capture. The layout is 1b70a5b's, but the bench, coverage,
+       mutant and gate-level results, and the rows of runs/signoff.csv,
+       come from the later bench.
+     - low
+     - Made: runs R12 names run 8's bench, and run 11, on the final
+       layout, used the committed bench.
+     - reading of sign-off's report of dfe_top_r3_0
+   * - RS9
+     - The covered-by column of LP1, LP2, PR1, PR2 and PR4 still reads
+       open, though runs R12, runs 8 and 9, now give their figures
+       (76.70 mW, hold +6.9 ps at FF, SRAM offsets of -0.3 to +9.4 ps at
+       FF, the hand-off views and the integration notes' table). The
+       specification's section Recovery in the top's own cells announces
+       three changes that give the power back and lists four, of which
+       the fourth, the output ports, costs 0.36 mW.
+     - low
+     - Made, with the final layout's figures (runs R12, runs 10 to 12).
+     - reading
+   * - RS10
+     - make signoff now runs four tops side by side with 5 threads each, 20
+       threads on 15 cores, where GS2 measured the memory of three
+       (23.7 GB alone). make check gains seven steps of release 3.0, one of
+       them sign-off's bench, coverage and mutants, and no run of make
+       check with them is recorded, so its time is not known.
+     - low
+     - None before the clean-checkout run of make signoff and a run of
+       make check, which measure both.
+     - open
+
+The second reading found these sound: every layout stage's stamp holds its
+own script, the shared setup, reports and power steps, the layout tool's
+files and the patches, so a change of any of them redoes the stage; all
+272 outputs of the final layout are driven by a BUFx4, and the ring
+register's buffer stands; the LEF and pin table of the hand-off equal
+release 2.0's; the ring register keeps +28.0 ps of hold at FF from tile 7's
+carry_out (release 2.0: +35.7 ps); giving spare slack back left one
+endpoint under 20 ps of setup at SS (release 2.0: none) and 19 under
+100 ps (24); and the power by part and by class, the IR drop, the skew,
+insertion and SRAM offsets, the ring's shares and the SLVT share in the
+documents equal the reports in the build.

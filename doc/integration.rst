@@ -336,21 +336,27 @@ mode, in which both clocks run at 100 MHz. In shift every clock gate is open
 through its test enable, and the SRAMs are not accessed because their chip
 enables are held low.
 
-=========  =======  ======================================  ===================
-chain      clock    contents                                flops (release 1.1)
-=========  =======  ======================================  ===================
-0 to 7     clk_dsp  chain k of u_tile0, then of u_tile1     1,568, and 1,576
-                    and so on to u_tile7                    for chains 3 and 7
-8          clk_dsp  the top's clk_dsp flops, with the 9     1,667
-                    FIFO_PEAK flops of release 1.1
-9, 10      clk_dsp  the top's clk_dsp flops                 1,658 each
-11         pclk     the top's pclk flops                    341
-=========  =======  ======================================  ===================
+=========  =======  ==========================  ===================  ===================
+chain      clock    contents                    flops, releases 1.1  flops, releases 2.0
+                                                and 1.2              and 3.0
+=========  =======  ==========================  ===================  ===================
+0 to 7     clk_dsp  chain k of u_tile0, then    1,568, and 1,576     1,568, and 1,576
+                    of u_tile1 and so on to     for chains 3 and 7   for chains 3 and 7
+                    u_tile7
+8          clk_dsp  the top's clk_dsp flops,    1,667                1,661
+                    with the 9 FIFO_PEAK flops
+                    of release 1.1
+9, 10      clk_dsp  the top's clk_dsp flops     1,658 each           1,661 each
+11         pclk     the top's pclk flops        341                  341
+=========  =======  ==========================  ===================  ===================
 
 Every scan flop has only an inverted output, so each one inverts the
 pattern. A chain of even length returns its pattern as shifted in, and a
-chain of odd length (chains 8 and 11 since release 1.1) returns it
-inverted. The spare flops of both levels are in no chain. The project's
+chain of odd length returns it inverted: chains 8 and 11 in releases 1.1
+and 1.2, chains 8 to 11 in releases 2.0 and 3.0. The top's chains are
+stitched by location at each layout, so their order, and with it the test
+patterns, belong to one release: release 3.0's patterns come from its own
+netlist, not from release 2.0's. The spare flops of both levels are in no chain. The project's
 shift simulation passed a pattern through every chain of the routed
 netlist (runs R09).
 
@@ -573,19 +579,38 @@ SS, TT and FF, the netlists and SPEF of the top and the tile, the SDC of
 both modes, the pin order file and the pin table, which equals release
 2.0's. The clock tree is built anew with a gate in front of every macro, so
 release 2.0's insertion does not carry over. From release 3.0's own checks
-in the tree (runs R12, run 9), flat over every register and SRAM clock pin:
+in the tree (runs R12, run 12), flat over every register and SRAM clock pin:
 
 ==========================  ==============================  ==============================
 figure                      release 2.0                     release 3.0
 ==========================  ==============================  ==============================
-clk_dsp insertion, SS       299.8 to 324.5 ps, mean 310.0   297.7 to 348.9 ps, mean 321.9
-clk_dsp insertion, FF       172.7 to 196.9 ps, mean 184.3   178.5 to 209.2 ps, mean 192.5
-skew, SS and FF             24.7 ps, 24.2 ps                51.2 ps, 30.7 ps
-SRAM clocks at FF           186.5 to 190.2 ps               release 2.0's -0.3 to +9.4 ps
+clk_dsp insertion, SS       299.8 to 324.5 ps, mean 310.0   290.1 to 325.0 ps, mean 302.1
+clk_dsp insertion, FF       172.7 to 196.9 ps, mean 184.3   171.2 to 199.4 ps, mean 182.2
+skew, SS and FF             24.7 ps, 24.2 ps                34.9 ps, 28.2 ps
+SRAM clocks at FF           186.5 to 190.2 ps               release 2.0's -9.4 to -2.0 ps
 ==========================  ==============================  ==============================
 
-Each output port is driven by a BUFx4 of its own, as in the specification's
-port environment.
+Each output port is driven by a BUFx4 of its own beside its pin (at most
+2.5 um away), as in the specification's port environment. The input ports'
+buffers are sized by the repairs, most of them as the smallest hold cells,
+so the inputs ask more setup than release 2.0's. The arcs that move most
+against release 2.0's views at SS, by the hand-off timing check's tables
+(``make liberty-diff-dfe_top_r3_0`` lists every arc):
+
+==============================  ===========  ===========
+arcs at SS                      release 2.0  release 3.0
+==============================  ===========  ===========
+LDPC input setup                33.6 ps      68.5 ps
+LDPC clock to output, max       592.8 ps     614.2 ps
+APB input setup                 609.6 ps     682.5 ps
+APB clock to output, max        433.8 ps     470.3 ps
+ADC input hold                  200.4 ps     219.6 ps
+scan clock to output, max       852.0 ps     788.1 ps
+==============================  ===========  ===========
+
+Each is within the budget of the specification's port delays, as sign-off
+and the hand-off timing check hold, but a chip that met release 2.0's arcs
+with less margin than these moves must be timed again.
 
 Power
 -----
@@ -613,7 +638,7 @@ in which it is accessed. Release 3.0's figure is sign-off's power on the
 same run and corner, by the same parts, with the nine gates and every hold
 buffer of the gated branches counted in the top's own cells, against the
 specification's limit of 78.2 mW. From release 3.0's sign-off run in the
-tree (runs R12, run 8):
+tree (runs R12, run 11):
 
 =============================================  ===========  ===========
 part                                           release 2.0  release 3.0
@@ -622,11 +647,11 @@ eight tiles, 6.168 mW each                     49.34 mW     49.34 mW
 nine SRAMs at the assumed 2.0 mW               18.00 mW     18.00 mW
 nine SRAMs by the kit's view, clock pins       24.21 mW     0.00 mW
 nine SRAMs by the kit's view, leakage          1.16 mW      1.16 mW
-the top's own cells                            10.26 mW     8.20 mW
-total                                          102.97 mW    76.70 mW
+the top's own cells                            10.26 mW     8.19 mW
+total                                          102.97 mW    76.69 mW
 =============================================  ===========  ===========
 
-The static IR drop of that run is 0.983% on VDD and 1.143% on VSS, the tile's
+The static IR drop of that run is 1.087% on VDD and 1.142% on VSS, the tile's
 own included (release 2.0: 1.382% and 1.425%).
 
 That figure holds for the workload's conditions alone. Each access clocks a

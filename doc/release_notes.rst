@@ -9,7 +9,7 @@ Release 3.0 is the power recovery of release 2.0: a clock gate in front of
 each SRAM, and the top laid out again for power, with every other
 requirement of release 2.0 unchanged. It drops in for release 2.0 on the
 chip. It is not yet declared: sign-off and the project's own checks pass in
-the tree (runs R12, runs 8 and 9), and its clean-checkout make signoff and
+the tree (runs R12, runs 11 and 12), and its clean-checkout make signoff and
 release runs are still to come.
 
 The change
@@ -25,21 +25,26 @@ The change
   release 2.0's tile, which sign-off's frozen check holds. Its repairs price
   the power of random samples, give spare slack back for power and leave
   out the cures against switching neighbours; each output port keeps a
-  BUFx4 (the specification, section Recovery in the top's own cells).
+  BUFx4 beside its pin, and the tiles' and SRAMs' inputs keep edges under
+  100 and 60 ps (the specification, section Recovery in the top's own
+  cells).
 - The top carries spare groups as release 2.0's does: 273 cells in 21 groups
   (doc/spares/dfe_top_r3_0.txt).
 
 For the chip team
 -----------------
 
-- Power on the workload is 76.70 mW for the top, against 102.97 mW in
+- Power on the workload is 76.69 mW for the top, against 102.97 mW in
   release 2.0 and the specification's limit of 78.2 mW. The workload holds
   ldpc_ready at 1 and takes no capture; a FIFO access costs 10.76 pJ and a
   capture 3.44 nJ at the macros' clock pins (the integration notes, section
-  Release 3.0). Static IR drop is 0.983% on VDD and 1.143% on VSS.
+  Release 3.0). Static IR drop is 1.087% on VDD and 1.142% on VSS.
 - Time release 3.0 with its own views (make handoff-dfe_top_r3_0). clk_dsp's
-  insertion is 297.7 to 348.9 ps at SS and 178.5 to 209.2 ps at FF, and each
-  SRAM's clock comes at most 9.4 ps later than release 2.0's at FF.
+  insertion is 290.1 to 325.0 ps at SS and 171.2 to 199.4 ps at FF, and
+  each SRAM's clock comes 2.0 to 9.4 ps earlier than release 2.0's at FF.
+  The inputs ask more setup than release 2.0's (LDPC 68.5 ps against
+  33.6 ps at SS), within the port budgets (the integration notes, section
+  Release 3.0).
 - Outline, pins, pin order, ports, registers and behaviour are those of
   release 2.0; the base layers differ.
 

@@ -1486,7 +1486,8 @@ The repeaters on the long sample, coefficient and decision buses draw most
 of the 4.49 mW of other buffers. The scan flops draw 2.44 mW.
 
 Three changes of the layout give the power back, each for a cause found in
-the power report of a routed attempt (runs R12).
+the power report of a routed attempt, and two more keep what the first of
+them took from the ports and the blocks' inputs (runs R12).
 
 - Repeaters. In release 2.0 the layout's repairs also cured the nets that
   run into and over the tiles against switching neighbours. No limit of the
@@ -1502,40 +1503,47 @@ the power report of a routed attempt (runs R12).
 - Clock tree. Registers are drawn together for their clock, so that the
   tree's leaves are short.
 - Output ports. Each output keeps a BUFx4, as strong as the neighbours' own
-  driver, which the repairs may not resize. Priced for power, they had
-  shrunk these buffers to BUFx2 and hold cells with 214 ps edges at 11.5 fF,
-  and holding them costs 0.36 mW.
+  driver, beside its pin, which the repairs may neither resize nor move.
+  Priced for power, they had shrunk these buffers to BUFx2 and hold cells
+  with 214 ps edges at 11.5 fF, and placed by their loads some stood over
+  100 um from their pins.
+- Block inputs. The cures against switching neighbours had also kept the
+  edges into the tiles and the SRAMs sharp, under 64 and 58 ps in release
+  2.0, and without them they reached 219 and 199 ps. The layout reads copies
+  of the tile's and the SRAM's views whose inputs ask 100 and 60 ps. The
+  tile was signed off with each input driven by a BUFx4, and the SRAM view's
+  setup and hold are flat at any slew, so neither sign-off nor the views
+  would show what slower edges cost.
 
 The release 3.0 column is from its sign-off run in the tree (runs R12,
-run 8).
+run 11).
 
 =======================================  =========  ===========
 class                                    release    release 3.0
                                          2.0
 =======================================  =========  ===========
-scan flops                               2.444 mW   2.789 mW
-SRAM clock gates                         (none)     0.003 mW
-other clock gates                        0.139 mW   0.140 mW
-SRAM branch clock buffers                0.207 mW   0.024 mW
-other clock tree buffers and inverters   1.950 mW   1.940 mW
-hold buffers                             0.228 mW   0.377 mW
-other buffers                            4.487 mW   1.482 mW
-inverters                                0.354 mW   0.935 mW
-logic                                    0.438 mW   0.495 mW
-spare cells                              0.014 mW   0.017 mW
-the top's own cells                      10.261 mW  8.201 mW
+scan flops                               2.444 mW   2.758 mW
+SRAM clock gates                         (none)     0.004 mW
+other clock gates                        0.139 mW   0.145 mW
+SRAM branch clock buffers                0.207 mW   0.015 mW
+other clock tree buffers and inverters   1.950 mW   1.781 mW
+hold buffers                             0.228 mW   0.221 mW
+other buffers                            4.487 mW   1.588 mW
+inverters                                0.354 mW   1.174 mW
+logic                                    0.438 mW   0.491 mW
+spare cells                              0.014 mW   0.015 mW
+the top's own cells                      10.261 mW  8.192 mW
 =======================================  =========  ===========
 
-The other buffers give back 3.01 mW. The scan flops and inverters now drive
-the longer wires themselves and take 0.93 mW of it again. The nine clock
-buffers left in the SRAM branches sit ahead of the gates and clock the gates
-alone. With the gates' own 0.003 mW and 0.149 mW more in hold buffers, the
-top's own cells give back 2.06 mW, and the release draws 76.70 mW, 1.50 mW
-under the limit.
+The other buffers give back 2.90 mW. The scan flops and inverters now drive
+the longer wires themselves and take 1.13 mW of it again. The one clock
+buffer left in the SRAM branches sits ahead of gates and clocks gates alone.
+With the gates' own 0.004 mW, the top's own cells give back 2.07 mW, and the
+release draws 76.69 mW, 1.51 mW under the limit.
 
 Leaving the crosstalk cures out is a weakness that sign-off does not see:
 the buses run over the tiles beside each other, and a victim net's delay or
-a glitch from its neighbours is not analysed by any check of the project. The timing keeps +19.8 ps of setup at SS and +6.9 ps of hold at
+a glitch from its neighbours is not analysed by any check of the project. The timing keeps +19.9 ps of setup at SS and +9.6 ps of hold at
 FF in sign-off.
 
 RTL changes and cycle behaviour

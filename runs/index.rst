@@ -64,6 +64,8 @@ R12   eee3fd5  r3_0 top   spares                +15.2       0         +5.7      
 R12   eee3fd5  r3_0 top   sign-off, FAIL (g)    +15.6       0         +7.3        -         0      53,700 die
 R12   1b70a5b  r3_0 top   spares                +19.5       0         +9.6        -         0      53,700 die
 R12   1b70a5b  r3_0 top   sign-off, PASS        +19.8       0         +6.9        -         0      53,700 die
+R12   895efe8  r3_0 top   spares                +19.6       0         +9.9        -         0      53,700 die
+R12   895efe8  r3_0 top   sign-off, PASS        +19.9       0         +9.6        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the

@@ -46,9 +46,20 @@ run   commit       scope                                               result
                                                                        clocks -0.3 to +9.4 ps against release
                                                                        2.0's at FF
 8     1b70a5b      sign-off of dfe_top_r3_0 with --record on run 7's   SIGNOFF PASS, 30 passed; 76.704 mW;
-                   layout                                              setup +19.8 ps, hold +6.9 ps;
-                                                                       runs/signoff.csv gains its rows
-9     1b70a5b      release 3.0's own checks on run 7's layout          every check passed (below)
+                   layout; its bench, coverage, mutants and gate-      setup +19.8 ps, hold +6.9 ps;
+                   level runs used the bench of 7edb1e2, then in the   runs/signoff.csv gains its rows
+                   tree and not yet committed
+9     1b70a5b      release 3.0's own checks on run 7's layout          every check passed
+10    895efe8      run 7 with the output buffers beside their pins     76.694 mW (power check alone); output
+                   and held, the tiles' and SRAMs' inputs asked 100    buffers at most 2.5 um from their pins;
+                   and 60 ps in the layout's copies of their views,    worst input edge at SS 94.6 ps at the
+                   and the ring register's clock buffer held           tiles, 39.1 ps at the SRAMs; flat skew
+                                                                       34.9 and 28.2 ps
+11    895efe8      sign-off of dfe_top_r3_0 with --record on run 10's  SIGNOFF PASS, 30 passed; 76.694 mW;
+                   layout, with the bench of 7edb1e2                   setup +19.9 ps, hold +9.6 ps;
+                                                                       runs/signoff.csv renewed
+12    895efe8      release 3.0's own checks and hand-off on run 10's   every check passed (below)
+                   layout
 ====  ===========  ==================================================  ========================================
 
 Run 1: the gates alone
@@ -191,8 +202,80 @@ power breakdown             76.704 mW in parts, equal to sign-off's; the
                             top's own cells 8.201 mW
 ==========================  ================================================
 
-Power by class of the top's own cells, release 2.0 against run 8 (mW)::
 
-   scan flops 2.444 -> 2.789     clock tree 1.950 -> 1.940    SRAM branch buffers 0.207 -> 0.024
-   other buffers 4.487 -> 1.482  inverters 0.354 -> 0.935     hold buffers 0.228 -> 0.377
-   clock gates 0.139 -> 0.143    logic 0.438 -> 0.495         in all 10.261 -> 8.201
+Run 10: block inputs and port buffers
+-------------------------------------
+
+A second reading of the finished change (design review, rows RS1 to RS10)
+found what the crosstalk cures had also done. They had kept the edges into
+the tiles under 64 ps and into the SRAMs under 58 ps; without them the
+tiles' inputs reached 219.2 ps at SS and the SRAMs' 198.6 ps. The tile was
+signed off with each input driven by a BUFx4, and the SRAM view's setup and
+hold are flat at any slew, so neither sign-off nor the views showed a cost.
+The output buffers, placed by their loads, stood up to 123 um from their
+pins. The layout now reads copies of the tile's and the SRAM's views whose
+inputs ask 100 and 60 ps (scripts/limit_input_transition.py, which fails
+unless it limits the expected number of inputs: asked for 0 of the tile's
+193, or 5 of the SRAM's 4, it failed), each output buffer is moved beside
+its pin after global placement and held, and the ring register's clock
+buffer is held and checked.
+
+==========================  ===========  ===========  ===========
+figure                      release 2.0  run 7        run 10
+==========================  ===========  ===========  ===========
+worst tile input edge, SS   63.1 ps      219.2 ps     94.6 ps
+worst SRAM input edge, SS   57.9 ps      198.6 ps     39.1 ps
+output buffers over 20 um   4            49           0
+workload power              102.97 mW    76.70 mW     76.69 mW
+==========================  ===========  ===========  ===========
+
+The edge figures of release 2.0 and run 7 are the second reading's, run
+10's from a timing session on the final layout with its own extraction.
+
+Runs 11 and 12: sign-off, own checks and hand-off of run 10
+-----------------------------------------------------------
+
+::
+
+   figures: ... power_mw=76.694 period_ns=1 setup_slack_ns=0.019882 hold_slack_ns=0.009616 ...
+   SIGNOFF PASS dfe_top_r3_0: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==========================  ================================================
+check                       result on run 10's layout
+==========================  ================================================
+scan shift                  12 chains, 17,884 flops, 141 spare flops outside
+four-state reset            release 3.0's top RTL
+SLVT share                  tile 5.1%, top 2.3% (at most 32%)
+outline                     336.53 x 159.57 um, release 2.0's
+IR drop                     tile 0.247%, top 0.894%; 1.087% VDD and 1.142%
+                            VSS in all (at most 2%)
+flat timing, func           setup +21.9 ps at SS, hold +6.6 ps at FF
+flat skew                   34.9 ps at SS, 28.2 ps at FF; ring skew term
+                            25.2 and 15.9 ps; SRAM offsets -9.4 to -2.0 ps
+                            at FF
+ring budget                 register 61.0 of 66, tiles 75.7 to 80.6 of 84,
+                            top 88.9 of 181 ps (return 39.5 of 110); from
+                            tile 0's carry flops 760.5 of 973 ps
+spare list                  273 cells in 21 groups
+power breakdown             76.694 mW in parts, equal to sign-off's; the
+                            top's own cells 8.192 mW
+SRAM clock edges            12 of 12 runs
+hand-off                    pin table equal to release 2.0's in all 680
+                            pins; 12,512 arc edges at 0 ps and 26,396 at
+                            the table points, at SS, TT and FF, none more
+                            than 1 ps optimistic
+==========================  ================================================
+
+Power by class of the top's own cells, release 2.0 against run 11 (mW)::
+
+   scan flops 2.444 -> 2.758     clock tree 1.950 -> 1.781    SRAM branch buffers 0.207 -> 0.015
+   other buffers 4.487 -> 1.588  inverters 0.354 -> 1.174     hold buffers 0.228 -> 0.221
+   clock gates 0.139 -> 0.149    logic 0.438 -> 0.491         in all 10.261 -> 8.192
+
+Memory
+------
+
+The clean-checkout make signoff of 875ab99 signed off the four tops side
+by side with 5 threads each. With the sign-off run of run 11 beside it,
+memory in use reached 46.7 GB of the machine's 47 GB; the clean run
+alone is recorded with its results.

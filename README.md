@@ -28,8 +28,8 @@ crosstalk cures left out, the buses cross the south row's tiles unbuffered.
 **Release 3.0 is not yet declared.** It is the 1.0 GHz grade with a clock gate in front of each
 SRAM and REVISION 3.0 (0x0000_0300), the top laid out again for power in release 2.0's outline and
 pins on release 2.0's tile (the specification, section Power recovery; level `dfe_top_r3_0`). In
-the tree its top draws 76.70 mW on the workload, against 102.97 mW for release 2.0 and the
-specification's 78.2 mW, and sign-off gives SIGNOFF PASS at `dfe_top_r3_0` (runs R12, run 8);
+the tree its top draws 76.69 mW on the workload, against 102.97 mW for release 2.0 and the
+specification's 78.2 mW, and sign-off gives SIGNOFF PASS at `dfe_top_r3_0` (runs R12, run 11);
 release 3.0's own checks pass. Its clean-checkout `make
 signoff` and release runs have not been made.
 
@@ -150,34 +150,34 @@ release notes are in `doc/release_notes.rst`.
 
 Release 1.2 at 900 MHz, release 2.0, the 1.0 GHz grade, and release 3.0, its power recovery, side
 by side. Release 1.2's figures are from runs R10, run 14, at e941a5d; release 2.0's from runs R11,
-run 12, at e49db6c; release 3.0's from runs R12, runs 8 and 9, at 1b70a5b, in the tree. Timing is
+run 12, at e49db6c; release 3.0's from runs R12, runs 11 and 12, at 895efe8, in the tree. Timing is
 sign-off's, at SS for setup and FF for hold, with 5% OCV.
 
 | target | specification | release 1.2, 900 MHz | release 2.0, 1.0 GHz | release 3.0, 1.0 GHz |
 |---|---|---|---|---|
 | clk_dsp period at SS | 1.111 ns; 1.0 ns for the grade | met | met | met |
 | setup at SS, tile | met | +8.4 ps (ring, 79.6 of 88 ps) | +4.3 ps (ring from carry_in to carry_out) | release 2.0's tile |
-| setup at SS, top | met | +11.7 ps (bound to tile 0) | +26.7 ps | +19.8 ps |
-| hold at FF | met | tile +6.2 ps, top +9.2 ps | tile +6.4 ps, top +7.0 ps | tile +6.4 ps, top +6.9 ps |
+| setup at SS, top | met | +11.7 ps (bound to tile 0) | +26.7 ps | +19.9 ps |
+| hold at FF | met | tile +6.2 ps, top +9.2 ps | tile +6.4 ps, top +7.0 ps | tile +6.4 ps, top +9.6 ps |
 | flat timing, func | met | setup +64.5 ps, hold +6.0 ps | setup +21.9 ps, hold +6.6 ps | setup +21.9 ps, hold +6.6 ps |
-| skew within clk_dsp, flat | at most 100 ps | 32.5 ps SS, 24.3 ps FF | 24.7 ps SS, 24.2 ps FF | 51.2 ps SS, 30.7 ps FF |
-| ring, the top's share | 200 ps; 181 ps for the grade | 128.8 ps | 122.8 ps (return 72.1 of 110 ps) | 67.2 ps (return 43.4 of 110 ps) |
-| ring, tiles in the top's view | 88 ps; 84 ps | 77.4 to 83.6 ps | 75.8 to 80.0 ps | 75.7 to 82.7 ps |
-| skew, tile 0's carry flops to ring register | (grade) 40 ps | - | 34.0 ps SS, 17.4 ps FF | 23.8 ps SS, 15.2 ps FF |
+| skew within clk_dsp, flat | at most 100 ps | 32.5 ps SS, 24.3 ps FF | 24.7 ps SS, 24.2 ps FF | 34.9 ps SS, 28.2 ps FF |
+| ring, the top's share | 200 ps; 181 ps for the grade | 128.8 ps | 122.8 ps (return 72.1 of 110 ps) | 88.9 ps (return 39.5 of 110 ps) |
+| ring, tiles in the top's view | 88 ps; 84 ps | 77.4 to 83.6 ps | 75.8 to 80.0 ps | 75.7 to 80.6 ps |
+| skew, tile 0's carry flops to ring register | (grade) 40 ps | - | 34.0 ps SS, 17.4 ps FF | 25.2 ps SS, 15.9 ps FF |
 | latency, FIFO empty | at most 17 cycles | 13 | 13 | 13 |
 | error sign to coefficient in use | at most 10 cycles | 6 | 6 | 6 |
 | throughput | 56 symbols a valid cycle, bit-exact | 56, bit-exact | 56, bit-exact | 56, bit-exact |
-| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | 1.155% VDD, 1.208% VSS | 1.382% VDD, 1.425% VSS (tile 0.247%, top 1.178%) | 0.983% VDD, 1.143% VSS (tile 0.247%, top 0.896%) |
-| SLVT share | at most 32% a level | tile 3.8%, top 8.0% | tile 5.1%, top 12.5% | tile 5.1%, top 6.6% |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | 1.155% VDD, 1.208% VSS | 1.382% VDD, 1.425% VSS (tile 0.247%, top 1.178%) | 1.087% VDD, 1.142% VSS (tile 0.247%, top 0.894%) |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.0% | tile 5.1%, top 12.5% | tile 5.1%, top 2.3% |
 | power, workload | release 3.0 at most 78.2 mW | top 95.6 mW | top 103.0 mW | top 76.7 mW |
-| power by part, workload | - | - | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 25.37 (clock pins 24.21), top 10.26 mW | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 1.16 (clock pins 0.00), top 8.20 mW |
-| SRAM clock, against release 2.0 at FF | (3.0) at most 20 ps later | - | - | -0.3 to +9.4 ps |
+| power by part, workload | - | - | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 25.37 (clock pins 24.21), top 10.26 mW | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 1.16 (clock pins 0.00), top 8.19 mW |
+| SRAM clock, against release 2.0 at FF | (3.0) at most 20 ps later | - | - | -9.4 to -2.0 ps |
 | tile utilization, outline | 58%, near square | 57.9% at sizing, 54.70 x 54.81 um | the same outline, 57.9% at sizing | release 2.0's tile |
 | top outline, pins | the grade keeps release 1.2's | 336.5 x 159.6 um, 678 pins | release 1.2's, by sign-off's frozen check | release 2.0's, by sign-off's frozen check |
 | REVISION | MAJOR.MINOR | 0x0000_0102 | 0x0000_0200 | 0x0000_0300 |
 | hand-off views | none more optimistic than the block | SS, FF; within 1 ps | SS, TT, FF; within 0.2 ps | SS, TT, FF; within 1 ps |
 | cells synthesized | tile about 10,000, top about 14,000 | tile 10,045, top 14,034 | tile 10,025, top 14,365 | top 14,056 |
-| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) | PASS in the tree, 30 passed (R12 run 8, 1b70a5b) |
+| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) | PASS in the tree, 30 passed (R12 run 11, 895efe8) |
 
 Release 1.2 is rebuilt by `make gds-dfe_top_r1_2` and its views by `make handoff`; release 2.0 by
 `make gds-dfe_top_1ghz` and `make handoff-dfe_top_1ghz`; release 3.0 by `make gds-dfe_top_r3_0` and
@@ -215,7 +215,7 @@ differs from 1.0, the 1.0 figure follows in parentheses.
 
 ## Status
 
-- **Release 3.0, in the tree.** SIGNOFF PASS at `dfe_top_r3_0` with 76.70 mW against 78.2 mW, and
+- **Release 3.0, in the tree.** SIGNOFF PASS at `dfe_top_r3_0` with 76.69 mW against 78.2 mW, and
   release 3.0's own checks pass, among them `check-sram-clock-edges`, which sees a gate stuck open
   where the bench cannot (runs R12). Open: its clean-checkout `make signoff` and release runs; the
   crosstalk cures left out, which no check analyses (design review, PR3); the rows of the second
