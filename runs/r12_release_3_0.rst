@@ -60,6 +60,15 @@ run   commit       scope                                               result
                                                                        runs/signoff.csv renewed
 12    895efe8      release 3.0's own checks and hand-off on run 10's   every check passed (below)
                    layout
+13    875ab99      make check from a clean clone in an emptied         27 of 27 steps passed, 38 minutes
+                   environment, beside run 14
+14    875ab99      make signoff from a clean checkout with an empty    SIGNOFF PASS at dfe_tile (29 passed),
+                   build folder and HOME, the four tops side by side,  dfe_tile_1ghz (28), dfe_top,
+                   on run 7's layout flow; run 11 ran beside it        dfe_top_r1_2 and dfe_top_1ghz (31
+                                                                       each); dfe_top_r3_0's run was ended by
+                                                                       the machine's out-of-memory killer
+                                                                       after its crossings check, so its
+                                                                       IR check and make signoff failed
 ====  ===========  ==================================================  ========================================
 
 Run 1: the gates alone
@@ -272,10 +281,24 @@ Power by class of the top's own cells, release 2.0 against run 11 (mW)::
    other buffers 4.487 -> 1.588  inverters 0.354 -> 1.174     hold buffers 0.228 -> 0.221
    clock gates 0.139 -> 0.149    logic 0.438 -> 0.491         in all 10.261 -> 8.192
 
-Memory
-------
+Runs 13 and 14: a clean checkout
+--------------------------------
 
-The clean-checkout make signoff of 875ab99 signed off the four tops side
-by side with 5 threads each. With the sign-off run of run 11 beside it,
-memory in use reached 46.7 GB of the machine's 47 GB; the clean run
-alone is recorded with its results.
+Run 14 is a trial of make signoff with release 3.0 in it, from a clean
+checkout of 875ab99, the commit before the fixes of run 10. Its four tops
+were signed off side by side with 5 threads each, and run 11 (8 threads)
+ran beside them for a time. Memory in use reached 46.7 GB of the machine's
+47 GB, and the kernel's out-of-memory killer ended a process of
+dfe_top_r3_0's sign-off run, whose log stops after its crossings check.
+Without its report, release 3.0's IR check failed, the rest of its own
+checks in that make rule did not run, and make signoff failed. The other
+five levels gave SIGNOFF PASS; every other own check passed, among them
+check-base-layout with release 2.0's final top DEF and GDS, release 3.0's
+flat timing, flat skew with the SRAM offset, ring budget and spare list,
+108 bench runs from a random start (release 3.0's among them) and 48 with
+a drifting pclk for each of release 2.0 and 3.0. make check from a clean
+clone (run 13) passed all 27 steps, the seven of release 3.0 among them.
+
+Memory with the four tops alone has not been measured: the next
+clean-checkout run, of the commit to be released, measures it with nothing
+beside it.

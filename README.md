@@ -30,8 +30,11 @@ SRAM and REVISION 3.0 (0x0000_0300), the top laid out again for power in release
 pins on release 2.0's tile (the specification, section Power recovery; level `dfe_top_r3_0`). In
 the tree its top draws 76.69 mW on the workload, against 102.97 mW for release 2.0 and the
 specification's 78.2 mW, and sign-off gives SIGNOFF PASS at `dfe_top_r3_0` (runs R12, run 11);
-release 3.0's own checks pass. Its clean-checkout `make
-signoff` and release runs have not been made.
+release 3.0's own checks pass. A trial of `make signoff` from a clean checkout of 875ab99, before
+the last layout fixes, gave SIGNOFF PASS at the other five levels, while release 3.0's sign-off run
+there was ended by the machine's out-of-memory killer with another sign-off run beside it (runs
+R12, run 14). The clean-checkout run of the commit to be released and the release runs are still
+to come.
 
 RTL freeze: the RTL and the reference model are frozen as they stand at commit 511a3c2, and
 `rtl/freeze.sha256` holds their hashes. `make check` fails when a frozen file changes or a file is
@@ -217,9 +220,9 @@ differs from 1.0, the 1.0 figure follows in parentheses.
 
 - **Release 3.0, in the tree.** SIGNOFF PASS at `dfe_top_r3_0` with 76.69 mW against 78.2 mW, and
   release 3.0's own checks pass, among them `check-sram-clock-edges`, which sees a gate stuck open
-  where the bench cannot (runs R12). Open: its clean-checkout `make signoff` and release runs; the
-  crosstalk cures left out, which no check analyses (design review, PR3); the rows of the second
-  reading of the finished change (design review, section Release 3.0). Carried from release 2.0:
+  where the bench cannot (runs R12). Open: its clean-checkout `make signoff`, with memory measured
+  for the four tops alone, and its release runs; the crosstalk cures left out, which no check
+  analyses (design review, PR3); the input ports' buffers, which the repairs size down (RS2). Carried from release 2.0:
   sign-off's own bench of the grade runs one pclk phase a run (GS1), the scan-input buffer beside
   the ring has not run on a layout (GS5), the pclk stretch's guard (GS7), Q15, and the 2.05 ps move
   of prdata[13]'s arc at SS, which is not traced.
