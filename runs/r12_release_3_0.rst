@@ -69,6 +69,7 @@ run   commit       scope                                               result
                                                                        the machine's out-of-memory killer
                                                                        after its crossings check, so its
                                                                        IR check and make signoff failed
+                                                                       (137 minutes)
 ====  ===========  ==================================================  ========================================
 
 Run 1: the gates alone
@@ -296,8 +297,11 @@ five levels gave SIGNOFF PASS; every other own check passed, among them
 check-base-layout with release 2.0's final top DEF and GDS, release 3.0's
 flat timing, flat skew with the SRAM offset, ring budget and spare list,
 108 bench runs from a random start (release 3.0's among them) and 48 with
-a drifting pclk for each of release 2.0 and 3.0. make check from a clean
-clone (run 13) passed all 27 steps, the seven of release 3.0 among them.
+a drifting pclk for each of release 2.0 and 3.0, and the hand-off views of
+releases 1.2, 2.0 and 3.0 with their timing checks and the list of arcs
+that differ from release 2.0's. make signoff took 137 minutes. make check
+from a clean clone (run 13) passed all 27 steps, the seven of release 3.0
+among them.
 
 Memory with the four tops alone has not been measured: the next
 clean-checkout run, of the commit to be released, measures it with nothing
