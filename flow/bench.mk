@@ -140,7 +140,7 @@ check-pclk-drift: $(random_start_source_$(PCLK_DRIFT_LEVEL))
 	cat $(PCLK_DRIFT)/results.txt
 	! grep -q ' fail ' $(PCLK_DRIFT)/results.txt \
 	  || { echo "FAIL check-pclk-drift: $$(grep -c ' fail ' $(PCLK_DRIFT)/results.txt) of $(words $(pclk_drift_runs)) runs failed, see $(PCLK_DRIFT)/runs.log"; exit 1; }
-	echo "PASS check-pclk-drift: $(words $(pclk_drift_runs)) runs of the grade's bench with pclk at $(PCLK_DRIFT_NS) ns"
+	echo "PASS check-pclk-drift: $(words $(pclk_drift_runs)) runs of the bench of $(PCLK_DRIFT_LEVEL) with pclk at $(PCLK_DRIFT_NS) ns"
 
 # release 3.0's bench with the same drift, in a folder of its own
 .PHONY: check-pclk-drift-dfe_top_r3_0
