@@ -1304,9 +1304,12 @@ rebuilt and no sign-off run was made.
        them sign-off's bench, coverage and mutants, and no run of make
        check with them is recorded, so its time is not known.
      - low
-     - None before the clean-checkout run of make signoff and a run of
-       make check, which measure both.
-     - open
+     - None: the clean-checkout runs measured both. With the four tops
+       side by side and nothing beside them, memory in use peaked at
+       34.7 GB of 47 GB, and make signoff took 118 minutes (runs R12,
+       run 15); make check from a clean clone passed its 27 steps in 38
+       minutes (run 13).
+     - runs R12, runs 13 and 15
 
 The second reading found these sound: every layout stage's stamp holds its
 own script, the shared setup, reports and power steps, the layout tool's

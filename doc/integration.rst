@@ -579,7 +579,8 @@ SS, TT and FF, the netlists and SPEF of the top and the tile, the SDC of
 both modes, the pin order file and the pin table, which equals release
 2.0's. The clock tree is built anew with a gate in front of every macro, so
 release 2.0's insertion does not carry over. From release 3.0's own checks
-in the tree (runs R12, run 12), flat over every register and SRAM clock pin:
+in the tree (runs R12, run 12), flat over every register and SRAM clock pin;
+the clean-checkout make signoff of the release (run 15) gave the same:
 
 ==========================  ==============================  ==============================
 figure                      release 2.0                     release 3.0

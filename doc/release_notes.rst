@@ -8,9 +8,12 @@ Release 3.0
 Release 3.0 is the power recovery of release 2.0: a clock gate in front of
 each SRAM, and the top laid out again for power, with every other
 requirement of release 2.0 unchanged. It drops in for release 2.0 on the
-chip. It is not yet declared: sign-off and the project's own checks pass in
-the tree (runs R12, runs 11 and 12), and its clean-checkout make signoff and
-release runs are still to come.
+chip. Release 3.0 is commit 46ffc11. From a clean checkout of it, make
+signoff gave SIGNOFF PASS at all six levels (dfe_tile, dfe_tile_1ghz,
+dfe_top, dfe_top_r1_2, dfe_top_1ghz and dfe_top_r3_0) and passed every own
+check and the hand-offs of releases 1.2, 2.0 and 3.0, and the sign-off
+command's release run then passed at all six, one level at a time, each
+tile's run before its tops' (runs R12, runs 15 and 16).
 
 The change
 ----------
@@ -377,8 +380,8 @@ Known limitations
   20,000 random cycles instead of a proof.
 - Two mutants survive within the limits: the tile's valid reset
   (rtl/dfe_tile.sv, line 101), which any reset of the minimum length flushes
-  through the top, and a FREEZE write term (rtl/dfe_cfg_dsp.sv, line 154)
-  that no port can show.
+  through the top, and a FREEZE write term (rtl/dfe_cfg_dsp.sv, line 158;
+  line 154 in release 1.0's copy) that no port can show.
 - The Liberty views model the functional mode only. They leave out the top's
   path exceptions, so the bounds of the crossings between pclk and clk_dsp,
   of the resets and of the ring must be carried by the chip's constraints.

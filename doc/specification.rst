@@ -1516,7 +1516,8 @@ them took from the ports and the blocks' inputs (runs R12).
   would show what slower edges cost.
 
 The release 3.0 column is from its sign-off run in the tree (runs R12,
-run 11).
+run 11); the clean-checkout make signoff of the release (run 15) gave the
+same figures.
 
 =======================================  =========  ===========
 class                                    release    release 3.0

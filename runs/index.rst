@@ -66,6 +66,7 @@ R12   1b70a5b  r3_0 top   spares                +19.5       0         +9.6      
 R12   1b70a5b  r3_0 top   sign-off, PASS        +19.8       0         +6.9        -         0      53,700 die
 R12   895efe8  r3_0 top   spares                +19.6       0         +9.9        -         0      53,700 die
 R12   895efe8  r3_0 top   sign-off, PASS        +19.9       0         +9.6        -         0      53,700 die
+R12   46ffc11  r3_0 top   make signoff, PASS    +19.9       0         +9.6        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the

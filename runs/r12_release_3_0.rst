@@ -70,6 +70,14 @@ run   commit       scope                                               result
                                                                        after its crossings check, so its
                                                                        IR check and make signoff failed
                                                                        (137 minutes)
+15    46ffc11      make signoff from a clean checkout with an empty    SIGNOFF PASS at dfe_tile (29 passed),
+                   build folder and HOME, the four tops side by side   dfe_tile_1ghz (28), dfe_top,
+                   with 5 threads each and nothing beside them         dfe_top_r1_2, dfe_top_1ghz and
+                                                                       dfe_top_r3_0 (31 each); every own
+                                                                       check and the three hand-offs passed;
+                                                                       118 minutes, at most 34.7 GB in use
+16    46ffc11      signoff run --release in run 15's checkout, one     SIGNOFF PASS at all six levels
+                   level at a time, each tile's run before its tops'   (79 minutes)
 ====  ===========  ==================================================  ========================================
 
 Run 1: the gates alone
@@ -303,6 +311,31 @@ that differ from release 2.0's. make signoff took 137 minutes. make check
 from a clean clone (run 13) passed all 27 steps, the seven of release 3.0
 among them.
 
-Memory with the four tops alone has not been measured: the next
-clean-checkout run, of the commit to be released, measures it with nothing
-beside it.
+Memory with the four tops alone was measured in run 15.
+
+Runs 15 and 16: the release
+---------------------------
+
+Run 15 is make signoff from a clean checkout of 46ffc11, with an empty
+build folder and HOME and nothing else running on the machine. Every
+level's layout was rebuilt from the committed files by 14:19 (11 minutes),
+the two tiles were signed off side by side until 14:39, the four tops side
+by side with 5 threads each until 15:26 (47 minutes), and the own checks
+and hand-offs took the last 40 minutes: 118 minutes in all. Memory in use,
+sampled every 10 seconds, peaked at 34.7 GB of the machine's 47 GB two
+minutes after the four tops' runs began; with the tiles it stayed under
+12 GB, and in the own checks under 10 GB. All six levels gave SIGNOFF PASS,
+dfe_top_r3_0 with 31 passed, its record check (19 items) among them, since
+runs/signoff.csv now holds its rows. Release 3.0's figures equal those of
+runs 11 and 12: 76.694 mW, setup +19.9 ps, hold +9.6 ps, IR drop 1.087% and
+1.142%, SLVT 2.3%, ring 88.9 of 181 ps and 760.5 of 973 ps, the power
+breakdown, the SRAM clock edges in 12 runs, 108 bench runs from a random
+start, 48 with a drifting pclk for each of release 2.0 and 3.0, and the
+hand-off views with 12,512 arc edges at 0 ps and 26,396 at the table points.
+check-base-layout held releases 1.0, 1.1, 1.2 and 2.0 to their own files.
+
+Run 16 is sign-off's release run (signoff run --release, 14 threads) in
+run 15's checkout and build, one level at a time: dfe_tile, dfe_tile_1ghz,
+dfe_top, dfe_top_r1_2, dfe_top_1ghz and dfe_top_r3_0. Each gave SIGNOFF
+PASS, with the same counts as in run 15, in 79 minutes in all.
+Release 3.0 is declared at 46ffc11.

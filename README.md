@@ -8,7 +8,9 @@ amplitude reference A. The block is a hard macro on ASAP7 for 900 MHz at the SS 
 eight copies of one hardened tile (dfe_tile, seven lanes each) and a top level (dfe_top) with the
 speculation ring, the adaptation loop, a 256-word output FIFO, a capture buffer and the APB
 registers, on nine 256x64 SRAMs. Release 2.0 is its 1.0 GHz speed grade (levels dfe_tile_1ghz and
-dfe_top_1ghz), a drop-in for release 1.2 with the same outline, pins and interface.
+dfe_top_1ghz), a drop-in for release 1.2 with the same outline, pins and interface. Release 3.0
+(level dfe_top_r3_0) is that grade's power recovery: a clock gate in front of each SRAM and the
+top laid out again for power, a drop-in for release 2.0.
 
 ![routed top](doc/images/dfe_top.png)
 
@@ -25,16 +27,49 @@ and pins; its placed tile is `doc/images/dfe_tile_1ghz.png` (`make picture-dfe_t
 Release 3.0's routed top (`make picture-dfe_top_r3_0`), in release 2.0's outline and pins: with the
 crosstalk cures left out, the buses cross the south row's tiles unbuffered.
 
-**Release 3.0 is not yet declared.** It is the 1.0 GHz grade with a clock gate in front of each
-SRAM and REVISION 3.0 (0x0000_0300), the top laid out again for power in release 2.0's outline and
-pins on release 2.0's tile (the specification, section Power recovery; level `dfe_top_r3_0`). In
-the tree its top draws 76.69 mW on the workload, against 102.97 mW for release 2.0 and the
-specification's 78.2 mW, and sign-off gives SIGNOFF PASS at `dfe_top_r3_0` (runs R12, run 11);
-release 3.0's own checks pass. A trial of `make signoff` from a clean checkout of 875ab99, before
-the last layout fixes, gave SIGNOFF PASS at the other five levels, while release 3.0's sign-off run
-there was ended by the machine's out-of-memory killer with another sign-off run beside it (runs
-R12, run 14). The clean-checkout run of the commit to be released and the release runs are still
-to come.
+**Release 3.0 is commit 46ffc11**, the power recovery of the 1.0 GHz grade: release 2.0 with a
+clock gate in front of each SRAM and REVISION 3.0 (0x0000_0300), its top laid out again for power
+in release 2.0's outline, pins and pin order on release 2.0's tile (the specification, section
+Power recovery; the integration notes, section Release 3.0; level `dfe_top_r3_0`). The gates and
+REVISION stand in a patch in `release/3.0`, which make applies after the grade's to copies; rtl/,
+tb/, eco/r1_2, grade/1ghz and the flows of releases 1.0 to 2.0 stay as they are. On the workload
+the top draws 76.69 mW, against 102.97 mW for release 2.0 and the specification's 78.2 mW. From a
+clean checkout of it, `make signoff` rebuilt releases 1.0, 1.1, 1.2, 2.0 and 3.0, gave SIGNOFF PASS
+at all six levels and passed every own check and the hand-offs of releases 1.2, 2.0 and 3.0, in
+118 minutes with at most 34.7 GB of the machine's 47 GB in use, while the four tops were signed
+off side by side (runs R12, run 15); the sign-off command's release run (`signoff run --release`)
+then passed at all six levels, one level at a time, each tile's run before its tops' (run 16).
+The commits after it change only documents and the wording of one check's message. From that
+run's build/signoff.txt and the release runs' verdicts, in part:
+
+```
+dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+dfe_tile_1ghz: SIGNOFF PASS dfe_tile_1ghz: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_1ghz: SIGNOFF PASS dfe_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_r3_0: SIGNOFF PASS dfe_top_r3_0: 31 passed; not applicable: antenna, rebuilt, faults
+PASS check-base-layout: the rebuilt base equals release 1.0 in 3 files, release 1.1 its own layout in 3 files, release 1.2 in 2 files and release 2.0 in 2 files
+PASS dfe_top: 0.894% (at most 1.5%), VDD 0.867%, VSS 0.894%
+PASS VDD: 1.087% in all (at most 2.0%)
+PASS VSS: 1.142% in all (at most 2.0%)
+PASS check-flat-timing: setup and hold met in func_SS func_FF shift_SS shift_FF
+PASS check-flat-skew: clk_dsp skew within 100 ps at SS FF, the ring's skew term within 40 ps, each SRAM's clock at most 20 ps later at FF than in build/checks_1ghz/skew
+PASS check-ring-budget: every tile and the top's share within budget, top 88.9 of 181 ps; from tile 0's carry flops 760.5 of 973 ps
+PASS power breakdown of dfe_top_r3_0: 76.694 mW in parts, sign-off's power_mw 76.694 mW
+PASS check-sram-clock-edges: every SRAM clock edge an access in 12 runs, none in the workload
+PASS checks-dfe_top_r3_0: the own checks of release 3.0
+PASS check-random-start: 108 runs from a random start state
+PASS handoff-dfe_top_r3_0: the pin table equals release 2.0's in all 680 pins
+PASS check-handoff-timing: 12512 arc edges at 0 ps and 26396 at the table points nearest the block's slews and loads, at SS TT FF, none more than 1 ps optimistic
+PASS own checks and hand-off
+release dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+release dfe_tile_1ghz: SIGNOFF PASS dfe_tile_1ghz: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+release dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_1ghz: SIGNOFF PASS dfe_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_r3_0: SIGNOFF PASS dfe_top_r3_0: 31 passed; not applicable: antenna, rebuilt, faults
+```
 
 RTL freeze: the RTL and the reference model are frozen as they stand at commit 511a3c2, and
 `rtl/freeze.sha256` holds their hashes. `make check` fails when a frozen file changes or a file is
@@ -153,7 +188,7 @@ release notes are in `doc/release_notes.rst`.
 
 Release 1.2 at 900 MHz, release 2.0, the 1.0 GHz grade, and release 3.0, its power recovery, side
 by side. Release 1.2's figures are from runs R10, run 14, at e941a5d; release 2.0's from runs R11,
-run 12, at e49db6c; release 3.0's from runs R12, runs 11 and 12, at 895efe8, in the tree. Timing is
+run 12, at e49db6c; release 3.0's from runs R12, run 15, at 46ffc11, equal to those of runs 11 and 12. Timing is
 sign-off's, at SS for setup and FF for hold, with 5% OCV.
 
 | target | specification | release 1.2, 900 MHz | release 2.0, 1.0 GHz | release 3.0, 1.0 GHz |
@@ -180,7 +215,7 @@ sign-off's, at SS for setup and FF for hold, with 5% OCV.
 | REVISION | MAJOR.MINOR | 0x0000_0102 | 0x0000_0200 | 0x0000_0300 |
 | hand-off views | none more optimistic than the block | SS, FF; within 1 ps | SS, TT, FF; within 0.2 ps | SS, TT, FF; within 1 ps |
 | cells synthesized | tile about 10,000, top about 14,000 | tile 10,045, top 14,034 | tile 10,025, top 14,365 | top 14,056 |
-| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) | PASS in the tree, 30 passed (R12 run 11, 895efe8) |
+| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) | PASS at all six levels, and `--release` (R12 runs 15 and 16, 46ffc11) |
 
 Release 1.2 is rebuilt by `make gds-dfe_top_r1_2` and its views by `make handoff`; release 2.0 by
 `make gds-dfe_top_1ghz` and `make handoff-dfe_top_1ghz`; release 3.0 by `make gds-dfe_top_r3_0` and
@@ -218,14 +253,14 @@ differs from 1.0, the 1.0 figure follows in parentheses.
 
 ## Status
 
-- **Release 3.0, in the tree.** SIGNOFF PASS at `dfe_top_r3_0` with 76.69 mW against 78.2 mW, and
-  release 3.0's own checks pass, among them `check-sram-clock-edges`, which sees a gate stuck open
-  where the bench cannot (runs R12). Open: its clean-checkout `make signoff`, with memory measured
-  for the four tops alone, and its release runs; the crosstalk cures left out, which no check
-  analyses (design review, PR3); the input ports' buffers, which the repairs size down (RS2). Carried from release 2.0:
-  sign-off's own bench of the grade runs one pclk phase a run (GS1), the scan-input buffer beside
-  the ring has not run on a layout (GS5), the pclk stretch's guard (GS7), Q15, and the 2.05 ps move
-  of prdata[13]'s arc at SS, which is not traced.
+- **Release 3.0, declared at 46ffc11.** SIGNOFF PASS at all six levels in one `make signoff` from a
+  clean checkout and in the release runs, with 76.69 mW against 78.2 mW at `dfe_top_r3_0`; release
+  3.0's own checks pass, among them `check-sram-clock-edges`, which sees a gate stuck open where
+  the bench cannot (runs R12, runs 15 and 16). Open: the crosstalk cures left out, which no check
+  analyses (design review, PR3); the input ports' buffers, which the repairs size down (RS2).
+  Carried from release 2.0: sign-off's own bench of the grade runs one pclk phase a run (GS1), the
+  scan-input buffer beside the ring has not run on a layout (GS5), the pclk stretch's guard (GS7),
+  Q15, and the 2.05 ps move of prdata[13]'s arc at SS, which is not traced.
 - **Closed.** Both levels give SIGNOFF PASS with margin on the ring at each level: the tile's
   ring path takes 79.6 ps of its 88 ps and the top's share 128.8 ps of its 200 ps, both held by
   the levels' own constraints and by `make check-ring-budget` (the specification, section Ring
