@@ -78,6 +78,8 @@ run   commit       scope                                               result
                                                                        118 minutes, at most 34.7 GB in use
 16    46ffc11      signoff run --release in run 15's checkout, one     SIGNOFF PASS at all six levels
                    level at a time, each tile's run before its tops'   (79 minutes)
+17    702b09f      make check from a clean clone in an emptied         27 of 27 steps passed, 26 minutes
+                   environment, after the release's documents
 ====  ===========  ==================================================  ========================================
 
 Run 1: the gates alone
@@ -339,3 +341,8 @@ run 15's checkout and build, one level at a time: dfe_tile, dfe_tile_1ghz,
 dfe_top, dfe_top_r1_2, dfe_top_1ghz and dfe_top_r3_0. Each gave SIGNOFF
 PASS, with the same counts as in run 15, in 79 minutes in all.
 Release 3.0 is declared at 46ffc11.
+
+Run 17 is make check from a clean clone of 702b09f, the commit that
+declares the release, in an emptied environment: all 27 steps passed in 26
+minutes, the seven of release 3.0 among them, and check-pclk-drift's
+verdicts now name dfe_top_1ghz and dfe_top_r3_0.
