@@ -1,12 +1,12 @@
 # power of a top level's sign-off run by part, by class of the top's own cells and by module, with
-# the parts held to sign-off's power_mw, into BUILD/r3_0_power. Release 3.0's top must have one
-# clock gate in front of each of its nine SRAMs, release 2.0's none.
+# the parts held to sign-off's power_mw, into BUILD/r3_0_power. The tops of releases 3.0 and 3.1
+# must have one clock gate in front of each of their nine SRAMs, release 2.0's none.
 # Seen to fail on a copy of the report: POWER_FAULT=column drops the leakage column, row the tiles'
 # rows, line makes one power unreadable, cell gives a logic cell an unknown name, total moves
 # power_mw by 0.05 mW and file removes the instance table. POWER_GATES=9 fails on release 2.0.
 POWER_LEVEL := dfe_top_r3_0
 POWER_FAULT :=
-POWER_GATES := $(if $(filter dfe_top_r3_0,$(POWER_LEVEL)),9,0)
+POWER_GATES := $(if $(filter dfe_top_r3_0 dfe_top_r3_1,$(POWER_LEVEL)),9,0)
 POWER_SOURCE := build/signoff/$(POWER_LEVEL)
 POWER_COPY := $(BUILD)/r3_0_power_fault/$(POWER_LEVEL)
 POWER_OUT := $(BUILD)/r3_0_power/$(POWER_LEVEL)$(if $(POWER_FAULT),_$(POWER_FAULT)).txt
@@ -83,18 +83,21 @@ spare-lists-dfe_top_r3_0: $(R30_BUILD)/spares/outputs.sha256 scripts/spare_list.
 # rules or take more than one access a reset, and on any edge in test workload. The bench cannot see these at the ports, where a gate
 # stuck open changes nothing. Each run must give all nine probes' counts. Seen to fail:
 # SRAM_CLOCK_FAULT=open runs a copy of the RTL whose gates are held open, and every run fails.
-SRAM_CLOCK := $(BUILD)/checks_r3_0/sram_clock
+# SRAM_CLOCK_LEVEL names the release's level, release 3.0's or release 3.1's.
+SRAM_CLOCK_LEVEL := dfe_top_r3_0
+SRAM_CLOCK_SOURCE := $(BUILD)/$(SRAM_CLOCK_LEVEL)/source
+SRAM_CLOCK := $(BUILD)/checks_$(SRAM_CLOCK_LEVEL:dfe_top_%=%)/sram_clock
 SRAM_CLOCK_FAULT :=
 SRAM_CLOCK_JOBS := 4
 sram_clock_open := $(SRAM_CLOCK)/open/dfe_sram_256x64.sv
-sram_clock_runs = $(foreach run,$(call required_field,dfe_top_r3_0,runs),$(SRAM_CLOCK)/runs/$(run))
+sram_clock_runs = $(foreach run,$(call required_field,$(SRAM_CLOCK_LEVEL),runs),$(SRAM_CLOCK)/runs/$(run))
 sram_clock_files = $(if $(filter open,$(SRAM_CLOCK_FAULT)),$(patsubst %/rtl/dfe_sram_256x64.sv,$(sram_clock_open),$(1)),$(1))
 sram_clock_run = $(patsubst $(SRAM_CLOCK)/runs/%,%,$(@D))
-$(SRAM_CLOCK)/runs/%/passed: $(R30_SOURCE)/outputs.sha256 scripts/sram_clock_probe.sv $$(CELL_MODELS) FORCE
+$(SRAM_CLOCK)/runs/%/passed: $(SRAM_CLOCK_SOURCE)/outputs.sha256 scripts/sram_clock_probe.sv $$(CELL_MODELS) FORCE
 	rm -rf $(@D)
-	$(call run_bench_probed,$(call required_field,dfe_top_r3_0,bench_top),$(call sram_clock_files,$(call required_field,dfe_top_r3_0,files)) \
-	  scripts/sram_clock_probe.sv,$(CELL_MODELS),$(call required_field,dfe_top_r3_0,plusargs,$(sram_clock_run)) \
-	  +period_ns=$(call required_field,dfe_top_r3_0,period),$(@D))
+	$(call run_bench_probed,$(call required_field,$(SRAM_CLOCK_LEVEL),bench_top),$(call sram_clock_files,$(call required_field,$(SRAM_CLOCK_LEVEL),files)) \
+	  scripts/sram_clock_probe.sv,$(CELL_MODELS),$(call required_field,$(SRAM_CLOCK_LEVEL),plusargs,$(sram_clock_run)) \
+	  +period_ns=$(call required_field,$(SRAM_CLOCK_LEVEL),period),$(@D))
 	test "$$(grep -c '^PROBE .* edges [0-9]* idle ' $(@D)/sim.log)" = 9 \
 	  || { echo "FAIL $(@D): $$(grep -c '^PROBE .* edges [0-9]* idle ' $(@D)/sim.log) of 9 probes reported"; exit 1; }
 	! grep -q '^PROBE FAIL' $(@D)/sim.log || { grep -m 5 '^PROBE FAIL' $(@D)/sim.log; echo "FAIL $(@D)"; exit 1; }
@@ -102,11 +105,11 @@ $(SRAM_CLOCK)/runs/%/passed: $(R30_SOURCE)/outputs.sha256 scripts/sram_clock_pro
 
 .PHONY: check-sram-clock-edges sram-clock-runs
 sram-clock-runs: $$(addsuffix /passed,$$(sram_clock_runs))
-check-sram-clock-edges: $(R30_SOURCE)/outputs.sha256
+check-sram-clock-edges: $(SRAM_CLOCK_SOURCE)/outputs.sha256
 	rm -rf $(SRAM_CLOCK)
 	mkdir -p $(SRAM_CLOCK)/open
-	sed 's/^    \.enable     (enable),$$/    .enable     (1'"'"'b1),/' $(R30_SOURCE)/rtl/dfe_sram_256x64.sv > $(sram_clock_open)
-	! cmp -s $(R30_SOURCE)/rtl/dfe_sram_256x64.sv $(sram_clock_open) \
+	sed 's/^    \.enable     (enable),$$/    .enable     (1'"'"'b1),/' $(SRAM_CLOCK_SOURCE)/rtl/dfe_sram_256x64.sv > $(sram_clock_open)
+	! cmp -s $(SRAM_CLOCK_SOURCE)/rtl/dfe_sram_256x64.sv $(sram_clock_open) \
 	  || { echo "FAIL check-sram-clock-edges: the gate's enable was not found in dfe_sram_256x64"; exit 1; }
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j $(SRAM_CLOCK_JOBS) sram-clock-runs > $(SRAM_CLOCK)/runs.log 2>&1 || true
 	{ echo "run result seconds"; \

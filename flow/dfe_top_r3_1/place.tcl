@@ -1,0 +1,1 @@
+source flow/dfe_top_r3_0/place.tcl
