@@ -232,7 +232,8 @@ clk_dsp  north, M5   1.111 ns    10 ns   datapath, FIFO, capture buffer and the
 pclk     north, M5   5 ns        10 ns   APB registers
 =======  ==========  ==========  ======  ======================================
 
-Each clock has 27 ps of setup and 8 ps of hold uncertainty.
+Each clock has 27 ps of setup and 8 ps of hold uncertainty. Each runs at its
+rated period, at any phase to the other. Other periods are not covered.
 
 Insertion delay
 ---------------
@@ -318,7 +319,9 @@ Software brings the macro up in this order:
 #. Start both clocks, hold rst_dsp_n and presetn low for at least 20 ns and
    release them in either order.
 #. Read STATUS until DSP_RESET and RESEND are both 0. ID, STATUS and the
-   interrupt registers can be read at once after presetn ends.
+   interrupt registers can be read without waiting for the resend, with the
+   wait state that the interface description gives for an access begun
+   before the pclk domain leaves reset (section Access classes).
 #. With the input idle, write FREEZE, STEP, REL_SHIFT and the integrator
    loads (interface description, section Settings during traffic).
 #. Write IRQ_ENABLE, and start traffic on adc_valid.

@@ -127,7 +127,11 @@ Access classes
 
 The class of an access depends only on its address and direction.
 
-A pclk-local access ends with pready 1 in its first access cycle. Reads of
+A pclk-local access ends with pready 1 in its first access cycle, or, when its
+setup phase was sampled at or before the edge at which the pclk domain leaves
+reset, in the cycle that starts at the third pclk edge after presetn rises. A
+local read returns the register as it stood in the cycle before pready is 1.
+Reads of
 ID, REVISION, STATUS, IRQ_STATUS, IRQ_ENABLE, COMMAND (0) and of every setting's
 shadow are local, as are writes to IRQ_STATUS and IRQ_ENABLE and every write to a
 read-only register (ignored, pslverr 0). An access to an unmapped address is
@@ -144,7 +148,10 @@ side sees the acknowledge through two flops, lowers the request at the next
 edge and ends the access with pready 1 in the cycle after that edge. The
 clk_dsp side lowers the acknowledge when it sees the request low, and the pclk
 side raises a new request only after it sees the acknowledge low. The number
-of wait states depends on the phase of the clocks.
+of wait states depends on the phase of the clocks. With no resend and no
+capture running, a clk_dsp access ends with pready 1 at the latest in its
+eighth access cycle at the rated clocks, and a read of CAPTURE in its ninth
+(specification, section Handshake timing).
 
 The clk_dsp side takes the request at the first edge at which it is idle and
 its synchronized request is 1. At the next edge it writes a setting's clk_dsp
@@ -300,7 +307,9 @@ A read of 0x4000 + 64*row + 4*word returns, for word 0 to 9, row bits
 [32*word+31:32*word], which macro word/2 holds. Words 10 to 15 read 0. A
 readback of any word requested while RUNNING is 1 waits until RUNNING falls,
 and then returns the new contents. Reset does not clear the capture memory, so a
-readback before the first capture after power-up returns undefined data.
+readback before the first capture after power-up returns undefined data. A
+capture cut by rst_dsp_n writes the rows sampled up to the edge at which the
+clk_dsp domain enters reset, and no later one.
 
 Interrupt
 ---------
@@ -324,6 +333,9 @@ their reset values from the third edge on. ldpc_valid is masked by the
 synchronized reset, so it is 0 from the second edge on and no word moves to
 the decoder at the third. The same holds for presetn and the pclk domain. An
 edge that samples a reset input while it changes may count either way.
+
+Each clock runs at its rated period, at any phase to the other. Other periods
+are not covered.
 
 Each reset must be low for at least 20 ns with both clocks running, which is
 4 pclk cycles and 18 clk_dsp cycles in mode func at 900 MHz, or 20 at
@@ -400,7 +412,8 @@ order:
 
 That is 16 transfers at NTAPS 9. DISCARD and COMMIT are writes of 0 and 1 to
 an internal word at offset 0x028, which only the resend writes. To APB that
-offset is unmapped.
+offset is unmapped. At the rated clocks a resend lasts at most 149 pclk cycles
+(specification, section Handshake timing).
 
 STATUS.RESEND is 1 from the event that starts the resend until COMMIT is
 acknowledged. Because accept resets to 0, input after a clk_dsp reset is
@@ -413,8 +426,9 @@ first cycle after the pclk domain leaves reset, so no APB access can overtake
 the resend.
 
 An access in the first cycle after a reset ends behaves as follows. After
-presetn, a pclk-local access ends at once and a clk_dsp access waits for the
-resend, or ends with pslverr while DSP_RESET is 1. After rst_dsp_n, a clk_dsp
+presetn, a pclk-local access ends as section Access classes gives, and a
+clk_dsp access waits for the resend, or ends with pslverr while DSP_RESET is
+1. After rst_dsp_n, a clk_dsp
 access ends with pslverr until DSP_RESET falls and then waits for the
 resend.
 

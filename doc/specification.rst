@@ -537,6 +537,40 @@ capture DONE                               detected in pclk against an edge
                                            history that presetn clears
 ====================  =========  ========  ===================================
 
+Handshake timing
+----------------
+
+The wait states of a clk_dsp access and the length of a resend follow from
+the handshake at the rated clocks, with clk_dsp at 1.111 ns or 1.0 ns and
+pclk at 5 ns. A synchronizer takes a change at the first edge after it, or at
+the second when the first comes within its setup window, and passes it on one
+edge later. Edges below are counted from the pclk edge A0 at which the pclk
+side starts a transfer (dfe_cdc_request leaves IDLE).
+
+- The request rises at A1. clk_dsp sees it at its second or third edge after
+  A1, takes it at the next, and raises the acknowledge two edges later, at the
+  fifth or sixth clk_dsp edge after A1, by A1 + 6.7 ns.
+- pclk therefore takes the acknowledge by A3, sees it from A4 on and lowers
+  the request at A5. A clk_dsp access ends with pready 1 in the cycle after A5.
+- clk_dsp lowers the acknowledge at its third or fourth edge after A5, by
+  A5 + 4.4 ns. pclk takes it at A6, sees it at A7, and the link is idle from
+  A8, so the next transfer starts at A9.
+- A read of CAPTURE holds the acknowledge back by five clk_dsp cycles for the
+  macro read, so its request falls at A6 and its link is idle from A9. A
+  DISCARD holds it back by 31 cycles, to A1 + 41.1 ns, so its request falls at
+  A12 and the next transfer starts at A16.
+
+An APB access whose setup phase is sampled at edge S starts its transfer at
+S when the link is idle, and its first access cycle ends at S + 1, so it
+ends in its sixth access cycle, or its seventh for CAPTURE. When the access
+before it has just ended, the link is idle at most two edges after the new
+setup phase is sampled, which makes eight access cycles, or nine for CAPTURE.
+
+A resend starts its first transfer at the first edge after RESEND rises, or
+one edge later after a pclk reset, whose link must first see the
+acknowledge low. DISCARD then takes 16 cycles, each of the 14 settings and
+loads 9, and COMMIT 5 until RESEND falls, at most 149 pclk cycles at NTAPS 9.
+
 Scan
 ====
 
