@@ -68,7 +68,7 @@
    "+test=resets",
    "+test=reset_min",
    "+test=idle_load",
-   "+test=registers+fifo_peak+peak_clear+revision",
+   "+test=registers+fifo_peak+peak_clear+revision+overflow_irq+capture_irq",
    "+test=capture+capture_idle",
    "+test=settings",
    "+test=extremes",
