@@ -110,9 +110,11 @@ ldpc_ready held 0, 259 consecutive words are kept and the 260th is dropped.
 Once words are queued, the FIFO drains one word a cycle in input gaps while
 ldpc_ready is 1, and holds its level while words flow in and out. A word that
 arrives with 256 words stored and no room in the output queue is dropped. A
-drop sets the overflow flag (FIFO_STATUS OVERFLOW), adds 1 to FIFO_DROPS
-(saturating at 0xFFFF) and raises the interrupt event OVERFLOW. The cycle-true
-algorithm is given in the specification, section Output FIFO.
+drop sets the overflow flag (FIFO_STATUS OVERFLOW) and adds 1 to FIFO_DROPS
+(saturating at 0xFFFF). A drop made while the flag is 0, or at the edge at
+which a CLEAR acts, also raises the interrupt event OVERFLOW (section
+Interrupt). The cycle-true algorithm is given in the specification, section
+Output FIFO.
 
 APB
 ===
@@ -255,8 +257,8 @@ STATUS          [0]      DSP_RESET       the clk_dsp domain is in reset, as seen
 STATUS          [1]      RESEND          settings are being sent again and input is
                                          discarded. It reads 0 while DSP_RESET
                                          is 1.
-IRQ_STATUS      [0]      OVERFLOW        set by a rising overflow flag
-IRQ_STATUS      [1]      CAPTURE_DONE    set by a rising capture DONE
+IRQ_STATUS      [0]      OVERFLOW        set by the event OVERFLOW
+IRQ_STATUS      [1]      CAPTURE_DONE    set by the event CAPTURE_DONE
 IRQ_ENABLE      [1:0]                    enables for the IRQ_STATUS bits
 FREEZE          [8:0]    TAP             bit j freezes the integrator of tap j
 FREEZE          [16]     C               integrator of c frozen
@@ -314,14 +316,38 @@ clk_dsp domain enters reset, and no later one.
 Interrupt
 ---------
 
-The overflow flag and capture DONE cross to pclk as levels through two flops
-each. A rising edge seen in pclk sets the matching IRQ_STATUS bit, and a write
-of 1 clears it. irq is a register that holds the OR of the IRQ_STATUS bits
-masked by IRQ_ENABLE, so it follows them one pclk cycle later. presetn clears
-the edge history but not the two level synchronizers, so a level that is still
-1 when the pclk domain leaves reset sets its IRQ_STATUS bit again. A new
-OVERFLOW event needs the flag to be cleared with COMMAND.CLEAR first. Drops
-while the flag is 1 are counted but raise no event.
+OVERFLOW is raised by every drop made while the overflow flag is 0, and by a
+drop at the edge at which a CLEAR acts, since the clear counts that drop after
+it. Drops while the flag is 1 are counted but raise no event, so a new
+OVERFLOW event needs the flag to be cleared with COMMAND.CLEAR first.
+CAPTURE_DONE is raised at the edge at which DONE rises, at the end of every
+capture, also when an arm starts the next capture at the edge after it.
+
+Each event crosses to pclk through an event synchronizer of its own source.
+The clk_dsp side toggles a request at the edge of the event. The pclk side
+sees the request through two flops and takes every change of it as an event.
+Its acknowledge, the request's last value seen in pclk, returns through two
+flops, and the request toggles again only once the acknowledge matches it. An
+event that comes before then is held and passed on when it does, and further
+events of the same source meanwhile are held with it as one.
+
+An event sets its IRQ_STATUS bit at the third or fourth rising pclk edge after
+the clk_dsp edge of the event. A held event sets the bit at most four pclk
+edges after the event before it did, and events held together set it once. A
+write of 1 clears a bit, and an event in the same cycle wins. irq is a register that holds the OR of the
+IRQ_STATUS bits masked by IRQ_ENABLE, so it follows them one pclk edge later,
+at the fourth or fifth edge after the event.
+
+presetn clears IRQ_STATUS, and an event that reaches pclk while the pclk
+domain is in reset is lost. The overflow flag and DONE also cross as levels
+through two flops each, which presetn does not clear. In the first cycle
+after the pclk domain leaves reset, a level that is 1 sets its bit again. A
+clk_dsp reset raises no event: the pclk side takes no change of a request as
+an event while STATUS.DSP_RESET is 1, and an event that has not set its bit
+by then is lost.
+
+Releases 1.0 to 3.0 set the bits on the rising edges of the two levels alone
+and can lose events (release notes, section Known limitations).
 
 Resets
 ======
@@ -371,10 +397,11 @@ item                        presetn alone               rst_dsp_n alone
 cleared                     shadows to their reset      valid bits, FIFO state,
                             values, IRQ_STATUS,         capture state,
                             IRQ_ENABLE, irq, the        integrators, clk_dsp copies
-                            interrupt edge history,     of the settings, wrap and
-                            the pclk side of the        ring registers, accept 0,
-                            crossing                    the clk_dsp side of the
-                                                        crossing
+                            pclk side of the crossing   of the settings, wrap and
+                                                        ring registers, accept 0,
+                                                        the clk_dsp side of the
+                                                        crossing and of the
+                                                        event synchronizers
 kept                        all clk_dsp state, so       shadows, IRQ_STATUS,
                             traffic flows until the     IRQ_ENABLE, the SRAM
                             resend discards input       contents
@@ -459,7 +486,7 @@ follows.
    * - ARM and CLEAR in one write
      - both act in the same cycle
    * - CLEAR in the cycle of a drop
-     - the drop is counted after the clear, so FIFO_DROPS reads 1, OVERFLOW is 1 and FIFO_PEAK reads 256
+     - the drop is counted after the clear, so FIFO_DROPS reads 1, OVERFLOW is 1, FIFO_PEAK reads 256 and the drop raises the event OVERFLOW
    * - CLEAR in a cycle in which a word is stored in the FIFO or read out of it
      - FIFO_PEAK takes the level after that edge, so a stored word counts in it and a read word does not. A word that bypasses the FIFO, or is read while another is written into its slot, does not change the level, so FIFO_PEAK takes the level held before that edge.
    * - drop with FIFO_DROPS at 0xFFFF

@@ -392,6 +392,12 @@ Known limitations
 - The layout tool reads other port-to-port paths of the tile, such as the
   feed-through from nbr_in to nbr_out, pessimistically for hold, and the ECO
   stage can slow them by a repair that sign-off does not need.
+- An interrupt event can be lost, in every release up to 3.0. OVERFLOW is
+  not raised when a drop meets the edge of the CLEAR that clears the flag, as
+  it nearly always does while the decoder stays stalled, or when the next
+  drop follows the clear within about one pclk period, and CAPTURE_DONE is
+  not raised when an arm lands at the clk_dsp edge after DONE rises.
+  Release 3.1 mends this.
 - The tile's clock stage reads the ring path from carry_in to carry_out
   0.6 ps short on its placement estimates. Routed, the path has 8.7 ps in the
   layout tool's timer and 8.4 ps in sign-off.

@@ -78,7 +78,8 @@ dfe_free_map      the free map of the FIFO with its lowest-free tree
 dfe_output_queue  the output register and the two skid registers behind it
 dfe_capture       capture control, row register, five macros and readback
 dfe_control       both reset synchronizers, the synchronizers of the crossing
-                  and of the interrupt levels, dfe_apb and dfe_cfg_dsp (every
+                  and of the interrupt levels, the interrupt event
+                  synchronizers (release 3.1), dfe_apb and dfe_cfg_dsp (every
                   pclk register of the block)
 dfe_apb           the pclk register file, the interrupt, dfe_cdc_request and
                   dfe_resend
@@ -90,6 +91,10 @@ dfe_clock_gate    ports clk, enable, test_enable, gated_clk around
                   ICGx1_ASAP7_75t_L
 dfe_sync          two flops with parameters WIDTH and RESET_VALUE, ports clk,
                   rst_n (synchronous clear), d, q
+dfe_event_sync    release 3.1: one interrupt event source's toggled request,
+                  its acknowledge and their synchronizers, ports source_clk,
+                  source_rst_n, source_event, target_clk, target_hold,
+                  target_event
 dfe_sram_256x64   one fakeram_256x64 macro, with ce_in held low in shift mode
 ================  =============================================================
 
@@ -520,7 +525,8 @@ tile. Both clocks must run for a reset to act. What each reset does and its
 minimum length are given in the interface description.
 
 Every synchronizer of a crossing is a dfe_sync with rst_n tied 1, so neither
-reset clears it and each side always sees the other's true level.
+reset clears it and each side always sees the other's true level. The
+interrupt events of release 3.1 cross as given in section Interrupt events.
 
 ====================  =========  ========  ===================================
 crossing              from       to        method
@@ -532,9 +538,17 @@ requests                                   registers while the request is high
                                            STATUS.DSP_RESET
 clk_dsp reset state   clk_dsp    pclk      two flops, ORed into
                                            STATUS.DSP_RESET
-overflow flag,        clk_dsp    pclk      two flops each as levels, edge
-capture DONE                               detected in pclk against an edge
-                                           history that presetn clears
+overflow flag,        clk_dsp    pclk      two flops each as levels. Release
+capture DONE                               3.1 reads them only in the first
+                                           pclk cycle after a pclk reset.
+                                           Releases 1.0 to 3.0 detect their
+                                           rising edges in pclk against an
+                                           edge history that presetn clears.
+OVERFLOW and          clk_dsp    pclk      release 3.1: a dfe_event_sync each,
+CAPTURE_DONE events                        a request toggled once per event
+                                           and its acknowledge, two flops each
+                                           way, every change of the request
+                                           taken as an event in pclk
 ====================  =========  ========  ===================================
 
 Handshake timing
@@ -1633,3 +1647,89 @@ review, row PR5); such a consumer would still read the held word. The stalls run
 ldpc_ready held 0 and sees the 260th dropped (interface description, section
 LDPC output). The capture run reads the capture buffer back through the
 gated macros.
+
+Interrupt events
+================
+
+Release 3.1 is release 3.0 with its interrupt events carried to pclk as
+events rather than as levels, and REVISION 3.1. It is laid out again by
+release 3.0's scripts as the level dfe_top_r3_1, on release 2.0's tile, and
+drops in for releases 2.0 and 3.0 with their outline, pin shapes, pin order,
+ports and registers. Release 3.0's limits hold unchanged, its power goal
+among them. The event rule, the crossing and its timing are given in the
+interface description, section Interrupt.
+
+Why levels lose events
+----------------------
+
+An event that sets a sticky level can only be seen in pclk as a rising edge of
+that level, after the level has been low at a pclk edge. The overflow flag
+stays 1 when a drop meets the edge of the CLEAR that clears it, and when the
+next drop follows the clear by less than about one pclk period, the flag is
+low at no pclk edge. DONE is low for 257 cycles of a capture, but an arm
+applied at the edge after DONE rises makes it 1 for one clk_dsp cycle, which
+no pclk edge may sample. Releases 1.0 to 3.0 lose such events.
+
+Event synchronizer
+------------------
+
+dfe_event_sync passes each event as a change of a request, which stays at its
+new value until the pclk side has seen it. The pclk side keeps the request's
+last synchronized value as its acknowledge, so every change is taken once,
+whether it lasts one pclk cycle or many. A change needs the acknowledge to
+match the request, so the request never changes twice within the time that
+pclk needs to see one change, whatever the phase and ratio of the clocks.
+An event that comes while a change is unacknowledged is held in the pending
+flop, and the request changes for it as soon as the acknowledge returns. No
+event is lost, and events held together are passed as one.
+
+=====================  ======  ==========================================
+register               clock   function
+=====================  ======  ==========================================
+request                source  toggles at the edge of an event, or of a
+                               held event, while the acknowledge matches
+pending                source  an event is held
+request synchronizer   target  two flops
+acknowledge            target  the request's last synchronized value, no
+                               reset
+acknowledge            source  two flops
+synchronizer
+=====================  ======  ==========================================
+
+The source is clk_dsp, reset by the clk_dsp domain's reset, and the target is
+pclk. The source event of OVERFLOW is a drop made while the overflow flag is 0
+or at the edge of a CLEAR, and that of CAPTURE_DONE is the last write of a
+capture, at which DONE rises. A clk_dsp reset returns a toggled request to 0.
+The pclk side takes no change as an event while STATUS.DSP_RESET is 1, which
+it sees no later than that change: DSP_RESET follows rst_dsp_n through two
+pclk flops, while the request changes at the third clk_dsp edge after
+rst_dsp_n falls at the earliest. The acknowledge has no reset, so a pclk reset
+cannot make a change out of the request's level. After a pclk reset the two
+level synchronizers give the events that the reset cleared from IRQ_STATUS,
+as in releases 1.0 to 3.0.
+
+Timing of an event
+------------------
+
+The request changes at the edge of the event. The first pclk edge after it
+takes the change into the first flop, or the second edge does when the first
+comes within the flop's setup window, and the change reaches the second flop
+one edge later. The event then sets IRQ_STATUS at the next edge, the third or
+fourth after the event, and irq follows at the fourth or fifth. The
+acknowledge changes at that same edge, reaches the clk_dsp side's second flop
+at the second or third clk_dsp edge after it, and a held event changes the
+request at the next clk_dsp edge, at most 4 clk_dsp periods (4.4 ns at 900 MHz)
+after the pclk edge, which is before the next pclk edge. The held event thus
+sets the bit at most four pclk edges after the event before it did.
+
+RTL changes of release 3.1
+--------------------------
+
+REVISION reads 0x0000_0301 (MAJOR 3, MINOR 1), following the rule for a
+release that changes the base layers (interface description, section
+Releases). The release's patch, applied after release 3.0's, adds
+dfe_event_sync and its two instances in dfe_control, the event outputs of
+dfe_fifo and dfe_capture, and in dfe_apb the events in place of the edge
+history of the levels. The model is unchanged. The testbench's patch sets the
+expected value of REVISION and adds the tests of the events, which fail on
+release 3.0 (runs R13).
