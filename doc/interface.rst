@@ -212,7 +212,7 @@ Releases
 ID is the same in every release. FIFO_PEAK is new in release 1.1 and
 REVISION in release 1.2, and every other address is mapped as in release 1.0.
 Release 2.0, the 1.0 GHz speed grade, maps the addresses of release 1.2,
-and release 3.0 those of release 2.0.
+and releases 3.0 and 3.1 those of release 2.0.
 A read of an address that a release does not map ends with pslverr 1 and
 prdata 0, so software tells the releases apart by two reads:
 
@@ -224,6 +224,7 @@ release  read of 0x0038 (FIFO_PEAK)        read of 0x003C (REVISION)
 1.2      pslverr 0                         pslverr 0, 0x0000_0102
 2.0      pslverr 0                         pslverr 0, 0x0000_0200
 3.0      pslverr 0                         pslverr 0, 0x0000_0300
+3.1      pslverr 0                         pslverr 0, 0x0000_0301
 =======  ================================  ================================
 
 From release 1.2 on, REVISION gives the release number, MAJOR.MINOR. A later
@@ -234,7 +235,10 @@ reads 2.0, and its ports, registers and cycle behaviour are those of release
 1.2 (specification, section 1.0 GHz speed grade). Release 3.0 is laid out
 again from its own RTL, which gates each SRAM's clock, so it reads 3.0, and
 its ports, registers and cycle behaviour are those of release 2.0
-(specification, section Power recovery).
+(specification, section Power recovery). Release 3.1 is release 3.0 laid out
+again with its interrupt events carried as events (section Interrupt), so it
+reads 3.1 and is otherwise release 3.0 (specification, section Interrupt
+events).
 
 Fields
 ------
@@ -247,11 +251,12 @@ ID              [15:8]   LANES           56
 ID              [7:0]    NTAPS           the number of taps, so ID reads
                                          0xDFE0_3809
 REVISION        [7:0]    MINOR           2 in release 1.2, 0 in releases
-                                         2.0 and 3.0
+                                         2.0 and 3.0, 1 in release 3.1
 REVISION        [15:8]   MAJOR           1 in release 1.2, 2 in release
-                                         2.0, 3 in release 3.0, so REVISION
-                                         reads 0x0000_0102, 0x0000_0200 and
-                                         0x0000_0300
+                                         2.0, 3 in releases 3.0 and 3.1, so
+                                         REVISION reads 0x0000_0102,
+                                         0x0000_0200, 0x0000_0300 and
+                                         0x0000_0301
 STATUS          [0]      DSP_RESET       the clk_dsp domain is in reset, as seen in
                                          pclk
 STATUS          [1]      RESEND          settings are being sent again and input is
