@@ -188,10 +188,10 @@ dfe_top_r3_0_handoff_slow_ALLOW := $(dfe_top_1ghz_handoff_slow_ALLOW)
 dfe_top_r3_0_handoff_typical_ALLOW := $(dfe_top_1ghz_handoff_typical_ALLOW)
 dfe_top_r3_0_handoff_fast_ALLOW := $(dfe_top_1ghz_handoff_fast_ALLOW)
 
-# release 3.1's top and hand-off, as release 3.0's
-dfe_top_r3_1_ALLOW := $(dfe_top_r3_0_ALLOW)
-$(foreach stage,place clock global_route route eco fill spares,$(eval dfe_top_r3_1_$(stage)_CHECKS := $(dfe_top_r3_0_$(stage)_CHECKS)))
-$(foreach stage,route eco fill spares,$(eval dfe_top_r3_1_$(stage)_ALLOW := $(dfe_top_r3_0_$(stage)_ALLOW)))
-dfe_top_r3_1_handoff_slow_ALLOW := $(dfe_top_r3_0_handoff_slow_ALLOW)
-dfe_top_r3_1_handoff_typical_ALLOW := $(dfe_top_r3_0_handoff_typical_ALLOW)
-dfe_top_r3_1_handoff_fast_ALLOW := $(dfe_top_r3_0_handoff_fast_ALLOW)
+# release 4.0's top and hand-off, as release 3.0's
+dfe_top_r4_0_ALLOW := $(dfe_top_r3_0_ALLOW)
+$(foreach stage,place clock global_route route eco fill spares,$(eval dfe_top_r4_0_$(stage)_CHECKS := $(dfe_top_r3_0_$(stage)_CHECKS)))
+$(foreach stage,route eco fill spares,$(eval dfe_top_r4_0_$(stage)_ALLOW := $(dfe_top_r3_0_$(stage)_ALLOW)))
+dfe_top_r4_0_handoff_slow_ALLOW := $(dfe_top_r3_0_handoff_slow_ALLOW)
+dfe_top_r4_0_handoff_typical_ALLOW := $(dfe_top_r3_0_handoff_typical_ALLOW)
+dfe_top_r4_0_handoff_fast_ALLOW := $(dfe_top_r3_0_handoff_fast_ALLOW)
