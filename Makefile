@@ -25,7 +25,7 @@ include flow/dfe_tile.mk
 -include flow/dfe_tile_1ghz.mk
 -include flow/dfe_top_1ghz.mk
 -include flow/dfe_top_r3_0.mk
--include flow/dfe_top_r3_1.mk
+-include flow/dfe_top_r4_0.mk
 
 # content stamps
 # Each stage of a level has a folder BUILD/LEVEL/STAGE. inputs.sha256 hashes what the stage reads
@@ -169,25 +169,25 @@ check:
 # The whole sign-off from the committed files: every level built to GDS, the sign-off command on the
 # 900 MHz tile and the 1.0 GHz grade's tile side by side, then on four tops side by side (release
 # 1.1's, release 1.2's, the grade's and release 3.0's), whose checks of the levels read their tile's
-# finished report (a run of that tile would empty it). Release 3.1's top follows alone, beside the
+# finished report (a run of that tile would empty it). Release 4.0's top follows alone, beside the
 # project's own checks of the other releases, since a fifth top's run beside the four would come
 # near the machine's memory. Its own checks come last, as they read its report. The own checks cover
 # every release: the bench runs from a random start, the bench runs of the grade and of releases 3.0
-# and 3.1 with a drifting pclk and the hand-off views. Each step runs whatever the one before it gave.
+# and 4.0 with a drifting pclk and the hand-off views. Each step runs whatever the one before it gave.
 # signoff-verdict then gathers the verdicts in BUILD/signoff.txt and fails unless all seven are
 # SIGNOFF PASS and every own check and the hand-off passed. Seen to fail: a log whose last line is
 # not SIGNOFF PASS.
 SIGNOFF_SUMMARY := $(BUILD)/signoff.txt
 SIGNOFF_TILES := dfe_tile dfe_tile_1ghz
 SIGNOFF_TOPS := dfe_top dfe_top_r1_2 dfe_top_1ghz dfe_top_r3_0
-SIGNOFF_LAST := dfe_top_r3_1
+SIGNOFF_LAST := dfe_top_r4_0
 SIGNOFF_LEVELS := $(SIGNOFF_TILES) $(SIGNOFF_TOPS) $(SIGNOFF_LAST)
 SIGNOFF_THREADS := 5
 SIGNOFF_LAST_THREADS := 8
 SIGNOFF_CHECKS := checks checks-dfe_top_r1_2 checks-dfe_top_1ghz checks-dfe_top_r3_0 check-random-start check-pclk-drift \
-  check-pclk-drift-dfe_top_r3_0 check-pclk-drift-dfe_top_r3_1 handoff handoff-dfe_top_1ghz handoff-dfe_top_r3_0 \
+  check-pclk-drift-dfe_top_r3_0 check-pclk-drift-dfe_top_r4_0 handoff handoff-dfe_top_1ghz handoff-dfe_top_r3_0 \
   liberty-diff-dfe_top_r3_0
-SIGNOFF_LAST_CHECKS := checks-dfe_top_r3_1 handoff-dfe_top_r3_1 liberty-diff-dfe_top_r3_1
+SIGNOFF_LAST_CHECKS := checks-dfe_top_r4_0 handoff-dfe_top_r4_0 liberty-diff-dfe_top_r4_0
 .PHONY: signoff signoff-verdict
 signoff: all
 	rm -f $(SIGNOFF_SUMMARY) $(BUILD)/checks.verdict $(BUILD)/checks_first.verdict
@@ -226,10 +226,10 @@ ntaps-sweep:
 -include flow/bench.mk
 -include flow/checks_1ghz.mk
 -include flow/checks_r3_0.mk
--include flow/checks_r3_1.mk
+-include flow/checks_r4_0.mk
 -include flow/handoff_1ghz.mk
 -include flow/handoff_r3_0.mk
--include flow/handoff_r3_1.mk
+-include flow/handoff_r4_0.mk
 
 # the output FIFO's bookkeeping alone (slot queue, free map and control), for its cell count:
 # the output queue and the SRAM wrappers stay black boxes

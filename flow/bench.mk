@@ -1,6 +1,6 @@
 include tools/random_start.mk
 
-# The bench runs of release 1.2, the 1.0 GHz grade and releases 3.0 and 3.1, each from RANDOM_START_SEEDS random start states
+# The bench runs of release 1.2, the 1.0 GHz grade and releases 3.0 and 4.0, each from RANDOM_START_SEEDS random start states
 # of the design's registers and memories, with the files, plusargs and clk_dsp period that sign-off
 # gives them, RANDOM_START_JOBS runs at a time. The seed of the start state is the bench's seed as
 # well, which draws its traffic and pclk's phase against clk_dsp. BUILD/random_start/results.txt lists every run with
@@ -8,14 +8,14 @@ include tools/random_start.mk
 # bench that expects REVISION to read 0, RANDOM_START_FAULT=module names a module that the design
 # lacks as the one to start from random values, and RANDOM_START_TIMEOUT=2 ends every run early.
 RANDOM_START := $(BUILD)/random_start
-RANDOM_START_LEVELS := dfe_top_r1_2 dfe_top_1ghz dfe_top_r3_0 dfe_top_r3_1
+RANDOM_START_LEVELS := dfe_top_r1_2 dfe_top_1ghz dfe_top_r3_0 dfe_top_r4_0
 RANDOM_START_SEEDS := 1 2 3
 RANDOM_START_JOBS := 4
 RANDOM_START_FAULT :=
 random_start_source_dfe_top_r1_2 := $(BUILD)/dfe_top_r1_2/source/outputs.sha256
 random_start_source_dfe_top_1ghz := $(BUILD)/dfe_top_1ghz/source/outputs.sha256
 random_start_source_dfe_top_r3_0 := $(BUILD)/dfe_top_r3_0/source/outputs.sha256
-random_start_source_dfe_top_r3_1 := $(BUILD)/dfe_top_r3_1/source/outputs.sha256
+random_start_source_dfe_top_r4_0 := $(BUILD)/dfe_top_r4_0/source/outputs.sha256
 
 # A field of a level's design file: its RTL and bench files, the design's top, the bench's top, the
 # first clock's period, the bench's runs, or the plusargs of run $(3). A run is named by its
@@ -143,9 +143,9 @@ check-pclk-drift: $(random_start_source_$(PCLK_DRIFT_LEVEL))
 	  || { echo "FAIL check-pclk-drift: $$(grep -c ' fail ' $(PCLK_DRIFT)/results.txt) of $(words $(pclk_drift_runs)) runs failed, see $(PCLK_DRIFT)/runs.log"; exit 1; }
 	echo "PASS check-pclk-drift: $(words $(pclk_drift_runs)) runs of the bench of $(PCLK_DRIFT_LEVEL) with pclk at $(PCLK_DRIFT_NS) ns"
 
-# the benches of releases 3.0 and 3.1 with the same drift, each in a folder of its own
-.PHONY: check-pclk-drift-dfe_top_r3_0 check-pclk-drift-dfe_top_r3_1
+# the benches of releases 3.0 and 4.0 with the same drift, each in a folder of its own
+.PHONY: check-pclk-drift-dfe_top_r3_0 check-pclk-drift-dfe_top_r4_0
 check-pclk-drift-dfe_top_r3_0:
 	$(MAKE) --no-print-directory check-pclk-drift PCLK_DRIFT_LEVEL=dfe_top_r3_0 PCLK_DRIFT=$(BUILD)/pclk_drift_r3_0
-check-pclk-drift-dfe_top_r3_1:
-	$(MAKE) --no-print-directory check-pclk-drift PCLK_DRIFT_LEVEL=dfe_top_r3_1 PCLK_DRIFT=$(BUILD)/pclk_drift_r3_1
+check-pclk-drift-dfe_top_r4_0:
+	$(MAKE) --no-print-directory check-pclk-drift PCLK_DRIFT_LEVEL=dfe_top_r4_0 PCLK_DRIFT=$(BUILD)/pclk_drift_r4_0

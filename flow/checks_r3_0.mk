@@ -1,12 +1,12 @@
 # power of a top level's sign-off run by part, by class of the top's own cells and by module, with
-# the parts held to sign-off's power_mw, into BUILD/r3_0_power. The tops of releases 3.0 and 3.1
+# the parts held to sign-off's power_mw, into BUILD/r3_0_power. The tops of releases 3.0 and 4.0
 # must have one clock gate in front of each of their nine SRAMs, release 2.0's none.
 # Seen to fail on a copy of the report: POWER_FAULT=column drops the leakage column, row the tiles'
 # rows, line makes one power unreadable, cell gives a logic cell an unknown name, total moves
 # power_mw by 0.05 mW and file removes the instance table. POWER_GATES=9 fails on release 2.0.
 POWER_LEVEL := dfe_top_r3_0
 POWER_FAULT :=
-POWER_GATES := $(if $(filter dfe_top_r3_0 dfe_top_r3_1,$(POWER_LEVEL)),9,0)
+POWER_GATES := $(if $(filter dfe_top_r3_0 dfe_top_r4_0,$(POWER_LEVEL)),9,0)
 POWER_SOURCE := build/signoff/$(POWER_LEVEL)
 POWER_COPY := $(BUILD)/r3_0_power_fault/$(POWER_LEVEL)
 POWER_OUT := $(BUILD)/r3_0_power/$(POWER_LEVEL)$(if $(POWER_FAULT),_$(POWER_FAULT)).txt
@@ -83,7 +83,7 @@ spare-lists-dfe_top_r3_0: $(R30_BUILD)/spares/outputs.sha256 scripts/spare_list.
 # rules or take more than one access a reset, and on any edge in test workload. The bench cannot see these at the ports, where a gate
 # stuck open changes nothing. Each run must give all nine probes' counts. Seen to fail:
 # SRAM_CLOCK_FAULT=open runs a copy of the RTL whose gates are held open, and every run fails.
-# SRAM_CLOCK_LEVEL names the release's level, release 3.0's or release 3.1's.
+# SRAM_CLOCK_LEVEL names the release's level, release 3.0's or release 4.0's.
 SRAM_CLOCK_LEVEL := dfe_top_r3_0
 SRAM_CLOCK_SOURCE := $(BUILD)/$(SRAM_CLOCK_LEVEL)/source
 SRAM_CLOCK := $(BUILD)/checks_$(SRAM_CLOCK_LEVEL:dfe_top_%=%)/sram_clock

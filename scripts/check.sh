@@ -5,7 +5,7 @@
 # patched copies, and its early run on the patched RTL's netlist; then the 1.0 GHz grade's testbench, coverage
 # and mutants on its patched copies, its bench's runs with a drifting pclk, its tile's flow through global
 # placement with the same checks, and the early run on the grade's placed tile and on its top's netlist;
-# then release 3.0's and then release 3.1's testbench, coverage and mutants on its patched copies, its
+# then release 3.0's and then release 4.0's testbench, coverage and mutants on its patched copies, its
 # bench's runs with a drifting pclk, and the early run on its top's netlist
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -61,13 +61,13 @@ step r3_0_pclk_drift make check-pclk-drift-dfe_top_r3_0
 step r3_0_sram_clock make check-sram-clock-edges
 step r3_0_top_synth make synth-dfe_top_r3_0
 step r3_0_top_early signoff run signoff/dfe_top_r3_0.toml --early build/dfe_top_r3_0/synth/dfe_top.v --out "$out/r3_0_top_early"
-step r3_1_freeze make check-r3_1-freeze
-step r3_1_source make source-dfe_top_r3_1
-step r3_1_function signoff run signoff/dfe_top_r3_1.toml --only lock,design,bench,coverage,mutants --out "$out/r3_1_function"
-step r3_1_pclk_drift make check-pclk-drift-dfe_top_r3_1
-step r3_1_sram_clock make check-sram-clock-edges SRAM_CLOCK_LEVEL=dfe_top_r3_1
-step r3_1_top_synth make synth-dfe_top_r3_1
-step r3_1_top_early signoff run signoff/dfe_top_r3_1.toml --early build/dfe_top_r3_1/synth/dfe_top.v --out "$out/r3_1_top_early"
+step r4_0_freeze make check-r4_0-freeze
+step r4_0_source make source-dfe_top_r4_0
+step r4_0_function signoff run signoff/dfe_top_r4_0.toml --only lock,design,bench,coverage,mutants --out "$out/r4_0_function"
+step r4_0_pclk_drift make check-pclk-drift-dfe_top_r4_0
+step r4_0_sram_clock make check-sram-clock-edges SRAM_CLOCK_LEVEL=dfe_top_r4_0
+step r4_0_top_synth make synth-dfe_top_r4_0
+step r4_0_top_early signoff run signoff/dfe_top_r4_0.toml --early build/dfe_top_r4_0/synth/dfe_top.v --out "$out/r4_0_top_early"
 
 echo "check: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

@@ -1,6 +1,6 @@
-# release 3.1 is release 3.0 with a mend of its interrupt events, held to release 3.0's limits
+# release 4.0 is release 3.0 with a mend of its interrupt events, held to release 3.0's limits
 include = "signoff/dfe_top_r3_0.limits.toml"
-design = "designs/dfe_top_r3_1.json"
+design = "designs/dfe_top_r4_0.json"
 patience = 4
 
 [[mode]]
@@ -12,16 +12,16 @@ name = "shift"
 sdc = ["constraints/dfe_top_r3_0_shift.sdc"]
 
 [files]
-synth = "build/dfe_top_r3_1/synth/dfe_top.v"
-def = "build/dfe_top_r3_1/spares/dfe_top.def"
-gds = "build/dfe_top_r3_1/gds/dfe_top.gds"
+synth = "build/dfe_top_r4_0/synth/dfe_top.v"
+def = "build/dfe_top_r4_0/spares/dfe_top.def"
+gds = "build/dfe_top_r4_0/gds/dfe_top.gds"
 
-# Release 3.1 is laid out again inside release 2.0's outline, and drops in for releases 2.0 and 3.0
+# Release 4.0 is laid out again inside release 2.0's outline, and drops in for releases 2.0 and 3.0
 # on the chip.
 [frozen]
 start = "build/dfe_top_1ghz/spares/dfe_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.1 takes the place of release 2.0 or 3.0 on the chip, so it keeps their outline, ports, pin shapes and pin order; placement, clock tree and Vt use inside the outline are its own"
+reason = "release 4.0 takes the place of release 2.0 or 3.0 on the chip, so it keeps their outline, ports, pin shapes and pin order; placement, clock tree and Vt use inside the outline are its own"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -30,10 +30,10 @@ model = ["tb/fakeram_256x64.sv"]
 # release 2.0's hardened tile, by the views written from its layout
 [[macro]]
 name = "dfe_tile"
-lef = "build/dfe_top_r3_1/views/dfe_tile.lef"
+lef = "build/dfe_top_r4_0/views/dfe_tile.lef"
 gds = "build/dfe_tile_1ghz/gds/dfe_tile.gds"
 report = "build/signoff/dfe_tile_1ghz/report.json"
-lib = { slow = "build/dfe_top_r3_1/views/dfe_tile_slow.lib", typical = "build/dfe_top_r3_1/views/dfe_tile_typical.lib", fast = "build/dfe_top_r3_1/views/dfe_tile_fast.lib" }
+lib = { slow = "build/dfe_top_r4_0/views/dfe_tile_slow.lib", typical = "build/dfe_top_r4_0/views/dfe_tile_typical.lib", fast = "build/dfe_top_r4_0/views/dfe_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

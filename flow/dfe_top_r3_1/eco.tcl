@@ -1,1 +1,0 @@
-source flow/dfe_top_r3_0/eco.tcl
