@@ -268,7 +268,7 @@ acknowledge, each through a two-flop synchronizer in the receiving domain. The
 address and data are held stable while the request is high and are taken on
 the synchronized request, and read data likewise on the synchronized
 acknowledge. The raw rst_dsp_n, the clk_dsp domain's reset state, the FIFO
-overflow flag and capture DONE cross as levels, and from release 3.1 on each
+overflow flag and capture DONE cross as levels, and from release 4.0 on each
 interrupt event as a toggled request with its acknowledge (interface
 description, section Interrupt). Inside the macro each crossing
 is bounded to one clk_dsp period (1111 ps) without clock latency, with no hold

@@ -130,8 +130,9 @@ Access classes
 The class of an access depends only on its address and direction.
 
 A pclk-local access ends with pready 1 in its first access cycle, or, when its
-setup phase was sampled at or before the edge at which the pclk domain leaves
-reset, in the cycle that starts at the third pclk edge after presetn rises. A
+setup phase was sampled from the edge at which the pclk domain enters reset up
+to the edge at which it leaves reset, in the cycle that starts at the third
+pclk edge after presetn rises. A
 local read returns the register as it stood in the cycle before pready is 1.
 Reads of
 ID, REVISION, STATUS, IRQ_STATUS, IRQ_ENABLE, COMMAND (0) and of every setting's
@@ -152,8 +153,9 @@ clk_dsp side lowers the acknowledge when it sees the request low, and the pclk
 side raises a new request only after it sees the acknowledge low. The number
 of wait states depends on the phase of the clocks. With no resend and no
 capture running, a clk_dsp access ends with pready 1 at the latest in its
-eighth access cycle at the rated clocks, and a read of CAPTURE in its ninth
-(specification, section Handshake timing).
+eighth access cycle at the rated clocks, and a read of CAPTURE in its ninth,
+or one cycle later when its setup phase is sampled at the first pclk edge
+after RESEND falls (specification, section Handshake timing).
 
 The clk_dsp side takes the request at the first edge at which it is idle and
 its synchronized request is 1. At the next edge it writes a setting's clk_dsp
@@ -212,7 +214,7 @@ Releases
 ID is the same in every release. FIFO_PEAK is new in release 1.1 and
 REVISION in release 1.2, and every other address is mapped as in release 1.0.
 Release 2.0, the 1.0 GHz speed grade, maps the addresses of release 1.2,
-and releases 3.0 and 3.1 those of release 2.0.
+and releases 3.0 and 4.0 those of release 2.0.
 A read of an address that a release does not map ends with pslverr 1 and
 prdata 0, so software tells the releases apart by two reads:
 
@@ -224,7 +226,7 @@ release  read of 0x0038 (FIFO_PEAK)        read of 0x003C (REVISION)
 1.2      pslverr 0                         pslverr 0, 0x0000_0102
 2.0      pslverr 0                         pslverr 0, 0x0000_0200
 3.0      pslverr 0                         pslverr 0, 0x0000_0300
-3.1      pslverr 0                         pslverr 0, 0x0000_0301
+4.0      pslverr 0                         pslverr 0, 0x0000_0400
 =======  ================================  ================================
 
 From release 1.2 on, REVISION gives the release number, MAJOR.MINOR. A later
@@ -235,9 +237,9 @@ reads 2.0, and its ports, registers and cycle behaviour are those of release
 1.2 (specification, section 1.0 GHz speed grade). Release 3.0 is laid out
 again from its own RTL, which gates each SRAM's clock, so it reads 3.0, and
 its ports, registers and cycle behaviour are those of release 2.0
-(specification, section Power recovery). Release 3.1 is release 3.0 laid out
+(specification, section Power recovery). Release 4.0 is release 3.0 laid out
 again with its interrupt events carried as events (section Interrupt), so it
-reads 3.1 and is otherwise release 3.0 (specification, section Interrupt
+reads 4.0 and is otherwise release 3.0 (specification, section Interrupt
 events).
 
 Fields
@@ -251,19 +253,23 @@ ID              [15:8]   LANES           56
 ID              [7:0]    NTAPS           the number of taps, so ID reads
                                          0xDFE0_3809
 REVISION        [7:0]    MINOR           2 in release 1.2, 0 in releases
-                                         2.0 and 3.0, 1 in release 3.1
+                                         2.0, 3.0 and 4.0
 REVISION        [15:8]   MAJOR           1 in release 1.2, 2 in release
-                                         2.0, 3 in releases 3.0 and 3.1, so
-                                         REVISION reads 0x0000_0102,
-                                         0x0000_0200, 0x0000_0300 and
-                                         0x0000_0301
+                                         2.0, 3 in release 3.0, 4 in
+                                         release 4.0, so REVISION reads
+                                         0x0000_0102, 0x0000_0200,
+                                         0x0000_0300 and 0x0000_0400
 STATUS          [0]      DSP_RESET       the clk_dsp domain is in reset, as seen in
                                          pclk
 STATUS          [1]      RESEND          settings are being sent again and input is
                                          discarded. It reads 0 while DSP_RESET
                                          is 1.
-IRQ_STATUS      [0]      OVERFLOW        set by the event OVERFLOW
-IRQ_STATUS      [1]      CAPTURE_DONE    set by the event CAPTURE_DONE
+IRQ_STATUS      [0]      OVERFLOW        set by the event OVERFLOW, and
+                                         by an overflow flag of 1 in the
+                                         first cycle after a pclk reset
+IRQ_STATUS      [1]      CAPTURE_DONE    set by the event CAPTURE_DONE,
+                                         and by DONE of 1 in the first
+                                         cycle after a pclk reset
 IRQ_ENABLE      [1:0]                    enables for the IRQ_STATUS bits
 FREEZE          [8:0]    TAP             bit j freezes the integrator of tap j
 FREEZE          [16]     C               integrator of c frozen
@@ -481,7 +487,7 @@ follows.
    * - acknowledge seen in the pclk cycle in which DSP_RESET is first 1
      - pslverr 1, and the shadow keeps its old value even if clk_dsp applied the write before its reset
    * - clk_dsp access during a resend
-     - waits until RESEND falls, then runs as usual
+     - waits until RESEND falls, then runs as usual and ends with pready 1 in the cycle that starts at the ninth pclk edge after RESEND falls at the latest, the tenth for CAPTURE
    * - presetn during a clk_dsp access
      - the request is dropped. A request that the clk_dsp side has already taken is carried out and one that it has not seen is lost, and which of the two happens depends on the clocks' phase. The resend then restores every setting.
    * - readback while a capture runs

@@ -397,7 +397,7 @@ Known limitations
   it nearly always does while the decoder stays stalled, or when the next
   drop follows the clear within about one pclk period, and CAPTURE_DONE is
   not raised when an arm lands at the clk_dsp edge after DONE rises.
-  Release 3.1 mends this.
+  Release 4.0 mends this.
 - The tile's clock stage reads the ring path from carry_in to carry_out
   0.6 ps short on its placement estimates. Routed, the path has 8.7 ps in the
   layout tool's timer and 8.4 ps in sign-off.

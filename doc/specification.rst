@@ -79,7 +79,7 @@ dfe_output_queue  the output register and the two skid registers behind it
 dfe_capture       capture control, row register, five macros and readback
 dfe_control       both reset synchronizers, the synchronizers of the crossing
                   and of the interrupt levels, the interrupt event
-                  synchronizers (release 3.1), dfe_apb and dfe_cfg_dsp (every
+                  synchronizers (release 4.0), dfe_apb and dfe_cfg_dsp (every
                   pclk register of the block)
 dfe_apb           the pclk register file, the interrupt, dfe_cdc_request and
                   dfe_resend
@@ -91,7 +91,7 @@ dfe_clock_gate    ports clk, enable, test_enable, gated_clk around
                   ICGx1_ASAP7_75t_L
 dfe_sync          two flops with parameters WIDTH and RESET_VALUE, ports clk,
                   rst_n (synchronous clear), d, q
-dfe_event_sync    release 3.1: one interrupt event source's toggled request,
+dfe_event_sync    release 4.0: one interrupt event source's toggled request,
                   its acknowledge and their synchronizers, ports source_clk,
                   source_rst_n, source_event, target_clk, target_hold,
                   target_event
@@ -526,7 +526,7 @@ minimum length are given in the interface description.
 
 Every synchronizer of a crossing is a dfe_sync with rst_n tied 1, so neither
 reset clears it and each side always sees the other's true level. The
-interrupt events of release 3.1 cross as given in section Interrupt events.
+interrupt events of release 4.0 cross as given in section Interrupt events.
 
 ====================  =========  ========  ===================================
 crossing              from       to        method
@@ -539,12 +539,12 @@ requests                                   registers while the request is high
 clk_dsp reset state   clk_dsp    pclk      two flops, ORed into
                                            STATUS.DSP_RESET
 overflow flag,        clk_dsp    pclk      two flops each as levels. Release
-capture DONE                               3.1 reads them only in the first
+capture DONE                               4.0 reads them only in the first
                                            pclk cycle after a pclk reset.
                                            Releases 1.0 to 3.0 detect their
                                            rising edges in pclk against an
                                            edge history that presetn clears.
-OVERFLOW and          clk_dsp    pclk      release 3.1: a dfe_event_sync each,
+OVERFLOW and          clk_dsp    pclk      release 4.0: a dfe_event_sync each,
 CAPTURE_DONE events                        a request toggled once per event
                                            and its acknowledge, two flops each
                                            way, every change of the request
@@ -579,6 +579,11 @@ S when the link is idle, and its first access cycle ends at S + 1, so it
 ends in its sixth access cycle, or its seventh for CAPTURE. When the access
 before it has just ended, the link is idle at most two edges after the new
 setup phase is sampled, which makes eight access cycles, or nine for CAPTURE.
+After a resend, whose COMMIT lowers its request at the edge R at which
+RESEND falls, the link is idle from R + 3, so an access waiting for the
+resend, or sampled at R + 1, starts its transfer at R + 4 and ends with
+pready 1 in the cycle that starts at R + 9, or R + 10 for CAPTURE. An access
+sampled at R + 1 thus takes nine access cycles, or ten for CAPTURE.
 
 A resend starts its first transfer at the first edge after RESEND rises, or
 one edge later after a pclk reset, whose link must first see the
@@ -1651,9 +1656,9 @@ gated macros.
 Interrupt events
 ================
 
-Release 3.1 is release 3.0 with its interrupt events carried to pclk as
-events rather than as levels, and REVISION 3.1. It is laid out again by
-release 3.0's scripts as the level dfe_top_r3_1, on release 2.0's tile, and
+Release 4.0 is release 3.0 with its interrupt events carried to pclk as
+events rather than as levels, and REVISION 4.0. It is laid out again by
+release 3.0's scripts as the level dfe_top_r4_0, on release 2.0's tile, and
 drops in for releases 2.0 and 3.0 with their outline, pin shapes, pin order,
 ports and registers. Release 3.0's limits hold unchanged, its power goal
 among them. The event rule, the crossing and its timing are given in the
@@ -1704,9 +1709,9 @@ The pclk side takes no change as an event while STATUS.DSP_RESET is 1, which
 it sees no later than that change: DSP_RESET follows rst_dsp_n through two
 pclk flops, while the request changes at the third clk_dsp edge after
 rst_dsp_n falls at the earliest. The acknowledge has no reset, so a pclk reset
-cannot make a change out of the request's level. After a pclk reset the two
-level synchronizers give the events that the reset cleared from IRQ_STATUS,
-as in releases 1.0 to 3.0.
+cannot make a change out of the request's level. In the first cycle after a
+pclk reset, a level synchronizer that reads 1 sets its bit, whether or not
+software had cleared it before the reset, as in releases 1.0 to 3.0.
 
 Timing of an event
 ------------------
@@ -1722,10 +1727,10 @@ request at the next clk_dsp edge, at most 4 clk_dsp periods (4.4 ns at 900 MHz)
 after the pclk edge, which is before the next pclk edge. The held event thus
 sets the bit at most four pclk edges after the event before it did.
 
-RTL changes of release 3.1
+RTL changes of release 4.0
 --------------------------
 
-REVISION reads 0x0000_0301 (MAJOR 3, MINOR 1), following the rule for a
+REVISION reads 0x0000_0400 (MAJOR 4, MINOR 0), following the rule for a
 release that changes the base layers (interface description, section
 Releases). The release's patch, applied after release 3.0's, adds
 dfe_event_sync and its two instances in dfe_control, the event outputs of
