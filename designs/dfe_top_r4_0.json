@@ -66,7 +66,7 @@
    "+test=gaps",
    "+test=stalls+fifo_idle",
    "+test=resets",
-   "+test=reset_min",
+   "+test=reset_min+event_reset",
    "+test=idle_load",
    "+test=registers+fifo_peak+peak_clear+revision+overflow_irq+capture_irq",
    "+test=capture+capture_idle",
