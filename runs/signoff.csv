@@ -101,3 +101,20 @@ dfe_top_r3_0,setup_slack_ns,0.019882
 dfe_top_r3_0,synth_cells,14056
 dfe_top_r3_0,timed_endpoints,26120
 dfe_top_r3_0,wire_length_um,388567
+dfe_top_r4_0,bench_adapt_latency_cycles,6
+dfe_top_r4_0,bench_cycles,19794
+dfe_top_r4_0,bench_latency_cycles,13
+dfe_top_r4_0,bench_symbols_per_valid_cycle,56
+dfe_top_r4_0,cell_area_um2,3557.51
+dfe_top_r4_0,core_area_um2,52632.9
+dfe_top_r4_0,die_area_um2,53699.8
+dfe_top_r4_0,excepted_endpoints,343
+dfe_top_r4_0,exceptions,19
+dfe_top_r4_0,hold_slack_ns,0.009341
+dfe_top_r4_0,max_delays_ns,2.589
+dfe_top_r4_0,period_ns,1
+dfe_top_r4_0,power_mw,76.5644
+dfe_top_r4_0,setup_slack_ns,0.022886
+dfe_top_r4_0,synth_cells,14056
+dfe_top_r4_0,timed_endpoints,26172
+dfe_top_r4_0,wire_length_um,400482
