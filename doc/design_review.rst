@@ -1322,3 +1322,124 @@ endpoint under 20 ps of setup at SS (release 2.0: none) and 19 under
 100 ps (24); and the power by part and by class, the IR drop, the skew,
 insertion and SRAM offsets, the ring's shares and the SLVT share in the
 documents equal the reports in the build.
+
+Interrupt events (release 4.0)
+==============================
+
+Rows IE1 to IE3 are the lost events of releases 1.0 to 3.0, which release
+4.0 mends. Rows IE4 to IE10 come from a reading of release 4.0's change
+apart from its writing and from its first layout. The reading covered the
+RTL patch, the interface description's sections Access classes, Capture
+readback, Interrupt, Resets, Resend and Collisions, the specification's
+crossing table and sections Handshake timing and Interrupt events, the bench
+patch and the sign-off configuration's crossings. It worked the cases
+through the RTL at 1.0 and 1.111 ns, swept rst_dsp_n, presetn and both at
+20 ns over clk_dsp offsets 0 to 24 after an OVERFLOW and a CAPTURE_DONE
+event in a directed bench of its own, ran the four-state check on the
+patched RTL at three clock phases, and simulated an access after a resend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - IE1
+     - With the decoder stalled, nearly every CLEAR acts at an edge at
+       which a word is dropped. The drop is counted after the clear, so
+       the overflow flag never falls, pclk sees no rising edge, and the
+       OVERFLOW event that the interface description gives is lost.
+     - high
+     - Release 4.0: each event crosses by dfe_event_sync, a toggled request
+       with its acknowledge, and the drop at a clear's edge is an event.
+     - test overflow_irq, whose stalled rounds lose 95 or 96 of 96 events
+       on release 3.0 and none on release 4.0
+   * - IE2
+     - A drop that follows a clear within about one pclk period leaves the
+       flag low at no pclk edge, and its event is lost.
+     - medium
+     - As IE1.
+     - test overflow_irq, rounds with a drop every 2 to 40 edges. At 1.0 ns
+       the handshake places the CLEAR's edge less than a clk_dsp period
+       before a pclk edge, so these rounds pass on release 3.0 as well
+       and check only the timing (the bench's README lists this).
+   * - IE3
+     - An ARM applied at the edge after DONE rises makes DONE 1 for one
+       clk_dsp cycle, which pclk may not sample, and CAPTURE_DONE is lost.
+     - medium
+     - As IE1; the capture's last write is the event.
+     - test capture_irq, which loses the event in 9 of 10 rounds on
+       release 3.0
+   * - IE4
+     - REVISION 3.1 for a release laid out again repeats LP3: a later
+       metal-only fix of release 3.0 would read 3.1 as well.
+     - medium
+     - The release is 4.0, REVISION 0x0000_0400, level dfe_top_r4_0.
+     - test revision in the run with registers
+   * - IE5
+     - No bench test puts a reset inside the new crossing, between an
+       event's toggle and its acknowledge or while an event is held, where
+       the requirements ask for resets in each cycle of a transfer between
+       clocks. The directed sweep of the reading found no fault.
+     - medium
+     - Test event_reset, in the run reset_min.
+     - test event_reset
+   * - IE6
+     - An access whose setup phase is sampled at the first pclk edge after
+       RESEND falls ends in its ninth access cycle, the tenth for CAPTURE,
+       one more than the stated bound, as the COMMIT's link is still being
+       released.
+     - low
+     - The documents state it (interface description, sections Access
+       classes and Collisions; specification, section Handshake timing).
+     - reading, simulated
+   * - IE7
+     - The specification said that after presetn the level synchronizers
+       give back the events that the reset cleared, but the RTL sets a bit
+       whenever its level is 1 in the first cycle out of reset, also one
+       that software had cleared.
+     - low
+     - The specification and the IRQ_STATUS field rows state the RTL's
+       rule.
+     - reading
+   * - IE8
+     - The rule for a local access after presetn covered accesses sampled
+       before the pclk domain enters reset, which end in their first
+       access cycle.
+     - low
+     - The rule names the edges from entering to leaving reset.
+     - reading, simulated
+   * - IE9
+     - Events of one source that are held together are passed as one, and
+       an event that has not set its bit when DSP_RESET rises in pclk is
+       lost.
+     - low
+     - None: the interface description states both. Two events of a
+       source less than a crossing apart need two CLEARs or two captures,
+       and a clk_dsp reset discards the domain's state.
+     - test overflow_irq, rounds of two CLEARs back to back
+   * - IE10
+     - The release's first layout failed sign-off's hold at FF by 1.2 ps
+       from adc_data[60] into the gated input bank, where the layout's
+       timer gave +7.1 ps as its worst hold, since sign-off's extraction
+       puts that bank's clock about 8 ps later.
+     - medium
+     - The ECO stage of dfe_top_r4_0 repairs with the clk_dsp inputs'
+       minimum delay 10 ps lower.
+     - sign-off of dfe_top_r4_0 (runs R13)
+
+The reading found these sound: the request toggles only while the
+acknowledge matches it, so no change is lost or taken twice; the sources of
+the two events; an event against a W1C in the same cycle; the edge counts at
+1.0 and 1.111 ns, with a held event's toggle at most about 4.4 ns after the
+pclk edge that set the bit before it; that STATUS.DSP_RESET is seen no later
+than a request's change at a clk_dsp reset, at the reset's start and end; the
+acknowledge without reset across presetn; the four-state check, in which
+every new pclk flop without reset is known before the pclk domain leaves
+reset; scan; the crossing configuration and the constraints' bounds between
+the clocks; and the handshake's edge counts, the resend of 148 pclk cycles
+after either reset (149 allowed), the cycle that a local read returns and
+the rows of a capture cut by rst_dsp_n.
