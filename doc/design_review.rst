@@ -1424,8 +1424,9 @@ patched RTL at three clock phases, and simulated an access after a resend.
    * - IE10
      - The release's first layout failed sign-off's hold at FF by 1.2 ps
        from adc_data[60] into the gated input bank, where the layout's
-       timer gave +7.1 ps as its worst hold, since sign-off's extraction
-       puts that bank's clock about 8 ps later.
+       timer gave +9.6 ps on that path, since sign-off's extraction puts
+       that bank's clock 8 ps later against the input delay's reference
+       register.
      - medium
      - The ECO stage of dfe_top_r4_0 repairs with the clk_dsp inputs'
        minimum delay 10 ps lower.

@@ -700,3 +700,50 @@ with it. The requirements' assumed 2.0 mW for each SRAM stays counted as
 assumed in both releases, on top of the kit's view, so the power and the IR
 drop that use it remain estimates (section Estimates and the production
 memory).
+
+Release 4.0
+===========
+
+Release 4.0 is release 3.0 with its interrupt events carried to pclk as
+events (interface description, section Interrupt), laid out again by release
+3.0's scripts on release 2.0's tile. It drops in for releases 2.0 and 3.0
+with the same outline, pins, pin order, ports, registers and cycle
+behaviour, and REVISION reads 0x0000_0400. Software that cleared OVERFLOW
+and waited for the next one could wait for ever on releases 1.0 to 3.0; on
+release 4.0 the event comes at the third or fourth pclk edge after the drop.
+
+``make handoff-dfe_top_r4_0`` writes its views in build/dfe_top_r4_0/handoff
+as release 3.0's are written, and the pin table equals release 2.0's. From
+release 4.0's own checks and hand-off in the tree (runs R13, run 5), flat
+over every register and SRAM clock pin:
+
+==========================  ==============================  ==============================
+figure                      release 3.0                     release 4.0
+==========================  ==============================  ==============================
+clk_dsp insertion, SS       290.1 to 325.0 ps, mean 302.1   281.8 to 320.8 ps, mean 297.4
+clk_dsp insertion, FF       171.2 to 199.4 ps, mean 182.2   162.9 to 188.9 ps, mean 175.4
+skew, SS and FF             34.9 ps, 28.2 ps                38.9 ps, 26.0 ps
+SRAM clocks at FF           release 2.0's -9.4 to -2.0 ps   release 2.0's -17.0 to -4.6 ps
+==========================  ==============================  ==============================
+
+Every arc of the timing views differs from release 3.0's
+(``make liberty-diff-dfe_top_r4_0`` lists them), so a chip that met
+release 3.0's arcs must be timed again with release 4.0's. At SS, by the
+hand-off timing check's tables:
+
+==============================  ===========  ===========
+arcs at SS                      release 3.0  release 4.0
+==============================  ===========  ===========
+LDPC input setup                68.5 ps      84.4 ps
+LDPC clock to output, max       614.2 ps     571.4 ps
+APB input setup                 682.5 ps     795.3 ps
+APB clock to output, max        470.3 ps     430.5 ps
+ADC input hold                  219.6 ps     168.1 ps
+scan clock to output, max       788.1 ps     750.7 ps
+==============================  ===========  ===========
+
+Each is within the budget of the specification's port delays, as sign-off
+and the hand-off timing check hold. On the workload the top draws 76.56 mW
+(release 3.0: 76.69 mW), with the top's own cells at 8.06 mW, and the static IR
+drop is 1.228% on VDD and 1.063% on VSS, the tile's own included.
+

@@ -345,9 +345,10 @@ events of the same source meanwhile are held with it as one.
 An event sets its IRQ_STATUS bit at the third or fourth rising pclk edge after
 the clk_dsp edge of the event. A held event sets the bit at most four pclk
 edges after the event before it did, and events held together set it once. A
-write of 1 clears a bit, and an event in the same cycle wins. irq is a register that holds the OR of the
-IRQ_STATUS bits masked by IRQ_ENABLE, so it follows them one pclk edge later,
-at the fourth or fifth edge after the event.
+write of 1 clears a bit, and an event in the same cycle wins. irq is a
+register that holds the OR of the IRQ_STATUS bits masked by IRQ_ENABLE, so it
+follows them one pclk edge later, at the fourth or fifth edge after the
+event.
 
 presetn clears IRQ_STATUS, and an event that reaches pclk while the pclk
 domain is in reset is lost. The overflow flag and DONE also cross as levels

@@ -2,6 +2,62 @@
 Allemande-DFE release notes
 ==============================
 
+Release 4.0
+===========
+
+Release 4.0 is release 3.0 with its interrupt events mended: every drop made
+while the overflow flag is 0 or at the edge of a CLEAR raises OVERFLOW, and
+every capture that ends raises CAPTURE_DONE, at any phase of the clocks. Its
+top is laid out again, so REVISION reads 0x0000_0400, and it drops in for
+releases 2.0 and 3.0 on the chip with the same outline, pins, pin order,
+ports and registers. Release 4.0 is commit 66b691f. From a clean checkout of
+it, make signoff gave SIGNOFF PASS at all seven levels (dfe_tile,
+dfe_tile_1ghz, dfe_top, dfe_top_r1_2, dfe_top_1ghz, dfe_top_r3_0 and
+dfe_top_r4_0) and passed every own check and the hand-offs of releases 1.2,
+2.0, 3.0 and 4.0, and the sign-off command's release run then passed at all
+seven, each tile's run before its tops' (runs R13, runs 8 and 9).
+
+The change
+----------
+
+- Each interrupt event crosses to pclk through an event synchronizer, a
+  request toggled once per event with its acknowledge, in place of the edge
+  of a level (interface description, section Interrupt; specification,
+  section Interrupt events). The overflow flag and DONE still cross as
+  levels for the first cycle after a pclk reset. Both stand in a patch
+  (release/4.0/rtl.patch) after release 3.0's; the model is unchanged.
+- The bench's patch adds the tests overflow_irq and capture_irq, which fail
+  on release 3.0, and event_reset, which puts resets inside the crossing.
+- The top is laid out by release 3.0's scripts as the level dfe_top_r4_0, on
+  release 2.0's tile, with an ECO stage that keeps 10 ps of hold in hand at
+  the clk_dsp inputs. It carries 273 spare cells in 21 groups
+  (doc/spares/dfe_top_r4_0.txt).
+
+For the chip team
+-----------------
+
+- Software may now wait for OVERFLOW after a CLEAR. An event sets its
+  IRQ_STATUS bit at the third or fourth pclk edge after its clk_dsp edge,
+  and irq rises one edge later.
+- Power on the workload is 76.56 mW for the top, against 76.69 mW for
+  release 3.0 and the specification's 78.2 mW.
+- The top is laid out anew, so its timing views differ from release 3.0's
+  in every arc (make liberty-diff-dfe_top_r4_0 lists them); the chip times
+  release 4.0 with its own views (integration notes, section Release 4.0).
+
+Known limitations
+-----------------
+
+Those of release 3.0 stand, but for the lost interrupt events, with these:
+
+- Events of one source that come while the one before it is still in the
+  crossing are passed as one, and an event that has not set its bit when
+  STATUS.DSP_RESET rises is lost (design review, IE9).
+- In the bench, the rounds of overflow_irq with a drop every P edges pass on
+  release 3.0 as well at 1.0 ns, and a request that keeps its value through
+  a clk_dsp reset shows only as an unknown value from power-up (the bench's
+  README).
+
 Release 3.0
 ===========
 

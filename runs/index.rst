@@ -67,6 +67,11 @@ R12   1b70a5b  r3_0 top   sign-off, PASS        +19.8       0         +6.9      
 R12   895efe8  r3_0 top   spares                +19.6       0         +9.9        -         0      53,700 die
 R12   895efe8  r3_0 top   sign-off, PASS        +19.9       0         +9.6        -         0      53,700 die
 R12   46ffc11  r3_0 top   make signoff, PASS    +19.9       0         +9.6        -         0      53,700 die
+R13   62498d7  r4_0 top   spares                +21.9       0         +8.1        -         0      53,700 die
+R13   62498d7  r4_0 top   sign-off, FAIL (h)    +22.7       0         -1.2        -         0      53,700 die
+R13   0a90aad  r4_0 top   spares                +22.2       0         +9.6        -         0      53,700 die
+R13   0a90aad  r4_0 top   sign-off, PASS        +22.9       0         +9.3        -         0      53,700 die
+R13   66b691f  r4_0 top   make signoff, PASS    +22.9       0         +9.3        -         0      53,700 die
 ====  =======  =========  ====================  ==========  ========  ==========  ========  =====  =============
 
 (a) the ring path, which the layout tool reads 20 to 33 ps late behind the
@@ -79,6 +84,8 @@ at the pin.
 tile's setup time at the pin as well.
 (f) the power goal (78.614 mW) and the record.
 (g) the record alone, before runs/signoff.csv had a row of dfe_top_r3_0.
+(h) hold at FF from four adc_data inputs, on the first layout of release
+4.0, built as dfe_top_r3_1.
 
 ``make signoff`` rows: one rebuild of every level from a clean checkout,
 with the sign-off command and the project's own checks.
@@ -90,5 +97,5 @@ r07_ring_budget.rst (R07), r08_eco_and_release.rst (R08),
 r09_release_1_1.rst (R09), r10_release_1_2.rst (R10; level dfe_top_r1_2 as
 "r1_2 top"), r11_grade_1ghz.rst (R11; levels dfe_tile_1ghz and dfe_top_1ghz
 as "tile 1g" and "top 1g", timed at 1.0 ns), r12_release_3_0.rst (R12;
-level dfe_top_r3_0 as "r3_0 top"). Failed runs are described in their
-records.
+level dfe_top_r3_0 as "r3_0 top"), r13_release_4_0.rst (R13; level
+dfe_top_r4_0 as "r4_0 top"). Failed runs are described in their records.

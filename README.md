@@ -10,7 +10,9 @@ speculation ring, the adaptation loop, a 256-word output FIFO, a capture buffer 
 registers, on nine 256x64 SRAMs. Release 2.0 is its 1.0 GHz speed grade (levels dfe_tile_1ghz and
 dfe_top_1ghz), a drop-in for release 1.2 with the same outline, pins and interface. Release 3.0
 (level dfe_top_r3_0) is that grade's power recovery: a clock gate in front of each SRAM and the
-top laid out again for power, a drop-in for release 2.0.
+top laid out again for power, a drop-in for release 2.0. Release 4.0 (level dfe_top_r4_0) is
+release 3.0 with its interrupt events carried to pclk as events, so that none is lost, laid out
+again, a drop-in for releases 2.0 and 3.0.
 
 ![routed top](doc/images/dfe_top.png)
 
@@ -27,6 +29,58 @@ and pins; its placed tile is `doc/images/dfe_tile_1ghz.png` (`make picture-dfe_t
 Release 3.0's routed top (`make picture-dfe_top_r3_0`), in release 2.0's outline and pins: with the
 crosstalk cures left out, the buses cross the south row's tiles unbuffered.
 
+![routed top of release 4.0](doc/images/dfe_top_r4_0.png)
+
+Release 4.0's routed top (`make picture-dfe_top_r4_0`), laid out by release 3.0's scripts in the
+same outline and pins.
+
+**Release 4.0 is commit 66b691f**, release 3.0 with its interrupt events mended: every drop made
+while the overflow flag is 0 or at the edge of a CLEAR raises OVERFLOW, and every capture that ends
+raises CAPTURE_DONE, at any phase of the clocks, where releases 1.0 to 3.0 could lose them (the
+interface description, section Interrupt; the specification, section Interrupt events). Each event
+crosses to pclk as a toggled request with its acknowledge. The change stands in a patch in
+`release/4.0` after release 3.0's, and the top is laid out again by release 3.0's scripts as the
+level `dfe_top_r4_0`, in release 2.0's outline, pins and pin order on release 2.0's tile, a drop-in
+for releases 2.0 and 3.0 with REVISION 0x0000_0400. The bench's tests overflow_irq, capture_irq
+and event_reset fail on release 3.0's RTL and pass on release 4.0's. On the workload the top draws
+76.56 mW. From a clean checkout of it, `make signoff` rebuilt releases 1.0 to 4.0, gave SIGNOFF
+PASS at all seven levels and passed every own check and the hand-offs of releases 1.2, 2.0, 3.0
+and 4.0, in 136 minutes with at most 39.1 GB of the machine's 47 GB in use (runs R13, run 8); the
+sign-off command's release run (`signoff run --release`) then passed at all seven levels,
+the two tiles' runs side by side first and the tops' after them, three and then two at a time,
+in 92 minutes (run 9). The
+commits after it change only documents and the run records. From that run's build/signoff.txt and
+the release runs' verdicts, in part:
+
+```
+dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+dfe_tile_1ghz: SIGNOFF PASS dfe_tile_1ghz: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_1ghz: SIGNOFF PASS dfe_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_r3_0: SIGNOFF PASS dfe_top_r3_0: 31 passed; not applicable: antenna, rebuilt, faults
+dfe_top_r4_0: SIGNOFF PASS dfe_top_r4_0: 31 passed; not applicable: antenna, rebuilt, faults
+PASS check-base-layout: the rebuilt base equals release 1.0 in 3 files, release 1.1 its own layout in 3 files, release 1.2 in 2 files and release 2.0 in 2 files
+PASS VDD: 1.228% in all (at most 2.0%)
+PASS VSS: 1.063% in all (at most 2.0%)
+PASS check-ring-budget: every tile and the top's share within budget, top 95.5 of 181 ps; from tile 0's carry flops 756.4 of 973 ps
+PASS power breakdown of dfe_top_r4_0: 76.564 mW in parts, sign-off's power_mw 76.564 mW
+PASS checks-dfe_top_r4_0: the own checks of release 4.0
+PASS check-random-start: 144 runs from a random start state
+PASS check-pclk-drift: 48 runs of the bench of dfe_top_r4_0 with pclk at 5.0045 ns
+PASS handoff-dfe_top_r4_0: the pin table equals release 2.0's in all 680 pins
+PASS check-handoff-timing: 8056 arc edges at 0 ps and 30854 at the table points nearest the block's slews and loads, at SS TT FF, none more than 1 ps optimistic
+PASS own checks and hand-off
+release dfe_tile: SIGNOFF PASS dfe_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+release dfe_tile_1ghz: SIGNOFF PASS dfe_tile_1ghz: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+release dfe_top: SIGNOFF PASS dfe_top: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_r1_2: SIGNOFF PASS dfe_top_r1_2: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_1ghz: SIGNOFF PASS dfe_top_1ghz: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_r3_0: SIGNOFF PASS dfe_top_r3_0: 31 passed; not applicable: antenna, rebuilt, faults
+release dfe_top_r4_0: SIGNOFF PASS dfe_top_r4_0: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+
 **Release 3.0 is commit 46ffc11**, the power recovery of the 1.0 GHz grade: release 2.0 with a
 clock gate in front of each SRAM and REVISION 3.0 (0x0000_0300), its top laid out again for power
 in release 2.0's outline, pins and pin order on release 2.0's tile (the specification, section
@@ -39,7 +93,8 @@ at all six levels and passed every own check and the hand-offs of releases 1.2, 
 118 minutes with at most 34.7 GB of the machine's 47 GB in use, while the four tops were signed
 off side by side (runs R12, run 15); the sign-off command's release run (`signoff run --release`)
 then passed at all six levels, one level at a time, each tile's run before its tops' (run 16).
-The commits after it change only documents and the wording of one check's message. From that
+The commits after it, up to those of release 4.0, change only documents and the wording of one
+check's message. From that
 run's build/signoff.txt and the release runs' verdicts, in part:
 
 ```
@@ -186,40 +241,43 @@ release notes are in `doc/release_notes.rst`.
 
 ## The releases side by side
 
-Release 1.2 at 900 MHz, release 2.0, the 1.0 GHz grade, and release 3.0, its power recovery, side
-by side. Release 1.2's figures are from runs R10, run 14, at e941a5d; release 2.0's from runs R11,
-run 12, at e49db6c; release 3.0's from runs R12, run 15, at 46ffc11, equal to those of runs 11 and 12. Timing is
+Release 1.2 at 900 MHz, release 2.0, the 1.0 GHz grade, release 3.0, its power recovery, and
+release 4.0, which mends the interrupt events, side by side. Release 1.2's figures are from runs R10, run 14, at e941a5d; release 2.0's from runs R11,
+run 12, at e49db6c; release 3.0's from runs R12, run 15, at 46ffc11, equal to those of runs 11 and 12;
+release 4.0's from runs R13, run 8, at 66b691f, equal to those of runs 4 and 5. Timing is
 sign-off's, at SS for setup and FF for hold, with 5% OCV.
 
-| target | specification | release 1.2, 900 MHz | release 2.0, 1.0 GHz | release 3.0, 1.0 GHz |
-|---|---|---|---|---|
-| clk_dsp period at SS | 1.111 ns; 1.0 ns for the grade | met | met | met |
-| setup at SS, tile | met | +8.4 ps (ring, 79.6 of 88 ps) | +4.3 ps (ring from carry_in to carry_out) | release 2.0's tile |
-| setup at SS, top | met | +11.7 ps (bound to tile 0) | +26.7 ps | +19.9 ps |
-| hold at FF | met | tile +6.2 ps, top +9.2 ps | tile +6.4 ps, top +7.0 ps | tile +6.4 ps, top +9.6 ps |
-| flat timing, func | met | setup +64.5 ps, hold +6.0 ps | setup +21.9 ps, hold +6.6 ps | setup +21.9 ps, hold +6.6 ps |
-| skew within clk_dsp, flat | at most 100 ps | 32.5 ps SS, 24.3 ps FF | 24.7 ps SS, 24.2 ps FF | 34.9 ps SS, 28.2 ps FF |
-| ring, the top's share | 200 ps; 181 ps for the grade | 128.8 ps | 122.8 ps (return 72.1 of 110 ps) | 88.9 ps (return 39.5 of 110 ps) |
-| ring, tiles in the top's view | 88 ps; 84 ps | 77.4 to 83.6 ps | 75.8 to 80.0 ps | 75.7 to 80.6 ps |
-| skew, tile 0's carry flops to ring register | (grade) 40 ps | - | 34.0 ps SS, 17.4 ps FF | 25.2 ps SS, 15.9 ps FF |
-| latency, FIFO empty | at most 17 cycles | 13 | 13 | 13 |
-| error sign to coefficient in use | at most 10 cycles | 6 | 6 | 6 |
-| throughput | 56 symbols a valid cycle, bit-exact | 56, bit-exact | 56, bit-exact | 56, bit-exact |
-| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | 1.155% VDD, 1.208% VSS | 1.382% VDD, 1.425% VSS (tile 0.247%, top 1.178%) | 1.087% VDD, 1.142% VSS (tile 0.247%, top 0.894%) |
-| SLVT share | at most 32% a level | tile 3.8%, top 8.0% | tile 5.1%, top 12.5% | tile 5.1%, top 2.3% |
-| power, workload | release 3.0 at most 78.2 mW | top 95.6 mW | top 103.0 mW | top 76.7 mW |
-| power by part, workload | - | - | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 25.37 (clock pins 24.21), top 10.26 mW | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 1.16 (clock pins 0.00), top 8.19 mW |
-| SRAM clock, against release 2.0 at FF | (3.0) at most 20 ps later | - | - | -9.4 to -2.0 ps |
-| tile utilization, outline | 58%, near square | 57.9% at sizing, 54.70 x 54.81 um | the same outline, 57.9% at sizing | release 2.0's tile |
-| top outline, pins | the grade keeps release 1.2's | 336.5 x 159.6 um, 678 pins | release 1.2's, by sign-off's frozen check | release 2.0's, by sign-off's frozen check |
-| REVISION | MAJOR.MINOR | 0x0000_0102 | 0x0000_0200 | 0x0000_0300 |
-| hand-off views | none more optimistic than the block | SS, FF; within 1 ps | SS, TT, FF; within 0.2 ps | SS, TT, FF; within 1 ps |
-| cells synthesized | tile about 10,000, top about 14,000 | tile 10,045, top 14,034 | tile 10,025, top 14,365 | top 14,056 |
-| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) | PASS at all six levels, and `--release` (R12 runs 15 and 16, 46ffc11) |
+| target | specification | release 1.2, 900 MHz | release 2.0, 1.0 GHz | release 3.0, 1.0 GHz | release 4.0, 1.0 GHz |
+|---|---|---|---|---|---|
+| clk_dsp period at SS | 1.111 ns; 1.0 ns for the grade | met | met | met | met |
+| setup at SS, tile | met | +8.4 ps (ring, 79.6 of 88 ps) | +4.3 ps (ring from carry_in to carry_out) | release 2.0's tile | release 2.0's tile |
+| setup at SS, top | met | +11.7 ps (bound to tile 0) | +26.7 ps | +19.9 ps | +22.9 ps |
+| hold at FF | met | tile +6.2 ps, top +9.2 ps | tile +6.4 ps, top +7.0 ps | tile +6.4 ps, top +9.6 ps | tile +6.4 ps, top +9.3 ps |
+| flat timing, func | met | setup +64.5 ps, hold +6.0 ps | setup +21.9 ps, hold +6.6 ps | setup +21.9 ps, hold +6.6 ps | setup +21.9 ps, hold +6.6 ps |
+| skew within clk_dsp, flat | at most 100 ps | 32.5 ps SS, 24.3 ps FF | 24.7 ps SS, 24.2 ps FF | 34.9 ps SS, 28.2 ps FF | 38.9 ps SS, 26.0 ps FF |
+| ring, the top's share | 200 ps; 181 ps for the grade | 128.8 ps | 122.8 ps (return 72.1 of 110 ps) | 88.9 ps (return 39.5 of 110 ps) | 95.5 ps (return 41.8 of 110 ps) |
+| ring, tiles in the top's view | 88 ps; 84 ps | 77.4 to 83.6 ps | 75.8 to 80.0 ps | 75.7 to 80.6 ps | 75.8 to 81.8 ps |
+| skew, tile 0's carry flops to ring register | (grade) 40 ps | - | 34.0 ps SS, 17.4 ps FF | 25.2 ps SS, 15.9 ps FF | 20.6 ps SS, 12.5 ps FF |
+| latency, FIFO empty | at most 17 cycles | 13 | 13 | 13 | 13 |
+| error sign to coefficient in use | at most 10 cycles | 6 | 6 | 6 | 6 |
+| throughput | 56 symbols a valid cycle, bit-exact | 56, bit-exact | 56, bit-exact | 56, bit-exact | 56, bit-exact |
+| static IR drop, per rail | 2% (tile 0.5%, top 1.5%) | 1.155% VDD, 1.208% VSS | 1.382% VDD, 1.425% VSS (tile 0.247%, top 1.178%) | 1.087% VDD, 1.142% VSS (tile 0.247%, top 0.894%) | 1.228% VDD, 1.063% VSS (tile 0.247%, top 1.007%) |
+| SLVT share | at most 32% a level | tile 3.8%, top 8.0% | tile 5.1%, top 12.5% | tile 5.1%, top 2.3% | tile 5.1%, top 1.5% |
+| power, workload | release 3.0 at most 78.2 mW | top 95.6 mW | top 103.0 mW | top 76.7 mW | top 76.6 mW |
+| power by part, workload | - | - | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 25.37 (clock pins 24.21), top 10.26 mW | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 1.16 (clock pins 0.00), top 8.19 mW | tiles 49.34, SRAMs assumed 18.00, SRAMs by the kit view 1.16 (clock pins 0.00), top 8.06 mW |
+| SRAM clock, against release 2.0 at FF | (3.0) at most 20 ps later | - | - | -9.4 to -2.0 ps | -17.0 to -4.6 ps |
+| tile utilization, outline | 58%, near square | 57.9% at sizing, 54.70 x 54.81 um | the same outline, 57.9% at sizing | release 2.0's tile | release 2.0's tile |
+| top outline, pins | the grade keeps release 1.2's | 336.5 x 159.6 um, 678 pins | release 1.2's, by sign-off's frozen check | release 2.0's, by sign-off's frozen check | release 2.0's, by sign-off's frozen check |
+| REVISION | MAJOR.MINOR | 0x0000_0102 | 0x0000_0200 | 0x0000_0300 | 0x0000_0400 |
+| interrupt events | every drop with the overflow flag 0 or at a CLEAR, every capture end | lost in some cases (release notes, Known limitations) | lost in some cases | lost in some cases | none lost (tests overflow_irq, capture_irq, event_reset) |
+| hand-off views | none more optimistic than the block | SS, FF; within 1 ps | SS, TT, FF; within 0.2 ps | SS, TT, FF; within 1 ps | SS, TT, FF; within 1 ps |
+| cells synthesized | tile about 10,000, top about 14,000 | tile 10,045, top 14,034 | tile 10,025, top 14,365 | top 14,056 | top 14,056 |
+| sign-off | SIGNOFF PASS at every level | PASS, and `--release` | PASS at both grade levels and the three others, and `--release` (R11 runs 12, 13 and 15, e49db6c) | PASS at all six levels, and `--release` (R12 runs 15 and 16, 46ffc11) | PASS at all seven levels, and `--release` (R13 runs 8 and 9, 66b691f) |
 
 Release 1.2 is rebuilt by `make gds-dfe_top_r1_2` and its views by `make handoff`; release 2.0 by
 `make gds-dfe_top_1ghz` and `make handoff-dfe_top_1ghz`; release 3.0 by `make gds-dfe_top_r3_0` and
-`make handoff-dfe_top_r3_0`. `make signoff` builds and judges all three.
+`make handoff-dfe_top_r3_0`; release 4.0 by `make gds-dfe_top_r4_0` and `make handoff-dfe_top_r4_0`.
+`make signoff` builds and judges all four.
 
 ## Targets and results
 
@@ -253,6 +311,14 @@ differs from 1.0, the 1.0 figure follows in parentheses.
 
 ## Status
 
+- **Release 4.0, declared at 66b691f.** SIGNOFF PASS at all seven levels in one `make signoff`
+  from a clean checkout and in the release runs, with 76.56 mW at `dfe_top_r4_0`; its tests of
+  the interrupt events (overflow_irq, capture_irq, event_reset) fail on release 3.0's RTL and pass
+  on its own (runs R13). Open: a drop every few edges after a CLEAR loses no event on release 3.0
+  at 1.0 ns either, so those rounds of overflow_irq check only the timing; the bounds of a resend
+  and of a clk_dsp access that the specification derives (section Handshake timing) were checked
+  by reading and by single simulations, not by a bench test. Carried from release 3.0: PR3, RS2,
+  GS1, GS5, GS7, Q15 and the untraced arc move of prdata[13] in release 3.0's views.
 - **Release 3.0, declared at 46ffc11.** SIGNOFF PASS at all six levels in one `make signoff` from a
   clean checkout and in the release runs, with 76.69 mW against 78.2 mW at `dfe_top_r3_0`; release
   3.0's own checks pass, among them `check-sram-clock-edges`, which sees a gate stuck open where
@@ -306,7 +372,7 @@ differs from 1.0, the 1.0 figure follows in parentheses.
 - `doc/interface.rst`: ports, registers, resets and the outcome wherever requests meet.
 - `doc/integration.rst`: the hard macro's views, pins, supply, clocks, resets, scan and timing models.
 - `doc/design_review.rst`: the review of the plan and of the design as built.
-- `doc/release_notes.rst`: what releases 1.0, 1.1, 1.2, 2.0 and 3.0 contain, their figures and known limitations.
+- `doc/release_notes.rst`: what releases 1.0, 1.1, 1.2, 2.0, 3.0 and 4.0 contain, their figures and known limitations.
 - `doc/spares/`: each level's spare cells with their sites (generated by `scripts/spare_list.py`).
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tb/README.rst`: what each testbench run checks.
@@ -324,7 +390,7 @@ from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is k
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, the early sign-off run of both levels, for release 1.2 the patched copies, their bench, coverage and mutants, their synthesis and its early sign-off run, the same for the 1.0 GHz grade with its bench's runs with a drifting pclk and its tile's flow through global placement, and for release 3.0 its RTL freeze, bench, coverage, mutants, drifting pclk, synthesis and early run |
+| `make check` | the test command: the RTL freeze, testbench, coverage and mutants on the RTL, the SRAM model's own test, the tile's flow through global placement with its equivalence and floorplan checks, the early sign-off run of both levels, for release 1.2 the patched copies, their bench, coverage and mutants, their synthesis and its early sign-off run, the same for the 1.0 GHz grade with its bench's runs with a drifting pclk and its tile's flow through global placement, and for releases 3.0 and 4.0 each its RTL freeze, bench, coverage, mutants, drifting pclk, SRAM clock edges, synthesis and early run |
 | `make all` | every result from the committed files: the release 1.0 base of both levels (the tile through its ECO stage, the top from the 1.0 RTL through fill), the tile's spares, GDS and views, the top's patch with its spares and GDS, and the pictures |
 | `make patch-dfe_top`, `make spares-dfe_tile` | release 1.1's ECO of a level on its 1.0 base |
 | `make check-base-rtl`, `make check-base-layout` | the 1.0 RTL copies against the 1.0 freeze list, and the rebuilt 1.0 base, release 1.1, release 1.2 and release 2.0 against their own DEFs, netlists and GDS |
@@ -332,18 +398,22 @@ from the machine's installation (`$FLOW_HOME/platforms/asap7`); no kit file is k
 | `make checks-dfe_top_r1_2` | the own checks on release 1.2, with its spare use, the ECO guards' planted faults and the masks XOR against release 1.1 |
 | `make spare-lists`, `make check-spare-lists` | write the spare lists in `doc/spares/` from the layouts, or hold the committed lists to them |
 | `make ntaps-sweep` | the tile's trial synthesis at NTAPS 5 to 9 |
-| `make signoff` | the whole sign-off: every level rebuilt to GDS, the sign-off command on both tiles side by side and then on the four tops (release 1.1, release 1.2, the 1.0 GHz grade and release 3.0), the project's own checks on every release, the bench runs from random start states, the bench runs of the grade and of release 3.0 with a drifting pclk, and the hand-off views of releases 1.2, 2.0 and 3.0; it fails unless all six verdicts are SIGNOFF PASS and every check passed |
+| `make signoff` | the whole sign-off: every level rebuilt to GDS, the sign-off command on both tiles side by side, then on four tops (release 1.1, release 1.2, the 1.0 GHz grade and release 3.0), then on release 4.0's beside the project's own checks of the others, then release 4.0's own checks; the bench runs from random start states, the bench runs of the grade and of releases 3.0 and 4.0 with a drifting pclk, and the hand-off views of releases 1.2, 2.0, 3.0 and 4.0; it fails unless all seven verdicts are SIGNOFF PASS and every check passed |
 | `make gds-dfe_top_1ghz` | the 1.0 GHz grade: its patched copies, the tile and the top laid out again at 1.0 ns with spares, and their GDS |
 | `make checks-dfe_top_1ghz` | the own checks on the grade, with the ring's path from tile 0's carry flops and the skew term between those flops and the ring register |
 | `make handoff-dfe_top_1ghz` | the grade's hand-off views in `build/dfe_top_1ghz/handoff`, with a typical Liberty view, the pin table held to release 1.2's, and their timing check at SS, TT and FF |
-| `make check-random-start` | every bench run of release 1.2, the grade and release 3.0 from three random start states of the design, each seed also the bench's |
+| `make check-random-start` | every bench run of release 1.2, the grade and releases 3.0 and 4.0 from three random start states of the design, each seed also the bench's |
 | `make check-pclk-drift` | every run of the grade's bench at four seeds with pclk at 5.0045 ns, so that its edges sweep the clk_dsp period |
-| `make check-pclk-drift-dfe_top_r3_0` | the same for release 3.0's bench |
+| `make check-pclk-drift-dfe_top_r3_0`, `make check-pclk-drift-dfe_top_r4_0` | the same for the benches of releases 3.0 and 4.0 |
 | `make gds-dfe_top_r3_0` | release 3.0: its patched copies, the top laid out again at 1.0 ns on release 2.0's tile with spares, and its GDS |
 | `make checks-dfe_top_r3_0` | the own checks on release 3.0, with each SRAM's clock against release 2.0's and the power breakdown |
 | `make check-power-breakdown` | sign-off's power of a top (POWER_LEVEL, release 3.0 unless named) by part, by class of the top's own cells and by module, held to sign-off's total |
+| `make check-sram-clock-edges` | the SRAM clock-edge probe on every bench run of release 3.0, or of the level SRAM_CLOCK_LEVEL |
 | `make check-r3_0-freeze` | the RTL freeze and the freeze list of release 3.0's patches |
 | `make handoff-dfe_top_r3_0` | release 3.0's hand-off views in `build/dfe_top_r3_0/handoff`, as the grade's, with the pin table held to release 2.0's |
+| `make gds-dfe_top_r4_0` | release 4.0: its patched copies, the top laid out again by release 3.0's scripts on release 2.0's tile with spares, and its GDS |
+| `make checks-dfe_top_r4_0`, `make check-r4_0-freeze` | the own checks on release 4.0, as release 3.0's, and the freeze list of its RTL patch |
+| `make handoff-dfe_top_r4_0`, `make liberty-diff-dfe_top_r4_0` | release 4.0's hand-off views in `build/dfe_top_r4_0/handoff`, and the list of arcs that differ from release 3.0's |
 | `make signoff-dfe_tile` | the whole sign-off run of the tile |
 | `make eco-dfe_tile`, `make fill-dfe_top` | a level's release 1.0 layout |
 | `make checks` | the project's own checks: the rebuilt 1.0 base, scan shift through every chain, the four-state reset simulation, SLVT share and outlines, the IR budget of both levels, flat timing, flat clock skew, the ring budget and the spare lists |
